@@ -1,0 +1,193 @@
+Villanelle-HPU design review
+============================
+
+Each row is a fault of the plan with a case that fails, and the change that
+the plan now carries. R1 to R13 came from the review of the plan before design
+work began, and S1 to S5 from a second reading of the plan. Testbench runs are
+named by their ``+test=`` argument, and ``make model`` runs the Murphi models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A lane's reorder queue has one write port, but two partitions can
+       return final answers for one lane in the same cycle (one delayed in a
+       bank queue, one issued a cycle later to an idle bank), and a merged
+       lane writes too. The second answer is lost and its vector never
+       completes.
+     - high
+     - Answers stay in their in-flight entries, and a write picker drains one
+       answer or merged lane per lane per cycle. The entry is freed at the
+       write. One cycle is added to the latency and residency budgets.
+     - ``+test=review`` (two answers for one lane in one cycle), an assertion
+       of at most one write per queue per cycle, ``+test=throughput``
+   * - R2
+     - Candidate pointers derived from the key let bucket A point to B and B
+       back to A (steps ``s`` and 4096 - ``s``). Later inserts run to the
+       cut and fail with the table half empty, in 20 to 30% of half-load
+       builds.
+     - high
+     - Each bank has its own overflow area, allocated by a fill counter inside
+       the bank's read-modify-write. Chains never merge or loop, and a full
+       overflow area is a failed insert with a sticky error.
+     - Reference model's half-load build sweep, bank pipeline model
+       (``make model``), ``+test=throughput`` (half-load build without
+       error), ``+test=chains`` (one bank's overflow area filled)
+   * - R3
+     - The reorder entry needs the 32-bit probe row, but the response carries
+       24 bits, and re-reading the key queue (1.34 reads per lane per cycle)
+       or writing the row at issue (1.25 writes) exceeds the ports.
+     - high
+     - Each in-flight entry holds the row read at issue (2,048 flops in the
+       top).
+     - ``+test=functional`` and ``+test=chains`` check every probe row under
+       chain hops and retries
+   * - R4
+     - Keys A,B,A,B and A,B,B,A give the same merged mask with different
+       sources, and nothing keeps the source between the merge and issue.
+     - medium
+     - A merged lane stores its source lane in its unused key field.
+     - ``+test=review`` (both orders), reference model's merge check
+   * - R5
+     - With lane 0 inactive and its stale key equal to lane 2's, lane 2 is
+       merged onto a lane that never answers and takes an old result.
+     - medium
+     - Each compare is qualified by both mask bits, and the source is the
+       lowest equal active lane.
+     - ``+test=review``, ``+test=functional`` (partial masks with stale keys)
+   * - R6
+     - A vector taken just after core reset reaches the partitions while they
+       clear, is neither taken nor answered, and ``out_valid`` never rises.
+     - high
+     - ``in_ready`` stays low from reset until the clear is done, and during
+       any clear the partitions answer every arriving or queued request with
+       retry.
+     - ``+test=core_reset`` (vector in the first cycle after reset, clear
+       under full traffic)
+   * - R7
+     - Under steady traffic the unit is never idle, so MBIST never starts.
+       After a short gap it starts while ``in_ready`` is still 1, and the next
+       vector meets memories under test.
+     - high
+     - A start drops ``in_ready``, waits until nothing is in flight and every
+       result has left, runs, clears the table and then lets ``in_ready``
+       rise.
+     - ``+test=mbist`` (under full traffic and with ``out_ready`` held low)
+   * - R8
+     - With synchronous resets the TAP resets only on ``tck`` edges. With
+       ``tck`` held its power-up state, and a random MBIST start, survive,
+       and a four-state simulation shows unknown control outputs.
+     - high
+     - TAP state, instruction register and MBIST command bits reset
+       asynchronously on ``trst_n`` and stay off the chains.
+     - ``+test=tap`` (``trst_n`` pulse with ``tck`` held), four-state reset
+       simulation
+   * - R9
+     - A register write whose acknowledge is cleared by a core reset is lost,
+       kept or applied twice depending on timing. An access offered during
+       core reset is accepted, and ``in_ready`` is still 1 at the first edge
+       after reset assertion.
+     - medium
+     - The core reset state is brought into ``reg_clk`` and ``tck``. The
+       register side ends a pending access and answers new ones with a
+       defined word, and the core takes a request only after seeing it low.
+       ``in_ready`` falls at the first edge, and a vector taken at that edge
+       is discarded with the rest. The TAP start follows the same rules.
+     - ``+test=core_reset`` (reset at each phase of a register write, access
+       during reset), ``+test=reg_reset``, ``+test=tap``, an access in the
+       first cycle after each reset
+   * - R10
+     - Bus pins on the middle two thirds of each partition's spine edge land
+       over the key and reorder queue rows, where a cut at the queues needs
+       about 1,360 nets against about 1,370 tracks.
+     - high
+     - The bus pins take the inner third to half of the spine edge beside the
+       central channel and the lanes. Bank arbitration is timed to the far
+       bank.
+     - First top placement (congestion map over the queue rows) and partition
+       placement (arbitration slack to the far bank), not yet run
+   * - R11
+     - Each rail on its own 50 um bump grid puts VDD and VSS bumps 25 to
+       35 um apart, twice the sources that a 50 um array allows.
+     - medium
+     - One 50 um array with VDD and VSS alternating. The share between the
+       levels is kept and checked at the first IR run.
+     - First IR run at both levels on the bump sources, not yet run
+   * - R12
+     - Eight requests a cycle cannot read all 16 banks, so the bank datapath
+       activity is below the specified virus.
+     - medium
+     - No change to the architecture, since the broadcast carries 8
+       requests. The SRAMs are taken at full-access power, and the shortfall
+       is stated with the IR results. The virus pattern is replaced under S5.
+     - ``+test=power_virus`` (prints bank reads per cycle), IR report
+   * - R13
+     - A double-width M7 rule is no legal M7 width, and a horizontal trunk leg
+       on M7 runs against its direction.
+     - low
+     - Horizontal legs on M6, vertical legs on M7 at 0.16 um.
+     - Top's clock tree build, not yet run
+   * - S1
+     - The core reset state is asserted asynchronously in ``reg_clk`` and
+       ``tck``. Used directly as data, it can reach the ``rp_ready`` flop and
+       the read data select in different cycles, so an access completes with
+       a mixed word, or the TAP drops a start that the core has already
+       taken.
+     - medium
+     - Two ordinary flops in the receiving domain before any use, with
+       ``rp_ready`` held low meanwhile. ``in_ready`` is dropped by a
+       ``core_clk`` flop on the early reset, one cycle before the core's
+       synchronous reset acts.
+     - ``+test=core_reset`` (register access across the reset edge),
+       sign-off's clock-domain crossing check
+   * - S2
+     - A build vector is followed by a probe vector with lane 5 masked off,
+       then one with lane 5 active. A barrier held only in the lanes of the
+       switching vector lets lane 5 probe a key whose insert in another lane
+       is not yet written, and the probe misses.
+     - high
+     - The barrier holds every lane. After a flag change, neither that vector
+       nor any later one issues in any lane until every earlier vector has
+       completed.
+     - ``+test=build_probe`` (partial mask right after a build), lane-to-bank
+       model (``make model``)
+   * - S3
+     - At 208 home and 48 overflow rows, a half-load build needs 31.7
+       overflow rows per bank on average with a deviation of 5.6, so about
+       3% of tables overflow a bank and fail an insert.
+     - high
+     - 192 home and 64 overflow rows, which puts the limit 5 deviations above
+       the mean need of 35 rows.
+     - Reference model's half-load build sweep over many seeds (no failure at
+       192/64 in 1,000 seeds), ``+test=throughput`` build
+   * - S4
+     - The 7 spare latency cycles cannot all go to repeater registers in the
+       probe loop. Each adds about 1.15 cycles of residency per probe, and two
+       bring the mean residency to 13.6 cycles against the 12.8 that 64
+       entries allow at 5 probes per cycle (4.59 probes per cycle in the
+       model).
+     - medium
+     - At most one added register in the loop, and every crossing is checked
+       by a trial placement before one is added.
+     - Throughput model with added loop registers (5.43, 4.99 and 4.59
+       probes per cycle for 0, 1 and 2), ``+test=throughput``, first top
+       placement, not yet run
+   * - S5
+     - With 8 requests rotating over 16 banks, every bank runs at half duty,
+       so IR is signed off at half the bank activity that a partition can
+       sustain when all lanes hash to it.
+     - medium
+     - The virus drives the four banks of partition 0 from lanes 0 to 3 and
+       those of partition 1 from lanes 4 to 7, and the partition's IR uses the
+       power of ``u_part0``.
+     - ``+test=power_virus`` (prints bank reads per cycle), first IR run at
+       both levels, not yet run
+
+So far only the reference model's checks, its build sweep and the throughput
+model have run. The testbench runs and the Murphi models have not run yet.

@@ -1,0 +1,613 @@
+Villanelle-HPU plan
+===================
+
+Villanelle-HPU is the vector hash-table probe unit of the analytics processor.
+It takes a stream of 8-lane key vectors, hashes each active key with CRC-32C,
+looks it up in a table of 4,096 buckets spread over 16 SRAM banks, and returns
+one result per lane in input order. With the build flag set, the same stream
+inserts its keys instead. The unit runs at 1.06 GHz (943 ps) in ASAP7 and is
+built as one top level, ``hpu``, and four identical hardened partitions,
+``hpu_part``, each holding four banks. The ports, registers and the outcome of
+every meeting of requests are defined in the interface note.
+
+We size the unit for one vector accepted per cycle and at least 5 probes per
+cycle sustained on uniform keys at half table load. As in the banked
+parallel-hash hardware of the reference (FLATS hash hardware, section 2-1), the
+bucket address is formed alongside the table access of the keys before it,
+and both keys of a bucket are compared in one read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Name
+   * - Top level (module and sign-off name)
+     - ``hpu``
+   * - Partition (module and sign-off name)
+     - ``hpu_part``, instances ``u_part0`` (NW), ``u_part1`` (NE),
+       ``u_part2`` (SW), ``u_part3`` (SE)
+   * - Clocks
+     - ``core_clk`` 943 ps, ``reg_clk`` 5.0 ns, ``tck`` 20 ns, mutually
+       asynchronous
+   * - Resets
+     - ``core_rst_n``, ``reg_rst_n``, ``trst_n``
+   * - Modes
+     - ``func``, ``shift`` (every register on ``tck``), ``mbist`` (memory BIST
+       at core speed)
+   * - Sizing parameter
+     - ``BANK_QUEUE_DEPTH``, 2 to 8, planned 4
+
+Table organization
+------------------
+
+A bucket address has 12 bits: [11:10] select the partition, [9:8] the bank
+and [7:0] the row. Each bank is one 256x128 SRAM. Rows 0 to 191 are home
+buckets and rows 192 to 255 are the bank's overflow area.
+
+The hash is CRC-32C over the four key bytes, least significant byte first: the
+reflected polynomial 0x82F63B78, initial value 0xFFFFFFFF and a final XOR with
+0xFFFFFFFF. This is the standard CRC-32C of the key stored as 4 little-endian
+bytes, and the check value of the ASCII string "123456789" is 0xE3069283.
+The home bucket takes partition and bank from ``crc[11:8]`` and the row from
+``(crc[7:0] * 3) >> 2``, a shift and an add that gives rows 0 to 191. The
+mapping is uneven: the rows divisible by 3 receive two of the 256 hash values
+and the other rows one. The figures below include this.
+
+.. list-table:: Bucket word
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 56:0
+     - Slot 0: [56] valid, [55:24] key, [23:0] build row
+   * - 113:57
+     - Slot 1, the same layout
+   * - 126:114
+     - Link: [126] valid, [125:114] bucket pointer
+   * - 127
+     - 0
+
+- A probe reads the home bucket. A valid slot with the key gives a hit and
+  its build row. Otherwise a valid link sends the probe on to that bucket, and
+  a clear link ends it as a miss.
+- An insert follows the same chain and finds the key or the first free slot,
+  slot 0 before slot 1. At a full bucket with a clear link, the bank takes the
+  next row of its own overflow area from a fill counter, writes the link and
+  answers with it. The pointer is ``{partition, bank, 192 + fill}``.
+- All of this is one read-modify-write inside the bank, so two inserts that
+  meet at a bucket both follow the one link that was written. An overflow
+  bucket belongs to one chain, so chains never merge or loop.
+- A lookup reads at most 16 buckets. An insert fails and sets a sticky error
+  when its bank's overflow area is full or when the 16th bucket still sends
+  it on. A probe cut at 16 buckets ends as a miss.
+- The table holds unique keys. An insert of a present key changes nothing and
+  returns a hit with the stored row.
+
+Overflow area
+~~~~~~~~~~~~~
+
+A home bucket that receives ``n`` keys needs ``ceil((n-2)/2)`` overflow rows
+when ``n`` exceeds 2. At half load (4,096 keys, 256 per bank on average) we
+derive the need of a bank from the hash distribution:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Home / overflow rows
+     - Mean overflow need
+     - Standard deviation
+     - Margin to the limit
+   * - 208 / 48
+     - 31.7 rows
+     - 5.6 rows
+     - 2.9 deviations
+   * - 192 / 64
+     - 35 rows
+     - 5.8 rows
+     - 5.0 deviations
+
+At 208/48 a bank overflows in about 0.2% of builds, so one of the 16 banks
+overflows in about 3% of half-load tables. That is a failed insert with the
+table half empty. At 192/64 the need grows by about 3 rows and the limit by 16,
+which puts the limit 5 deviations away. The upper tail of the need is somewhat
+longer than a normal one, so the evidence is the reference model's half-load
+build sweep over many seeds and not the deviation count. The sweep found no
+failed insert at 192/64 in 1,000 seeds. At 208/48 it found failed tables in
+1.5% of 200 seeds, a small sample against the 3% estimate. These figures are
+from the model, and the ``+test=throughput`` build repeats one such build on
+the RTL.
+
+Probe cost
+~~~~~~~~~~
+
+The reference gives, for two keys compared per read and open addressing, 1.67
+reads per successful and 1.98 per unsuccessful search at a load of 0.6 (FLATS
+hash hardware, section 2-1, tables 1 and 2). We take these as the upper bound
+for the workload. Our chains never share a bucket with another home row, and
+the reference model gives 1.21 reads per present key and 1.22 per absent key at
+half load, and 1.30 and 1.36 at a load of 0.6. The throughput budget below uses
+1.22.
+
+Top pipeline
+------------
+
+The top lies in the spine and runs from west to east. Each lane is an
+independent pipeline, so a busy lane never holds up another. The table gives
+the stages without contention, counted in ``core_clk`` cycles from the input
+transfer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - Cycle
+     - Stage
+     - Place
+   * - 1
+     - Input register
+     - spine, west end
+   * - 2
+     - Duplicate merge, key queue write, vector flags
+     - spine, west end
+   * - 3
+     - Lane issue: refill scheduler, entry allocation, key queue read
+     - spine, middle
+   * - 4
+     - CRC-32C and request build into the broadcast register
+     - spine, middle
+   * - 5
+     - Broadcast crossing into the partition input flops
+     - partition
+   * - 6
+     - Lane select, bank arbitration, SRAM address launch
+     - partition
+   * - 7
+     - SRAM read and slot compare
+     - partition
+   * - 8
+     - Response steering into the partition output flops
+     - partition
+   * - 9
+     - Response crossing into the top's merge flops
+     - spine, middle
+   * - 10
+     - Merge into the lane's entry
+     - spine, middle
+   * - 11
+     - Write picker, reorder queue write, entry freed
+     - spine, east end
+   * - 12
+     - Completion of the oldest vector, reorder queue read
+     - spine, east end
+   * - 13
+     - Fan-back of merged lanes into the output register
+     - spine, east end
+
+- **Input and merge.** The vector is taken whenever a slot of the 64-vector
+  window is free. Keys of active lanes are compared pairwise, each compare
+  qualified by both mask bits, and a duplicate lane is merged onto the lowest
+  equal active lane. The vector is written to the key queues (one 64x64
+  two-port per lane, holding {key, row}) at a vector index that also names its
+  reorder queue entry. A merged lane stores its source lane in place of its
+  key. The active mask, merged mask and build flag stay in registers.
+- **Lane issue.** Each lane has 8 in-flight entries, 64 in all. An entry holds
+  the vector index, the 32-bit row read at issue, the current bucket, the
+  bucket count and later the answer. The refill scheduler issues one request
+  a lane per cycle, a waiting refill (chain hop or retry) first, else the
+  lane's next vector. A merged lane skips the table and goes straight to the
+  write picker.
+- **Build/probe barrier.** A vector whose build flag differs from its
+  predecessor's, and every later vector, issues in no lane until every earlier
+  vector has all its active lanes written to the reorder queues.
+- **Broadcast.** The request carries key, bucket, operation, entry number and,
+  for an insert, the build row, and goes to all four partitions. A refill has
+  its bucket already and skips the hash.
+- **Merge.** A lane takes up to one response from each partition per cycle.
+  A final answer stays in its entry, and a write picker drains one answer or
+  merged lane per lane per cycle into the lane's reorder queue (64x64
+  two-port, {hit, probe row, build row}), whose single write port is the
+  reason for the picker. A link or a retry queues a refill.
+- **Output.** When every active lane of the oldest vector is written, the
+  eight queues are read together, merged lanes take their source's hit and
+  build row, and the result is registered towards the east edge. A skid
+  buffer keeps ``out_ready`` on a single flop.
+
+A chain hop runs from the response at the merge flops (cycle 9) through merge,
+refill issue, request build, broadcast and the partition to the next response
+at the merge flops, 7 cycles.
+
+Partition
+---------
+
+A partition takes the lanes whose bucket bits [11:10] equal ``part_id``. Every
+``bc_`` input is captured in a flop at the port and every ``rsp_`` output is
+driven by a flop.
+
+- **Cycle 1: select, arbitrate, launch.** Each bank has a request queue of
+  ``BANK_QUEUE_DEPTH`` entries that takes up to two requests a cycle with
+  rotating lane priority. An empty queue passes the winner straight to the
+  SRAM address. A request that finds no room is answered retry and the lane
+  sends it again. Arbitration is timed to the far bank, about 100 um from the
+  pins.
+- **Cycle 2: read and compare.** Each bank reads one bucket per cycle and
+  compares both slots against the key in the read cycle. An insert writes the
+  bucket back in a later cycle, and a later request to the same bucket waits
+  for that write or takes the written word.
+- **Cycle 3: steer.** Answers go to the lane's response slot. Two banks that
+  answer one lane in the same cycle are served one after the other.
+
+After reset, and on ``clear_start``, each bank writes its 256 buckets to zero
+and resets its fill counter, 256 cycles. Every request that arrives or waits
+during a clear is answered retry.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 34 32
+
+   * - Memory
+     - Count
+     - Macro
+     - Place
+   * - Bank
+     - 16
+     - ``fakeram_256x128``, 16.72 x 84 um
+     - 4 per partition
+   * - Input key queue
+     - 8
+     - ``fakeregfile_64x64``, 8.36 x 28 um
+     - west end of the spine
+   * - Result reorder queue
+     - 8
+     - ``fakeregfile_64x64``
+     - east end of the spine
+
+Every memory sits behind a wrapper that holds its BIST multiplexer
+(``hpu_bank_ram``, ``hpu_queue_rf``). The kit's behavioural models are not
+used, because the register file's model has other ports than its macro and
+the RAM's model ORs its writes, so the project keeps its own model of each
+macro for simulation. Both Liberty views are typical only, so sign-off derates
+them by 10%, and every timing figure that rests on them is an estimate.
+
+Budgets
+-------
+
+Latency and hop
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Path
+     - Planned
+     - Specification's limit
+   * - Key to result, no contention (cycles 1 to 13)
+     - 13
+     - 20
+   * - Each further chain hop, response to response
+     - 7
+     - 10
+
+The throughput model gives 13 and 7 cycles with the pipeline above. The
+``+test=latency`` run measures both on the RTL and has not run yet.
+
+Throughput and the in-flight window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 5 probes per cycle and 1.22 reads per probe, the 16 banks serve 6.1 reads a
+cycle, so they are about 38% busy. Each lane issues about 0.76 requests a
+cycle and each reorder queue takes 0.63 writes a cycle. Neither binds.
+
+The binding resource is the in-flight window. An entry is held from issue to
+its reorder write, and 64 entries at 5 probes per cycle allow a mean residency
+of 64 / 5 = 12.8 cycles. The pipeline gives 9 cycles (issue in cycle 3 to the
+reorder write in cycle 11) for a probe that ends in its home bucket, plus 7
+cycles for each hop and the waits in bank queues and the write picker. The
+throughput model (depth 4, seed 1, 6,000 vectors) measures a residency of 11.3
+cycles and 5.43 probes per cycle on absent keys (11.2 cycles and 5.55 on
+present keys), with the window about 95% occupied. The bank queue depth hardly
+moves it in the model (5.42 to 5.43 probes per cycle on absent keys from depth
+2 to 8, seed 1, 20,000 vectors), because the window binds first. The
+``+test=throughput`` run measures the figure on the RTL and has not run yet.
+
+The spare latency cycles cannot all go to repeater registers. A register in
+the chain-hop loop adds one cycle to every bucket read, about 1.15 cycles of
+residency per probe (the model measures 1.13). The model gives, on absent and
+present keys:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Added registers in the loop
+     - Residency
+     - Probes per cycle
+     - Latency / hop
+   * - 0
+     - 11.3 cycles
+     - 5.43 / 5.55
+     - 13 / 7
+   * - 1
+     - 12.4 cycles
+     - 4.99 / 5.08
+     - 14 / 8
+   * - 2
+     - 13.6 cycles
+     - 4.59 / 4.68
+     - 15 / 9
+
+The loop therefore has room for at most one added register, and that one
+already brings absent keys to the limit. Every crossing is first checked by a
+trial placement, and a register is added only where the placed wire misses
+the cycle. Registers outside the loop (the input side before issue, the
+output side after the reorder write) cost latency only.
+
+Port budgets
+~~~~~~~~~~~~
+
+Budgets are measured from the mean clock arrival at the port registers. The
+setup uncertainty is 28 ps and the hold uncertainty 8 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 28 24
+
+   * - Ports
+     - Outside the block
+     - Left inside
+     - Register
+   * - ``in_*`` inputs
+     - arrive 380 ps into the cycle
+     - 535 ps to the input register
+     - input register
+   * - ``in_ready``
+     - 380 ps
+     - 535 ps from the clock
+     - one flop
+   * - ``out_*`` outputs
+     - 520 ps before the edge
+     - 395 ps from the clock
+     - output register
+   * - ``out_ready``
+     - 520 ps
+     - 395 ps to its flop
+     - one flop
+   * - ``rp_*``
+     - 2.0 ns each way
+     - 2.97 ns
+     - ``reg_clk`` flops
+   * - partition ``bc_*`` in, ``rsp_*`` out
+     - 600 ps
+     - 315 ps
+     - port flops
+
+Every wire between the top and a partition runs flop to flop within one
+cycle. The partition keeps about a third of the cycle for its pin-to-flop and
+flop-to-pin paths, and the top gets the rest for the clock-to-output of its
+broadcast register and the spine wire, or the spine wire into its merge flops.
+The flat timing run across the hierarchy checks the sum.
+
+Clocking
+--------
+
+The core clock enters at the southwest corner. A trunk runs east in a 5 um
+strip under the SW partition, north through the central channel to the middle
+of the spine, and an H-tree in the spine feeds each partition's clock pin at
+the middle of its spine edge and the top's own registers. Horizontal trunk legs
+are on M6 and vertical legs on M7 at 0.16 um, a legal M7 width, with strong
+buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Estimate
+     - Specification's limit
+   * - Trunk to the spine middle
+     - 270 um
+     -
+   * - H-tree in the spine, far branch
+     - 95 um
+     -
+   * - Inside a partition, far register
+     - 160 um
+     -
+   * - Insertion delay, slow corner
+     - 420 to 520 ps
+     - 600 ps
+   * - Skew over every core register of the die
+     -
+     - 100 ps
+
+The far partition's tree sits closest to the insertion limit. Insertion and
+skew are measured flat over the die by the project's own script after the
+top's clock tree build. Neither has been measured yet, and the figures above
+are estimates.
+
+``reg_clk`` and ``tck`` are small trees on the south side. In ``shift`` a clock
+multiplexer at each root of ``core_clk`` and ``reg_clk`` selects ``tck``.
+
+Floorplan
+---------
+
+The partitions sit 2x2 around a horizontal spine, so keys enter at the spine's
+west end, flow east and leave at its east end. Register and test pins enter on
+the south edge at the mouth of the SW-SE channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Area
+     - Size
+     - Derivation
+   * - Partition
+     - 144 x 90 um
+     - height from the 84 um banks and 3 um halos, width from the banks and
+       the cells at 54% utilization, 1.6:1
+   * - Spine
+     - 298 x 45 um
+     - two partitions and the central channel wide
+   * - Central channels
+     - 10 um
+     - plain, within the specification's 12 um
+   * - Die
+     - 300 x 230 um
+     - 5 um trunk strip, two partition rows and the spine
+
+- **Partition size.** The four banks with 2 um side halos and 3 um top and
+  bottom halos take about 7,460 um\ :sup:`2`. The cell estimate is
+  20,000 cells at about 0.15 um\ :sup:`2` each, 3,000 um\ :sup:`2`, which at
+  54% utilization of the area that the banks leave needs 5,560 um\ :sup:`2`.
+  The sum, about 13,000 um\ :sup:`2`, gives 144 x 90 um. A queue depth of 2
+  to 8 moves the estimate to 17,000 to 26,000 cells, a width of about 135 to
+  163 um at the same height.
+- **Partition layout.** The banks stand as columns in two mirrored pairs,
+  each pair sharing a pin channel with its bank logic. One layout is placed N
+  (NW), FN (NE), FS (SW) and S (SE), so every copy has its bus pins on the
+  spine and its slow pins on the central channel.
+- **Bus pins.** A partition has 840 bus pins (592 in, 248 out). On every
+  second track of M3 (0.036 um pitch) and M5 (0.048 um pitch) a micron of
+  edge holds 24 pins, so the bus needs about 35 um. The pins take the inner
+  third to half of the spine edge (48 to 72 um) next to the central channel,
+  beside the spine's lanes and clear of its register-file rows. Lane select
+  and response steering sit beside the pins.
+- **Spine.** The eight key queues stand in one row at the west end and the
+  eight reorder queues at the east end (each row about 67 x 28 um), with
+  pin channels towards the lanes. The lanes, the broadcast registers and the
+  clock root fill the middle, and the register port, TAP and MBIST controller
+  its south side at the mouth of the central channel. The top's 17,000 cells
+  (about 2,600 um\ :sup:`2`) fill about 30% of the area that the queues leave,
+  which keeps tracks free for the broadcast and response buses.
+- **Layers.** Partition signals use M2 to M6 and its supply pins are M6
+  straps. Top signals use M2 to M7. M7 also carries top supply straps, and M8
+  and M9 carry supply only.
+
+The outline is fixed at RTL freeze from the measured cell area. Until then
+every size above is a derived estimate.
+
+Power grid and IR drop
+----------------------
+
+M8 and M9 carry wide straps fed from one bump array on a 50 um pitch, with
+VDD and VSS alternating as a checkerboard, so bumps of one rail are 71 um
+apart diagonally. Sign-off takes the bumps' footprints on M9 as its sources.
+
+The specification allows 3% static drop per rail at 1.25 times the power
+virus. Drop scales with power, so that is 2.4% at virus power. The drops of
+the two levels add, and we share the budget as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Level
+     - At 1.25 x virus
+     - At virus power
+   * - Top, from the bumps to the partition pins and spine cells
+     - 2.5%
+     - 2.0%
+   * - Partition, from its supply pins to its cells
+     - 0.5%
+     - 0.4%
+
+The SRAMs are modelled as accessed every cycle, 3.0 mW per 256x128 and
+1.0 mW per 64x64. The spine is the hot spot, since the broadcast and
+response buses, the clock root branches and the top queues sit under the same
+bumps. Spreading its cells must not cost the timing of the crossings.
+
+The power virus is the ``+test=power_virus`` run. Every lane is active in
+every cycle with distinct keys whose bits toggle every cycle. To hold one
+partition at the highest bank duty the design allows, lanes 0 to 3 go to the
+four banks of partition 0 and lanes 4 to 7 to the four banks of partition 1,
+one lane per bank. The in-flight window limits each lane to under one request
+a cycle (8 entries against a residency of at least 9 cycles for a single
+read),
+so no bank reaches full duty. The run prints the bank reads per cycle that it
+reached. The partition's IR run uses the power of instance ``u_part0`` under
+this workload, and the top's IR run the whole die. No IR run has been made
+yet, and no drop figure exists.
+
+Test and modes
+--------------
+
+- **Scan.** Full scan with ASAP7's SDFH flops. No scan flop has an
+  asynchronous reset, so registers reset synchronously from per-domain reset
+  synchronizers, which stay off the chains. There are 32 chains, each within
+  one clock tree and at most about 1,000 flops: 4 per partition, 15 for the
+  top's ``core_clk`` registers and one for its ``reg_clk`` registers.
+- **Shift mode.** ``test_mode`` = 1 selects ``tck`` at the roots of
+  ``core_clk`` and ``reg_clk`` and passes the resets straight through, and
+  ``scan_en`` = 1 opens every clock gate. The clock gates are ICG cells
+  behind the ``hpu_clock_gate`` wrapper, with their test enable on
+  ``scan_en``.
+- **MBIST.** The controller in the top runs March C- at core speed over the
+  16 register files directly and over the 16 banks through each partition's
+  BIST port, all in parallel, with a solid and a checkerboard background. A
+  start drains the unit, runs, clears the table and then lets ``in_ready``
+  rise again.
+- **TAP.** IEEE 1149.1 state machine, BYPASS, IDCODE and two MBIST data
+  registers. The block has no pads, so it has no boundary-scan register. The
+  TAP's state, instruction register and MBIST command bits reset
+  asynchronously on ``trst_n``, as the standard requires, and stay off the
+  chains.
+
+Crossings and resets
+--------------------
+
+The three clocks are asynchronous, and every crossing is one of these:
+
+- **Register port to core.** A four-phase request and acknowledge, each
+  passing a two-flop synchronizer (``hpu_sync2``). Address and data are held
+  stable while the request is up, and read data while the acknowledge is up.
+- **TAP to MBIST.** The same handshake for the start request. The MBIST
+  status is brought into ``tck`` as synchronized busy and done flags, and the
+  fail map is captured only while the synchronized done flag is set.
+- **Core reset state into ``reg_clk`` and ``tck``.** A flag that asserts
+  asynchronously with the core reset and is released through a two-stage
+  synchronizer, followed by two ordinary flops before any logic uses it. The
+  register port holds ``rp_ready`` low meanwhile, and once the flag is
+  through it ends a pending access and answers new ones with a defined word.
+- **Reset release.** Each reset is released through a two-stage synchronizer
+  on its own clock. The core has an early reset for ``in_ready`` and the
+  other port handshake flops, and the core logic resets one ``core_clk`` edge
+  later, so ``in_ready`` falls one cycle before the logic behind it resets.
+  The partitions get the synchronized core reset from the top, registered
+  once more.
+
+A reset of one domain alone leaves the others running. After its own reset,
+each side of a handshake starts a request only once it has seen the other
+side's acknowledge low, and answers one only once it has seen the request
+low. ``in_ready`` stays low after a core reset until the table clear is done.
+What each single reset does to traffic, table, registers and handshakes is
+given in the interface note.
+
+Verification
+------------
+
+- **Reference model.** A Python model gives the expected result of every
+  vector, the half-load build sweep and, cycle by cycle in outline, the
+  throughput against the bank queue depth and added loop registers. Its own
+  checks cover the CRC-32C check value, the home bucket, duplicate merging,
+  the full overflow area and the 16-bucket cut.
+- **Protocol models.** Two Murphi models, run by ``make model`` outside CI,
+  check the lane-to-bank protocol (issue, retry, hop, insert compare-and-set
+  and the build/probe barrier) and the bank's read-modify-write pipeline at
+  the smallest size where requests collide. What they leave out is recorded
+  with them.
+- **Testbench.** One self-checking testbench of ``hpu`` tests the partitions
+  in place. Its runs are ``+test=throughput``, ``latency``, ``power_virus``,
+  ``functional``, ``chains``, ``core_reset``, ``reg_reset``, ``tap``,
+  ``mbist``, ``build_probe`` and ``review``. Each ends with ``BENCH PASS`` or
+  prints ``BENCH FAIL``.
+
+So far the reference model's build sweep and throughput model have run. No
+testbench run, synthesis, placement, clock tree or IR run has been made, and
+every figure above that is not from the model is a derived estimate.
