@@ -1,0 +1,85 @@
+// Two-port 64x64 queue memory with its BIST multiplexer and compare.
+module hpu_queue_rf (
+  input  logic        clk,
+  input  logic        write_enable,
+  input  logic [5:0]  write_addr,
+  input  logic [63:0] write_data,
+  input  logic        read_enable,
+  input  logic [5:0]  read_addr,
+  output logic [63:0] read_data,
+  input  logic        bist_en,
+  input  logic        bist_write,
+  input  logic        bist_read,
+  input  logic [5:0]  bist_addr,
+  input  logic [1:0]  bist_data,
+  output logic        bist_fail
+);
+
+  localparam int SEGMENTS = 4;
+  localparam int SEGMENT_BITS = 64 / SEGMENTS;
+
+  logic        macro_write;
+  logic [5:0]  macro_write_addr;
+  logic [63:0] macro_write_data;
+  logic        macro_read;
+  logic [5:0]  macro_read_addr;
+  logic [63:0] bist_word;
+
+  logic                compare_valid;   // read data of a BIST read is at the macro output
+  logic [1:0]          compare_data;
+  logic [63:0]         expected_word;
+  logic [SEGMENTS-1:0] segment_mismatch;
+
+  // BIST MULTIPLEXER
+  assign bist_word = {32{bist_data[0] ^ bist_data[1], bist_data[0]}};
+
+  assign macro_write      = bist_en ? bist_write : write_enable;
+  assign macro_write_addr = bist_en ? bist_addr  : write_addr;
+  assign macro_write_data = bist_en ? bist_word  : write_data;
+  assign macro_read       = bist_en ? bist_read  : read_enable;
+  assign macro_read_addr  = bist_en ? bist_addr  : read_addr;
+
+  // MACRO
+  fakeregfile_64x64 u_macro (
+    .wclk      (clk),
+    .wen_in    (macro_write),
+    .waddr_in  (macro_write_addr),
+    .wdata_in  (macro_write_data),
+    .wmask_in  ({64{1'b1}}),
+    .rclk      (clk),
+    .ren_in    (macro_read),
+    .raddr_in  (macro_read_addr),
+    .rdata_out (read_data)
+  );
+
+  // COMPARE PIPELINE
+  assign expected_word = {32{compare_data[0] ^ compare_data[1], compare_data[0]}};
+
+  always_ff @(posedge clk) begin
+    if (!bist_en) begin
+      compare_valid <= 1'b0;
+    end else begin
+      compare_valid <= bist_read;
+    end
+    compare_data <= bist_data;
+  end
+
+  // Segment compares are registered before the sticky flag, so the wide
+  // reduction does not sit behind the macro's clock-to-output time.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SEGMENTS; s++) begin
+      segment_mismatch[s] <= compare_valid
+                             && (read_data[s*SEGMENT_BITS +: SEGMENT_BITS]
+                                 != expected_word[s*SEGMENT_BITS +: SEGMENT_BITS]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!bist_en) begin
+      bist_fail <= 1'b0;
+    end else if (|segment_mismatch) begin
+      bist_fail <= 1'b1;
+    end
+  end
+
+endmodule
