@@ -1,0 +1,76 @@
+include = "signoff/hpu_part.limits.toml"
+design = "designs/hpu_part.json"
+
+[files]
+synth = "build/hpu_part/synth.v"
+def = "build/hpu_part/final/hpu_part.def"
+gds = "build/hpu_part/final/hpu_part.gds"
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/hpu_part_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hpu_part_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/hpu_part_mbist.sdc"]
+
+# PORTS
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "bc_*"
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "rsp_*"
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "core_rst_n"
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "part_id"
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "clear_*"
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "mbist_*"
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into four chains after the floorplan"
