@@ -1,0 +1,40 @@
+# PIN GROUPS
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die_width  [expr {double([[$block getDieArea] dx]) / $dbu}]
+set south_boxes {}
+set north_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "hpu_part"} { continue }
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MX" || [$inst getOrient] eq "R180"} {
+    lappend south_boxes $box
+  } else {
+    lappend north_boxes $box
+  }
+}
+set spine_bottom [expr {double([[lindex $south_boxes 0] yMax]) / $dbu}]
+set spine_top    [expr {double([[lindex $north_boxes 0] yMin]) / $dbu}]
+set channel_west [expr {double(min([[lindex $south_boxes 0] xMax], [[lindex $south_boxes 1] xMax])) / $dbu}]
+set channel_east [expr {double(max([[lindex $south_boxes 0] xMin], [[lindex $south_boxes 1] xMin])) / $dbu}]
+set south_ports {}
+foreach port [get_ports *] {
+  set name [get_property $port name]
+  if {![string match in_* $name] && ![string match out_* $name] && $name ne "core_clk"} {
+    lappend south_ports $name
+  }
+}
+
+# PIN PLACEMENT
+# Keys enter at the west end of the spine and results leave at its east
+# end. Register, test and reset pins sit on the south edge at the mouth of
+# the SW-SE channel, and the core clock at the southwest corner.
+set spine_range [expr {$spine_bottom + 1.0}]-[expr {$spine_top - 1.0}]
+set mouth [expr {($channel_west + $channel_east) / 2}]
+clear_io_pin_constraints
+set_io_pin_constraint -pin_names [get_ports in_*] -region left:$spine_range
+set_io_pin_constraint -pin_names [get_ports out_*] -region right:$spine_range
+set_io_pin_constraint -pin_names $south_ports \
+  -region bottom:[expr {$mouth - $south_pin_reach}]-[expr {$mouth + $south_pin_reach}]
+place_pin -pin_name core_clk -layer M5 -location [list $clock_pin_x 0] -pin_size {0.048 0.5} -force_to_die_boundary
+place_pins -hor_layers $port_layers_horizontal -ver_layers $port_layers_vertical -exclude top:*

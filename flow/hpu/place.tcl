@@ -1,0 +1,83 @@
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/platform.tcl
+source $flow_dir/checks.tcl
+source $flow_dir/scan.tcl
+source $flow_dir/hpu/settings.tcl
+set out_dir $::env(BUILD_DIR)/place
+file mkdir $out_dir
+
+read_lef $::env(PART_VIEWS)/hpu_part.lef
+read_liberty $::env(PART_VIEWS)/hpu_part_$corner.lib
+read_db $::env(BUILD_DIR)/pdn/hpu.odb
+read_constraints $::env(SDC)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# TAPS
+tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# SCAN FLOPS
+# Chains stay within one clock tree: 15 on the core clock root (chains 16
+# to 30) and one on the register clock root (chain 31). The partitions own
+# chains 0 to 15. The TAP's flops on tck stay off the chains.
+set core_flops {}
+set register_flops {}
+foreach inst [plain_flops] {
+  set roots [clock_roots $inst]
+  if {[lsearch $roots core_clk] >= 0} {
+    lappend core_flops $inst
+  } elseif {[lsearch $roots reg_clk] >= 0} {
+    lappend register_flops $inst
+  }
+}
+set core_names {}
+foreach inst $core_flops { lappend core_names [$inst getName] }
+set register_names {}
+foreach inst $register_flops { lappend register_names [$inst getName] }
+scan_swap scan_en [concat $core_flops $register_flops]
+scan_enable_gates scan_en
+global_connect
+check_supply
+
+proc insts_named {names} {
+  set block [ord::get_db_block]
+  set insts {}
+  foreach name $names { lappend insts [$block findInst $name] }
+  return $insts
+}
+
+# GLOBAL PLACEMENT
+global_placement -skip_io -density $place_density
+source $flow_dir/hpu/pins.tcl
+set core_in {}
+set core_out {}
+for {set chain 16} {$chain <= 30} {incr chain} {
+  lappend core_in "scan_in\[$chain\]"
+  lappend core_out "scan_out\[$chain\]"
+}
+scan_stitch [insts_named $core_names] $core_in $core_out {_sync\.meta}
+scan_stitch [insts_named $register_names] {scan_in[31]} {scan_out[31]} {_sync\.meta}
+check_constraints
+global_placement -timing_driven -density $place_density
+
+# REPAIR AND LEGALIZATION
+# Setup repair runs here already, on ideal clocks, so that the placed
+# figures show what the logic and the wires leave rather than weak drivers.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100
+detailed_placement
+check_placement -verbose
+global_connect
+check_supply
+
+# OUTPUT
+write_db  $out_dir/hpu.odb
+write_def $out_dir/hpu.def
+file delete $out_dir/placed.def
+file link -symbolic $out_dir/placed.def hpu.def
+write_verilog $out_dir/hpu.v
+
+# REPORTS
+estimate_parasitics -placement
+source $flow_dir/report_place.tcl
