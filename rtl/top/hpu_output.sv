@@ -1,0 +1,245 @@
+// Completion tracking, reorder queue read, fan-back of merged lanes and the output skid buffer.
+module hpu_output (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             early_rst_n,      // port handshake reset, one edge ahead of rst_n
+  input  logic             scan_en,
+
+  // VECTOR FLAGS
+  input  logic             vector_write,
+  input  logic [6:0]       write_pointer,
+  input  logic [63:0][7:0] vector_active,
+  input  logic [63:0][7:0] vector_merged,
+  input  logic [63:0]      vector_build,
+  input  logic             vectors_empty,
+  input  logic             in_ready,
+
+  // LANES
+  input  logic [7:0]       lane_write_enable,
+  input  logic [47:0]      lane_write_addr,
+  input  logic [55:0]      lane_pointer,
+  output logic [6:0]       complete_pointer,
+  output logic [6:0]       read_pointer,
+
+  // REORDER QUEUE READ
+  output logic             reorder_read_enable,
+  output logic [5:0]       reorder_read_addr,
+  input  logic [511:0]     reorder_read_data,
+
+  // OUTPUT PORT
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic             out_build,
+  output logic [7:0]       out_mask,
+  output logic [7:0]       out_hit,
+  output logic [255:0]     out_probe_row,
+  output logic [191:0]     out_build_row,
+
+  // STATUS
+  output logic             unit_idle,
+  output logic             event_vector
+);
+
+  localparam int RESULT_BITS = 1 + 8 + 8 + 256 + 192;
+
+  logic [63:0][7:0] written;
+  logic [63:0]      vector_done;
+  logic             lanes_passed;
+  logic             complete_advance;
+  logic             read_fire;
+
+  logic             read_valid;       // reorder queue data is at the macro outputs
+  logic [7:0]       read_mask;
+  logic [7:0]       read_merged;
+  logic             read_build;
+  logic [RESULT_BITS-1:0] read_result;
+
+  logic             ready_q;
+  logic             shown_valid;
+  logic             taken;
+  logic             show;             // slot on the port this cycle
+  logic             head;             // slot of the oldest word
+  logic             head_after;
+  logic [1:0]       slot_valid;
+  logic [1:0]       valid_after;
+  logic             target;           // slot that takes the read data
+  logic             push;
+  logic [RESULT_BITS-1:0] slot_result [2];
+
+  // WRITTEN LANES
+  // Each lane writes one vector a cycle at most. The bits of a vector are
+  // cleared when its index is handed out again.
+  always_ff @(posedge clk) begin
+    for (int v = 0; v < 64; v++) begin
+      for (int l = 0; l < 8; l++) begin
+        if (vector_write && (write_pointer[5:0] == 6'(v))) begin
+          written[v][l] <= 1'b0;
+        end else if (lane_write_enable[l] && (lane_write_addr[6*l +: 6] == 6'(v))) begin
+          written[v][l] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int v = 0; v < 64; v++) begin
+      vector_done[v] = &(written[v] | ~vector_active[v]);
+    end
+  end
+
+  // COMPLETION
+  // A vector completes once all its active lanes are written and every lane
+  // has moved past it, so a lane pointer never falls behind a freed index.
+  always_comb begin
+    lanes_passed = 1'b1;
+    for (int l = 0; l < 8; l++) begin
+      if (lane_pointer[7*l +: 7] == complete_pointer) begin
+        lanes_passed = 1'b0;
+      end
+    end
+  end
+
+  assign complete_advance = (complete_pointer != write_pointer)
+                            && vector_done[complete_pointer[5:0]] && lanes_passed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      complete_pointer <= 7'd0;
+    end else if (complete_advance) begin
+      complete_pointer <= complete_pointer + 7'd1;
+    end
+  end
+
+  // SKID BUFFER
+  // out_ready goes to ready_q only. A word shown in the last cycle and taken
+  // at the last edge is known from ready_q, and the port then shows the
+  // other slot, so the data ports sit behind one 2:1 multiplexer.
+  // The handshake flops take the early reset, so out_valid is low from the
+  // first edge of a core reset on.
+  always_ff @(posedge clk) begin
+    if (!early_rst_n) begin
+      ready_q     <= 1'b0;
+      shown_valid <= 1'b0;
+    end else begin
+      ready_q     <= out_ready;
+      shown_valid <= out_valid;
+    end
+  end
+
+  assign taken = ready_q && shown_valid;
+  assign show  = head ^ taken;
+
+  assign out_valid = slot_valid[show];
+  assign {out_build, out_mask, out_hit, out_probe_row, out_build_row} = slot_result[show];
+
+  // REORDER READ
+  // The macro read data holds while read_enable is low, so it serves as the
+  // pipeline register between the read and the skid buffer.
+  assign push      = read_valid && !(&valid_after);
+  assign read_fire = ((read_pointer != complete_pointer) || complete_advance)
+                     && (!read_valid || push);
+
+  assign reorder_read_enable = read_fire;
+  assign reorder_read_addr   = read_pointer[5:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pointer <= 7'd0;
+      read_valid   <= 1'b0;
+    end else begin
+      read_pointer <= read_pointer + {6'd0, read_fire};
+      read_valid   <= read_fire || (read_valid && !push);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_fire) begin
+      read_mask   <= vector_active[read_pointer[5:0]];
+      read_merged <= vector_merged[read_pointer[5:0]];
+      read_build  <= vector_build[read_pointer[5:0]];
+    end
+  end
+
+  // FAN-BACK
+  // A merged lane holds its source lane in the build row field and takes the
+  // source's hit and build row. Inactive lanes report zero.
+  always_comb begin
+    logic [56:0]  own_word;           // bits 63:57 of the word are spare
+    logic [24:0]  answer;             // {hit, build row} of the lane or its source
+    logic [2:0]   source;
+    logic [7:0]   hit;
+    logic [255:0] probe_row;
+    logic [191:0] build_row;
+
+    for (int j = 0; j < 8; j++) begin
+      own_word = reorder_read_data[64*j +: 57];
+      source   = read_merged[j] ? own_word[34:32] : 3'(j);
+      answer   = own_word[56:32];
+      for (int i = 0; i < j; i++) begin
+        if (source == 3'(i)) begin
+          answer = reorder_read_data[64*i + 32 +: 25];
+        end
+      end
+      hit[j]                = read_mask[j] && answer[24];
+      build_row[24*j +: 24] = read_mask[j] ? answer[23:0] : 24'd0;
+      probe_row[32*j +: 32] = read_mask[j] ? own_word[31:0] : 32'd0;
+    end
+    read_result = {read_build, read_mask, hit, probe_row, build_row};
+  end
+
+  // SKID SLOTS
+  // The two slots form a ring. A taken word leaves the head slot, and the
+  // read data fills the first free slot behind the head.
+  always_comb begin
+    valid_after       = slot_valid;
+    valid_after[head] = slot_valid[head] && !taken;
+    head_after        = head ^ taken;
+    target            = valid_after[head_after] ? !head_after : head_after;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!early_rst_n) begin
+      head       <= 1'b0;
+      slot_valid <= 2'b00;
+    end else begin
+      head <= head_after;
+      for (int i = 0; i < 2; i++) begin
+        slot_valid[i] <= valid_after[i] || (push && (target == 1'(i)));
+      end
+    end
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_slot
+    logic                   slot_clk;
+    logic [RESULT_BITS-1:0] result;
+
+    hpu_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (push && (target == 1'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      result <= read_result;
+    end
+
+    assign slot_result[i] = result;
+  end
+
+  // STATUS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unit_idle    <= 1'b0;
+      event_vector <= 1'b0;
+    end else begin
+      unit_idle    <= vectors_empty && !in_ready && !read_valid && !(|slot_valid);
+      event_vector <= taken;
+    end
+  end
+
+  // A taken word was in the head slot.
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   taken |-> slot_valid[head]);
+
+endmodule
