@@ -1,6 +1,6 @@
 lassign $argv level netlist sources workdir
-set flavours {RVT LVT}
-if {[info exists ::env(SYNTH_VT)]} { set flavours $::env(SYNTH_VT) }
+# Repair in the layout may use any flavour, so every one is read.
+set flavours {RVT LVT SLVT}
 set threads 4
 if {[info exists ::env(TOOL_THREADS)]} { set threads $::env(TOOL_THREADS) }
 set clocks {core_clk}
@@ -54,6 +54,7 @@ puts $job "coarse_cells: true"
 puts $job "clock: \[[join $clocks {, }]\]"
 puts $job "control_rule: off"
 puts $job "constants: {scan_en: 0}"
+puts $job "ignored_cells: \[TAPCELL_ASAP7_75t_R, TAPCELL_ASAP7_75t_L, TAPCELL_ASAP7_75t_SL\]"
 if {[file isdirectory $work/in/hints]} {
     puts $job "hints: \['in/hints'\]"
 }

@@ -67,6 +67,8 @@ set_register_policy keep
 set_keep_registers
 # The CRC-32C is written bit-serially, so its XOR network is rebuilt as balanced trees.
 set_design_rules -same_polarity -rebuild parities
+# Reset gates where a register would otherwise keep an unknown value through reset in a
+# four-state simulation of the netlist.
 set_reset_gates -where_needed
 set_clock_gating -cells ICGx1_ASAP7_75t_$first -min_bits 4
 
@@ -80,13 +82,13 @@ set_clock_latency 0 [all_clocks]
 set_clock_gating_check -setup 60
 
 # The clock multiplexers and clock gates of the RTL are instances that must stay as written.
-set placed {}
+set instantiated {}
 foreach cell {INVx2_ASAP7_75t_R AO22x2_ASAP7_75t_R ICGx1_ASAP7_75t_R} {
     foreach instance [get_cells -quiet -hierarchical -filter "ref_name == $cell"] {
-        lappend placed $instance
+        lappend instantiated $instance
     }
 }
-if {[llength $placed]} { set_dont_touch $placed }
+if {[llength $instantiated]} { set_dont_touch $instantiated }
 
 # SYNTHESIS
 file mkdir $outdir
