@@ -1,3 +1,4 @@
+# MODE SETTINGS
 set core_port_clock core_clk
 set register_port_clock reg_clk
 set scan_budget 200

@@ -1,3 +1,4 @@
+# MODE SETTINGS
 set port_clock core_clk
 set scan_budget 600
 

@@ -1,3 +1,4 @@
+# MODE SETTINGS
 set port_clock tck
 
 # The top's scan ports take 4.0 ns of the test clock, and the wire from there to this partition

@@ -1,3 +1,4 @@
+# MODE SETTINGS
 set core_port_clock tck
 set register_port_clock tck
 set scan_budget 4000

@@ -133,6 +133,10 @@ scheme = "qualified"
 from = ["u_mbist.fail_map"]
 reason = "stable while the done flag is set, and captured by the TAP only behind the synchronized done flag"
 
+# POWER
+[power]
+workload = "test=power_virus"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

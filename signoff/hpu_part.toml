@@ -68,6 +68,10 @@ modes = ["shift"]
 input_ns = [0.0, 6.0]
 output_ns = [0.0, 6.0]
 
+# POWER
+[power]
+workload = "test=power_virus"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
