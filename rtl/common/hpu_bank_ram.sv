@@ -24,8 +24,8 @@ module hpu_bank_ram (
   logic [127:0] bist_word;
 
   logic                compare_valid;   // read data of a BIST read is at the macro output
-  logic [1:0]          compare_data;
-  logic [127:0]        expected_word;
+  logic [SEGMENTS-1:0] expected_even;   // pattern of the even bits, one copy a segment
+  logic [SEGMENTS-1:0] expected_odd;    // pattern of the odd bits, one copy a segment
   logic [SEGMENTS-1:0] segment_mismatch;
 
   // BIST MULTIPLEXER
@@ -47,15 +47,16 @@ module hpu_bank_ram (
   );
 
   // COMPARE PIPELINE
-  assign expected_word = {64{compare_data[0] ^ compare_data[1], compare_data[0]}};
-
+  // The expected pattern is registered once for every segment, so no
+  // pattern flop drives more than one segment of the compare.
   always_ff @(posedge clk) begin
     if (!bist_en) begin
       compare_valid <= 1'b0;
     end else begin
       compare_valid <= bist_read && !bist_write;
     end
-    compare_data <= bist_data;
+    expected_even <= {SEGMENTS{bist_data[0]}};
+    expected_odd  <= {SEGMENTS{bist_data[0] ^ bist_data[1]}};
   end
 
   // Segment compares are registered before the sticky flag, so the wide
@@ -64,7 +65,7 @@ module hpu_bank_ram (
     for (int s = 0; s < SEGMENTS; s++) begin
       segment_mismatch[s] <= compare_valid
                              && (read_data[s*SEGMENT_BITS +: SEGMENT_BITS]
-                                 != expected_word[s*SEGMENT_BITS +: SEGMENT_BITS]);
+                                 != {(SEGMENT_BITS / 2){expected_odd[s], expected_even[s]}});
     end
   end
 

@@ -64,8 +64,6 @@ module hpu_bank #(
   logic       first_valid;
   logic       second_valid;
   logic [7:0] first_row;
-  request_t   first_request;
-  request_t   second_request;
 
   hpu_bank_arbiter u_arbiter (
     .clk          (clk),
@@ -74,11 +72,15 @@ module hpu_bank #(
     .lane_row     (lane_bucket_row),
     .first_grant  (first_grant),
     .second_grant (second_grant),
+    .second_valid (second_valid),
     .first_row    (first_row)
   );
 
-  assign first_valid  = |first_grant;
-  assign second_valid = |second_grant;
+  assign first_valid = |request;
+
+  // WINNERS' REQUESTS
+  request_t first_request;
+  request_t second_request;
 
   always_comb begin
     first_request  = '0;
@@ -99,29 +101,28 @@ module hpu_bank #(
   end
 
   // REQUEST QUEUE
-  logic                        queue_push_first;
-  logic                        queue_push_second;
-  request_t                    queue_push_first_data;
   logic                        queue_pop;
   request_t                    queue_head;
   logic [QUEUE_COUNT_BITS-1:0] queue_count;
   logic                        queue_empty;
+  logic                        first_enqueue;
+  logic                        second_enqueue;
 
   hpu_bank_queue #(
     .DEPTH (QUEUE_DEPTH),
     .WIDTH ($bits(request_t))
   ) u_queue (
-    .clk               (clk),
-    .reset             (reset),
-    .scan_en           (scan_en),
-    .push_first        (queue_push_first),
-    .push_first_data   (queue_push_first_data),
-    .push_second       (queue_push_second),
-    .push_second_data  (second_request),
-    .pop               (queue_pop),
-    .head              (queue_head),
-    .count             (queue_count),
-    .empty             (queue_empty)
+    .clk         (clk),
+    .reset       (reset),
+    .scan_en     (scan_en),
+    .push_first  (first_enqueue),
+    .first_data  (first_request),
+    .push_second (second_enqueue),
+    .second_data (second_request),
+    .pop         (queue_pop),
+    .head        (queue_head),
+    .count       (queue_count),
+    .empty       (queue_empty)
   );
 
   // LAUNCH
@@ -148,17 +149,11 @@ module hpu_bank #(
   // The second winner always fits behind a bypass, because the queue is
   // empty then.
   logic [31:0] queue_room;
-  logic        first_enqueue;
-  logic        second_enqueue;
   logic [7:0]  accepted;
 
   assign queue_room     = QUEUE_DEPTH - 32'(queue_count) + 32'(queue_pop);
   assign first_enqueue  = !blocked && !bypass && first_valid && queue_room >= 1;
   assign second_enqueue = !blocked && second_valid && (bypass ? queue_room >= 1 : queue_room >= 2);
-
-  assign queue_push_first      = first_enqueue || second_enqueue;
-  assign queue_push_first_data = first_enqueue ? first_request : second_request;
-  assign queue_push_second     = first_enqueue && second_enqueue;
 
   assign accepted = (first_grant & {8{bypass || first_enqueue}})
                   | (second_grant & {8{second_enqueue}});
@@ -327,21 +322,27 @@ module hpu_bank #(
 
   // ASSERTIONS
   property bank_port_free_p;
-    @(posedge clk) disable iff (reset) launch_read |-> !write_valid && !clear_active;
+    @(posedge clk) disable iff (reset !== 1'b0) launch_read |-> !write_valid && !clear_active;
   endproperty
 
   property result_pop_valid_p;
-    @(posedge clk) disable iff (reset) result_pop |-> result_valid;
+    @(posedge clk) disable iff (reset !== 1'b0) result_pop |-> result_valid;
   endproperty
 
   property fill_count_range_p;
-    @(posedge clk) disable iff (reset) fill_count <= 7'd64;
+    @(posedge clk) disable iff (reset !== 1'b0) fill_count <= 7'd64;
   endproperty
 
   property single_winner_lane_p;
-    @(posedge clk) disable iff (reset) (first_grant & second_grant) == '0;
+    @(posedge clk) disable iff (reset !== 1'b0) (first_grant & second_grant) == '0;
   endproperty
 
+  property first_valid_p;
+    @(posedge clk) disable iff (reset !== 1'b0) first_valid == (first_grant != '0);
+  endproperty
+
+  assert property (first_valid_p)
+    else $error("bank %0d: request flag and first grant disagree", BANK);
   assert property (bank_port_free_p)
     else $error("bank %0d: read launched while the SRAM port is taken", BANK);
   assert property (result_pop_valid_p)

@@ -6,35 +6,65 @@ module hpu_bank_arbiter (
   input  logic [7:0][7:0] lane_row,
   output logic [7:0]      first_grant,
   output logic [7:0]      second_grant,
+  output logic            second_valid,        // two or more requests, so a second winner
   output logic [7:0]      first_row
 );
 
-  logic [7:0] priority_mask;                   // lanes at or above the rotation point
+  logic [7:0] last_grant;                      // one-hot, last winner of the previous round
+  logic [7:0] priority_mask;                   // lanes after the last winner
 
-  // The grant of each lane is one wide term over the other requests, which
-  // keeps it a few gates deep at any rotation point.
-  function automatic logic [7:0] first_in_rotation(input logic [7:0] candidates,
-                                                   input logic [7:0] mask);
-    logic [7:0] masked;
-    logic [7:0] grant;
+  // ROTATION POINT
+  // The mask is rebuilt from the last winner every cycle, beside the
+  // requests, so the grants reach the rotation register through a single
+  // select.
+  always_comb begin
+    logic seen;
 
-    masked = candidates & mask;
+    seen = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      priority_mask[i] = seen;
+      seen = seen || last_grant[i];
+    end
+  end
+
+  // LANES AHEAD IN ROTATION ORDER
+  // Lane j is served ahead of lane l when both lie on the same side of the
+  // rotation point and j < l, or when only j lies after the last winner.
+  logic [7:0][7:0] ahead;
+
+  always_comb begin
     for (int l = 0; l < 8; l++) begin
-      logic [7:0] below;
-
-      below = 8'((1 << l) - 1);
-      if (mask[l]) begin
-        grant[l] = candidates[l] && (masked & below) == '0;
-      end else begin
-        grant[l] = candidates[l] && masked == '0 && (candidates & below) == '0;
+      for (int j = 0; j < 8; j++) begin
+        if (j < l) begin
+          ahead[l][j] = !priority_mask[l] || priority_mask[j];
+        end else if (j > l) begin
+          ahead[l][j] = !priority_mask[l] && priority_mask[j];
+        end else begin
+          ahead[l][j] = 1'b0;
+        end
       end
     end
-    return grant;
-  endfunction
+  end
 
   // WINNERS
-  assign first_grant  = first_in_rotation(request, priority_mask);
-  assign second_grant = first_in_rotation(request & ~first_grant, priority_mask);
+  // The first winner has no request ahead of it and the second exactly one,
+  // so neither grant waits for the other.
+  always_comb begin
+    for (int l = 0; l < 8; l++) begin
+      logic [7:0] earlier;
+      logic       several;
+
+      earlier = request & ahead[l];
+      several = 1'b0;
+      for (int j = 0; j < 8; j++) begin
+        for (int k = j + 1; k < 8; k++) begin
+          several |= earlier[j] && earlier[k];
+        end
+      end
+      first_grant[l]  = request[l] && earlier == '0;
+      second_grant[l] = request[l] && earlier != '0 && !several;
+    end
+  end
 
   // ROW OF THE FIRST WINNER
   // A priority tree over the rows in rotation order gives the SRAM address
@@ -61,38 +91,44 @@ module hpu_bank_arbiter (
   end
 
   // ROTATION
-  logic [7:0] last_grant;
-  logic [7:0] after_last;
-
-  assign last_grant = (|second_grant) ? second_grant : first_grant;
-
+  // The request count is taken beside the grants, and with a second winner
+  // that one comes last.
   always_comb begin
-    logic seen;
-
-    seen = 1'b0;
-    for (int i = 0; i < 8; i++) begin
-      after_last[i] = seen;
-      seen = seen || last_grant[i];
+    second_valid = 1'b0;
+    for (int j = 0; j < 8; j++) begin
+      for (int k = j + 1; k < 8; k++) begin
+        second_valid |= request[j] && request[k];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      priority_mask <= '1;
+      last_grant <= '0;
     end else if (|request) begin
-      priority_mask <= after_last;
+      last_grant <= second_valid ? second_grant : first_grant;
     end
   end
 
   // ASSERTIONS
   property first_row_matches_p;
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset !== 1'b0)
       (|first_grant) |-> first_row == (lane_row[0] & {8{first_grant[0]}} | lane_row[1] & {8{first_grant[1]}}
                                      | lane_row[2] & {8{first_grant[2]}} | lane_row[3] & {8{first_grant[3]}}
                                      | lane_row[4] & {8{first_grant[4]}} | lane_row[5] & {8{first_grant[5]}}
                                      | lane_row[6] & {8{first_grant[6]}} | lane_row[7] & {8{first_grant[7]}});
   endproperty
 
+  property last_grant_one_hot_p;
+    @(posedge clk) disable iff (reset !== 1'b0) $onehot0(last_grant);
+  endproperty
+
+  property second_valid_p;
+    @(posedge clk) disable iff (reset !== 1'b0) second_valid == (second_grant != '0);
+  endproperty
+
   assert property (first_row_matches_p) else $error("row tree and grant disagree");
+  assert property (last_grant_one_hot_p) else $error("more than one last winner");
+  assert property (second_valid_p) else $error("request count and second grant disagree");
 
 endmodule

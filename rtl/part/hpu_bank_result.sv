@@ -67,11 +67,11 @@ module hpu_bank_result #(
 
   // ASSERTIONS
   property no_overflow_p;
-    @(posedge clk) disable iff (reset) push && occupied[DEPTH-1] |-> pop;
+    @(posedge clk) disable iff (reset !== 1'b0) push && occupied[DEPTH-1] |-> pop;
   endproperty
 
   property no_underflow_p;
-    @(posedge clk) disable iff (reset) pop |-> occupied[0];
+    @(posedge clk) disable iff (reset !== 1'b0) pop |-> occupied[0];
   endproperty
 
   assert property (no_overflow_p) else $error("result queue overflow");

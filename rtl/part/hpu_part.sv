@@ -37,12 +37,16 @@ module hpu_part #(
   localparam int LANES = 8;
   localparam int BANKS = 4;
 
-  logic reset;
-
-  assign reset = !core_rst_n;
-
   // PORT REGISTERS
+  // The core reset is taken into one flop, which resets the partition one
+  // cycle late. Its raw value reaches only flops at the ports, the request
+  // valid and control captures, rsp_valid and clear_busy, which keep the
+  // port behaviour of an unregistered reset. The flop holds the active-low
+  // level, so a simulation that starts its registers at 0 starts in reset.
+  logic                   reset_n_q;
+  logic                   reset;
   logic [1:0]             part_id_q;
+  logic [3:0]             part_select;         // part_id one-hot, static
   logic [LANES-1:0]       valid_q;
   logic [LANES-1:0][1:0]  op_q;
   logic [LANES-1:0][2:0]  entry_q;
@@ -57,11 +61,13 @@ module hpu_part #(
   logic [1:0]             mbist_data_q;
 
   always_ff @(posedge core_clk) begin
-    part_id_q <= part_id;
+    reset_n_q   <= core_rst_n;
+    part_id_q   <= part_id;
+    part_select <= 4'(1) << part_id_q;
   end
 
   always_ff @(posedge core_clk) begin
-    if (reset) begin
+    if (!core_rst_n) begin
       valid_q       <= '0;
       clear_start_q <= 1'b0;
       mbist_en_q    <= 1'b0;
@@ -75,6 +81,8 @@ module hpu_part #(
       mbist_read_q  <= mbist_read;
     end
   end
+
+  assign reset = !reset_n_q;
 
   always_ff @(posedge core_clk) begin
     mbist_addr_q <= mbist_addr;
@@ -112,41 +120,57 @@ module hpu_part #(
   end
 
   // LANE SELECT
+  // The partition and bank fields are decoded side by side, and the
+  // partition match is a lookup in the registered one-hot part_id.
   logic [BANKS-1:0][LANES-1:0] bank_request;
   logic [LANES-1:0]            lane_insert;
   logic [LANES-1:0][7:0]       lane_bucket_row;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
+      logic       lane_in_part;
+      logic [3:0] lane_bank;
+
+      lane_in_part       = valid_q[l] && part_select[bucket_q[l][11:10]];
+      lane_bank          = 4'(1) << bucket_q[l][9:8];
       lane_insert[l]     = op_q[l] == 2'd1;
       lane_bucket_row[l] = bucket_q[l][7:0];
       for (int b = 0; b < BANKS; b++) begin
-        bank_request[b][l] = valid_q[l]
-                             && bucket_q[l][11:10] == part_id_q
-                             && bucket_q[l][9:8] == 2'(b);
+        bank_request[b][l] = lane_in_part && lane_bank[b];
       end
     end
   end
 
   // TABLE CLEAR
   // The clear also runs from reset, and clear_busy stays high until the
-  // table is known to be empty.
+  // table is known to be empty. The banks write row 0 in every reset cycle,
+  // so the post-reset clear goes on at row 1 and ends in the same cycle as
+  // it would with an unregistered reset.
   logic       clear_active;
+  logic       clear_active_next;
   logic [7:0] clear_row;
+  logic [7:0] clear_address;
   logic       blocked;
 
+  assign clear_active_next = reset || clear_start_q || (clear_active && clear_row != 8'd255);
+
   always_ff @(posedge core_clk) begin
-    if (reset || clear_start_q) begin
-      clear_active <= 1'b1;
-      clear_row    <= '0;
+    clear_active <= clear_active_next;
+    if (reset) begin
+      clear_row <= {7'd0, clear_active && !mbist_en_q};
+    end else if (clear_start_q) begin
+      clear_row <= '0;
     end else if (clear_active) begin
-      clear_active <= clear_row != 8'd255;
-      clear_row    <= clear_row + 8'd1;
+      clear_row <= clear_row + 8'd1;
     end
   end
 
-  assign clear_busy = clear_active;
-  assign blocked    = clear_active || clear_start_q || mbist_en_q;
+  always_ff @(posedge core_clk) begin
+    clear_busy <= !core_rst_n || clear_active_next;
+  end
+
+  assign clear_address = reset ? 8'd0 : clear_row;
+  assign blocked       = clear_active || clear_start_q || mbist_en_q;
 
   // BANKS
   logic [BANKS-1:0][LANES-1:0] bank_reject;
@@ -176,7 +200,7 @@ module hpu_part #(
       .reject          (bank_reject[b]),
       .blocked         (blocked),
       .clear_active    (clear_active),
-      .clear_row       (clear_row),
+      .clear_row       (clear_address),
       .result_valid    (result_valid[b]),
       .result_lane     (result_lane[b]),
       .result_entry    (result_entry[b]),
@@ -206,6 +230,7 @@ module hpu_part #(
   hpu_part_steer u_steer (
     .clk           (core_clk),
     .reset         (reset),
+    .port_reset    (!core_rst_n),
     .result_valid  (result_valid),
     .result_lane   (result_lane),
     .result_entry  (result_entry),
@@ -225,12 +250,18 @@ module hpu_part #(
     mbist_fail <= bist_fail;
   end
 
-  // PARAMETER RANGE
+  // ASSERTIONS
+  // Checks stay off while the reset flop is high or still unknown.
   property queue_depth_range_p;
-    @(posedge core_clk) BANK_QUEUE_DEPTH >= 2 && BANK_QUEUE_DEPTH <= 8;
+    @(posedge core_clk) disable iff (reset !== 1'b0) BANK_QUEUE_DEPTH >= 2 && BANK_QUEUE_DEPTH <= 8;
+  endproperty
+
+  property clear_busy_follows_clear_p;
+    @(posedge core_clk) disable iff (reset !== 1'b0) clear_busy == clear_active;
   endproperty
 
   assert property (queue_depth_range_p) else $error("BANK_QUEUE_DEPTH must lie in 2 to 8");
+  assert property (clear_busy_follows_clear_p) else $error("clear_busy and the clear state disagree");
 
   // SCAN
   // Chains are stitched into the netlist. The RTL leaves them open.

@@ -2,6 +2,7 @@
 module hpu_part_steer (
   input  logic              clk,
   input  logic              reset,
+  input  logic              port_reset,          // unregistered partition reset, for rsp_valid only
 
   input  logic [3:0]        result_valid,
   input  logic [3:0][7:0]   result_lane,         // one-hot
@@ -119,7 +120,7 @@ module hpu_part_steer (
 
   // RESPONSE REGISTERS
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (port_reset) begin
       rsp_valid <= '0;
     end else begin
       rsp_valid <= lane_valid;
@@ -136,24 +137,24 @@ module hpu_part_steer (
 
   // ASSERTIONS
   property retry_flag_free_p;
-    @(posedge clk) disable iff (reset) (retry_pending & retry_set) == '0;
+    @(posedge clk) disable iff (reset !== 1'b0) (retry_pending & retry_set) == '0;
   endproperty
 
   property one_answer_per_lane_p;
-    @(posedge clk) disable iff (reset) $onehot0(source_grant[0]) && $onehot0(source_grant[1])
-                                    && $onehot0(source_grant[2]) && $onehot0(source_grant[3])
-                                    && $onehot0(source_grant[4]) && $onehot0(source_grant[5])
-                                    && $onehot0(source_grant[6]) && $onehot0(source_grant[7]);
+    @(posedge clk) disable iff (reset !== 1'b0)
+      $onehot0(source_grant[0]) && $onehot0(source_grant[1]) && $onehot0(source_grant[2])
+      && $onehot0(source_grant[3]) && $onehot0(source_grant[4]) && $onehot0(source_grant[5])
+      && $onehot0(source_grant[6]) && $onehot0(source_grant[7]);
   endproperty
 
   property retry_any_p;
-    @(posedge clk) disable iff (reset) retry_any == {|retry_pending[7], |retry_pending[6], |retry_pending[5],
-                                                     |retry_pending[4], |retry_pending[3], |retry_pending[2],
-                                                     |retry_pending[1], |retry_pending[0]};
+    @(posedge clk) disable iff (reset !== 1'b0)
+      retry_any == {|retry_pending[7], |retry_pending[6], |retry_pending[5], |retry_pending[4],
+                    |retry_pending[3], |retry_pending[2], |retry_pending[1], |retry_pending[0]};
   endproperty
 
   property result_taken_once_p;
-    @(posedge clk) disable iff (reset) (result_pop & ~result_valid) == '0;
+    @(posedge clk) disable iff (reset !== 1'b0) (result_pop & ~result_valid) == '0;
   endproperty
 
   assert property (retry_flag_free_p)
