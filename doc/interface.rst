@@ -693,7 +693,7 @@ Statuses 6 and 7 are not used.
   can leave in any order, and four partitions can answer one lane in one
   cycle.
 - Each bank has a request queue of ``BANK_QUEUE_DEPTH`` entries (2 to 8,
-  default 4) that takes up to two requests a cycle with rotating lane
+  default 8) that takes up to two requests a cycle with rotating lane
   priority. A request that finds no room is answered ``RETRY``.
 - Each bank serves its queue in order, and each request is one
   read-modify-write of one bucket. A request sees every write of the requests

@@ -36,7 +36,7 @@ and both keys of a bucket are compared in one read.
      - ``func``, ``shift`` (every register on ``tck``), ``mbist`` (memory BIST
        at core speed)
    * - Sizing parameter
-     - ``BANK_QUEUE_DEPTH``, 2 to 8, planned 4
+     - ``BANK_QUEUE_DEPTH``, 2 to 8, set to 8 (see the queue depth record in runs)
 
 Table organization
 ------------------

@@ -1,6 +1,6 @@
 // Bank partition: lane select, four table banks, table clear and response steering.
 module hpu_part #(
-  parameter int BANK_QUEUE_DEPTH = 4
+  parameter int BANK_QUEUE_DEPTH = 8
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
