@@ -129,6 +129,7 @@ module hpu_mbist (
         IDLE: begin
           if (take) begin
             status_busy <= 1'b1;
+            done_flag   <= 1'b0;
             state       <= WAIT_START;
           end
         end

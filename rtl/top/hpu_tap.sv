@@ -47,6 +47,7 @@ module hpu_tap (
   logic        tdo_enable;
   logic        tdo_data;
 
+  logic        tap_reset_n;
   logic        core_reset_sync_n;
   logic [1:0]  core_reset_delay;
   logic        core_in_reset;
@@ -78,8 +79,19 @@ module hpu_tap (
     endcase
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
-    if (!trst_n) begin
+  // TAP RESET
+  // trst_n asserts at once and is released two tck edges later, so the state
+  // machine stays in Test-Logic-Reset for those edges whatever tms does and
+  // its flops never see the release close to a tck edge.
+  hpu_reset_sync u_trst_sync (
+    .clk       (tck),
+    .rst_in_n  (trst_n),
+    .test_mode (test_mode),
+    .rst_out_n (tap_reset_n)
+  );
+
+  always_ff @(posedge tck or negedge tap_reset_n) begin
+    if (!tap_reset_n) begin
       state <= TEST_LOGIC_RESET;
     end else begin
       state <= next_state;
@@ -95,8 +107,8 @@ module hpu_tap (
     end
   end
 
-  always_ff @(negedge tck or negedge trst_n) begin
-    if (!trst_n) begin
+  always_ff @(negedge tck or negedge tap_reset_n) begin
+    if (!tap_reset_n) begin
       instruction <= IR_IDCODE;
     end else if (state == TEST_LOGIC_RESET) begin
       instruction <= IR_IDCODE;
@@ -153,8 +165,8 @@ module hpu_tap (
 
   // MBIST START REQUEST
   // A start written while the previous one is still acknowledged is dropped.
-  always_ff @(negedge tck or negedge trst_n) begin
-    if (!trst_n) begin
+  always_ff @(negedge tck or negedge tap_reset_n) begin
+    if (!tap_reset_n) begin
       mbist_start_request <= 1'b0;
     end else if (state == TEST_LOGIC_RESET || core_in_reset || acknowledge_sync) begin
       mbist_start_request <= 1'b0;
@@ -166,8 +178,8 @@ module hpu_tap (
   // TDO
   // The enable resets with the state machine, so tdo is known before the
   // first tck edge.
-  always_ff @(negedge tck or negedge trst_n) begin
-    if (!trst_n) begin
+  always_ff @(negedge tck or negedge tap_reset_n) begin
+    if (!tap_reset_n) begin
       tdo_enable <= 1'b0;
     end else begin
       tdo_enable <= state == SHIFT_DR || state == SHIFT_IR;
