@@ -1,0 +1,128 @@
+Own checks: first runs
+======================
+
+The own checks of ``doc/checks.rst`` were run with ``make own-checks`` while
+the flow moved on, so the stages differ from run to run. The first runs found
+both levels placed. The last run found the partition at its final stage
+(4,835 scan flops, extracted ``hpu_part.spef``) and the top after its clock
+tree (11,054 scan flops, no netlist of its own, so one was written from the
+database, and a placement estimate of its wires). A full run of the seven
+checks takes about 3.5 minutes on two cores, most of it in the extraction
+and the two flat sessions.
+
+Results
+-------
+
+======================  =======================  ===============================  ===============================
+check                   target                   both levels placed               partition final, top cts
+======================  =======================  ===============================  ===============================
+scan shift, partition   pattern intact           PASS, 4 chains of 921 and 922    PASS, 4 chains of 1,208 and
+                                                                                  1,209
+scan shift, top         pattern intact           PASS, 32 chains, 25,802 flops    PASS, 32 chains, 30,394 flops
+reset X, RTL            16 outputs known         PASS                             PASS
+reset X, netlists       16 outputs known         PASS                             PASS
+flat setup, slow        0 ps or more             -81.2 ps, ideal clocks           -13.8 ps (TNS -329.3 ps)
+flat hold, fast         0 ps or more             -6.0 ps, ideal clocks            -5.8 ps (TNS -13.8 ps)
+core clock skew         100 ps, both corners     not judged, no trees             106.3 ps slow, 61.1 ps fast
+core clock insertion    600 ps, slow corner      not judged, no trees             607.2 ps
+partition utilization   54% within 4 points      57.6%                            61.8%
+plain channels          12 um                    10.37 um                         10.37 um
+SLVT share              32%                      1.4% / 9.6% / 5.0%               4.8% / 10.7% / 7.2%
+======================  =======================  ===============================  ===============================
+
+The SLVT shares are those of the partition, the top's own cells and the die.
+The misses of the last run stand in ``signoff/pending`` under
+``flat_setup``, ``flat_hold``, ``core_clock_skew``, ``core_clock_insertion``
+and ``partition_utilization``.
+
+Flat timing
+-----------
+
+On the placed pair setup missed on one path inside the top, from a reorder
+queue's read data to its BIST compare, with the slack that the top's own
+placement report gives::
+
+  u_reorder_queue[2].u_macro/rdata_out[7] (fakeregfile_64x64)    239.8  239.8
+  u_reorder_queue[2].segment_mismatch[0]$_DFF_P_/D (SDFHx1)         0.7  953.5
+                                                                  -81.2  slack (VIOLATED)
+
+With the partition routed and the top after its tree, the worst setup path
+is a result output (``u_output.shown_valid`` to ``out_build_row[162]``), and
+the worst hold path runs from ``scan_in[18]`` into the scan input of a lane
+entry flop. One run in between passed both (setup +20.1 ps, hold +1.1 ps),
+but the top's clock tree stage was being written again during that run, so
+it does not count.
+
+A mid-way pairing also showed what only flat timing sees. The top's tree at
+one point clocked the partitions' pins about 415 ps after the mean of its own
+registers, so its hold repair put twelve buffers on a broadcast path into
+``u_part1``, which then missed setup by 340.7 ps.
+
+Core clock tree
+---------------
+
+The flat figures over 30,342 flops are higher than the top's own
+``build/hpu/cts/clock.rpt``, which adds the partition view's internal latency
+to the pin arrival (576.9 ps and 85.9 ps at the slow corner)::
+
+  core_clk at 30342 registers: earliest 500.9 ps
+    (u_part0/u_steer.g_lane[2].u_retry_pick.priority_mask[2]$_SDFFE_PP1P_/CLK),
+    latest 607.2 ps (u_regs.count_low[41]$_DFF_P_/CLK)
+
+The latest flop is one of the top's own, so the gap is not the partition
+view. The two measures have not been reconciled yet. A first version of the
+check counted the banks inside the partitions as registers (the macro
+property is not set there) and read 140.6 ps of skew. The flops are now told
+by their cell.
+
+Seen to fail
+------------
+
+``make own-checks-bad`` made each broken input from the last run's databases
+with ``tests/cases/bad_inputs.py`` and ran the check on it. Every check failed
+with the expected miss:
+
+=====================  ==========================================  ==============================================
+check                  bad input                                   result line
+=====================  ==========================================  ==============================================
+scan shift             ``SE`` of ``clear_active$_SDFF_PP1_`` tied  ``FAIL scan shift hpu_part, final netlist: 1 of
+                       low in a copy of the partition netlist      4 chains corrupt the pattern`` (chain 2)
+scan chain trace       ``SI`` of the same flop tied low            ``FAIL scan chains hpu_part: after 95 flops
+                                                                   the chain from scan_in[2] reaches 0 scan
+                                                                   targets``
+reset X, RTL           partition RTL with its reset register and   ``FAIL reset X, RTL: 4 of 16 control outputs
+                       port-flop reset cut                         unknown after reset`` (``rsp_valid``)
+reset X, netlists      15 pins on ``core_rst_n`` tied high in the  ``9 of 16 control outputs unknown``
+                       partition netlist                           (``in_ready``, ``rsp_valid``, ``clear_busy``)
+flat timing            the partition's parasitics with every       ``MISS: 51160 loaded drivers without
+                       second net removed (13,226 nets)            parasitics``
+core clock tree        the placed levels taken as having trees     ``MISS: skew 47436.0 ps over 30342 core
+                                                                   registers at the slow corner``
+layout figures         ``u_part1`` moved 5 um east in a copy of    ``MISS: plain channel u_part0 - u_part1
+                       the top's DEF                               15.37 um, at most 12``
+=====================  ==========================================  ==============================================
+
+Stage selection
+---------------
+
+The first version of the targets named each stage's database as a make
+prerequisite of the netlist written from it. The flow's stage rules then
+applied, and since their content stamps had changed, one bad-input run
+rebuilt the partition from floorplan to its timing views and the top from
+synthesis to its clock tree, with the checks' two cores. The targets now name
+no flow file, write missing netlists inside their recipes, and fix the
+stages once for a whole run. A stage whose layout is older than the stage
+before it is taken as left over and is not checked.
+
+Not checked
+-----------
+
+- Flat timing has not been seen to pass on a consistent pair of
+  databases. Its top parasitics are still placement estimates.
+- The partition's routed layout before its ECO step was extracted with 62
+  shorts or opens kept, and that run's timing says so.
+- The shift runs with cell models without timing, so it proves connections
+  and shift order, not hold on the shift paths.
+- The reset check runs without traffic, and ``tdo`` is watched only while
+  the TAP idles, shifts ``IDCODE`` and resets.
+- The simulated netlists take the RVT twin of every LVT and SLVT cell.
