@@ -461,8 +461,8 @@ class hpu_bench_model;
     end
   endfunction
 
-  // Expected result of the oldest vector, given what the unit answered
-  // where the specification leaves the order free.
+  // Expected result of the oldest vector. Where two orders are allowed,
+  // the unit's own answer picks the one to check against.
   function void expected(input accepted_t entry, input logic [7:0] seen_hit, input logic [191:0] seen_build_row,
                          output logic [7:0] hit, output logic [191:0] build_row, output logic [255:0] probe_row);
     int source;
@@ -1252,7 +1252,7 @@ module hpu_tb;
       model.mbist_done = 1'b1;
     endtask
 
-    // SEQUENCING HELPERS
+    // COMMON STEPS
     task core_cycles(input int count);
       repeat (count)
         @(posedge core_clk);
@@ -2227,7 +2227,7 @@ module hpu_tb;
       logic [31:0] slow_key;
       vector_t vector;
       vector_t second;
-      logic [31:0] shared;
+      logic [31:0] repeated;
 
       // Build followed at once by a partial probe of the same keys.
       for (int round = 0; round < 24; round++) begin
@@ -2269,26 +2269,26 @@ module hpu_tb;
 
       // One key in two vectors of one phase, in other lanes and in the same lane.
       for (int round = 0; round < 12; round++) begin
-        shared = model.fresh_key();
+        repeated = model.fresh_key();
         vector = model.blank_vector(1'b1, 8'hFF);
         second = model.blank_vector(1'b1, 8'hFF);
         for (int l = 0; l < LANES; l++) begin
           vector = model.with_lane(vector, l, model.fresh_key(), model.fresh_row());
           second = model.with_lane(second, l, model.fresh_key(), model.fresh_row());
         end
-        vector = model.with_lane(vector, round % LANES, shared, model.fresh_row());
-        second = model.with_lane(second, round % 2 ? round % LANES : (round + 3) % LANES, shared, model.fresh_row());
+        vector = model.with_lane(vector, round % LANES, repeated, model.fresh_row());
+        second = model.with_lane(second, round % 2 ? round % LANES : (round + 3) % LANES, repeated, model.fresh_row());
         send(vector);
         send(second);
         vector = model.blank_vector(1'b0, 8'h81);
-        vector = model.with_lane(vector, 0, shared, model.random32());
-        vector = model.with_lane(vector, 7, shared, model.random32());
+        vector = model.with_lane(vector, 0, repeated, model.random32());
+        vector = model.with_lane(vector, 7, repeated, model.random32());
         send(vector);
         vector = model.blank_vector(1'b1, 8'h10);
-        vector = model.with_lane(vector, 4, shared, model.fresh_row());
+        vector = model.with_lane(vector, 4, repeated, model.fresh_row());
         send(vector);
       end
-      wait_idle("after shared keys");
+      wait_idle("after keys repeated across vectors");
 
       // Empty masks in both phases.
       send(model.blank_vector(1'b1, 8'h00));
@@ -2466,6 +2466,8 @@ module hpu_tb;
 
     steps.wait_idle("at the end");
     steps.check_counters("at the end");
+    if (clear_pending && !clear_optional)
+      fail("a table clear that was asked for never held in_ready low after the drain");
     $display("hpu_tb: %0d vectors accepted, %0d delivered since the last core reset, %0d core cycles",
              accepted_vectors, model.delivered_vectors, core_cycle);
     if (!failed && !hpu_bench_model::failed)
