@@ -52,7 +52,8 @@ aspect ratio                                  1.55
 ============================================  ===============
 
 The outline is close to the planned 144 x 90 um and will be frozen with the
-RTL.
+RTL. The netlist of run part-6 has 4,835 flops, because the bank queues are
+deeper, and its die is 153.360 x 90.180 um.
 
 Banks
 ~~~~~
@@ -80,6 +81,13 @@ port flops, lane select, arbitration and response steering. Rows are cut 2 um
 around every bank, and the same 2 um is kept as the instance halo. The 4 um
 between banks 1 and 2, where two backs meet, has no rows.
 
+All four banks are flipped in y (R180 and MX). Their pins are M4 stubs on
+the M4 tracks of the macro's own frame (0.012 um plus multiples of
+0.048 um), so a flipped bank keeps them on the die's tracks only if its
+origin lies at 0.024 um on the same grid. The floorplan snaps the banks'
+y to 2.952 um for this, which is off the row grid. At the row grid
+(2.970 um) the router finds no access to any bank pin.
+
 Bank 0 is the far bank: its control pins are about 97 um from the middle of
 the bus pins, and the placement stage reports the paths to them on their own.
 
@@ -92,7 +100,7 @@ facing the central channel is the east edge.
 ==================================  ======  ======  =========================================
 pins                                edge    layers  place
 ==================================  ======  ======  =========================================
-``bc_*``, ``rsp_*`` (840)           south   M3, M5  inner 40% of the edge, x from 83.7 um
+``bc_*``, ``rsp_*`` (840)           south   M3, M5  inner 35% of the edge, x from 99.7 um
 ``core_clk``                        south   M5      middle of the edge
 ``clear_*``, ``mbist_*``,           east    M4      whole edge, 1 um from the corners
 ``part_id``, ``core_rst_n``,
@@ -119,6 +127,37 @@ a macro grid over each bank join them to the M6 straps. The partition's share
 of the IR-drop limit is 0.4% at power-virus power, so the grid is denser than
 the platform's default (M5 every 2.16 um instead of 5.4 um).
 
+Clock tree
+~~~~~~~~~~
+
+The partition clock enters at the middle of the spine edge on M5, and the
+tree builder makes the whole tree (``flow/hpu_part/cts.tcl``). The top's
+clock budget leaves about 200 ps of insertion delay inside a partition.
+
+- **Buffers.** SLVT ``BUFx4``, ``BUFx8`` and ``BUFx12f``, clusters of at
+  most 40 sinks within 50 um, clock wires estimated on M5, and double
+  spacing on the root nets only. RVT buffers gave 283 to 322 ps.
+- **Banks.** The bank clock pins leave the clock net while the tree is
+  built. Each pin then gets a ``BUFx12f`` of its own, driven from the net
+  three levels above the leaf of the nearest flop that no clock gate
+  drives. A bank pin loads 25 fF, and the bank must be clocked ahead of the
+  flops that feed it, because its inputs need 50 ps of hold.
+- **Repair.** The constraints are read again with the tree built, so that
+  the port budgets count from the mean clock arrival. Setup (10 ps margin)
+  and hold (10 ps margin) are repaired at the slow and fast corners
+  together. Hold repair may use the ``HB`` delay cells: each bus input needs
+  about 40 ps of hold delay, because the top launches it at the mean clock
+  arrival with no delay outside.
+
+=========================================  ================================
+figure, run part-8, slow corner            value
+=========================================  ================================
+clock buffers                              506 and 4 bank buffers
+tree builder's insertion delay             209 to 233 ps, skew 24 ps
+mean arrival at the registers, extracted   213 ps
+hold buffers and delay cells, final        2,593 of 25,228 cells
+=========================================  ================================
+
 Top
 ---
 
@@ -126,8 +165,9 @@ Outline
 ~~~~~~~
 
 The width is two partitions and the central channel. The partitions sit at
-x = 2.160 and x = 152.064 um (multiples of 0.432 um), which leaves a central
-channel of 10.37 um, and the die is 293.760 um wide.
+x = 2.160 and x = 165.888 um (multiples of 0.432 um), which leaves a central
+channel of 10.37 um, and the die is 321.408 um wide with the partition of run
+part-7 (153.36 x 90.18 um).
 
 The height is a 5 um strip for the clock trunk under the SW partition, two
 partitions with their 1 um halos, and the spine. The spine height follows from
@@ -176,6 +216,16 @@ and R180 for the key queues, R0 and MX for the reorder queues. The two rows
 mirror each other, so the address and clock pins of both rows meet at the
 spine's centre line. Lanes 0 to 3 take the lower row.
 
+Every macro is moved by a few nanometres after it is placed, so that its pins
+lie on the tracks of their layers: the partitions in FS and S and the upper
+row of register files (S and FS) by 6 or 8 nm in y onto the M4 tracks.
+Mirrored in x (FN and S), the partition's M3 and M5 pins fall halfway between
+their tracks, and no shift puts both back, because the M3 and M5 track
+offsets (9 and 12 nm) differ by 6 nm modulo the 12 nm that the two pitches
+share. M3 and M5 therefore carry a second pattern of tracks at half pitch
+(offsets 27 and 36 nm) over the whole die; without it the router found no
+access point on 724 pins of the FN and S copies.
+
 Ports
 ~~~~~
 
@@ -211,9 +261,74 @@ The bumps form one array on a 50 um pitch, starting 25 um from the die
 origin, with VDD and VSS alternating in a checkerboard. A bump covers both
 straps of its column pair and lands on the one of its own net. The partitions
 are joined by M7 straps dropping onto their M6 pins. Vias between M6 and M7
-use a cut pitch of 0.08 um and between M8 and M9 0.114 um, because the default
-arrays break the cut spacing rules. M8 and M9 get a resistance
-(``set_layer_rc``) that the platform lacks.
+use a cut pitch of 0.34 x 0.08 um, because the default array puts V6 cuts
+34 nm apart where 45 nm are needed, and vias between M8 and M9 use 0.114 um.
+M8 and M9 get a resistance (``set_layer_rc``) that the platform lacks, in the
+grid stage and again before the final reports.
+
+Sign-off feeds the grid at the bumps. ``scripts/bump_sources.py`` reads the
+M8 and M9 pairs from the top's DEF, puts a bump on the middle of each
+crossing and writes nine source points for it, 2 um apart over a 16 um
+footprint, on the M9 strap of its own net. These are the ``[power]`` sources
+of ``signoff/hpu.toml``; they are written again whenever the outline moves.
+
+Clock tree
+~~~~~~~~~~
+
+The core clock tree is built by hand down to eight taps, and the tree
+builder makes the leaf trees below them (``flow/hpu/cts.tcl``).
+
+- **Trunk.** The clock multiplexer ``u_clock_mux_core`` is moved next to the
+  ``core_clk`` port. ``BUFx16f`` buffers stand at equal steps of at most
+  140 um along the strip under the SW partition and up the central channel
+  to the middle of the spine.
+- **H-tree.** A centre buffer in the channel drives a west and an east leg to
+  the x of the partitions' clock pins. Each leg buffer drives one
+  ``BUFx16f`` at each of its two partition pins, in the spine row next to the
+  pin, and the taps of its half.
+- **Trunk rule.** Every net of the trunk and the H-tree carries the
+  non-default rule ``clock_trunk``, 0.16 um wide with 0.064 um spacing on M6
+  and M7, and is held to M6 and M7, so horizontal legs run on M6 and vertical
+  legs on M7. A double-width M7 wire (0.064 um) is not in the layer's width
+  table, while 0.16 um is. The trunk cells are fixed and kept as built.
+- **Taps.** The registers and clock gates of the root net are cut into eight
+  groups of equal count from west to east. A ``BUFx12f`` tap stands at the
+  centre of each group and is fed from the nearer leg.
+- **Leaf trees.** The tree builder runs twice. The first pass builds the
+  trees behind every clock gate, the ``reg_clk`` tree and the TAP's tree. The
+  second builds the tap trees, which then see each gated tree as the
+  insertion delay of its gate and balance gated registers against free
+  ones. Built in one pass, the gated registers came 100 to 300 ps after the
+  free ones.
+- **Register files.** Their clock pins leave the clock net while the trees
+  are built. Each pin then gets a ``BUFx8`` of its own, driven from the input
+  net of the nearest leaf buffer of a tap tree, so that it is clocked level
+  with the free registers.
+- **Balance.** Tap trees whose registers come early get ``BUFx4`` delay
+  buffers (about 34 ps each at the slow corner) ahead of their tap, until the
+  middle of each tap's spread meets the latest. A partition's registers are
+  clocked at its pin plus the latency inside it, the ``max_clock_tree_path``
+  of its timing view. If that comes before the mean of the top's registers,
+  delay buffers go ahead of the partition's pin driver, and if after, ahead
+  of every tap.
+- **Test clock.** The TAP's registers hang on a buffer of their own behind
+  ``tck``, and each clock multiplexer takes ``tck`` through a buffer beside
+  it, so that the TAP's tree is not traced through the multiplexers into the
+  core trees.
+
+The targets are an insertion delay of at most 600 ps and a skew of at most
+100 ps over every core register of the die at the slow corner.
+``flow/clock_figures.tcl`` measures both on the built tree. It takes each
+register's latency midway between its early and late arrival, as the port
+budgets do, over the top's registers, the register files and the
+partitions' registers (pin arrival plus internal latency).
+
+After the tree the constraints are read again with the tree built, so port
+budgets count from the mean clock arrival, and setup and hold are repaired
+at the slow and the fast corner together. The layout stages from the clock
+tree on read ``constraints/hpu_flow.sdc``, the functional constraints with
+``scan_en`` left free, so that the scan input of every flop gets hold repair
+on the trees that shift uses.
 
 Scan
 ----
@@ -231,16 +346,35 @@ The router has no scan commands, so scan is done by database edits in
 - After a first global placement the flops are ordered in a serpentine over
   10 um bands and cut into chains of equal length. A chain never ends on the
   first stage of a synchronizer.
+- In the partition, design repair builds the ``scan_en`` tree at placement
+  with the case analysis on ``scan_en`` lifted, since repair leaves a net
+  held by case analysis as it is (232 cells in 10 levels, run part-8).
+- SI is fed from QN, since ``SDFH`` has no Q, so every stage inverts. A
+  chain of odd length gets an inverter ahead of its ``scan_out`` port, so
+  that every chain shifts a pattern out unchanged. The value held in a flop
+  is inverted at every other stage, which pattern generation must follow.
 
 ==========  ==============  =============================  ===================
 level       chains          clock root                     flops a chain
 ==========  ==============  =============================  ===================
-hpu_part    0 to 3          ``core_clk``                   907 or 908
-hpu         16 to 30        ``core_clk``                   725 or 726
+hpu_part    0 to 3          ``core_clk``                   1,208 or 1,209
+hpu         16 to 30        ``core_clk``                   733 or 734
 hpu         31              ``reg_clk``                    54
 ==========  ==============  =============================  ===================
 
-Chains 0 to 15 of the top run through the four partitions.
+The plan asks for chains of about 1,000 flops, four in each partition. With
+the bank queue depth at 8 the partition holds 4,835 scan flops, so its four
+chains carry about 1,210 each. We keep the four partition ports of the plan
+and take 1,250 as the bound in the floorplan check, rather than change the
+partition's port list. Shift time at ``tck`` grows by the same fifth.
+
+Chains 0 to 15 of the top run through the four partitions: ``scan_in[4p+c]``
+and ``scan_out[4p+c]`` are wired to chain ``c`` of ``u_partp`` with only
+buffers between. Every chain stays within one clock tree, since both roots
+take ``tck`` behind their own multiplexer in shift, so no chain needs a
+lockup latch. ``scan_en`` reaches the scan flops, the clock gates and the
+partitions through a buffer tree that design repair builds at placement
+(1,073 buffers in the top at the clock tree stage).
 
 Placement
 ---------
@@ -251,7 +385,46 @@ order, a timing-driven placement, design repair, setup repair on ideal clocks
 and detailed placement. Partition signals are routed on M2 to M6 and top
 signals on M2 to M7, with clocks from M4. The reports are taken at the slow
 corner with the constraints' derates and uncertainty, and a global route
-gives the congestion estimate.
+gives the congestion estimate. The partition places at a density of 0.55,
+routability-driven, because the channels between the banks and the strip
+under them are where the bus wires meet the banks' pins. Every partition
+input whose loads are more than flops and buffers gets a ``BUFx4`` next to
+its pin before the timing-driven placement, kept with dont_touch, because
+sign-off wants a buffer between a port and any gate.
+
+Routing and final stages
+------------------------
+
+- **Route** (``flow/hpu/route.tcl``). Global route on M2 to M7 with up to 100
+  rounds against overflow. The stage stops if any gcell edge is left in
+  overflow, before detailed routing. Setup and hold are then repaired on the
+  global routes, the changed nets are routed again, and the detailed route
+  runs with a one-hour limit.
+- **ECO** (``flow/hpu/eco.tcl``). Parasitics are extracted from the routed
+  wires. Only a setup or hold miss is repaired, followed by an incremental
+  global route and a detailed route of the touched nets, since each detailed
+  route takes minutes over the whole die.
+- **Final** (``flow/hpu/final.tcl``). Decap and filler cells fill every row,
+  and the database, DEF and netlist are written before extraction. The
+  reports give setup and hold at both corners, the electrical checks, the
+  clock figures and the router's own check of the wiring.
+- **Partition** (``flow/hpu_part/route.tcl``, ``eco.tcl``, ``final.tcl``).
+  The global route runs at the full track capacity and must end without
+  overflow. At the platform's 25% adjustment it overflowed on M6, the only
+  horizontal layer over the banks, and no adjustment between 5% and 25%
+  reached zero, while the detailed router closes the full-capacity route.
+  Signals are routed on M2 to M6. Each ECO round first routes the nets of
+  the router's markers again, and on a clean layout times the extracted
+  wires at both corners and repairs what misses. Final fills every row with
+  plain fillers. ``scripts/stream_gds.py`` merges the DEF with the cell
+  layouts; the bank SRAM has no layout in the kit and stays an empty cell.
+  The LEF abstract and the three timing views are written from the final
+  database with its extracted wires and built clock tree, one corner a
+  session.
+- **GDS** (``scripts/merge_gds.py``). KLayout streams the DEF with the kit's
+  layer map and standard-cell layouts, and places the partition's own GDS
+  under each of the four instances. The register files have no layout in the
+  kit and stay as their abstracts.
 
 Checks
 ------
@@ -282,7 +455,7 @@ routing layers                     M2-M6 (partition), M2-M7 (top); no signal
 scan                               no plain flop left on ``core_clk`` or
                                    ``reg_clk``; every chain runs from its
                                    ``scan_in`` to its ``scan_out``, at most
-                                   1,000 flops; every clock gate's SE comes
+                                   1,250 flops; every clock gate's SE comes
                                    from ``scan_en``
 pins, partition                    as in the partition pin table
 macros, partition                  R180, MX, R180, MX from west to east

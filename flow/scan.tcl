@@ -149,6 +149,7 @@ proc scan_stitch {flops in_ports out_ports {last_avoid ""} {band_height 10.0}} {
         $output connect $previous_net
       }
     }
+    if {[llength $members] % 2} { set previous_net [invert_chain_end $block $previous_net $chain] }
     set out_bterm [$block findBTerm [lindex $out_ports $chain]]
     set constant_net [$out_bterm getNet]
     $out_bterm disconnect
@@ -158,6 +159,18 @@ proc scan_stitch {flops in_ports out_ports {last_avoid ""} {band_height 10.0}} {
   }
   puts "scan stitch: $chain_count chains of [join $lengths {, }] flops"
   return $lengths
+}
+
+# Every stage of a chain inverts, because SI is fed from QN. A chain of odd
+# length gets an inverter ahead of its scan_out port, so that each chain
+# shifts its pattern out unchanged.
+proc invert_chain_end {block net chain} {
+  set master [[ord::get_db] findMaster INVx2_ASAP7_75t_R]
+  set inverter [odb::dbInst_create $block $master "scan_out_inverter_$chain"]
+  [$inverter findITerm A] connect $net
+  set output [odb::dbNet_create $block "scan_out_inverted_$chain"]
+  [$inverter findITerm Y] connect $output
+  return $output
 }
 
 # A chain must not end on a synchronizer's first stage, so such a flop at

@@ -8,3 +8,19 @@ top-2,hpu,place,10875,-367.3,-367.3,-27023.7,-6.4,122,not routed,8874.7,59815,58
 top-3,hpu,place,10875,-6.5,-6.5,-6.5,-6.5,0,not routed,9005.7,60127,59.6,hpu_place.rst
 top-4,hpu,place,10941,0.0,38.7,0.0,-6.2,0,not routed,9178.7,61165,60.7,hpu_place.rst
 top-5,hpu,place,10941,0.0,7.5,0.0,-6.4,0,not routed,9138.0,60741,60.5,hpu_place.rst
+part-5,hpu_part,final,3687,0.0,15.2,0.0,7.6,0,2,3252.4,22570,,hpu_part_route.rst
+part-6,hpu_part,place,4835,0.0,6.3,0.0,-6.8,0,not routed,3704.5,22541,58.4,hpu_part_route.rst
+part-6,hpu_part,cts,4835,0.0,41.9,0.0,10.0,,not routed,3833.8,24267,,hpu_part_route.rst
+part-6,hpu_part,route,4835,0.0,13.0,0.0,11.1,0,49,3919.2,25325,,hpu_part_route.rst
+part-6,hpu_part,final,4835,0.0,3.1,0.0,7.9,0,0,3919.2,25325,,hpu_part_route.rst
+part-7,hpu_part,place,4835,0.0,50.9,0.0,-6.7,0,not routed,3704.4,22632,58.4,hpu_part_route.rst
+part-7,hpu_part,cts,4835,0.0,35.6,0.0,9.9,,not routed,3859.9,24561,,hpu_part_route.rst
+part-7,hpu_part,route,4835,0.0,26.4,0.0,11.5,0,0,3969.0,25901,,hpu_part_route.rst
+part-7,hpu_part,final,4835,0.0,41.0,0.0,10.5,0,0,3969.0,25901,,hpu_part_route.rst
+part-8,hpu_part,place,4835,0.0,58.6,0.0,-6.7,0,not routed,3681.0,22313,58.0,hpu_part_route.rst
+part-8,hpu_part,cts,4835,0.0,40.7,0.0,9.8,,not routed,3835.9,24232,,hpu_part_route.rst
+part-8,hpu_part,route,4835,0.0,31.6,0.0,10.1,0,0,3912.1,25228,,hpu_part_route.rst
+part-8,hpu_part,final,4835,0.0,44.2,0.0,8.3,0,0,3912.1,25228,,hpu_part_signoff.rst
+top-6,hpu,place,11054,0.0,39.4,0.0,-6.4,0,not routed,9182.1,61089,54.4,hpu_place.rst
+top-7,hpu,place,11054,0.0,51.8,0.0,-6.4,0,not routed,9232.7,62154,54.7,hpu_place.rst
+top-8,hpu,cts,11054,0.0,20.0,0.0,10.0,,not routed,,,,hpu_clock_tree.rst

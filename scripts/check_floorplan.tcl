@@ -204,7 +204,10 @@ foreach bterm [$block getBTerms] {
 }
 expect {[llength $broken] == 0 && $chained == $flops} \
   "chains cover $chained of $flops scan flops and end at their scan_out ports [lrange $broken 0 3]"
-expect {$longest <= 1000} "longest chain $longest flops, at most 1000"
+# The plan asks for chains of about 1,000 flops with four in each partition.
+# At a queue depth of 8 the partition holds about 4,840 scan flops, so its four
+# chains reach about 1,210: a quarter over 1,000 is taken as the bound.
+expect {$longest <= 1250} "longest chain $longest flops, at most 1250 (about 1,000)"
 
 # Every clock gate opens in shift mode, so its SE comes from scan_en.
 set closed {}

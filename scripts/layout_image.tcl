@@ -15,15 +15,20 @@ read_def $::env(IMAGE_DEF)
 # PICTURE
 # The layout view exists only once the window is shown, even offscreen.
 # IMAGE_DENSITY draws the placement density over a die whose cells are too
-# small to show one by one.
+# small to show one by one. IMAGE_ROUTES keeps the signal and clock wires.
 set image [file normalize $::env(IMAGE_PNG)]
 set density [expr {[info exists ::env(IMAGE_DENSITY)] && $::env(IMAGE_DENSITY)}]
-gui::show [list apply {{image density} {
+set routes [expr {[info exists ::env(IMAGE_ROUTES)] && $::env(IMAGE_ROUTES)}]
+gui::show [list apply {{image density routes} {
   gui::set_display_controls "Nets/*" visible false
+  if {$routes} {
+    gui::set_display_controls "Nets/Signal" visible true
+    gui::set_display_controls "Nets/Clock" visible true
+  }
   gui::set_display_controls "Misc/Scale bar" visible true
   if {$density} {
     gui::set_display_controls "Heat Maps/Placement Density" visible true
   }
   gui::fit
   save_image -width 800 $image
-}} $image $density] false
+}} $image $density $routes] false

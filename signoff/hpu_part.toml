@@ -72,6 +72,12 @@ output_ns = [0.0, 6.0]
 [power]
 workload = "test=power_virus"
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode belongs to the port list that all four partitions share with the top; the partition has no test-mode logic, because its scan flops and clock gates take scan_en alone"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -64,6 +64,13 @@ set core_bottom [expr {double([$core yMin]) / $dbu}]
 set site_width  0.054
 set row_height  0.27
 set bank_y [expr {$core_bottom + round(((double([$core dy]) / $dbu - $bank_height) / 2) / $row_height) * $row_height}]
+
+# The bank pins are M4 stubs centred on the M4 tracks of the macro's own
+# frame. R180 and MX flip the macro in y, so its origin must sit at
+# 2 x offset - height on the M4 track grid, or no pin can be reached.
+set bank_phase [expr {fmod(2 * $m4_track_offset - $bank_height, $m4_track_pitch)}]
+if {$bank_phase < 0} { set bank_phase [expr {$bank_phase + $m4_track_pitch}] }
+set bank_y [expr {round(($bank_y - $bank_phase) / $m4_track_pitch) * $m4_track_pitch + $bank_phase}]
 set pitch_in_pair [expr {$bank_width + 2 * $macro_halo + $channel}]
 set bank_x [list $core_left]
 lappend bank_x [expr {[lindex $bank_x 0] + $pitch_in_pair}]

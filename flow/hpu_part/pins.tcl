@@ -21,5 +21,5 @@ clear_io_pin_constraints
 set_io_pin_constraint -pin_names $bus_ports -region bottom:$bus_begin-$bus_end
 set_io_pin_constraint -pin_names $slow_ports -region right:$pin_corner_gap-[expr {$die_height - $pin_corner_gap}]
 place_pin -pin_name core_clk -layer $clock_pin_layer -location [list [expr {$die_width / 2}] 0] \
-  -pin_size {0.048 0.5} -force_to_die_boundary
+  -pin_size {0.024 0.5} -force_to_die_boundary
 place_pins -hor_layers $slow_pin_layers -ver_layers $bus_pin_layers -exclude left:* -exclude top:*

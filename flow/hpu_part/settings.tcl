@@ -6,8 +6,10 @@ set width_step       0.432          ;# common multiple of the site and the M3 an
 set bank_master      fakeram_256x128
 set macro_halo        2.0
 set bank_gap         4.0            ;# back to back between the two pairs
+set m4_track_offset  0.012          ;# as the platform's make_tracks
+set m4_track_pitch   0.048
 set channel_share    0.28           ;# of the free area, for each pair's pin channel
-set bus_pin_share    0.40           ;# inner share of the spine edge that holds the bus pins
+set bus_pin_share    0.35           ;# inner share of the spine edge that holds the bus pins
 set bus_pin_layers   {M3 M5}
 set slow_pin_layers  {M4}
 set clock_pin_layer  M5
@@ -24,4 +26,38 @@ set m6_strap_pitch   4.32
 set signal_layers    M2-M6
 set clock_layers     M4-M6
 set tap_distance     25
-set place_density    0.68
+set place_density    0.55
+set port_buffer      BUFx4_ASAP7_75t_R
+
+# CLOCK TREE
+# SLVT buffers keep the insertion delay near 200 ps at the slow corner, where
+# RVT ones gave 290 to 320 ps.
+set clock_root_buffer      BUFx12f_ASAP7_75t_SL
+set clock_buffers          {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_cluster_size     40
+set clock_cluster_diameter 50           ;# um
+set clock_wire_layer       M5
+set clock_ndr              root_only    ;# double spacing on the root nets alone, which frees tracks by the clock pin
+set bank_clock_buffer      BUFx12f_ASAP7_75t_SL
+set bank_clock_levels_up   3
+
+# REPAIR
+set repair_corners         {slow fast}
+set setup_margin           10           ;# ps, for the routed wires to come
+set hold_margin            10           ;# ps, flat timing at the top reads a few ps worse
+set hold_cells             {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# ROUTE
+# The global route counts every track. With 5 to 25% held back it kept 1 to
+# 1,184 overflowed edges, mostly on M6, the only horizontal layer over the
+# banks, and the detailed router closes the full-capacity route.
+set route_layer_adjustment 0.0
+set route_iterations       100
+
+# ECO
+set eco_rounds             6
+set eco_setup_margin       5            ;# ps, on extracted wires
+set eco_hold_margin        5            ;# ps
+
+# FINAL
+set fill_cells             {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

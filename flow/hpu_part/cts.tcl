@@ -1,0 +1,128 @@
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/hpu_part/settings.tcl
+set analysis_corners $repair_corners
+source $flow_dir/platform.tcl
+source $flow_dir/checks.tcl
+set out_dir $::env(BUILD_DIR)/cts
+file mkdir $out_dir
+
+read_db $::env(BUILD_DIR)/place/hpu_part.odb
+read_constraints $::env(SDC)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# CLOCK WIRE MODEL
+# The platform prices clock wires at the M2 and M3 resistance. The tree runs
+# on M4 to M6, so it is estimated on M5.
+set_wire_rc -clock -layer $clock_wire_layer
+
+# BANK CLOCK PINS
+# The tree builder would give the banks a tree of their own, clocked well
+# before the registers. Their clock pins leave the clock net while the tree is
+# built and join the register tree afterwards.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $bank_master} {
+    [$inst findITerm clk] disconnect
+    lappend banks $inst
+  }
+}
+
+# TREE
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels -apply_ndr $clock_ndr
+
+# BANKS ON THE REGISTER TREE
+proc gated_net {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL"} { return 0 }
+    if {[string match ICG* [[$driver getMaster] getName]]} { return 1 }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+proc leaf_net_near {block x y} {
+  set best ""
+  set best_distance 1e12
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} { continue }
+    set net [[$inst findITerm CLK] getNet]
+    if {[gated_net $net]} { continue }
+    lassign [$inst getLocation] flop_x flop_y
+    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $net
+    }
+  }
+  return $best
+}
+
+# A bank clock pin loads 25 fF, as much as a whole leaf of flops, so each
+# bank gets a buffer of its own. The buffer hangs a few levels above the leaf
+# of the nearest flop that no clock gate drives, which clocks the bank ahead
+# of the flops that feed it and covers its 50 ps hold.
+proc driver_input_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [[[$iterm getInst] findITerm A] getNet] }
+  }
+  return $net
+}
+
+set buffer_master [[ord::get_db] findMaster $bank_clock_buffer]
+foreach inst $banks {
+  set pin [$inst findITerm clk]
+  set box [$pin getBBox]
+  set net [leaf_net_near $block [$box xCenter] [$box yCenter]]
+  for {set level 0} {$level < $bank_clock_levels_up} {incr level} { set net [driver_input_net $net] }
+  set index [lsearch $banks $inst]
+  set buffer [odb::dbInst_create $block $buffer_master bank_clock_buffer_$index]
+  set bank_net [odb::dbNet_create $block bank_clock_$index]
+  $bank_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $bank_net
+  $pin connect $bank_net
+  set side [expr {[$inst getOrient] eq "MX" ? -1 : 1}]
+  $buffer setLocation [expr {[$box xCenter] + $side * 3 * $dbu}] [$box yCenter]
+  $buffer setPlacementStatus PLACED
+  puts "bank [$inst getName]: clock buffer on [$net getName]"
+}
+detailed_placement
+
+# CONSTRAINTS ON THE BUILT TREE
+# Port budgets now count from the mean clock arrival at the registers.
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+estimate_parasitics -placement
+report_clock_latency -digits 1
+report_clock_skew -digits 1
+report_checks -path_delay min -group_path_count 200 -format end > $out_dir/hold_before_repair.rpt
+
+# REPAIR
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+# Hold repair may use the delay cells, which the ban on fractional drives
+# would otherwise keep out. Every bus input needs about 40 ps of hold delay,
+# because the outside launches at the mean clock arrival with no delay.
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+detailed_placement
+check_placement -verbose
+global_connect
+check_supply
+
+# OUTPUT
+write_db  $out_dir/hpu_part.odb
+write_def $out_dir/hpu_part.def
+
+# REPORTS
+estimate_parasitics -placement
+source $flow_dir/report_stage.tcl
