@@ -86,7 +86,8 @@
       "+test=tap",
       "+test=mbist",
       "+test=build_probe",
-      "+test=review"
+      "+test=review",
+      "+test=mbist_fault +fault_ram=17:5 +fault_rf=9:63"
     ]
   },
   "spec": "doc/interface.rst",

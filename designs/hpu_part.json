@@ -48,6 +48,7 @@
       "tb/cells/AO22x2_ASAP7_75t_R.v",
       "tb/cells/ICGx1_ASAP7_75t_R.v",
       "tb/cells/INVx2_ASAP7_75t_R.v",
+      "tb/macros/fakeregfile_64x64.v",
       "tb/hpu_tb.sv"
     ],
     "inc": [],
@@ -64,7 +65,8 @@
       "+test=tap",
       "+test=mbist",
       "+test=build_probe",
-      "+test=review"
+      "+test=review",
+      "+test=mbist_fault +fault_ram=17:5 +fault_rf=9:63"
     ],
     "instance": "dut.u_part0"
   },

@@ -489,8 +489,8 @@ It runs at core speed with functional clocks:
 
 Steps 2 and 3 take at most 12,000 ``core_clk`` cycles. Results delivered
 before and after a run are the regular results of their vectors. With the
-behavioural memory models every run ends with ``MBIST_FAIL`` = 0 and a map of
-0. A start that arrives during a table clear runs after it. A start while a
+behavioural memory models and no injected fault every run ends with
+``MBIST_FAIL`` = 0 and a map of 0. A start that arrives during a table clear runs after it. A start while a
 run is in progress is dropped.
 
 Test access port

@@ -605,8 +605,10 @@ Verification
 - **Testbench.** One self-checking testbench of ``hpu`` tests the partitions
   in place. Its runs are ``+test=throughput``, ``latency``, ``power_virus``,
   ``functional``, ``chains``, ``core_reset``, ``reg_reset``, ``tap``,
-  ``mbist``, ``build_probe`` and ``review``. Each ends with ``BENCH PASS`` or
-  prints ``BENCH FAIL``.
+  ``mbist``, ``build_probe``, ``review`` and ``mbist_fault``. Each ends with
+  ``BENCH PASS`` or prints ``BENCH FAIL``. The memory models take a stuck-at
+  bit from ``+fault_ram=ADDR:BIT`` and ``+fault_rf=ADDR:BIT``, in every
+  instance, and only the ``mbist_fault`` run gives them one.
 
 So far the reference model's build sweep and throughput model have run. No
 testbench run, synthesis, placement, clock tree or IR run has been made, and

@@ -54,6 +54,8 @@ class hpu_bench_model;
   bit insert_fail = 1'b0;
   bit chain_cut = 1'b0;
   bit mbist_done = 1'b0;
+  bit mbist_fail = 1'b0;
+  logic [31:0] mbist_map = '0;
   bit reads_exact = 1'b1;
 
   function new();
@@ -323,6 +325,8 @@ class hpu_bench_model;
     insert_fail = 1'b0;
     chain_cut = 1'b0;
     mbist_done = 1'b0;
+    mbist_fail = 1'b0;
+    mbist_map = '0;
     reads_exact = 1'b1;
   endfunction
 
@@ -520,6 +524,7 @@ module hpu_tb;
 
   // RUN OPTIONS
   string test_name = "functional";
+  logic [31:0] fault_map = '0;     // memories given a stuck-at bit by plusarg
   int unsigned seed = 1;
   real core_period_ns = 0.943;
   bit failed = 1'b0;
@@ -530,6 +535,8 @@ module hpu_tb;
   logic reg_clk = 1'b0;
   logic tck = 1'b0;
   bit tck_enable = 1'b1;
+  bit core_clock_enable = 1'b1;
+  bit reg_clock_enable = 1'b1;
 
   logic core_rst_n = 1'b1;
   logic reg_rst_n = 1'b1;
@@ -608,6 +615,7 @@ module hpu_tb;
     high_ns = $floor(core_period_ns * 500.0) / 1000.0;
     #(CORE_PHASE_NS);
     forever begin
+      wait (core_clock_enable);
       core_clk = 1'b1;
       #(high_ns);
       core_clk = 1'b0;
@@ -618,12 +626,18 @@ module hpu_tb;
   initial begin : register_clock
     #1.733;
     forever begin
+      wait (reg_clock_enable);
       reg_clk = 1'b1;
       #2.5;
       reg_clk = 1'b0;
       #2.5;
     end
   end
+
+  // In test mode the unit runs on tck, and so do the bench's core and
+  // register processes.
+  wire core_view = test_mode ? tck : core_clk;
+  wire reg_view = test_mode ? tck : reg_clk;
 
   // tck can be held low to show that trst_n acts without edges.
   initial begin : test_clock
@@ -655,6 +669,7 @@ module hpu_tb;
   int core_release_edges = 0;
   bit core_armed = 1'b0;
   bit ready_seen = 1'b0;
+  int release_ready_edges = 0;     // clock edges from core reset release to in_ready
 
   vector_t stimulus_queue [$];
   vector_t presented;
@@ -792,8 +807,10 @@ module hpu_tb;
     if (core_rst_n === 1'b1 && core_release_edges <= CLEAR_MIN_CYCLES && in_ready !== 1'b0)
       fail($sformatf("in_ready rose %0d cycles after core reset release, before the table clear could be done",
                      core_release_edges));
-    if (in_ready === 1'b1)
+    if (in_ready === 1'b1 && !ready_seen) begin
       ready_seen = 1'b1;
+      release_ready_edges = core_release_edges;
+    end
     if (!ready_seen && core_release_edges > RELEASE_MAX_CYCLES)
       fail("in_ready did not rise within 320 cycles of core reset release");
 
@@ -882,7 +899,7 @@ module hpu_tb;
                      model.expect_queue.size()));
   endfunction
 
-  always @(posedge core_clk) begin
+  always @(posedge core_view) begin
     core_cycle++;
     if (core_rst_n !== 1'b1) begin
       core_reset_edges++;
@@ -893,7 +910,7 @@ module hpu_tb;
     end
   end
 
-  always @(negedge core_clk)
+  always @(negedge core_view)
     if (!failed)
       core_side();
 
@@ -986,7 +1003,7 @@ module hpu_tb;
     end
   endfunction
 
-  always @(posedge reg_clk) begin
+  always @(posedge reg_view) begin
     reg_cycle++;
     if (reg_rst_n !== 1'b1)
       reg_reset_edges++;
@@ -994,7 +1011,7 @@ module hpu_tb;
       reg_reset_edges = 0;
   end
 
-  always @(negedge reg_clk)
+  always @(negedge reg_view)
     if (!failed)
       reg_side();
 
@@ -1007,7 +1024,7 @@ module hpu_tb;
   end
 
   function automatic logic [31:0] expected_status(input bit busy);
-    return {27'h0, 1'b0, model.mbist_done, model.chain_cut, model.insert_fail, busy};
+    return {27'h0, model.mbist_fail, model.mbist_done, model.chain_cut, model.insert_fail, busy};
   endfunction
 
   // TEST ACCESS PORT
@@ -1075,6 +1092,7 @@ module hpu_tb;
   logic core_reset_level = 1'b1;
   logic reg_reset_level = 1'b1;
   logic tap_reset_level = 1'b1;
+  logic test_mode_level = 1'b0;
 
   always @(negedge tck) begin
     #1.0;
@@ -1090,6 +1108,9 @@ module hpu_tb;
 
   always @(posedge tap_reset_level or negedge tap_reset_level)
     trst_n = tap_reset_level;
+
+  always @(posedge test_mode_level or negedge test_mode_level)
+    test_mode = test_mode_level;
 
   // SEQUENCES
   // Test steps live in a class so that each is compiled once rather than
@@ -1179,6 +1200,52 @@ module hpu_tb;
       tap_step(1'b0);
     endtask
 
+    // The same scan with a stop in Pause after the first split bits, and a
+    // second stop before Update, so that it passes Exit2 both ways.
+    task tap_scan_paused(input bit instruction, input int length, input int split, input logic [63:0] data_in,
+                         output logic [63:0] data_out);
+      logic seen;
+      if (tap_state != RUN_IDLE)
+        fail("TAP scan started outside Run-Test/Idle");
+      tap_step(1'b1);
+      if (instruction)
+        tap_step(1'b1);
+      tap_step(1'b0);
+      tap_step(1'b0);
+      data_out = '0;
+      for (int i = 0; i < length; i++) begin
+        tap_cycle(i == split - 1 || i == length - 1, data_in[i], seen);
+        data_out[i] = seen;
+        if (i == split - 1) begin
+          repeat (3)
+            tap_step(1'b0);
+          tap_step(1'b1);
+          tap_step(1'b0);
+          if (tap_state != SHIFT_IR && tap_state != SHIFT_DR)
+            fail("TAP model did not come back to Shift from Exit2");
+        end
+      end
+      tap_step(1'b0);
+      tap_step(1'b1);
+      if (tap_state != EXIT2_IR && tap_state != EXIT2_DR)
+        fail("TAP model is not in Exit2");
+      tap_step(1'b1);
+      tap_step(1'b0);
+    endtask
+
+    // Select, Capture, Exit1 and Update with no Shift in between.
+    task tap_scan_empty(input bit instruction);
+      tap_step(1'b1);
+      if (instruction)
+        tap_step(1'b1);
+      tap_step(1'b0);
+      tap_step(1'b1);
+      tap_step(1'b1);
+      tap_step(1'b0);
+      if (tap_state != RUN_IDLE)
+        fail("TAP model did not return to Run-Test/Idle after a scan without Shift");
+    endtask
+
     task tap_instruction(input logic [3:0] code);
       logic [63:0] captured;
       tap_scan(1'b1, 4, {60'h0, code}, captured);
@@ -1231,6 +1298,8 @@ module hpu_tb;
       if (captured[0] !== 1'b0)
         fail("MBIST_CTRL did not capture 0");
       model.mbist_done = 1'b0;
+      model.mbist_fail = 1'b0;
+      model.mbist_map = '0;
     endtask
 
     // Polls the TAP until the run ends.
@@ -1247,31 +1316,33 @@ module hpu_tb;
           fail($sformatf("MBIST %s did not finish", when));
         tap_read_status(busy, done, map);
       end
-      if (map !== 32'h0)
-        fail($sformatf("MBIST %s reports fail map %h with fault-free memories", when, map));
+      if (map !== fault_map)
+        fail($sformatf("MBIST %s reports fail map %h, expected %h", when, map, fault_map));
       model.mbist_done = 1'b1;
+      model.mbist_fail = fault_map != 0;
+      model.mbist_map = fault_map;
     endtask
 
     // COMMON STEPS
     task core_cycles(input int count);
       repeat (count)
-        @(posedge core_clk);
+        @(posedge core_view);
     endtask
 
     task wait_idle(input string when);
       longint start = core_cycle;
       while (stimulus_queue.size() > 0 || presenting || model.expect_queue.size() > 0 || held_valid) begin
-        @(posedge core_clk);
+        @(posedge core_view);
         if (core_cycle - start > 200000)
           fail($sformatf("unit did not drain %s", when));
       end
-      @(negedge core_clk);
+      @(negedge core_view);
     endtask
 
     task wait_in_ready(input string when);
       longint start = core_cycle;
       while (in_ready !== 1'b1) begin
-        @(negedge core_clk);
+        @(negedge core_view);
         if (core_cycle - start > 4 * MBIST_MAX_CYCLES)
           fail($sformatf("in_ready did not rise %s", when));
       end
@@ -1306,6 +1377,35 @@ module hpu_tb;
       end
     endtask
 
+    // Sends vectors back to back and checks that PROBES grew by exactly the
+    // bucket reads the model expects. A burst gives no bank more requests than
+    // its queue holds, or comes from one lane alone, which the bank serves as
+    // fast as it sends, so a retry shows up as an extra request.
+    task exact_burst(input vector_t burst [$], input string when);
+      logic [31:0] probes_before;
+      logic [31:0] probes_after;
+      longint reads_before;
+      int saved_idle = idle_percent;
+      wait_idle(when);
+      reg_read(ADDR_PROBES, probes_before);
+      reads_before = model.reads;
+      idle_percent = 0;
+      foreach (burst[i])
+        send(burst[i]);
+      wait_idle(when);
+      idle_percent = saved_idle;
+      reg_read(ADDR_PROBES, probes_after);
+      if (longint'(probes_after - probes_before) != model.reads - reads_before)
+        fail($sformatf("PROBES grew by %0d %s, expected %0d bucket reads and no retry",
+                       probes_after - probes_before, when, model.reads - reads_before));
+    endtask
+
+    function vector_t single_lane(input logic build, input int lane, input logic [31:0] key);
+      vector_t vector = model.blank_vector(build, 8'h00);
+      vector.mask[lane] = 1'b1;
+      return model.with_lane(vector, lane, key, build ? model.fresh_row() : model.random32());
+    endfunction
+
     // One lane, one vector, and nothing else in flight.
     task single(input logic build, input int lane, input logic [31:0] key);
       vector_t vector = model.blank_vector(build, 8'h00);
@@ -1321,6 +1421,7 @@ module hpu_tb;
       expect_register(ADDR_VECTORS, model.delivered_vectors[31:0], {"VECTORS ", when});
       expect_register(ADDR_FAILED_INSERTS, model.failed_inserts[31:0], {"FAILED_INSERTS ", when});
       expect_register(ADDR_STATUS, expected_status(1'b0), {"STATUS ", when});
+      expect_register(ADDR_MBIST_FAIL_MAP, model.mbist_map, {"MBIST_FAIL_MAP ", when});
       reg_read(ADDR_PROBES, value);
       if (model.reads_exact && value !== model.reads[31:0])
         fail($sformatf("PROBES %s reads %0d, expected %0d bucket reads", when, value, model.reads));
@@ -1362,6 +1463,15 @@ module hpu_tb;
       vector = model.with_lane(vector, 0, model.fresh_key(), model.random32());
       send(vector);
       wait_idle(when);
+      if (clear_pending)
+        fail($sformatf("the table clear %s never held in_ready low after the drain", when));
+    endtask
+
+    // The same without a vector, which a faulty memory could spoil.
+    task confirm_clear_idle(input string when);
+      wait_in_ready(when);
+      @(posedge core_view);
+      @(negedge core_view);
       if (clear_pending)
         fail($sformatf("the table clear %s never held in_ready low after the drain", when));
     endtask
@@ -1421,6 +1531,7 @@ module hpu_tb;
       longint miss_latency = 0;
       longint latency [5];
       longint hop = 0;
+      vector_t vector;
 
       for (int i = 0; i < 10; i++)
         chain.push_back(model.key_at(5, 77));
@@ -1460,6 +1571,25 @@ module hpu_tb;
       wait_idle("after the spread probe");
       $display("latency, eight lanes in eight banks: %0d cycles", last_latency);
       check_counters("after the latency probes");
+
+      // Eight one-lane vectors to eight banks take the lane's eight entries
+      // in eight cycles, so their results leave on consecutive cycles.
+      for (int l = 0; l < LANES; l++) begin
+        wait_idle("before a one-lane burst");
+        for (int v = 0; v < LANES; v++) begin
+          vector = model.blank_vector(1'b0, 8'h00);
+          vector.mask[l] = 1'b1;
+          send(model.with_lane(vector, l, spread[(l + v) % LANES], model.random32()));
+        end
+        output_cycles.delete();
+        measuring = 1'b1;
+        wait_idle("after a one-lane burst");
+        measuring = 1'b0;
+        for (int v = 1; v < LANES; v++)
+          if (output_cycles[v] != output_cycles[v - 1] + 1)
+            fail($sformatf("one-lane burst in lane %0d: result %0d left %0d cycles after result %0d, expected 1", l, v,
+                           output_cycles[v] - output_cycles[v - 1], v - 1));
+      end
 
       $display("FIGURE latency_cycles %0d", home_latency);
       $display("FIGURE hop_cycles %0d", hop);
@@ -1654,7 +1784,7 @@ module hpu_tb;
         if (p % 30 == 29)
           check_counters($sformatf("after phase %0d", p));
         while (stimulus_queue.size() > 40)
-          @(posedge core_clk);
+          @(posedge core_view);
       end
       check_counters("after the random stream");
     endtask
@@ -1668,6 +1798,9 @@ module hpu_tb;
       logic [31:0] extra;
       logic [31:0] failed_key;
       logic [31:0] status;
+      logic [31:0] bank_keys [BANKS][$];
+      vector_t vector;
+      vector_t burst [$];
 
       // Hops, one vector at a time
       for (int i = 0; i < 12; i++)
@@ -1751,6 +1884,79 @@ module hpu_tb;
       reg_read(ADDR_FAILED_INSERTS, status);
       if (status != 6)
         fail($sformatf("FAILED_INSERTS reads %0d at the end of the chain run, expected 6", status));
+
+      // Every entry of every lane walks the 17-bucket chain of bank 14 to
+      // the cut. Twelve vectors at a time in one lane keep all eight entries
+      // busy while the next vector waits.
+      for (int l = 0; l < LANES; l++) begin
+        burst.delete();
+        for (int v = 0; v < 12; v++)
+          burst.push_back(single_lane(1'b0, l, model.key_at(14, 10)));
+        exact_burst(burst, $sformatf("after cut probes in lane %0d", l));
+        if (!model.chain_cut)
+          fail("bench model does not expect the probes to be cut");
+        expect_register(ADDR_STATUS, expected_status(1'b0), $sformatf("STATUS after cut probes in lane %0d", l));
+        reg_write(ADDR_STATUS, 32'h0000_0004);
+        model.chain_cut = 1'b0;
+
+        // The slot order within the chain is free, but the reads of all 32
+        // keys together are not.
+        burst.delete();
+        for (int v = 0; v < 32; v++)
+          burst.push_back(single_lane(1'b0, l, long_chain[(31 - v + 4 * l) % 32]));
+        exact_burst(burst, $sformatf("after probes of the whole chain in lane %0d", l));
+        expect_register(ADDR_STATUS, expected_status(1'b0),
+                        $sformatf("STATUS after probes of the whole chain in lane %0d", l));
+
+        burst.delete();
+        for (int v = 0; v < 12; v++)
+          burst.push_back(single_lane(1'b1, l, model.key_at(14, 10)));
+        exact_burst(burst, $sformatf("after cut inserts in lane %0d", l));
+      end
+      check_counters("after the cut lookups");
+
+      // Fill every bank's overflow area, clear, and build chains again. The
+      // clear must return each fill counter to 0.
+      clear_table("after the chain tests");
+      for (int b = 0; b < BANKS; b++)
+        for (int r = 0; r < 64; r++)
+          for (int k = 0; k < 3; k++)
+            bank_keys[b].push_back(model.key_at(b, r));
+      for (int k = 0; k < 3; k++)
+        for (int r = 0; r < 64; r++)
+          for (int g = 0; g < 2; g++) begin
+            vector = model.blank_vector(1'b1, 8'hFF);
+            for (int l = 0; l < LANES; l++)
+              vector = model.with_lane(vector, l, bank_keys[8 * g + l][3 * r + k], model.fresh_row());
+            send(vector);
+          end
+      wait_idle("after filling every overflow area");
+      for (int b = 0; b < BANKS; b++)
+        if (model.overflow_used[b] != OVERFLOW_ROWS)
+          fail($sformatf("bench model did not fill the overflow area of bank %0d", b));
+      for (int g = 0; g < 2; g++) begin
+        refill.delete();
+        for (int k = 0; k < 3; k++)
+          for (int l = 0; l < LANES; l++)
+            refill.push_back(model.key_at(8 * g + l, 64));
+        insert_keys(refill);
+      end
+      check_counters("with every overflow area full");
+      clear_table("with every overflow area full");
+      for (int g = 0; g < 2; g++) begin
+        refill.delete();
+        for (int k = 0; k < 3; k++)
+          for (int l = 0; l < LANES; l++)
+            refill.push_back(model.key_at(8 * g + l, 100));
+        insert_keys(refill);
+        probe_keys(refill);
+      end
+      wait_idle("after chains built on the cleared table");
+      for (int b = 0; b < BANKS; b++)
+        if (model.overflow_used[b] != 1)
+          fail($sformatf("bench model expects %0d overflow rows in bank %0d after the clear", model.overflow_used[b],
+                         b));
+      check_counters("after chains built on the cleared table");
     endtask
 
     // CORE RESET RUN
@@ -2029,6 +2235,7 @@ module hpu_tb;
       logic done;
       logic [31:0] map;
       logic [3:0] other [5] = '{4'b0000, 4'b0101, 4'b0111, 4'b1010, 4'b1110};
+      logic [63:0] pattern;
 
       tap_check_idcode("after power-up");
       tap_instruction(IR_BYPASS);
@@ -2110,6 +2317,108 @@ module hpu_tb;
       probe_keys(keys);
       check_counters("after TAP reset under traffic");
       expect_register(ADDR_MBIST_FAIL_MAP, 32'h0, "MBIST_FAIL_MAP after TAP reset");
+
+      // Scans through Pause and Exit2
+      tap_instruction(IR_BYPASS);
+      tap_scan_paused(1'b1, 4, 2, {60'h0, IR_IDCODE}, captured);
+      if (captured[3:0] !== 4'b0001)
+        fail($sformatf("paused Capture-IR shifted out %b, expected 0001", captured[3:0]));
+      pattern = {model.random32(), model.random32()};
+      tap_scan_paused(1'b0, 40, 13, pattern, captured);
+      if (captured[31:0] !== IDCODE_VALUE || captured[39:32] !== pattern[7:0])
+        fail($sformatf("paused IDCODE scan read %h, expected %h then %h", captured[39:0], IDCODE_VALUE,
+                       pattern[7:0]));
+      tap_instruction(IR_BYPASS);
+      pattern = {model.random32(), model.random32()};
+      tap_scan_paused(1'b0, 17, 9, pattern, captured);
+      if (captured[0] !== 1'b0 || captured[16:1] !== pattern[15:0])
+        fail($sformatf("paused BYPASS scan read %h, expected %h", captured[16:0], {pattern[15:0], 1'b0}));
+
+      // An instruction scan without Shift updates the captured 0001.
+      tap_scan_empty(1'b1);
+      tap_check_idcode("after an instruction scan without Shift");
+      tap_instruction(IR_MBIST_CTRL);
+      tap_scan_empty(1'b0);
+      tap_read_status(busy, done, map);
+      if (busy !== 1'b0 || done !== 1'b0)
+        fail("a MBIST_CTRL scan without Shift started a run");
+      tap_instruction(IR_IDCODE);
+
+      run_test_mode();
+    endtask
+
+    // TEST MODE
+    // With test_mode = 1 and scan_en = 0, core_clk and reg_clk are stopped
+    // and the unit must run on tck alone. The resets skip their
+    // synchronizers, so in_ready rises at least two cycles sooner after a
+    // core reset than in functional mode.
+    task run_test_mode();
+      logic [31:0] keys [$];
+      logic [31:0] answer;
+      bit lost;
+      int functional_edges = release_ready_edges;
+
+      wait_idle("before test mode");
+      core_clock_enable = 1'b0;
+      reg_clock_enable = 1'b0;
+      #12.0;
+      @(negedge tck);
+      #2.0;
+      test_mode_level = 1'b1;
+
+      // Core reset on tck
+      @(negedge tck);
+      #4.0;
+      core_reset_level = 1'b0;
+      repeat (10)
+        @(posedge tck);
+      reg_access(1'b0, ADDR_ID, '0, answer, lost);
+      if (lost || answer !== RESET_ANSWER)
+        fail($sformatf("read of ID during core reset in test mode returned %h, expected DEAD_0000", answer));
+      if (reg_cycles > 2)
+        fail($sformatf("access during core reset in test mode took %0d cycles, more than 2", reg_cycles));
+      @(posedge tck);
+      #6.0;
+      core_reset_level = 1'b1;
+      wait_in_ready("after core reset in test mode");
+      @(posedge core_view);
+      $display("test mode: in_ready %0d tck edges after core reset release, %0d core_clk edges in functional mode",
+               release_ready_edges, functional_edges);
+      if (release_ready_edges > functional_edges - 2)
+        fail($sformatf("in test mode in_ready rose %0d edges after core reset release, functional %0d",
+                       release_ready_edges, functional_edges));
+
+      // Register port reset on tck
+      @(negedge tck);
+      #4.0;
+      reg_reset_level = 1'b0;
+      repeat (10)
+        @(posedge tck);
+      @(posedge tck);
+      #6.0;
+      reg_reset_level = 1'b1;
+      expect_register(ADDR_ID, ID_VALUE, "ID in test mode");
+      check_counters("after the resets in test mode");
+
+      // Vectors on tck
+      for (int i = 0; i < 24; i++)
+        keys.push_back(model.fresh_key());
+      insert_keys(keys);
+      probe_keys(keys);
+      probe_keys('{model.fresh_key(), keys[3], model.fresh_key()});
+      check_counters("after vectors in test mode");
+
+      @(negedge tck);
+      #2.0;
+      test_mode_level = 1'b0;
+      core_clock_enable = 1'b1;
+      reg_clock_enable = 1'b1;
+      keys.delete();
+      for (int i = 0; i < 16; i++)
+        keys.push_back(model.fresh_key());
+      insert_keys(keys);
+      probe_keys(keys);
+      check_counters("after leaving test mode");
     endtask
 
     // MBIST RUN
@@ -2217,6 +2526,46 @@ module hpu_tb;
       confirm_clear("after MBIST following a core reset");
       check_counters("after MBIST following a core reset");
       stall_limit = 8000;
+    endtask
+
+    // MBIST FAULT RUN
+    // The memory models hold one bit stuck at 1 in every bank, every
+    // register file or both, as the plusargs ask.
+    task run_mbist_fault();
+      logic busy;
+      logic done;
+      logic [31:0] map;
+      logic [31:0] value;
+
+      if (fault_map == 0)
+        fail("the mbist_fault run needs +fault_ram=ADDR:BIT or +fault_rf=ADDR:BIT");
+      mbist_start();
+      mbist_wait("with faulty memories", 1'b1);
+      confirm_clear_idle("after MBIST with faulty memories");
+      check_counters("after MBIST with faulty memories");
+
+      // A new run clears the results of the last one.
+      mbist_start();
+      tap_read_status(busy, done, map);
+      if (busy !== 1'b1 || done !== 1'b0 || map !== 32'h0)
+        fail($sformatf("MBIST_STATUS reads busy %b done %b map %h during a second run", busy, done, map));
+      reg_read(ADDR_STATUS, value);
+      if (value !== 32'h1)
+        fail($sformatf("STATUS reads %h during a second run, expected 00000001", value));
+      expect_register(ADDR_MBIST_FAIL_MAP, 32'h0, "MBIST_FAIL_MAP during a second run");
+      mbist_wait("a second time with faulty memories", 1'b0);
+      confirm_clear_idle("after the second MBIST run");
+      check_counters("after the second MBIST run");
+
+      // A core reset clears them too.
+      assert_core_reset();
+      core_cycles(20);
+      release_core_reset();
+      wait_in_ready("after core reset with MBIST results");
+      check_counters("after core reset with MBIST results");
+      tap_read_status(busy, done, map);
+      if (busy !== 1'b0 || done !== 1'b0)
+        fail($sformatf("MBIST_STATUS reads busy %b done %b after core reset, expected 0 0", busy, done));
     endtask
 
     // BUILD AND PROBE SWITCHING RUN
@@ -2343,6 +2692,47 @@ module hpu_tb;
       logic [31:0] key;
       vector_t vector;
       logic [7:0] masks [6] = '{8'hFF, 8'h0F, 8'hF0, 8'h5A, 8'hA5, 8'h3C};
+      logic [31:0] pair_keys [LANES][4];
+      vector_t burst [$];
+      int bank;
+
+      // Pairs of lanes meet in four banks in every cycle of a burst, and the
+      // second request of each pair must be queued, not retried. Inserts
+      // follow each other, so reads wait behind write-backs.
+      for (int q = 0; q < 4; q++) begin
+        for (int l = 0; l < LANES; l++)
+          for (int v = 0; v < 4; v++)
+            pair_keys[l][v] = model.key_at(q + 4 * (l / 2), 40 * q + 8 * v + l);
+        burst.delete();
+        for (int v = 0; v < 4; v++) begin
+          vector = model.blank_vector(1'b1, 8'hFF);
+          for (int l = 0; l < LANES; l++)
+            vector = model.with_lane(vector, l, pair_keys[l][v], model.fresh_row());
+          burst.push_back(vector);
+        end
+        exact_burst(burst, $sformatf("after paired inserts in banks %0d, %0d, %0d and %0d", q, q + 4, q + 8, q + 12));
+        burst.delete();
+        for (int v = 0; v < 4; v++) begin
+          vector = model.blank_vector(1'b0, 8'hFF);
+          for (int l = 0; l < LANES; l++)
+            vector = model.with_lane(vector, l, l % 2 ? pair_keys[l][3 - v] : model.key_at(q + 4 * (l / 2), 180),
+                                     model.random32());
+          burst.push_back(vector);
+        end
+        exact_burst(burst, $sformatf("after paired probes in banks %0d, %0d, %0d and %0d", q, q + 4, q + 8, q + 12));
+        burst.delete();
+        for (int v = 0; v < 4; v++) begin
+          vector = model.blank_vector(1'b1, 8'hFF);
+          for (int l = 0; l < LANES; l++) begin
+            bank = q + 4 * (l / 2);
+            key = l % 2 ? pair_keys[l - 1][v] : model.key_at(bank, 40 * q + 8 * v + l + 1);
+            vector = model.with_lane(vector, l, key, model.fresh_row());
+          end
+          burst.push_back(vector);
+        end
+        exact_burst(burst, $sformatf("after mixed inserts in banks %0d, %0d, %0d and %0d", q, q + 4, q + 8, q + 12));
+      end
+      check_counters("after the paired bursts");
 
       // Lane 0 alternates between a crowded bank and an idle partition, so
       // that answers of two of its vectors can meet in one cycle.
@@ -2430,11 +2820,23 @@ module hpu_tb;
   bench_steps steps = new();
 
   // MAIN
+  // The design's own assertions stay off while power_on holds the resets,
+  // because gate-level runs start every flop at a random value.
+  initial begin : assertions_after_reset
+    $assertoff;
+    #50.0;
+    $asserton;
+  end
+
   initial begin : main
     realtime limit_ns;
     limit_ns = 400000.0;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    if ($test$plusargs("fault_ram="))
+      fault_map[15:0] = 16'hFFFF;
+    if ($test$plusargs("fault_rf="))
+      fault_map[31:16] = 16'hFFFF;
     model.reseed(seed);
     $display("hpu_tb: test %s, seed %0d, core_clk period %0.3f ns", test_name, seed, core_period_ns);
 
@@ -2461,6 +2863,7 @@ module hpu_tb;
       "mbist":       steps.run_mbist();
       "build_probe": steps.run_build_probe();
       "review":      steps.run_review();
+      "mbist_fault": steps.run_mbist_fault();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 

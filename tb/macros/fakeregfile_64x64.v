@@ -13,20 +13,50 @@ module fakeregfile_64x64 (
 
   reg [63:0] mem [0:63];
 
-  // STUCK-AT HOOK
-  // The testbench sets these by hierarchical reference to model a faulty row.
+  // STUCK-AT FAULT
+  // +fault_rf=ADDR:BIT holds one bit of one word at 1 on every read, in
+  // every instance, so that MBIST can be shown a faulty macro.
   reg        fault_enable;
   reg [5:0]  fault_addr;
   reg [63:0] fault_mask;
   reg [63:0] fault_value;
 
   integer i;
+  integer fault_word;
+  integer fault_bit;
+  integer fault_step;             // 0 address, 1 bit, 2 bad text
+  reg [7:0] fault_char;
+  reg [8*32-1:0] fault_text;
 
   initial begin
     fault_enable = 1'b0;
     fault_addr   = 6'd0;
     fault_mask   = {64{1'b0}};
-    fault_value  = {64{1'b0}};
+    fault_value  = {64{1'b1}};
+    if ($value$plusargs("fault_rf=%s", fault_text)) begin
+      fault_word = 0;
+      fault_bit  = 0;
+      fault_step = 0;
+      for (i = 31; i >= 0; i = i - 1) begin
+        fault_char = fault_text[8*i +: 8];
+        if (fault_char == ":" && fault_step == 0)
+          fault_step = 1;
+        else if (fault_char >= "0" && fault_char <= "9" && fault_step == 0)
+          fault_word = 10 * fault_word + (fault_char - "0");
+        else if (fault_char >= "0" && fault_char <= "9")
+          fault_bit = 10 * fault_bit + (fault_char - "0");
+        else if (fault_char != 8'd0)
+          fault_step = 2;
+      end
+      if (fault_step != 1 || fault_word > 63 || fault_bit > 63) begin
+        $display("ERROR fakeregfile_64x64: bad +fault_rf=%0s, expected ADDR:BIT", fault_text);
+        $finish;
+      end else begin
+        fault_enable = 1'b1;
+        fault_addr   = fault_word;
+        fault_mask   = {{63{1'b0}}, 1'b1} << fault_bit;
+      end
+    end
   end
 
   // WRITE PORT
