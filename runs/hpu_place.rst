@@ -83,3 +83,30 @@ tree, so paths inside it are not in these figures, and the top sees none of
 its clock latency. Clock trees, routing, the fast corner and the other modes
 have not been run. The register files have a typical view only, so paths
 through them are estimates.
+
+Congestion over the register-file rows
+--------------------------------------
+
+The review asked for the congestion map over the spine's register-file rows
+at the first top placement (R10). We took it on run top-6, the first
+placement of the current netlist (11,054 scan flops, 61,089 cells,
+321.408 x 252.450 um) with the partition's placed views of 06:31, by a
+global route of the placed DEF in OpenROAD
+(``scripts/congestion_image.tcl``, picture ``hpu_place_congestion.png``).
+The figures below count only the gcells outside the register files and their
+1 um halos, since the map shows a macro as full.
+
+===========================  ===========  ======  ======  ======  ==========
+area of the spine            free gcells  mean    p90     p99     at 100%
+===========================  ===========  ======  ======  ======  ==========
+key queue rows, west         5,812        39.9%   61.1%   83.3%   1
+reorder queue rows, east     6,020        42.4%   62.2%   86.1%   1
+lanes, middle of the spine   31,694       59.5%   77.8%   88.9%   5
+===========================  ===========  ======  ======  ======  ==========
+
+With the bus pins on the inner part of each partition's spine edge, the queue
+rows are the quietest part of the spine. The crowding lies at the two mouths
+of the central channel, where the bus pins of all four partitions, the slow
+pins and the clock trunk meet; the router's estimate at placement put its
+tightest gcell there at 137% of what detailed routing can fill, with no
+overflow. The pin placement of R10 therefore stands.

@@ -134,8 +134,83 @@ from = ["u_mbist.fail_map"]
 reason = "stable while the done flag is set, and captured by the TAP only behind the synchronized done flag"
 
 # POWER
+# The supply enters at one bump array on a 50 um pitch, VDD and VSS in a
+# checkerboard. Each bump feeds the M9 strap of its own net over a 16 um
+# footprint, written by scripts/bump_sources.py from the top's DEF.
 [power]
 workload = "test=power_virus"
+sources.VDD = [
+  ["M9", 24.952, 18.360], ["M9", 24.952, 20.360], ["M9", 24.952, 22.360], ["M9", 24.952, 24.360],
+  ["M9", 24.952, 26.360], ["M9", 24.952, 28.360], ["M9", 24.952, 30.360], ["M9", 24.952, 32.360],
+  ["M9", 24.952, 34.360], ["M9", 24.952, 118.360], ["M9", 24.952, 120.360], ["M9", 24.952, 122.360],
+  ["M9", 24.952, 124.360], ["M9", 24.952, 126.360], ["M9", 24.952, 128.360], ["M9", 24.952, 130.360],
+  ["M9", 24.952, 132.360], ["M9", 24.952, 134.360], ["M9", 24.952, 218.360], ["M9", 24.952, 220.360],
+  ["M9", 24.952, 222.360], ["M9", 24.952, 224.360], ["M9", 24.952, 226.360], ["M9", 24.952, 228.360],
+  ["M9", 24.952, 230.360], ["M9", 24.952, 232.360], ["M9", 24.952, 234.360], ["M9", 74.952, 68.360],
+  ["M9", 74.952, 70.360], ["M9", 74.952, 72.360], ["M9", 74.952, 74.360], ["M9", 74.952, 76.360],
+  ["M9", 74.952, 78.360], ["M9", 74.952, 80.360], ["M9", 74.952, 82.360], ["M9", 74.952, 84.360],
+  ["M9", 74.952, 168.360], ["M9", 74.952, 170.360], ["M9", 74.952, 172.360], ["M9", 74.952, 174.360],
+  ["M9", 74.952, 176.360], ["M9", 74.952, 178.360], ["M9", 74.952, 180.360], ["M9", 74.952, 182.360],
+  ["M9", 74.952, 184.360], ["M9", 124.952, 18.360], ["M9", 124.952, 20.360], ["M9", 124.952, 22.360],
+  ["M9", 124.952, 24.360], ["M9", 124.952, 26.360], ["M9", 124.952, 28.360], ["M9", 124.952, 30.360],
+  ["M9", 124.952, 32.360], ["M9", 124.952, 34.360], ["M9", 124.952, 118.360], ["M9", 124.952, 120.360],
+  ["M9", 124.952, 122.360], ["M9", 124.952, 124.360], ["M9", 124.952, 126.360], ["M9", 124.952, 128.360],
+  ["M9", 124.952, 130.360], ["M9", 124.952, 132.360], ["M9", 124.952, 134.360], ["M9", 124.952, 218.360],
+  ["M9", 124.952, 220.360], ["M9", 124.952, 222.360], ["M9", 124.952, 224.360], ["M9", 124.952, 226.360],
+  ["M9", 124.952, 228.360], ["M9", 124.952, 230.360], ["M9", 124.952, 232.360], ["M9", 124.952, 234.360],
+  ["M9", 174.952, 68.360], ["M9", 174.952, 70.360], ["M9", 174.952, 72.360], ["M9", 174.952, 74.360],
+  ["M9", 174.952, 76.360], ["M9", 174.952, 78.360], ["M9", 174.952, 80.360], ["M9", 174.952, 82.360],
+  ["M9", 174.952, 84.360], ["M9", 174.952, 168.360], ["M9", 174.952, 170.360], ["M9", 174.952, 172.360],
+  ["M9", 174.952, 174.360], ["M9", 174.952, 176.360], ["M9", 174.952, 178.360], ["M9", 174.952, 180.360],
+  ["M9", 174.952, 182.360], ["M9", 174.952, 184.360], ["M9", 224.952, 18.360], ["M9", 224.952, 20.360],
+  ["M9", 224.952, 22.360], ["M9", 224.952, 24.360], ["M9", 224.952, 26.360], ["M9", 224.952, 28.360],
+  ["M9", 224.952, 30.360], ["M9", 224.952, 32.360], ["M9", 224.952, 34.360], ["M9", 224.952, 118.360],
+  ["M9", 224.952, 120.360], ["M9", 224.952, 122.360], ["M9", 224.952, 124.360], ["M9", 224.952, 126.360],
+  ["M9", 224.952, 128.360], ["M9", 224.952, 130.360], ["M9", 224.952, 132.360], ["M9", 224.952, 134.360],
+  ["M9", 224.952, 218.360], ["M9", 224.952, 220.360], ["M9", 224.952, 222.360], ["M9", 224.952, 224.360],
+  ["M9", 224.952, 226.360], ["M9", 224.952, 228.360], ["M9", 224.952, 230.360], ["M9", 224.952, 232.360],
+  ["M9", 224.952, 234.360], ["M9", 274.952, 68.360], ["M9", 274.952, 70.360], ["M9", 274.952, 72.360],
+  ["M9", 274.952, 74.360], ["M9", 274.952, 76.360], ["M9", 274.952, 78.360], ["M9", 274.952, 80.360],
+  ["M9", 274.952, 82.360], ["M9", 274.952, 84.360], ["M9", 274.952, 168.360], ["M9", 274.952, 170.360],
+  ["M9", 274.952, 172.360], ["M9", 274.952, 174.360], ["M9", 274.952, 176.360], ["M9", 274.952, 178.360],
+  ["M9", 274.952, 180.360], ["M9", 274.952, 182.360], ["M9", 274.952, 184.360],
+]
+sources.VSS = [
+  ["M9", 27.552, 68.360], ["M9", 27.552, 70.360], ["M9", 27.552, 72.360], ["M9", 27.552, 74.360],
+  ["M9", 27.552, 76.360], ["M9", 27.552, 78.360], ["M9", 27.552, 80.360], ["M9", 27.552, 82.360],
+  ["M9", 27.552, 84.360], ["M9", 27.552, 168.360], ["M9", 27.552, 170.360], ["M9", 27.552, 172.360],
+  ["M9", 27.552, 174.360], ["M9", 27.552, 176.360], ["M9", 27.552, 178.360], ["M9", 27.552, 180.360],
+  ["M9", 27.552, 182.360], ["M9", 27.552, 184.360], ["M9", 77.552, 18.360], ["M9", 77.552, 20.360],
+  ["M9", 77.552, 22.360], ["M9", 77.552, 24.360], ["M9", 77.552, 26.360], ["M9", 77.552, 28.360],
+  ["M9", 77.552, 30.360], ["M9", 77.552, 32.360], ["M9", 77.552, 34.360], ["M9", 77.552, 118.360],
+  ["M9", 77.552, 120.360], ["M9", 77.552, 122.360], ["M9", 77.552, 124.360], ["M9", 77.552, 126.360],
+  ["M9", 77.552, 128.360], ["M9", 77.552, 130.360], ["M9", 77.552, 132.360], ["M9", 77.552, 134.360],
+  ["M9", 77.552, 218.360], ["M9", 77.552, 220.360], ["M9", 77.552, 222.360], ["M9", 77.552, 224.360],
+  ["M9", 77.552, 226.360], ["M9", 77.552, 228.360], ["M9", 77.552, 230.360], ["M9", 77.552, 232.360],
+  ["M9", 77.552, 234.360], ["M9", 127.552, 68.360], ["M9", 127.552, 70.360], ["M9", 127.552, 72.360],
+  ["M9", 127.552, 74.360], ["M9", 127.552, 76.360], ["M9", 127.552, 78.360], ["M9", 127.552, 80.360],
+  ["M9", 127.552, 82.360], ["M9", 127.552, 84.360], ["M9", 127.552, 168.360], ["M9", 127.552, 170.360],
+  ["M9", 127.552, 172.360], ["M9", 127.552, 174.360], ["M9", 127.552, 176.360], ["M9", 127.552, 178.360],
+  ["M9", 127.552, 180.360], ["M9", 127.552, 182.360], ["M9", 127.552, 184.360], ["M9", 177.552, 18.360],
+  ["M9", 177.552, 20.360], ["M9", 177.552, 22.360], ["M9", 177.552, 24.360], ["M9", 177.552, 26.360],
+  ["M9", 177.552, 28.360], ["M9", 177.552, 30.360], ["M9", 177.552, 32.360], ["M9", 177.552, 34.360],
+  ["M9", 177.552, 118.360], ["M9", 177.552, 120.360], ["M9", 177.552, 122.360], ["M9", 177.552, 124.360],
+  ["M9", 177.552, 126.360], ["M9", 177.552, 128.360], ["M9", 177.552, 130.360], ["M9", 177.552, 132.360],
+  ["M9", 177.552, 134.360], ["M9", 177.552, 218.360], ["M9", 177.552, 220.360], ["M9", 177.552, 222.360],
+  ["M9", 177.552, 224.360], ["M9", 177.552, 226.360], ["M9", 177.552, 228.360], ["M9", 177.552, 230.360],
+  ["M9", 177.552, 232.360], ["M9", 177.552, 234.360], ["M9", 227.552, 68.360], ["M9", 227.552, 70.360],
+  ["M9", 227.552, 72.360], ["M9", 227.552, 74.360], ["M9", 227.552, 76.360], ["M9", 227.552, 78.360],
+  ["M9", 227.552, 80.360], ["M9", 227.552, 82.360], ["M9", 227.552, 84.360], ["M9", 227.552, 168.360],
+  ["M9", 227.552, 170.360], ["M9", 227.552, 172.360], ["M9", 227.552, 174.360], ["M9", 227.552, 176.360],
+  ["M9", 227.552, 178.360], ["M9", 227.552, 180.360], ["M9", 227.552, 182.360], ["M9", 227.552, 184.360],
+  ["M9", 277.552, 18.360], ["M9", 277.552, 20.360], ["M9", 277.552, 22.360], ["M9", 277.552, 24.360],
+  ["M9", 277.552, 26.360], ["M9", 277.552, 28.360], ["M9", 277.552, 30.360], ["M9", 277.552, 32.360],
+  ["M9", 277.552, 34.360], ["M9", 277.552, 118.360], ["M9", 277.552, 120.360], ["M9", 277.552, 122.360],
+  ["M9", 277.552, 124.360], ["M9", 277.552, 126.360], ["M9", 277.552, 128.360], ["M9", 277.552, 130.360],
+  ["M9", 277.552, 132.360], ["M9", 277.552, 134.360], ["M9", 277.552, 218.360], ["M9", 277.552, 220.360],
+  ["M9", 277.552, 222.360], ["M9", 277.552, 224.360], ["M9", 277.552, 226.360], ["M9", 277.552, 228.360],
+  ["M9", 277.552, 230.360], ["M9", 277.552, 232.360], ["M9", 277.552, 234.360],
+]
 
 # SCAN
 [[inserted]]

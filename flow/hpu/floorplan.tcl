@@ -82,11 +82,99 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list $edge_margin $edge_margin [expr {$die_width - $edge_margin}] [expr {$die_height - $edge_margin}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
+# MIRRORED PIN TRACKS
+# Mirrored in x, the partition's M3 and M5 pins fall halfway between the
+# tracks of their layers, and no shift puts both back, since the two offsets
+# differ by 6 nm modulo the 12 nm that both pitches share. M3 and M5 get a
+# second pattern of tracks at half pitch, through those pins.
+make_tracks M3 -x_offset $m3_half_offset -x_pitch 0.036 -y_offset 0.009 -y_pitch 0.036
+make_tracks M5 -x_offset $m5_half_offset -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.048
+
 proc add_halo {inst} {
   global macro_halo dbu
+  align_pins $inst
   set halo [expr {round($macro_halo * $dbu)}]
   odb::dbBox_create $inst $halo $halo $halo $halo
   $inst setPlacementStatus FIRM
+}
+
+# PINS ON TRACKS
+# A mirrored copy has its pins between the tracks of the top, where the
+# router finds no way in. Each macro moves by the least step that puts the
+# pins of every routing layer it uses on that layer's tracks: x for the
+# vertical layers, y for the horizontal ones. A layer whose pins no common
+# step can reach keeps them off the tracks, and is named.
+proc track_pattern {layer} {
+  set grid [[ord::get_db_block] findTrackGrid $layer]
+  if {[$layer getDirection] eq "VERTICAL"} { set lines [$grid getGridX] } else { set lines [$grid getGridY] }
+  return [list [lindex $lines 0] [expr {[lindex $lines 1] - [lindex $lines 0]}]]
+}
+
+# Pins of one layer may sit on different offsets (a clock pin in the middle
+# of an edge, say), so each layer follows the offset that most of its pins
+# share.
+# The least step that puts every rule's residue on its pitch, or nothing.
+proc step_onto_tracks {rules} {
+  set span 1
+  foreach rule $rules { set span [expr {$span * [lindex $rule 3]}] }
+  for {set step 0} {$step <= min($span, 1000)} {incr step} {
+    foreach delta [list $step [expr {-$step}]] {
+      set fits 1
+      foreach rule $rules {
+        lassign $rule count name residue pitch
+        if {($residue + $delta) % $pitch != 0} { set fits 0 }
+      }
+      if {$fits} { return $delta }
+    }
+  }
+  return ""
+}
+
+proc align_pins {inst} {
+  set counts {}
+  set layers {}
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type eq "POWER" || $type eq "GROUND"} { continue }
+    set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+    set name [$layer getName]
+    if {![dict exists $layers $name]} { dict set layers $name [concat $layer [track_pattern $layer]] }
+    lassign [dict get $layers $name] layer origin pitch
+    set box [$iterm getBBox]
+    set at [expr {[$layer getDirection] eq "VERTICAL" ? [$box xCenter] : [$box yCenter]}]
+    dict incr counts [list $name [expr {($at - $origin) % $pitch}]]
+  }
+  set best {}
+  dict for {key count} $counts {
+    lassign $key name residue
+    if {![dict exists $best $name] || $count > [lindex [dict get $best $name] 1]} {
+      dict set best $name [list $residue $count]
+    }
+  }
+  set shift {x 0 y 0}
+  foreach axis {x y} direction {VERTICAL HORIZONTAL} {
+    set rules {}
+    dict for {name pick} $best {
+      lassign [dict get $layers $name] layer origin pitch
+      if {[$layer getDirection] ne $direction} { continue }
+      lappend rules [list [lindex $pick 1] $name [lindex $pick 0] $pitch]
+    }
+    set rules [lsort -integer -decreasing -index 0 $rules]
+    while {[llength $rules] > 0} {
+      set delta [step_onto_tracks $rules]
+      if {$delta ne ""} { break }
+      lassign [lindex $rules end] count name
+      puts "pins on tracks: [$inst getName] keeps its $count $name pins off the tracks"
+      set rules [lrange $rules 0 end-1]
+    }
+    if {[llength $rules] > 0} { dict set shift $axis $delta }
+  }
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x + [dict get $shift x]}] [expr {$y + [dict get $shift y]}]
+  if {[dict get $shift x] != 0 || [dict get $shift y] != 0} {
+    puts "pins on tracks: [$inst getName] moved by [dict get $shift x] [dict get $shift y] dbu"
+  }
 }
 
 # PARTITIONS

@@ -42,15 +42,16 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # The default via arrays between M6 and M7 and between M8 and M9 break the
-# cut spacing rules, so these connections take a wider cut pitch.
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
+# cut spacing rules, so these connections take a wider cut pitch. V6 cuts
+# must stand 45 nm apart, which the default array misses by 11 nm.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m7_cut_pitch
 add_pdn_connect -grid core -layers {M7 M8}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m9_cut_pitch
 
 # PARTITION GRIDS
 # The core M7 straps pass over each partition and drop onto its M6 pins.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells hpu_part -halo $macro_halo
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $m7_cut_pitch
 
 # REGISTER FILE GRIDS
 define_pdn_grid -name queues -voltage_domains CORE -macro -cells $queue_master -halo $macro_halo

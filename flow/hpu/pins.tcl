@@ -36,5 +36,5 @@ set_io_pin_constraint -pin_names [get_ports in_*] -region left:$spine_range
 set_io_pin_constraint -pin_names [get_ports out_*] -region right:$spine_range
 set_io_pin_constraint -pin_names $south_ports \
   -region bottom:[expr {$mouth - $south_pin_reach}]-[expr {$mouth + $south_pin_reach}]
-place_pin -pin_name core_clk -layer M5 -location [list $clock_pin_x 0] -pin_size {0.048 0.5} -force_to_die_boundary
+place_pin -pin_name core_clk -layer M5 -location [list $clock_pin_x 0] -pin_size {0.024 0.5} -force_to_die_boundary
 place_pins -hor_layers $port_layers_horizontal -ver_layers $port_layers_vertical -exclude top:*

@@ -3,7 +3,7 @@ set spine_utilization 0.55          ;# standard cells over the rows outside the 
 set spine_min_height  45.0
 set edge_margin       2.0
 set trunk_strip       5.0           ;# clock trunk under the SW partition
-set central_channel   10.0
+set central_channel   12.0          ;# the specification's widest, for the wires through it
 set macro_halo        1.0           ;# partitions and register files
 set queue_master      fakeregfile_64x64
 set queue_columns     4
@@ -11,6 +11,8 @@ set queue_channel     5.0           ;# pin channel beside each register file col
 set row_height        0.27
 set site_width        0.054
 set partition_step    0.432         ;# keeps the unmirrored partitions on the M3 and M5 tracks
+set m3_half_offset    0.027         ;# second M3 and M5 track patterns, through the pins
+set m5_half_offset    0.036         ;# of the partitions mirrored in x
 set port_layers_horizontal {M4 M6}
 set port_layers_vertical   {M3 M5}
 set south_pin_reach   12.0          ;# south pins extend this far either side of the SW-SE channel
@@ -27,9 +29,50 @@ set m7_strap_pitch    10.8
 set upper_strap_width 1.6           ;# M8 and M9, one pair of straps under each bump row and column
 set bump_pitch        50.0
 set bump_offset       25.0
+set m7_cut_pitch      {0.34 0.08}
+set m9_cut_pitch      {0.114 0.114}
 
 # PLACE
 set signal_layers     M2-M7
 set clock_layers      M4-M7
 set tap_distance      25
 set place_density     0.62
+
+# CLOCK TREE
+set clock_mux           u_clock_mux_core.u_mux
+set trunk_buffer        BUFx16f_ASAP7_75t_R
+set trunk_step          140.0          ;# um between trunk buffers
+set trunk_rule_width    0.16          ;# M6 and M7, a width of the layers' width table
+set trunk_rule_spacing  0.064
+set trunk_layers        M6-M7
+set tap_buffer          BUFx12f_ASAP7_75t_R
+set tap_count           8
+set delay_buffer        BUFx4_ASAP7_75t_R
+set queue_clock_buffer  BUFx8_ASAP7_75t_R
+set delay_stage         34            ;# ps, a delay buffer with its wire at the slow corner
+set delay_stages_max    12            ;# in one round
+set tap_samples         400           ;# registers timed in each tap tree
+set clock_buffers       {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_cluster_size  24
+set clock_cluster_diameter 30         ;# um
+set clock_max_skew      30            ;# ps, within each leaf tree
+set clock_wire_layer    M5
+set partition_clock_pin core_clk
+set partition_balance   10            ;# ps, partition registers against the mean of the top's
+
+# REPAIR
+set repair_corners      {slow fast}
+set setup_margin        10            ;# ps, for the routed wires to come
+set hold_margin         10            ;# ps
+
+# ROUTE
+set route_iterations    100           ;# global route rounds against overflow
+# Gcells on a partition's edge have no capacity of their own, so each net
+# into a channel-side pin counts one track of overflow there; the detailed
+# router reaches those pins from the channel.
+set route_overflow_limit 10           ;# gcell edges
+set route_time_limit    3600          ;# s, detailed route
+set eco_repair          1
+set eco_time_limit      900           ;# s, detailed route of the repaired nets
+set fill_cells          {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+                         DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -1,0 +1,90 @@
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/hpu/settings.tcl
+set analysis_corners $repair_corners
+source $flow_dir/platform.tcl
+source $flow_dir/checks.tcl
+source $flow_dir/clock_figures.tcl
+set out_dir $::env(BUILD_DIR)/eco
+file mkdir $out_dir
+
+read_lef $::env(PART_VIEWS)/hpu_part.lef
+foreach analysis_corner $analysis_corners {
+  read_liberty -corner $analysis_corner $::env(PART_VIEWS)/hpu_part_$analysis_corner.lib
+}
+read_db $::env(BUILD_DIR)/route/hpu.odb
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS)/repair.tcl }
+
+# CLOCK PORT
+# core_clk was first drawn 48 nm wide on M5, a width that the layer's width
+# table lacks. On a database that still has it, the pin shrinks to 24 nm on
+# the M5 track inside it, where the router's wire meets it.
+set block [ord::get_db_block]
+set bterm [$block findBTerm core_clk]
+foreach bpin [$bterm getBPins] {
+  set box [lindex [$bpin getBoxes] 0]
+  set layer [$box getTechLayer]
+  set width [$layer getWidth]
+  if {[$box getDX] <= $width} { continue }
+  lassign [[$block findTrackGrid $layer] getGridPatternX 0] origin count pitch
+  set track [expr {$origin + round(double([$box xCenter] - $origin) / $pitch) * $pitch}]
+  set y_min [$box yMin]
+  set y_max [$box yMax]
+  odb::dbBPin_destroy $bpin
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer [expr {$track - $width / 2}] $y_min [expr {$track + $width / 2}] $y_max
+  $bpin setPlacementStatus FIRM
+  puts "core_clk pin narrowed to [expr {$width / 1000.0}] um at x [expr {$track / 1000.0}] um"
+}
+
+# EXTRACTED TIMING
+# The extraction reaches the timer only through a SPEF, read for each corner.
+proc worst_slack {side} {
+  with_output_to_variable text { report_worst_slack -$side -digits 1 }
+  puts -nonewline $text
+  if {![regexp {(-?[0-9.]+)\s*$} [string trim $text] -> value]} { stop_flow "no slack in '$text'" }
+  return $value
+}
+
+# The extractor refuses a layout whose wires still short, and the timing then
+# falls back to placement estimates; no repair is made on those.
+set extracted [expr {![catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]}]
+if {$extracted} {
+  write_spef $out_dir/hpu.spef
+  foreach analysis_corner $analysis_corners { read_spef -corner $analysis_corner $out_dir/hpu.spef }
+} else {
+  puts "no extraction: $message"
+  estimate_parasitics -placement
+}
+set setup_slack [worst_slack max]
+set hold_slack [worst_slack min]
+report_tns -digits 1
+
+# ROUTED REPAIR
+# Only a miss is repaired, since every reroute of the die costs a detailed
+# route over all of it. Moved and new cells lose their wires, and the router
+# takes them up again from what is left.
+if {$eco_repair && $extracted && ($setup_slack < 0 || $hold_slack < 0)} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0
+  repair_timing -hold -hold_margin 2
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $out_dir/drc.rpt -droute_time_limit $eco_time_limit -verbose 1
+  if {![catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules}]} {
+    write_spef $out_dir/hpu.spef
+    foreach analysis_corner $analysis_corners { read_spef -corner $analysis_corner $out_dir/hpu.spef }
+  }
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+} else {
+  puts "no routed repair: setup $setup_slack ps, hold $hold_slack ps"
+}
+
+# OUTPUT
+write_db  $out_dir/hpu.odb
+write_def $out_dir/hpu.def
