@@ -197,7 +197,7 @@ final-hpu: $(TOP)/final/hpu.def
 # files and banks have no layout in the kit and stay as their abstracts.
 PART_GDS = $(PART)/final/hpu_part.gds
 $(TOP)/final/hpu.gds: $(TOP)/final/hpu.def $(wildcard $(PART_GDS)) scripts/merge_gds.py
-	MERGE_DEF=$< MERGE_GDS=$@ MERGE_LEFS="$(PART_VIEWS)/hpu_part.lef" MERGE_CELLS="$(PART_GDS)" \
+	MERGE_DEF=$< MERGE_GDS=$@ MERGE_LEFS="$(PART)/views/hpu_part.lef" MERGE_CELLS="$(PART_GDS)" \
 	  $(KLAYOUT) -zz -r scripts/merge_gds.py > $(TOP)/final/gds.log 2>&1 || { tail -n 20 $(TOP)/final/gds.log; exit 1; }
 gds-hpu: $(TOP)/final/hpu.gds
 
@@ -216,7 +216,7 @@ runs/hpu_place.png: $(TOP)/place/hpu.odb
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP)/place/hpu.def IMAGE_PNG=$@ IMAGE_DENSITY=1 IMAGE_LEFS=$(PART)/views/hpu_part.lef \
 	  $(OPENROAD) -exit scripts/layout_image.tcl > $(TOP)/place/image.log 2>&1
 runs/hpu_route.png: $(TOP)/final/hpu.def
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_ROUTES=1 IMAGE_LEFS=$(PART_VIEWS)/hpu_part.lef \
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_ROUTES=1 IMAGE_LEFS=$(PART)/views/hpu_part.lef \
 	  $(OPENROAD) -exit scripts/layout_image.tcl > $(TOP)/final/image.log 2>&1
 images: runs/hpu_part_place.png runs/hpu_part_route.png runs/hpu_place.png runs/hpu_route.png
 
@@ -225,7 +225,7 @@ images: runs/hpu_part_place.png runs/hpu_part_route.png runs/hpu_place.png runs/
 # a failure and count them. Sign-off runs get their own output folders.
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 8
-CI_ONLY      ?= lock,design,bench,mutants
+CI_ONLY      ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-flow ci-model ci-function-hpu_part ci-function-hpu ci-equiv-hpu_part ci-early-hpu_part ci-early-hpu
 
