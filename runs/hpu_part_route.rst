@@ -15,7 +15,9 @@ recorded:
 - part-7 is part-6 with a buffer on every input port that meets logic, which
   that sign-off run asked for.
 - part-8 is part-7 with the ``scan_en`` buffer tree built by design repair.
-  Its final DEF and GDS are the ones signed off in ``hpu_part_signoff.rst``.
+- part-9 is part-8 with the ``scan_en`` tree repaired again in the ECO stage,
+  on the extracted wires. Its final DEF and GDS are the ones signed off in
+  ``hpu_part_signoff.rst``.
 
 Figures are at the slow corner for setup and at the fast corner for hold,
 with the constraints' derates and uncertainties and propagated clocks.
@@ -152,21 +154,29 @@ such nets as they are, so no stage had sized this tree for slew. Placement now r
 case on ``scan_en`` lifted, which builds a tree of 232 buffers and inverters
 in 10 levels. Part-8 is that change alone.
 
+On the routed wires of part-8, 11 pins behind one ``INVx1`` of that tree
+still reached 326 ps in sign-off (337 ps in our extraction). The ECO stage
+now checks the slew with the case lifted and repairs below 10% of headroom,
+with a 10% slew margin. On part-9 it inserted one ``BUFx2`` and routed two
+nets again. The worst pin of the tree is then 282 ps in sign-off, and the
+other figures are those of part-8.
+
 =====================  ========  =========  =========  =========  ========  =======
 stage                  cells     setup      hold fast  hold slow  overflow  markers
 =====================  ========  =========  =========  =========  ========  =======
-part-6 place (ideal)   22,541    +6.3 ps    -6.8 ps              0         -
-part-6 clock tree      24,267    +41.9 ps   +10.0 ps   +34.1 ps  -         -
-part-6 route (global)  25,325    +13.0 ps   +11.1 ps   +26.0 ps  0         49
-part-6 ECO and final   25,325    +3.1 ps    +7.9 ps    +28.6 ps  -         0
-part-7 place (ideal)   22,632    +50.9 ps   -6.7 ps              0         -
-part-7 clock tree      24,561    +35.6 ps   +9.9 ps    +30.9 ps  -         -
-part-7 route (global)  25,901    +26.4 ps   +11.5 ps   +31.5 ps  0         0
-part-7 ECO and final   25,901    +41.0 ps   +10.5 ps   +30.2 ps  -         0
-part-8 place (ideal)   22,313    +58.6 ps   -6.7 ps              0         -
-part-8 clock tree      24,232    +40.7 ps   +9.8 ps    +29.2 ps  -         -
-part-8 route (global)  25,228    +31.6 ps   +10.1 ps   +32.7 ps  0         0
-part-8 ECO and final   25,228    +44.2 ps   +8.3 ps    +31.4 ps  -         0
+part-6 place (ideal)   22,541    +6.3 ps    -6.8 ps               0         -
+part-6 clock tree      24,267    +41.9 ps   +10.0 ps   +34.1 ps   -         -
+part-6 route (global)  25,325    +13.0 ps   +11.1 ps   +26.0 ps   0         49
+part-6 ECO and final   25,325    +3.1 ps    +7.9 ps    +28.6 ps   -         0
+part-7 place (ideal)   22,632    +50.9 ps   -6.7 ps               0         -
+part-7 clock tree      24,561    +35.6 ps   +9.9 ps    +30.9 ps   -         -
+part-7 route (global)  25,901    +26.4 ps   +11.5 ps   +31.5 ps   0         0
+part-7 ECO and final   25,901    +41.0 ps   +10.5 ps   +30.2 ps   -         0
+part-8 place (ideal)   22,313    +58.6 ps   -6.7 ps               0         -
+part-8 clock tree      24,232    +40.7 ps   +9.8 ps    +29.2 ps   -         -
+part-8 route (global)  25,228    +31.6 ps   +10.1 ps   +32.7 ps   0         0
+part-8 ECO and final   25,228    +44.2 ps   +8.3 ps    +31.4 ps   -         0
+part-9 ECO and final   25,229    +44.2 ps   +8.3 ps    +31.4 ps   -         0
 =====================  ========  =========  =========  =========  ========  =======
 
 The ECO and final figures are extracted. In part-8 the mean clock arrival at

@@ -1,86 +1,132 @@
 Partition sign-off
 ==================
 
-The routed partition of run part-8 (``synth.v`` 2eb457e77dde, 4,835 flops,
-final DEF 6fa4597c38bb) went through a whole sign-off run::
+The routed partition of run part-9 (``synth.v`` 2eb457e77dde, 4,835 flops,
+final DEF a7aab4085a98) went through a whole sign-off run with the figures
+recorded in ``runs/signoff.csv``::
 
-  signoff run signoff/hpu_part.toml -j 8 --out build/signoff/hpu_part_full
+  signoff run signoff/hpu_part.toml -j 8 --record --out build/signoff/hpu_part_full
 
-It took 30 minutes on eight cores and ended ``SIGNOFF FAIL``. Three checks
-miss for causes of their own, listed in ``signoff/pending``. Every other
-failure in the run is a stale pending row from before the layout existed
-(``nothing fails under the pending row``), and those rows are gone.
+It took 27 minutes on seven cores. Every check passed on its own items. The
+run ended ``SIGNOFF FAIL`` only because the three ``hpu_part`` rows of
+``signoff/pending`` had nothing left under them (``nothing fails under the
+pending row``), and those rows are now removed. A second run of electrical
+and record without the rows is noted below.
+
+Part-9 is part-8 with one change in the ECO stage, described under Scan
+enable slew. Placement, clock tree and routing are those of part-8.
 
 Results
 -------
 
 ============  ==========  ==================================================
-check         result      figure or cause
+check         result      figure
 ============  ==========  ==================================================
 slack         pass        setup +59.0 ps (func, slow), hold +6.1 ps (fast)
 clocks        pass        mean arrival 210 ps, skew 38 ps, port skew 16 ps,
                           clock slew 41 ps
-electrical    miss        11 SE pins of the ``scan_en`` tree in bank 0 at
-                          326 ps, limit 320 ps (slow corner)
-routing       pass        0 router markers, 279,075 um of wire, 327,421 vias
+electrical    pass        worst slew 282 ps (``scan_en`` tree, bank 2,
+                          slow), limit 320 ps
+routing       pass        0 router markers, 279,076 um of wire, 327,425 vias
 drc           pass        0 judged markers; 26,545 in rules that stock
                           blocks break too
 lvs           pass        bank SRAM taken as its LEF pins
 ir            pass        0.215% (1.5 mV), limit 0.4%
 power         pass        31.3 mW, of which 24.0 mW in the four banks
 equiv, rtl    pass        compared with ``scan_en`` at 0
-bench         pass        15 of 15 runs, through ``dut.u_part0``
-coverage,     pass
-mutants
-gatesim       miss        all 24 runs fail at time 0 from random start states
-record        open        run not made with ``--record``
+bench         pass        15 of 15 runs, through ``dut.u_part0`` to
+                          ``u_part3``
+gatesim       pass        24 of 24 runs
+coverage      pass        lines and branches 100%
+mutants       pass        96.7% of mutants caught
+record        pass        18 figures written to ``runs/signoff.csv``
 ============  ==========  ==================================================
 
-The placement, macros, grid, antenna, parasitics, corners, crossings,
-structure, sdc, constrained and exceptions checks pass as well. The
-utilization over the core is 80.6% with the four banks, and the cell area is
-3,912 um2 in 25,228 cells.
+The placement, macros, grid, structure, design, crossings, parasitics,
+corners, sdc, constrained and exceptions checks pass as well. The cell area
+is 3,912 um2 in 25,229 placed cells, and the utilization over the core is
+80.6% with the four banks.
 
-Excerpts::
+Scan enable slew
+----------------
 
-  OPEN  electrical   16 of 19 items passed, 580 s
-        fail slew/shift/SS: 11 pins over; worst g_bank[0].u_bank.u_compare_clock_gate.u_cell/SE
-        0.3262 ns (at most 0.32), g_bank[0].u_bank.compare_request[68]$_DFF_P_/SE 0.3251 ns (at most 0.32)
-  OPEN  gatesim      0 of 24 items passed, 1157 s
-        fail synth/test=latency: fails from seed2, seed3, ones: %Error: hpu_lane.sv:437:
-        Assertion failed in hpu_tb.dut.g_lane[0].u_lane.g_entry[7]: 'assert' failed.
-  PASS  bench        15 of 15 items passed, 872 s
-  FAIL  drc          3 of 4 items passed, 1164 s
-        note: the deck ran on 36 of the die's 160 windows; --seed draws others
+Part-8 failed its electrical check on 11 ``SE`` pins in bank 0::
 
-Misses
-------
+  fail slew/shift/SS: 11 pins over; worst g_bank[0].u_bank.u_compare_clock_gate.u_cell/SE
+  0.3262 ns (at most 0.32)
 
-- **Electrical.** ``scan_en`` is held by case analysis in every mode, so the
-  flow sizes its tree only once, at placement, with the case lifted and on
-  estimated wires. The routed wires to bank 0, the far bank, make the slew
-  2% too slow. A slew margin in that repair, or the same lifted repair in
-  the ECO stage on extracted wires, should close it. Neither was run.
-- **Gate-level simulation.** The runs from start states seed2, seed3 and
-  all ones fail at time 0 on the synthesized netlist as well as on the
-  routed one, while seed1 passes. The lane's assertion that one partition
-  answers an entry at most once a cycle is checked before reset, when the
-  partition's response flops still hold their random start values. The
-  layout does not cause it.
-- **Record.** The run was made without ``--record``, so ``runs/signoff.csv``
-  has no row for the partition.
+They hang on one ``INVx1`` of the ``scan_en`` tree (``rebuffer83``), which
+drove ten loads and 19 fF, with the clock gate about 40 um from the rest.
+``scan_en`` is held by case analysis in every mode, so the tree is built
+only at placement, with the case lifted and on estimated wires. No later
+repair sees it. Our extraction of the routed wires put the same pins at
+337 ps, against 326 ps in sign-off.
+
+The ECO stage now measures the slew headroom on the extracted wires with the
+case on ``scan_en`` lifted. Below 10% of the limit it runs design repair with
+the case lifted and a 10% slew margin, then routes the changed nets again.
+On part-9 that was one round::
+
+  eco round 1: slew headroom with scan_en free -5.7%
+  [INFO RSZ-0038] Inserted 1 buffers in 1 nets.
+  eco: 2 nets to route again
+  eco round 2: slew headroom with scan_en free 10.3%
+
+The inserted ``BUFx2`` (``load_slew7594``) drives the ten loads. With
+sign-off's SPEF they now see 157 to 161 ps. Timing repair is left out of a
+round that misses only on slew, because its hold repair pads endpoints that
+already meet the margin (512 buffers in a first trial).
+
+=======================  ===========  ===========
+figure                   part-8       part-9
+=======================  ===========  ===========
+electrical               fail         pass
+pins over 320 ps         11           0
+worst ``SE`` slew        326 ps       282 ps
+bank 0 ``SE`` pins        324-326 ps   157-161 ps
+setup (func, slow)       +59.0 ps     +59.0 ps
+hold (fast)              +6.1 ps      +6.1 ps
+placed cells             25,228       25,229
+gatesim                  0 of 24      24 of 24
+=======================  ===========  ===========
+
+Gate-level simulation
+---------------------
+
+The runs of part-8 failed at time 0 from the start states seed2, seed3 and
+all ones, on the synthesized netlist as on the routed one. The lane's
+assertion that one partition answers an entry at most once a cycle was
+checked before reset. The testbench now holds the assertions off during
+power-up, and all 24 runs pass. The layout was not changed for this.
+
+Confirming run
+--------------
+
+After the pending rows were removed, slack, electrical and record were run
+again on the same DEF into ``build/signoff/hpu_part_check``, without
+``--record``::
+
+  PASS  electrical   19 of 19 items passed, 316 s
+  PASS  slack        54 of 54 items passed, 318 s
+  PASS  record       4 of 4 items passed, 0 s
+  SIGNOFF PARTIAL hpu_part (not signed off): 3 passed; not run: ...
+
+Record needs a check that gives figures: with electrical alone it ended
+``the checks that ran gave no figure``. The other checks were not run
+again, since nothing but the pending file changed. The stages were rebuilt
+once more after a comment change in the ECO script, and gave the same DEF.
 
 Earlier runs
 ------------
 
-Part-6 ran the whole sign-off at 07:06 (``SIGNOFF FAIL``). Setup was
-+10.1 ps and hold +7.8 ps, IR drop 0.245%, and DRC, LVS and routing were
-clean. It missed on two more items, both mended for part-7 and part-8:
-``test_mode`` as an unread input (now an ``[[allow]]`` entry with its reason)
-and 13 input ports that reached gates with no buffer (now buffered at
-placement). Part-7 was stopped after its electrical check found the slew
-of the ``scan_en`` tree at 349 ps, 15 pins over, which led to the repair of
-that tree in part-8.
+- Part-6 (07:06) had setup +10.1 ps, hold +7.8 ps and IR drop 0.245%. It
+  missed on ``test_mode`` as an unread input (now an ``[[allow]]`` entry)
+  and on 13 input ports that reached gates with no buffer (now buffered at
+  placement).
+- Part-7 was stopped after its electrical check found the ``scan_en`` tree
+  at 349 ps on 15 pins, which led to the placement repair of that tree.
+- Part-8 (08:35) missed on the 11 ``SE`` pins above, on gatesim, and on
+  record, because it was run without ``--record``.
 
 Not checked
 -----------

@@ -62,6 +62,20 @@ proc drc_nets {block report} {
   return [dict values $nets]
 }
 
+# SCAN ENABLE SLEW
+# scan_en is held by case analysis in every mode, and repair passes over nets
+# that a case holds. Its tree is checked on the extracted wires with the case
+# lifted, and repaired with 10% of the slew limit in hand, because sign-off's
+# extraction reads a few percent apart from ours (326 against 337 ps).
+set scan_slew_margin 10
+
+proc scan_enable_headroom {} {
+  unset_case_analysis [get_ports scan_en]
+  set headroom [sta::max_slew_check_slack_limit]
+  set_case_analysis 0 [get_ports scan_en]
+  return $headroom
+}
+
 # ROUNDS
 # A round first clears what the router left: the nets of its violations lose
 # their wires and are routed again. On a clean layout it times the extracted
@@ -98,19 +112,32 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   extract_for_timing $out_dir/hpu_part.spef
   set slacks [worst_slacks]
   puts "eco round $round: slack (corner setup hold, s) $slacks"
-  set failing 0
+  set headroom [scan_enable_headroom]
+  puts [format "eco round %d: slew headroom with scan_en free %.1f%%" $round [expr {$headroom * 100}]]
+  set slew_failing [expr {$headroom * 100 < $scan_slew_margin}]
+  set timing_failing 0
   foreach {corner setup hold} $slacks {
-    if {$setup < 0 || $hold < 0} { set failing 1 }
+    if {$setup < 0 || $hold < 0} { set timing_failing 1 }
   }
-  if {!$failing} { break }
+  if {!$slew_failing && !$timing_failing} { break }
 
+  # Timing repair runs only when a slack fails. Its hold repair also pads
+  # endpoints that already meet the margin, and on a slew miss alone it
+  # added 512 buffers.
   set before [net_signatures $block]
   global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin $eco_setup_margin
-  unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $eco_hold_margin
-  set_dont_use $hold_cells
+  if {$slew_failing} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin $scan_slew_margin
+    set_case_analysis 0 [get_ports scan_en]
+  }
+  if {$timing_failing} {
+    repair_design
+    repair_timing -setup -setup_margin $eco_setup_margin
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $eco_hold_margin
+    set_dont_use $hold_cells
+  }
   detailed_placement
   set changed {}
   dict for {name signature} [net_signatures $block] {
@@ -143,4 +170,5 @@ if {$violations == 0} {
 source $flow_dir/report_stage.tcl
 set metrics_file [open $out_dir/metrics.txt a]
 puts $metrics_file "router_violations $violations"
+puts $metrics_file [format "scan_en_slew_headroom_pct %.1f" [expr {[scan_enable_headroom] * 100}]]
 close $metrics_file
