@@ -11,7 +11,8 @@ and exits non-zero on a miss. A missing file, report section or figure, a
 crash or a time-out is a failure, never a pass.
 
 ``make own-checks`` runs all of them, keeps going after a failure and ends
-with a count. They use two threads on cores 12 and 13 (``OWN_CPUS``) and
+with a count. ``make signoff`` runs them too, after the sign-off runs of both
+levels. They use two threads on cores 12 and 13 (``OWN_CPUS``) and
 write into ``build/checks/``.
 
 Checks and targets
@@ -138,6 +139,8 @@ Layout figures
 - **Channels.** The gap between every two partitions that face each other. A
   gap that holds no other macro is a plain channel and must be at most
   12 um. The spine holds the register files, so it is not a plain channel.
+  The central channel of the current top (run top-10) is 12.096 um, so this
+  check will miss on it.
 - **SLVT share.** SLVT cells over all standard cells without taps, fill and
   decaps, for the partition, for the top's own cells and for the die with
   four partitions.
@@ -157,6 +160,35 @@ the expected miss. The broken inputs are:
 - the partition's parasitics with every second net removed,
 - the placed netlists taken as if they had clock trees,
 - the top's DEF with ``u_part1`` moved 5 um east.
+
+Latest results
+--------------
+
+The last run of ``make own-checks`` is older than the current layouts. It
+found the partition at a final stage before part-9 and the top after the
+clock tree of top-8, with a central channel of 10.37 um. Its figures
+(record Own checks: first runs) are:
+
+======================  =======================  ==========================
+check                   target                   last run, older layouts
+======================  =======================  ==========================
+scan shift, partition   pattern intact           PASS, 4 chains of 1,208
+                                                 and 1,209
+scan shift, top         pattern intact           PASS, 32 chains
+reset X, RTL            16 outputs known         PASS
+reset X, netlists       16 outputs known         PASS
+flat setup, slow        0 ps or more             -13.8 ps
+flat hold, fast         0 ps or more             -5.8 ps
+core clock skew         100 ps                   106.3 ps slow, 61.1 ps fast
+core clock insertion    600 ps, slow corner      607.2 ps
+partition utilization   54% within 4 points      61.8%
+plain channels          12 um                    10.37 um
+SLVT share              32%                      4.8% / 10.7% / 7.2%
+======================  =======================  ==========================
+
+No own check has run on part-9 or top-10. The top's routed layout of top-10
+could not be extracted, so flat timing on it would use placement estimates
+of the top's wires.
 
 Misses
 ------

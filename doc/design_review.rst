@@ -6,6 +6,12 @@ the plan now carries. R1 to R13 came from the review of the plan before design
 work began, and S1 to S5 from a second reading of the plan. Testbench runs are
 named by their ``+test=`` argument, and ``make model`` runs the Murphi models.
 
+Every testbench run named below passed in the partition's whole sign-off run
+part-9. Its bench check runs all twelve runs on the RTL of the whole unit,
+with the four partitions in place, and its gate-level check runs them again
+on the partition's synthesized and routed netlists from four start states.
+Layout figures are at the slow corner unless a row says otherwise.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 8 30 22
@@ -25,8 +31,9 @@ named by their ``+test=`` argument, and ``make model`` runs the Murphi models.
      - Answers stay in their in-flight entries, and a write picker drains one
        answer or merged lane per lane per cycle. The entry is freed at the
        write. One cycle is added to the latency and residency budgets.
-     - ``+test=review`` (two answers for one lane in one cycle), an assertion
-       of at most one write per queue per cycle, ``+test=throughput``
+     - ``+test=review`` (two answers for one lane in one cycle) and
+       ``+test=throughput`` pass. The lane's assertion of at most one
+       reorder write a cycle held in every run.
    * - R2
      - Candidate pointers derived from the key let bucket A point to B and B
        back to A (steps ``s`` and 4096 - ``s``). Later inserts run to the
@@ -36,9 +43,10 @@ named by their ``+test=`` argument, and ``make model`` runs the Murphi models.
      - Each bank has its own overflow area, allocated by a fill counter inside
        the bank's read-modify-write. Chains never merge or loop, and a full
        overflow area is a failed insert with a sticky error.
-     - Reference model's half-load build sweep, bank pipeline model
-       (``make model``), ``+test=throughput`` (half-load build without
-       error), ``+test=chains`` (one bank's overflow area filled)
+     - Reference model's half-load build sweep (no failed table at 192/64
+       in 1,000 seeds) and bank pipeline model (``make model``, no error).
+       ``+test=throughput`` (half-load build without error) and
+       ``+test=chains`` (one bank's overflow area filled) pass.
    * - R3
      - The reorder entry needs the 32-bit probe row, but the response carries
        24 bits, and re-reading the key queue (1.34 reads per lane per cycle)
@@ -47,20 +55,22 @@ named by their ``+test=`` argument, and ``make model`` runs the Murphi models.
      - Each in-flight entry holds the row read at issue (2,048 flops in the
        top).
      - ``+test=functional`` and ``+test=chains`` check every probe row under
-       chain hops and retries
+       chain hops and retries, and pass.
    * - R4
      - Keys A,B,A,B and A,B,B,A give the same merged mask with different
        sources, and nothing keeps the source between the merge and issue.
      - medium
      - A merged lane stores its source lane in its unused key field.
-     - ``+test=review`` (both orders), reference model's merge check
+     - ``+test=review`` (both orders) and the reference model's merge check
+       pass.
    * - R5
      - With lane 0 inactive and its stale key equal to lane 2's, lane 2 is
        merged onto a lane that never answers and takes an old result.
      - medium
      - Each compare is qualified by both mask bits, and the source is the
        lowest equal active lane.
-     - ``+test=review``, ``+test=functional`` (partial masks with stale keys)
+     - ``+test=review`` and ``+test=functional`` (partial masks with stale
+       keys) pass.
    * - R6
      - A vector taken just after core reset reaches the partitions while they
        clear, is neither taken nor answered, and ``out_valid`` never rises.
@@ -69,7 +79,7 @@ named by their ``+test=`` argument, and ``make model`` runs the Murphi models.
        any clear the partitions answer every arriving or queued request with
        retry.
      - ``+test=core_reset`` (vector in the first cycle after reset, clear
-       under full traffic)
+       under full traffic) passes.
    * - R7
      - Under steady traffic the unit is never idle, so MBIST never starts.
        After a short gap it starts while ``in_ready`` is still 1, and the next
@@ -79,6 +89,8 @@ named by their ``+test=`` argument, and ``make model`` runs the Murphi models.
        result has left, runs, clears the table and then lets ``in_ready``
        rise.
      - ``+test=mbist`` (under full traffic and with ``out_ready`` held low)
+       passes. It first failed on a done flag left set while a new run
+       waited for the drain, fixed in commit fa030b0.
    * - R8
      - With synchronous resets the TAP resets only on ``tck`` edges. With
        ``tck`` held its power-up state, and a random MBIST start, survive,
@@ -86,8 +98,10 @@ named by their ``+test=`` argument, and ``make model`` runs the Murphi models.
      - high
      - TAP state, instruction register and MBIST command bits reset
        asynchronously on ``trst_n`` and stay off the chains.
-     - ``+test=tap`` (``trst_n`` pulse with ``tck`` held), four-state reset
-       simulation
+     - ``+test=tap`` (``trst_n`` pulse with ``tck`` held) passes. It first
+       failed on the two ``tck`` edges after ``trst_n``, fixed in commit
+       fa030b0. The own four-state reset check passes on the RTL and on the
+       netlists (record Own checks: first runs).
    * - R9
      - A register write whose acknowledge is cleared by a core reset is lost,
        kept or applied twice depending on timing. An access offered during
@@ -100,25 +114,34 @@ named by their ``+test=`` argument, and ``make model`` runs the Murphi models.
        ``in_ready`` falls at the first edge, and a vector taken at that edge
        is discarded with the rest. The TAP start follows the same rules.
      - ``+test=core_reset`` (reset at each phase of a register write, access
-       during reset), ``+test=reg_reset``, ``+test=tap``, an access in the
-       first cycle after each reset
+       during reset), ``+test=reg_reset`` and ``+test=tap``, with an access
+       in the first cycle after each reset, pass.
    * - R10
      - Bus pins on the middle two thirds of each partition's spine edge land
        over the key and reorder queue rows, where a cut at the queues needs
        about 1,360 nets against about 1,370 tracks.
      - high
-     - The bus pins take the inner third to half of the spine edge beside the
-       central channel and the lanes. Bank arbitration is timed to the far
-       bank.
-     - First top placement (congestion map over the queue rows) and partition
-       placement (arbitration slack to the far bank), not yet run
+     - The bus pins take the inner part of the spine edge beside the central
+       channel and the lanes (35% of the edge in the layout). Bank
+       arbitration is timed to the far bank.
+     - Top placement top-6, congestion map over the queue rows (record Top
+       placement, section Congestion over the register-file rows). The
+       queue rows are the quietest part of the spine, with a mean of 39.9%
+       (key queues) and 42.4% (reorder queues) and one full gcell each.
+       Partition placement part-4 has +118 ps from arbitration to the far
+       bank's address and enable pins, 97 um from the bus pins (record
+       Partition placement). The routed partition meets setup by +59.0 ps
+       in sign-off (part-9). Passed.
    * - R11
      - Each rail on its own 50 um bump grid puts VDD and VSS bumps 25 to
        35 um apart, twice the sources that a 50 um array allows.
      - medium
      - One 50 um array with VDD and VSS alternating. The share between the
        levels is kept and checked at the first IR run.
-     - First IR run at both levels on the bump sources, not yet run
+     - Partition: 0.215% against its share of 0.4% in its whole sign-off
+       run part-9. Top: the IR run on the bump sources is part of the top's
+       whole sign-off run, which has not finished. The share is therefore
+       checked at the partition only.
    * - R12
      - Eight requests a cycle cannot read all 16 banks, so the bank datapath
        activity is below the specified virus.
@@ -126,13 +149,19 @@ named by their ``+test=`` argument, and ``make model`` runs the Murphi models.
      - No change to the architecture, since the broadcast carries 8
        requests. The SRAMs are taken at full-access power, and the shortfall
        is stated with the IR results. The virus pattern is replaced under S5.
-     - ``+test=power_virus`` (prints bank reads per cycle), IR report
+     - ``+test=power_virus`` passes and prints 8 bank reads per cycle
+       (part-9). The partition's IR at that activity is 0.215%. The top's
+       IR run has not finished.
    * - R13
      - A double-width M7 rule is no legal M7 width, and a horizontal trunk leg
        on M7 runs against its direction.
      - low
      - Horizontal legs on M6, vertical legs on M7 at 0.16 um.
-     - Top's clock tree build, not yet run
+     - Top's clock tree (record Top clock tree, section Trunk rule (R13)).
+       The trunk and H-tree nets carry the rule ``clock_trunk``, 0.16 um on
+       M6 and M7, held to those layers. In the final layout of top-10 they
+       run 514.7 um horizontally on M6 and 303.4 um vertically on M7 (record
+       Top routing, section Trunk rule (R13)). Passed.
    * - S1
      - The core reset state is asserted asynchronously in ``reg_clk`` and
        ``tck``. Used directly as data, it can reach the ``rp_ready`` flop and
@@ -144,8 +173,10 @@ named by their ``+test=`` argument, and ``make model`` runs the Murphi models.
        ``rp_ready`` held low meanwhile. ``in_ready`` is dropped by a
        ``core_clk`` flop on the early reset, one cycle before the core's
        synchronous reset acts.
-     - ``+test=core_reset`` (register access across the reset edge),
-       sign-off's clock-domain crossing check
+     - ``+test=core_reset`` (register access across the reset edge)
+       passes. The clock-domain crossing check belongs to the top's whole
+       sign-off run, which has not finished. The partition has one clock,
+       and its check found no crossing (part-9).
    * - S2
      - A build vector is followed by a probe vector with lane 5 masked off,
        then one with lane 5 active. A barrier held only in the lanes of the
@@ -155,8 +186,9 @@ named by their ``+test=`` argument, and ``make model`` runs the Murphi models.
      - The barrier holds every lane. After a flag change, neither that vector
        nor any later one issues in any lane until every earlier vector has
        completed.
-     - ``+test=build_probe`` (partial mask right after a build), lane-to-bank
-       model (``make model``)
+     - ``+test=build_probe`` (partial mask right after a build) passes. The
+       lane-to-bank model (``make model``) finds no error, and with the
+       barrier removed it finds the failing case.
    * - S3
      - At 208 home and 48 overflow rows, a half-load build needs 31.7
        overflow rows per bank on average with a deviation of 5.6, so about
@@ -164,8 +196,9 @@ named by their ``+test=`` argument, and ``make model`` runs the Murphi models.
      - high
      - 192 home and 64 overflow rows, which puts the limit 5 deviations above
        the mean need of 35 rows.
-     - Reference model's half-load build sweep over many seeds (no failure at
-       192/64 in 1,000 seeds), ``+test=throughput`` build
+     - Reference model's half-load build sweep (no failure at 192/64 in
+       1,000 seeds, 2.7% of tables at 208/48). ``+test=throughput`` builds a
+       half-load table on the RTL without a failed insert. Passed.
    * - S4
      - The 7 spare latency cycles cannot all go to repeater registers in the
        probe loop. Each adds about 1.15 cycles of residency per probe, and two
@@ -176,8 +209,17 @@ named by their ``+test=`` argument, and ``make model`` runs the Murphi models.
      - At most one added register in the loop, and every crossing is checked
        by a trial placement before one is added.
      - Throughput model with added loop registers (5.43, 4.99 and 4.59
-       probes per cycle for 0, 1 and 2), ``+test=throughput``, first top
-       placement, not yet run
+       probes per cycle for 0, 1 and 2). ``+test=throughput`` measures 5.752
+       with none added (part-9). The trial placements needed no repeater
+       register in the loop. Top-4 to top-7 met setup on ideal clocks with
+       worst slacks of +38.7, +7.5, +39.4 and +51.8 ps, every wire between
+       a top flop and a partition pin timed against the partition's view.
+       Their worst paths, where recorded (top-4, top-5), were the result
+       outputs and the probe counter, not a crossing (record Top
+       placement). The partition placements part-3 to part-8 met setup by
+       +6.3 to +58.6 ps. On the final layout of top-10, on placement
+       estimates, the worst path (-2.4 ps) runs from a lane entry into a
+       reorder queue inside the top.
    * - S5
      - With 8 requests rotating over 16 banks, every bank runs at half duty,
        so IR is signed off at half the bank activity that a partition can
@@ -186,8 +228,14 @@ named by their ``+test=`` argument, and ``make model`` runs the Murphi models.
      - The virus drives the four banks of partition 0 from lanes 0 to 3 and
        those of partition 1 from lanes 4 to 7, and the partition's IR uses the
        power of ``u_part0``.
-     - ``+test=power_virus`` (prints bank reads per cycle), first IR run at
-       both levels, not yet run
+     - ``+test=power_virus`` passes and prints 8 bank reads per cycle
+       (``bench_virus_reads_per_cycle``, part-9), lanes 0 to 3 on the banks
+       of partition 0. The partition's IR run takes the power of
+       ``u_part0`` under this run, 31.3 mW, and gives 0.215% (part-9). The
+       top's IR run has not finished.
 
-So far only the reference model's checks, its build sweep and the throughput
-model have run. The testbench runs and the Murphi models have not run yet.
+Every row is covered by a run that passed, except where the top's whole
+sign-off run is named. That run includes the top's IR run (R11, R12, S5)
+and its clock-domain crossing check (S1), and it had not finished when this
+note was last brought up to date. The placement and clock figures of the
+top are on estimated wires, because no routed top has been extracted yet.

@@ -39,21 +39,22 @@ rounded up to 0.432 um, the common multiple of the site width and of the M3
 and M5 pitches, so that the unmirrored copies at the top keep their pins on
 track. The floorplan stage computes all of this from the netlist it reads.
 
-For the netlist of run part-4 in ``runs/runs.csv`` (3,629 flops):
+For the netlist of runs part-6 to part-9 in ``runs/runs.csv`` (queue depth 8,
+4,835 flops), and for the narrower netlist of part-4 (3,629 flops):
 
-============================================  ===============
-quantity                                      value
-============================================  ===============
-cell area, flops as scan flops                2,756.8 um2
-free width                                    57.3 um
-core width                                    138.2 um
-die                                           139.536 x 90.180 um
-aspect ratio                                  1.55
-============================================  ===============
+============================================  ===================  ===================
+quantity                                      part-6 to part-9     part-4
+============================================  ===================  ===================
+cell area, flops as scan flops                3,428.3 um2          2,756.8 um2
+free width                                    71.3 um              57.3 um
+core width                                    152.1 um             138.2 um
+die                                           153.360 x 90.180 um  139.536 x 90.180 um
+aspect ratio                                  1.70                 1.55
+============================================  ===================  ===================
 
-The outline is close to the planned 144 x 90 um and will be frozen with the
-RTL. The netlist of run part-6 has 4,835 flops, because the bank queues are
-deeper, and its die is 153.360 x 90.180 um.
+The outline of part-6 to part-9 is the one frozen with the RTL (plan, RTL
+freeze). It is 9.4 um wider than the planned 144 x 90 um, because the deeper
+bank queues added 1,148 flops.
 
 Banks
 ~~~~~
@@ -69,13 +70,14 @@ sit.
 ======  ===========  ===========  ====================================
 bank    x (um)       orientation  pins face
 ======  ===========  ===========  ====================================
-0       0.54         R180         east, into the channel of pair 0-1
-1       37.31        MX           west, into the channel of pair 0-1
-2       58.05        R180         east, into the channel of pair 2-3
-3       94.77        MX           west, into the channel of pair 2-3
+0       0.540        R180         east, into the channel of pair 0-1
+1       41.202       MX           west, into the channel of pair 0-1
+2       61.938       R180         east, into the channel of pair 2-3
+3       102.600      MX           west, into the channel of pair 2-3
 ======  ===========  ===========  ====================================
 
-Each pin channel is 28% of the free width (16.0 um) between the halos. The
+The positions are those of the final DEF of part-9. Each pin channel is 28%
+of the free width (20.0 um) between the halos. The
 rest of the free width lies east of bank 3, under the bus pins, and holds the
 port flops, lane select, arbitration and response steering. Rows are cut 2 um
 around every bank, and the same 2 um is kept as the instance halo. The 4 um
@@ -88,8 +90,10 @@ origin lies at 0.024 um on the same grid. The floorplan snaps the banks'
 y to 2.952 um for this, which is off the row grid. At the row grid
 (2.970 um) the router finds no access to any bank pin.
 
-Bank 0 is the far bank: its control pins are about 97 um from the middle of
-the bus pins, and the placement stage reports the paths to them on their own.
+Bank 0 is the far bank, and the placement stage reports the paths to its
+control pins on their own. In the outline of part-4 they were 97 um from the
+middle of the bus pins. In the current outline the bus pins run from x = 99.7
+to 152.3 um, and bank 0's pin edge lies about 110 um from their middle.
 
 Pins
 ~~~~
@@ -125,7 +129,8 @@ M6      straps, supply pins    0.288       4.32, to the block edges
 The banks' own supply pins are M4 rails across their width; the M5 straps of
 a macro grid over each bank join them to the M6 straps. The partition's share
 of the IR-drop limit is 0.4% at power-virus power, so the grid is denser than
-the platform's default (M5 every 2.16 um instead of 5.4 um).
+the platform's default (M5 every 2.16 um instead of 5.4 um). Sign-off of
+part-9 measured a static drop of 0.215% on this grid.
 
 Clock tree
 ~~~~~~~~~~
@@ -149,6 +154,10 @@ clock budget leaves about 200 ps of insertion delay inside a partition.
   about 40 ps of hold delay, because the top launches it at the mean clock
   arrival with no delay outside.
 
+The table gives run part-8. Part-9 keeps its clock tree and adds one buffer
+to the ``scan_en`` tree, and its sign-off measured a mean arrival of 210 ps
+and a skew of 38 ps.
+
 =========================================  ================================
 figure, run part-8, slow corner            value
 =========================================  ================================
@@ -165,14 +174,19 @@ Outline
 ~~~~~~~
 
 The width is two partitions and the central channel. The partitions sit at
-x = 2.160 and x = 165.888 um (multiples of 0.432 um), which leaves a central
-channel of 10.37 um, and the die is 321.408 um wide with the partition of run
-part-7 (153.36 x 90.18 um).
+x = 2.160 and x = 167.616 um (multiples of 0.432 um), which leaves a central
+channel of 12.096 um, and the die is 323.136 um wide with the partition of
+run part-7 (153.36 x 90.18 um). A channel of 10.37 um did not route (run
+top-9 in ``runs/hpu_route.rst``). Note that the rounding to 0.432 um takes
+the channel 0.096 um past the 12 um that the specification allows. A
+setting of 11.6 um gives 11.664 um and has not been routed yet.
 
 The height is a 5 um strip for the clock trunk under the SW partition, two
 partitions with their 1 um halos, and the spine. The spine height follows from
 the top's cell area at 55% utilization, counting the rows of the central
-channels and of the strip as free. The figures below are those of run top-5:
+channels and of the strip as free. The figures below are those of the flow
+as it stands, which built top-10 (the netlist of top-6 to top-10, 12 um
+channel setting):
 
 .. math::
 
@@ -182,20 +196,24 @@ channels and of the strip as free. The figures below are those of run top-5:
 ============================================  ===============
 quantity                                      value
 ============================================  ===============
-cell area, flops as scan flops                7,123.5 um2
+cell area, flops as scan flops                7,163.4 um2
 register files with halos (16)                4,973 um2
-channel and strip rows                        2,673 um2
-spine height from the cell area               52.6 um
+channel and strip rows                        3,122 um2
+spine width                                   319.1 um
+spine height from the cell area               46.6 um
 two rows of register files with halos         60.5 um
 spine height used                             60.75 um
-die                                           293.760 x 252.450 um
+die                                           323.136 x 252.450 um
 ============================================  ===============
 
 The spine must hold two rows of register files at each end, which sets its
-height above what the cell area needs. Note that the die is about 22 um
-taller than the planned 300 x 230 um: the synthesized top has about 41,000
-cells, against about 17,000 in the plan, and its logic does not fit a 45 um
-spine.
+height above what the cell area needs. The die is 23 um wider and 22 um
+taller than the planned 300 x 230 um. The synthesized top has 40,889 cells,
+against about 17,000 in the plan, and the partition is 153.360 um wide
+instead of 144 um. Runs top-1 to top-5 used the outline of the part-4
+partition (293.760 x 252.450 um) and top-6 to top-9 a 10.37 um channel
+(321.408 x 252.450 um), so their figures are older than the current
+layout.
 
 Partitions and register files
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -400,12 +418,16 @@ Routing and final stages
   overflow, before detailed routing. Setup and hold are then repaired on the
   global routes, the changed nets are routed again, and the detailed route
   runs with a one-hour limit.
-- **ECO** (``flow/hpu/eco.tcl``). Parasitics are extracted from the routed
-  wires. Only a setup or hold miss is repaired, followed by an incremental
-  global route and a detailed route of the touched nets, since each detailed
-  route takes minutes over the whole die.
-- **Final** (``flow/hpu/final.tcl``). Decap and filler cells fill every row,
-  and the database, DEF and netlist are written before extraction. The
+- **ECO** (``flow/hpu/eco.tcl``). A route that the router left with
+  violations gets one more pass of at most ten minutes. Parasitics are then
+  extracted from the routed wires; the extractor refuses a layout with
+  shorts, and the timing then falls back to placement estimates. Only a
+  setup or hold miss on extracted wires is repaired, followed by an
+  incremental global route and a detailed route of the touched nets.
+- **Final** (``flow/hpu/final.tcl``). A net named like a cell is renamed,
+  since a Verilog netlist gives both one namespace. Decap and filler cells of
+  every threshold flavour fill the rows, and the database, DEF and netlist
+  are written before extraction. The
   reports give setup and hold at both corners, the electrical checks, the
   clock figures and the router's own check of the wiring.
 - **Partition** (``flow/hpu_part/route.tcl``, ``eco.tcl``, ``final.tcl``).
@@ -462,6 +484,9 @@ macros, partition                  R180, MX, R180, MX from west to east
 pins and macros, top               as in the top tables; central channel
                                    10 to 12 um
 =================================  ===========================================
+
+The central channel of the current top is 12.096 um, so the channel rule of
+this check misses on it until the channel setting is lowered.
 
 Placement repair adds buffers, so the placed utilization lies a few points
 above the figure the outline is sized for.

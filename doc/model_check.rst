@@ -130,6 +130,13 @@ request, and the retries come mostly from a third request reaching one bank in o
 model does not reproduce the estimate of 4.5 probes per cycle at depth 2. Depth would matter for
 skewed keys, which were not modelled.
 
+The testbench now measures the rate on the RTL. Its ``throughput`` run probes a half-load table with
+present keys on the even lanes and absent keys on the odd ones, and printed 5.752 probes per cycle
+at depth 8 with seed 1 (the partition's sign-off run part-9), above the model's figures. The RTL may
+issue into an entry in the cycle of its reorder write, one cycle earlier than the model allows, and
+its ``power_virus`` run sustains one request a lane every cycle. The difference between bench and
+model has not been traced further.
+
 The window leaves no spare cycle in the loop from lane issue through the bank and back to the
 lane. The spare cycles of the latency budget can only go outside that loop (before issue or after
 the reorder write):
@@ -286,7 +293,7 @@ What the models found
 ---------------------
 
 No run of the intended rules found an error. Removing a rule gives the failing cases below, and
-each becomes a bench test.
+each becomes a bench test. The bench runs named below pass in the partition's sign-off run part-9.
 
 #. A table clear without the drain delivers an answer from the old table after the clear. Two lanes
    insert one key, the second lane's HIT is in flight when the clear starts, and the lane reports
@@ -305,7 +312,7 @@ each becomes a bench test.
    same directed build, with a probe of the third and later keys of the bucket.
 #. One more register between issue and the lane's merge drops the rate to 4.98 probes per cycle.
    Bench: the ``throughput`` run must print at least 5.0, and ``latency`` must print exactly 13 and
-   7, so that an added stage shows at once.
+   7, so that an added stage shows at once. They print 5.752, 13 and 7 (part-9).
 #. An insert cut at the 16th bucket has already allocated an overflow row, because the bank does
    not know the bucket count. The bank's overflow area then fills one row earlier. Bench: a 32-key
    chain on one home bucket, a 33rd key (failed insert, CHAIN_CUT and INSERT_FAIL set), then keys
@@ -355,6 +362,6 @@ What is left out
 Open items
 ----------
 
-- The reference model has no checker that accepts the order-free alternatives. A bench that
-  compares against it must either avoid same-phase inserts of one key or accept either winner.
+- The reference model has no checker that accepts the order-free alternatives. The testbench
+  keeps a table model of its own, which lets the unit's answer pick between the allowed outcomes.
 - The overflow margin at half load is six rows in the worst bank of 1000 tables.

@@ -36,7 +36,7 @@ and both keys of a bucket are compared in one read.
      - ``func``, ``shift`` (every register on ``tck``), ``mbist`` (memory BIST
        at core speed)
    * - Sizing parameter
-     - ``BANK_QUEUE_DEPTH``, 2 to 8, set to 8 (see the queue depth record in runs)
+     - ``BANK_QUEUE_DEPTH``, 2 to 8, set to 8 (record Bank queue depth)
 
 Table organization
 ------------------
@@ -117,8 +117,8 @@ longer than a normal one, so the evidence is the reference model's half-load
 build sweep over many seeds and not the deviation count. The sweep found no
 failed insert at 192/64 in 1,000 seeds. At 208/48 it found failed tables in
 1.5% of 200 seeds, a small sample against the 3% estimate. These figures are
-from the model, and the ``+test=throughput`` build repeats one such build on
-the RTL.
+from the model. The ``+test=throughput`` run repeats one such build on the
+RTL, without a failed insert in the partition's sign-off run part-9.
 
 Probe cost
 ~~~~~~~~~~
@@ -230,8 +230,8 @@ driven by a flop.
   ``BANK_QUEUE_DEPTH`` entries that takes up to two requests a cycle with
   rotating lane priority. An empty queue passes the winner straight to the
   SRAM address. A request that finds no room is answered retry and the lane
-  sends it again. Arbitration is timed to the far bank, about 100 um from the
-  pins.
+  sends it again. Arbitration is timed to the far bank, about 110 um from the
+  middle of the bus pins in the current outline.
 - **Cycle 2: read and compare.** Each bank reads one bucket per cycle and
   compares both slots against the key in the read cycle. An insert writes the
   bucket back in a later cycle, and a later request to the same bucket waits
@@ -282,26 +282,31 @@ Latency and hop
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 52 16 16 16
 
    * - Path
      - Planned
+     - Measured
      - Specification's limit
    * - Key to result, no contention (cycles 1 to 13)
+     - 13
      - 13
      - 20
    * - Each further chain hop, response to response
      - 7
+     - 7
      - 10
 
-The throughput model gives 13 and 7 cycles with the pipeline above. The
-``+test=latency`` run measures both on the RTL and has not run yet.
+The planned figures are those of the throughput model. The measured ones
+come from the ``+test=latency`` run of the testbench on the RTL, as recorded
+by the partition's sign-off run part-9 (``bench_latency_cycles`` and
+``bench_hop_cycles`` in ``runs/signoff.csv``).
 
 Throughput and the in-flight window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At 5 probes per cycle and 1.22 reads per probe, the 16 banks serve 6.1 reads a
-cycle, so they are about 38% busy. Each lane issues about 0.76 requests a
+At 5 probes per cycle and 1.22 reads per probe (the throughput model at half
+load), the 16 banks serve 6.1 reads a cycle, so they are about 38% busy. Each lane issues about 0.76 requests a
 cycle and each reorder queue takes 0.63 writes a cycle. Neither binds.
 
 The binding resource is the in-flight window. An entry is held from issue to
@@ -309,17 +314,43 @@ its reorder write, and 64 entries at 5 probes per cycle allow a mean residency
 of 64 / 5 = 12.8 cycles. The pipeline gives 9 cycles (issue in cycle 3 to the
 reorder write in cycle 11) for a probe that ends in its home bucket, plus 7
 cycles for each hop and the waits in bank queues and the write picker. The
-throughput model (depth 4, seed 1, 6,000 vectors) measures a residency of 11.3
-cycles and 5.43 probes per cycle on absent keys (11.2 cycles and 5.55 on
-present keys), with the window about 95% occupied. The bank queue depth hardly
-moves it in the model (5.42 to 5.43 probes per cycle on absent keys from depth
-2 to 8, seed 1, 20,000 vectors), because the window binds first. The
-``+test=throughput`` run measures the figure on the RTL and has not run yet.
+RTL may issue into an entry in the cycle of its reorder write, and the power
+virus run below sustains one request a lane in every cycle.
+
+At the chosen depth of 8 (seed 1, 20,000 vectors) the throughput model
+measures a residency of 11.36 cycles and 5.42 probes per cycle on absent keys,
+and 11.16 cycles and 5.54 on present keys, with the window about 96%
+occupied. The bank queue depth hardly moves it (5.42 to 5.43 probes per cycle
+on absent keys from depth 2 to 8), because the window binds first.
+
+The ``+test=throughput`` run of the testbench builds a half-load table on the
+RTL without a failed insert and then probes it, present keys on the even
+lanes and absent keys on the odd ones:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Run
+     - Seed
+     - Probes per cycle
+   * - Partition's sign-off run part-9 (recorded)
+     - 1
+     - 5.752
+   * - ``+test=throughput +seed=2``, same RTL
+     - 2
+     - 5.718
+   * - ``+test=throughput +seed=3``, same RTL
+     - 3
+     - 5.832
+
+Every run clears the 5.0 of the specification. The bench stays above the
+model's 5.42 to 5.54, and we have not traced the difference.
 
 The spare latency cycles cannot all go to repeater registers. A register in
 the chain-hop loop adds one cycle to every bucket read, about 1.15 cycles of
-residency per probe (the model measures 1.13). The model gives, on absent and
-present keys:
+residency per probe (the model measures 1.13). The model gives, at depth 4 on
+absent and present keys:
 
 .. list-table::
    :header-rows: 1
@@ -346,7 +377,9 @@ The loop therefore has room for at most one added register, and that one
 already brings absent keys to the limit. Every crossing is first checked by a
 trial placement, and a register is added only where the placed wire misses
 the cycle. Registers outside the loop (the input side before issue, the
-output side after the reorder write) cost latency only.
+output side after the reorder write) cost latency only. The placements of
+both levels met setup without one (Villanelle-HPU design review, case S4),
+so the loop has no added register and the latency stays at 13 cycles.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -426,10 +459,39 @@ buffers.
      -
      - 100 ps
 
-The far partition's tree sits closest to the insertion limit. Insertion and
-skew are measured flat over the die by the project's own script after the
-top's clock tree build. Neither has been measured yet, and the figures above
-are estimates.
+The far partition's tree sits closest to the insertion limit. The wire
+lengths above are estimates and have not been measured. Insertion delay and
+skew over every core register of the die have been measured at the slow
+corner by ``flow/clock_figures.tcl`` in the top's layout stages:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Run, wires
+     - Insertion delay
+     - Skew
+   * - top-8, placement estimates
+     - 582.0 ps
+     - 58.4 ps
+   * - top-8, global routes
+     - 776.5 ps
+     - 149.6 ps
+   * - top-10, placement estimates
+     - 575.3 ps
+     - 107.2 ps
+   * - top-10, global routes
+     - 664.1 ps
+     - 111.9 ps
+   * - top-10, final layout on placement estimates
+     - 578.8 ps
+     - 104.9 ps
+
+Only top-8 on placement estimates meets both limits. The extractor refused
+the routed layout of top-10 because of its shorts, so no routed top has a
+clock figure on extracted wires yet. Inside the partition the tree builder
+gives 209 to 233 ps (part-8), and sign-off measured a mean arrival of 210 ps
+and a skew of 38 ps (part-9).
 
 ``reg_clk`` and ``tck`` are small trees on the south side. In ``shift`` a clock
 multiplexer at each root of ``core_clk`` and ``reg_clk`` selects ``tck``.
@@ -443,32 +505,36 @@ the south edge at the mouth of the SW-SE channel.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 20 18 22 40
 
    * - Area
-     - Size
+     - Planned
+     - Flow now
      - Derivation
    * - Partition
      - 144 x 90 um
-     - height from the 84 um banks and 3 um halos, width from the banks and
-       the cells at 54% utilization, 1.6:1
+     - 153.360 x 90.180 um
+     - height from the 84 um banks and their halos, width from the banks and
+       the cells at 54% utilization (RTL freeze below)
    * - Spine
      - 298 x 45 um
-     - two partitions and the central channel wide
+     - 319.1 x 60.75 um
+     - two partitions and the central channel wide, two rows of register
+       files high
    * - Central channels
      - 10 um
-     - plain, within the specification's 12 um
+     - 12.096 um
+     - plain, widened after the 10.37 um channel of run top-9 did not route
    * - Die
      - 300 x 230 um
+     - 323.136 x 252.450 um
      - 5 um trunk strip, two partition rows and the spine
 
-- **Partition size.** The four banks with 2 um side halos and 3 um top and
-  bottom halos take about 7,460 um\ :sup:`2`. The cell estimate is
-  20,000 cells at about 0.15 um\ :sup:`2` each, 3,000 um\ :sup:`2`, which at
-  54% utilization of the area that the banks leave needs 5,560 um\ :sup:`2`.
-  The sum, about 13,000 um\ :sup:`2`, gives 144 x 90 um. A queue depth of 2
-  to 8 moves the estimate to 17,000 to 26,000 cells, a width of about 135 to
-  163 um at the same height.
+- **Partition size.** The plan's estimate was 20,000 cells at about
+  0.15 um\ :sup:`2` each, 3,000 um\ :sup:`2`, which with the banks gave
+  144 x 90 um. The synthesized partition has 20,067 cells at a queue depth
+  of 8, and the outline derived from its cell area is given under RTL
+  freeze.
 - **Partition layout.** The banks stand as columns in two mirrored pairs,
   each pair sharing a pin channel with its bank logic. One layout is placed N
   (NW), FN (NE), FS (SW) and S (SE), so every copy has its bus pins on the
@@ -476,22 +542,25 @@ the south edge at the mouth of the SW-SE channel.
 - **Bus pins.** A partition has 840 bus pins (592 in, 248 out). On every
   second track of M3 (0.036 um pitch) and M5 (0.048 um pitch) a micron of
   edge holds 24 pins, so the bus needs about 35 um. The pins take the inner
-  third to half of the spine edge (48 to 72 um) next to the central channel,
-  beside the spine's lanes and clear of its register-file rows. Lane select
-  and response steering sit beside the pins.
+  35% of the spine edge (about 54 um, from x = 99.7 um in the partition's
+  own frame) next to the central channel, beside the spine's lanes and clear
+  of its register-file rows. Lane select and response steering sit beside
+  the pins.
 - **Spine.** The eight key queues stand in one row at the west end and the
   eight reorder queues at the east end (each row about 67 x 28 um), with
   pin channels towards the lanes. The lanes, the broadcast registers and the
   clock root fill the middle, and the register port, TAP and MBIST controller
-  its south side at the mouth of the central channel. The top's 17,000 cells
-  (about 2,600 um\ :sup:`2`) fill about 30% of the area that the queues leave,
-  which keeps tracks free for the broadcast and response buses.
+  its south side at the mouth of the central channel. The plan counted
+  17,000 top cells (about 2,600 um\ :sup:`2`). The synthesized top has 40,889
+  cells and 6,354 um\ :sup:`2` of standard cells, and its placements fill the
+  rows at about 54% (runs top-6 and top-7). The two rows of register files
+  at each end, not the cells, set the spine height.
 - **Layers.** Partition signals use M2 to M6 and its supply pins are M6
   straps. Top signals use M2 to M7. M7 also carries top supply straps, and M8
   and M9 carry supply only.
 
-The outline is fixed at RTL freeze from the measured cell area. Until then
-every size above is a derived estimate.
+The outline follows from the measured cell area, as derived under RTL
+freeze.
 
 Power grid and IR drop
 ----------------------
@@ -518,8 +587,10 @@ the two levels add, and we share the budget as below.
      - 0.5%
      - 0.4%
 
-The SRAMs are modelled as accessed every cycle, 3.0 mW per 256x128 and
-1.0 mW per 64x64. The spine is the hot spot, since the broadcast and
+The plan modelled the SRAMs as accessed every cycle, 3.0 mW per 256x128
+and 1.0 mW per 64x64. Sign-off takes their power from the Liberty views
+instead, which gave 24.0 mW for the four banks of ``u_part0`` under the
+power virus (part-9). The spine is the hot spot, since the broadcast and
 response buses, the clock root branches and the top queues sit under the same
 bumps. Spreading its cells must not cost the timing of the crossings.
 
@@ -527,13 +598,37 @@ The power virus is the ``+test=power_virus`` run. Every lane is active in
 every cycle with distinct keys whose bits toggle every cycle. To hold one
 partition at the highest bank duty the design allows, lanes 0 to 3 go to the
 four banks of partition 0 and lanes 4 to 7 to the four banks of partition 1,
-one lane per bank. The in-flight window limits each lane to under one request
-a cycle (8 entries against a residency of at least 9 cycles for a single
-read),
-so no bank reaches full duty. The run prints the bank reads per cycle that it
-reached. The partition's IR run uses the power of instance ``u_part0`` under
-this workload, and the top's IR run the whole die. No IR run has been made
-yet, and no drop figure exists.
+one lane per bank. We expected the in-flight window to hold each lane under
+one request a cycle. The run measured 8.00 bank reads and 8.00 lanes per
+cycle over 3,200 vectors (part-9, ``bench_virus_reads_per_cycle``), so the
+eight banks that it drives run at full duty.
+
+The partition's IR run uses the power of instance ``u_part0`` under this
+workload, and the top's IR run the whole die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Level, run
+     - Power
+     - Static drop
+     - Share at virus power
+   * - Partition, part-9 whole sign-off
+     - 31.3 mW
+     - 0.215% (1.5 mV)
+     - 0.4%
+   * - Partition, part-6 sign-off
+     -
+     - 0.245%
+     - 0.4%
+   * - Top
+     - not measured
+     - not measured
+     - 2.0%
+
+The top's IR run is part of its whole sign-off run, which has not finished,
+so the top's drop and the sum of the two levels are not known yet.
 
 Test and modes
 --------------
@@ -541,8 +636,11 @@ Test and modes
 - **Scan.** Full scan with ASAP7's SDFH flops. No scan flop has an
   asynchronous reset, so registers reset synchronously from per-domain reset
   synchronizers, which stay off the chains. There are 32 chains, each within
-  one clock tree and at most about 1,000 flops: 4 per partition, 15 for the
-  top's ``core_clk`` registers and one for its ``reg_clk`` registers.
+  one clock tree: 4 per partition, 15 for the top's ``core_clk`` registers
+  and one for its ``reg_clk`` registers. The plan aimed at about 1,000 flops
+  a chain. At a queue depth of 8 a partition chain holds 1,208 or 1,209
+  flops (part-6 to part-9), the top's core chains 733 or 734 and its
+  ``reg_clk`` chain 54.
 - **Shift mode.** ``test_mode`` = 1 selects ``tck`` at the roots of
   ``core_clk`` and ``reg_clk`` and passes the resets straight through, and
   ``scan_en`` = 1 opens every clock gate. The clock gates are ICG cells
@@ -610,6 +708,117 @@ Verification
   bit from ``+fault_ram=ADDR:BIT`` and ``+fault_rf=ADDR:BIT``, in every
   instance, and only the ``mbist_fault`` run gives them one.
 
-So far the reference model's build sweep and throughput model have run. No
-testbench run, synthesis, placement, clock tree or IR run has been made, and
-every figure above that is not from the model is a derived estimate.
+What has run:
+
+- the reference model's checks, its build sweep and the throughput model,
+  and both Murphi models (the note on reference models and model checking),
+- the twelve testbench runs, which pass on the RTL and, from four start
+  states each, on the partition's synthesized and routed netlists, with
+  100% line and branch coverage of the partition's RTL and 96.7% of its
+  mutants caught (part-9),
+- synthesis of both levels, with the queue depth set by size (records
+  Bank queue depth and Synthesis cell counts),
+- the partition from placement to GDS and its whole sign-off run part-9,
+  in which every check passes (records Partition clock tree and routing and
+  Partition sign-off),
+- the top's placements top-1 to top-7, its clock tree (top-8) and its
+  routes top-9 and top-10, the latter through ECO, fill and GDS with 2,291
+  router markers left,
+- the project's own checks, last on an earlier final stage of the partition
+  and top-8's clock tree (record Own checks: first runs).
+
+The top's whole sign-off run has not finished, so the top has no sign-off
+figure yet, and no routed top has been extracted.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 5413034. A later change to it needs a reason from
+a report, a review or a failing test. The last change to the RTL was commit
+fa030b0 (the TAP reset synchronizer and the MBIST done flag). The partition's
+netlist of part-6 to part-9 was synthesized from the frozen RTL. The top's
+netlist of top-6 to top-10 was synthesized before fa030b0 and has no
+``u_tap.u_trst_sync``, so the top must be synthesized again before its
+layout can be signed off.
+
+The outline is derived from the measured cell area at 54% utilization of the
+rows that the banks leave. Flops are counted at the size of their scan
+twins, because the scan swap comes after the floorplan. The cell counts and
+areas come from the synthesis of each level (record Synthesis cell counts)
+and from the floorplan stages of part-6 and top-10, which compute the outline
+from them.
+
+.. list-table:: Partition outline
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Value
+   * - Synthesized cells, queue depth 8
+     - 20,067
+   * - Cell area with the banks' Liberty area
+     - 8,579.6 um\ :sup:`2`
+   * - Standard cells without the banks
+     - 3,075.8 um\ :sup:`2`
+   * - Standard cells, flops as scan flops
+     - 3,428.3 um\ :sup:`2`
+   * - Banks, 4 x 16.72 x 84 um
+     - 5,617.9 um\ :sup:`2`
+   * - Core height, 90.18 um less two 0.54 um margins
+     - 89.10 um
+   * - Width of the bank columns, 4 x 16.72 + 5 x 2.0 halo + 4.0 gap
+     - 80.9 um
+   * - Free width, 3,428.3 / (0.54 x 89.10)
+     - 71.3 um
+   * - Free rows, 71.3 x 89.10
+     - 6,349 um\ :sup:`2`
+   * - Core width, 80.9 + 71.3
+     - 152.1 um
+   * - Die, core and margins rounded up to 0.432 um
+     - 153.360 x 90.180 um
+   * - Partition area
+     - 13,830 um\ :sup:`2`
+
+The placed partition of part-9 holds 3,912.2 um\ :sup:`2` of cells once
+repair, hold buffers and the ``scan_en`` tree are in, about 62% of the free
+rows. The own layout-figures check read 61.8% on an earlier final stage of
+the same netlist, against its band of 50% to 58%.
+
+.. list-table:: Die outline of the top, as the flow builds it now
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Value
+   * - Synthesized cells
+     - 40,889
+   * - Standard cells without partitions and register files
+     - 6,354.3 um\ :sup:`2`
+   * - Standard cells, flops as scan flops
+     - 7,163.4 um\ :sup:`2`
+   * - Width, partitions at x = 2.160 and 167.616 um with 12.096 um between
+     - 323.136 um
+   * - Spine height from the cells at 55%
+     - 46.6 um
+   * - Spine height from two rows of register files with halos
+     - 60.75 um
+   * - Height, 5 um strip, two partitions with halos and the spine
+     - 252.450 um
+   * - Die area, 323.136 x 252.450 um
+     - 81,576 um\ :sup:`2`
+
+The numbers miss the plan in three places:
+
+- The partition is 153.360 x 90.180 um, 1.7:1, against 144 x 90 um and
+  1.6:1. Counted as scan flops, the cells need 3,428 um\ :sup:`2` against
+  the plan's 3,000 um\ :sup:`2`.
+- The die is 323.136 x 252.450 um, 18% larger than the planned 300 x 230 um.
+  The wider partition and the 12.096 um channel set the width, and the
+  register-file rows set the spine height.
+- The top has 40,889 cells, 2.4 times the plan's estimate of 17,000. That
+  is over the specification's 34,000 cells and within the 51,000 that the
+  sign-off size check allows for a synthesized netlist.
+
+Note that the central channel of 12.096 um is 0.096 um over the
+specification's 12 um. It comes from rounding the partitions' x to 0.432 um.
+A setting of 11.6 um gives 11.664 um and has not been routed.
