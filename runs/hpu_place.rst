@@ -110,3 +110,25 @@ of the central channel, where the bus pins of all four partitions, the slow
 pins and the clock trunk meet; the router's estimate at placement put its
 tightest gcell there at 137% of what detailed routing can fill, with no
 overflow. The pin placement of R10 therefore stands.
+
+Placement on the frozen RTL (top-11)
+------------------------------------
+
+Runs top-6 to top-10 were built from a top netlist synthesized before the
+TAP reset synchronizer and the MBIST done fix (commit fa030b0). Run top-11
+synthesizes the frozen RTL again (40,993 cells, 11,054 scan flops) and
+places it with the same floorplan as top-10 (12.096 um central channel) and
+the partition's views of run part-9. Only the TAP and the MBIST controller
+changed, and the placement figures moved little.
+
+======  =========  ==========  =======  ========  ===========  ======
+run     cells      setup (ps)  TNS      hold      utilization  SLVT
+======  =========  ==========  =======  ========  ===========  ======
+top-10  73,643     -2.4        -2.4     +2.7      (final)
+top-11  61,434     +34.8       0        -6.4      53.1%        9.4%
+======  =========  ==========  =======  ========  ===========  ======
+
+The top-11 figures are at placement with ideal clocks at the slow corner.
+Hold is repaired after the clock tree. Top-11 has not yet been taken
+through the clock tree and routing: the routed top of run top-10 is the
+older netlist.

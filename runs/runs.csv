@@ -24,3 +24,7 @@ part-8,hpu_part,final,4835,0.0,44.2,0.0,8.3,0,0,3912.1,25228,,hpu_part_signoff.r
 top-6,hpu,place,11054,0.0,39.4,0.0,-6.4,0,not routed,9182.1,61089,54.4,hpu_place.rst
 top-7,hpu,place,11054,0.0,51.8,0.0,-6.4,0,not routed,9232.7,62154,54.7,hpu_place.rst
 top-8,hpu,cts,11054,0.0,20.0,0.0,10.0,,not routed,,,,hpu_clock_tree.rst
+top-9,hpu,route,11054,,,,,0,34160,,,,hpu_route.rst
+top-10,hpu,final,11054,-2.4,-2.4,-2.4,2.7,0,2291,,73643,,hpu_route.rst
+part-9,hpu_part,final,4835,0.0,44.2,0.0,8.3,0,0,3912.2,25229,,hpu_part_signoff.rst
+top-11,hpu,place,11054,0.0,34.8,0.0,-6.4,0,not routed,9202.1,61434,53.1,hpu_place.rst
