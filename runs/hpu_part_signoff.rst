@@ -116,6 +116,26 @@ Record needs a check that gives figures: with electrical alone it ended
 again, since nothing but the pending file changed. The stages were rebuilt
 once more after a comment change in the ECO script, and gave the same DEF.
 
+Whole run without pending rows
+------------------------------
+
+With the three partition rows removed from the pending list, a whole run of
+part-9 (``signoff run signoff/hpu_part.toml -j 6 --record``, 47 minutes on
+seven cores beside the top's run) ended::
+
+  PASS  slack        54 of 54 items passed
+  PASS  clocks       15 of 15 items passed
+  PASS  electrical   19 of 19 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  mutants      2 of 2 items passed
+  SIGNOFF PASS hpu_part: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures are those of the run above (setup +59.0 ps, hold +6.1 ps,
+31.3 mW) and stand in ``runs/signoff.csv``.
+
 Earlier runs
 ------------
 
