@@ -220,6 +220,24 @@ runs/hpu_route.png: $(TOP)/final/hpu.def
 	  $(OPENROAD) -exit scripts/layout_image.tcl > $(TOP)/final/image.log 2>&1
 images: runs/hpu_part_place.png runs/hpu_part_route.png runs/hpu_place.png runs/hpu_route.png
 
+# SIGN-OFF
+# Rebuilds both levels to GDS, ECO stages included, runs the sign-off command
+# on each and then the project's own checks. Every part runs even when an
+# earlier one fails, and the target fails if any of them did.
+.PHONY: signoff signoff-hpu_part signoff-hpu
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-hpu_part || status=1; \
+	$(MAKE) --no-print-directory signoff-hpu || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+signoff-hpu_part: gds-hpu_part views-hpu_part
+	$(SIGNOFF) run signoff/hpu_part.toml -j $(SIGNOFF_JOBS)
+
+signoff-hpu: gds-hpu
+	$(SIGNOFF) run signoff/hpu.toml -j $(SIGNOFF_JOBS)
+
 # CI
 # Each step is a target of its own, so scripts/ci.sh can run the rest after
 # a failure and count them. Sign-off runs get their own output folders.

@@ -39,7 +39,7 @@ proc insert_delay_stage {iterm master} {
   set index 0
   while {[$block findInst clock_delay_$index] ne "NULL"} { incr index }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clock_delay_$index]
-  set output [odb::dbNet_create $block clock_delay_$index]
+  set output [odb::dbNet_create $block clock_delay_${index}_out]
   $output setSigType CLOCK
   set box [$iterm getBBox]
   $buffer setLocation [$box xCenter] [$box yCenter]

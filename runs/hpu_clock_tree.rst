@@ -90,8 +90,12 @@ setup slack of +20.0 ps and a hold slack of +10.0 ps. On the global routes
 of the next stage the same tree read 776.5 ps and 149.6 ps (496.4 ps and
 145.2 ps fast): the leaf wires come out longer and on slower layers than
 the M5 estimate of the tree stage, and the tap balance, made on that
-estimate, no longer holds. The figures on the extracted layout are in
-``hpu_signoff.rst``.
+estimate, no longer holds. Top-10, the same flow on the die with the 12 um channel, built a tree of
+575.3 ps and 107.2 ps (305.5 ps and 52.5 ps fast) on placement wires,
+664.1 ps and 111.9 ps on its global routes, and 578.8 ps and 104.9 ps on the
+final layout by placement estimates, since the extractor refused the layout
+(``hpu_route.rst``). The skew target is missed by 5 to 12 ps there, and the
+insertion target on global routes.
 
 Trunk rule (R13)
 ----------------

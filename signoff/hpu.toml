@@ -1,5 +1,6 @@
 include = "signoff/hpu.limits.toml"
 design = "designs/hpu.json"
+patience = 3                       # the top has about 75,000 cells and four hardened blocks
 
 [files]
 synth = "build/hpu/synth.v"

@@ -26,7 +26,8 @@ proc microns {value} { return [expr {double($value) / $::dbu}] }
 proc dbu {value} { return [expr {round($value * $::dbu)}] }
 
 # A buffer of the hand-built tree, on the row and site nearest to x y,
-# driven by input_net. Its output net takes the buffer's name.
+# driven by input_net. Its output net takes the buffer's name with _out,
+# since a Verilog netlist gives nets and cells one namespace.
 proc clock_buffer {name master x y input_net} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -39,7 +40,7 @@ proc clock_buffer {name master x y input_net} {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input_net
-  set output_net [odb::dbNet_create $block $name]
+  set output_net [odb::dbNet_create $block ${name}_out]
   $output_net setSigType CLOCK
   [$inst findITerm Y] connect $output_net
   return $output_net

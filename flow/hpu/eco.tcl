@@ -40,6 +40,20 @@ foreach bpin [$bterm getBPins] {
   puts "core_clk pin narrowed to [expr {$width / 1000.0}] um at x [expr {$track / 1000.0}] um"
 }
 
+# ROUTE CLEANUP
+# A route that the router left with violations gets one more bounded pass,
+# which goes on from the wires as they stand.
+set markers 0
+if {[file exists $::env(BUILD_DIR)/route/drc.rpt]} {
+  set channel [open $::env(BUILD_DIR)/route/drc.rpt]
+  set markers [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+}
+if {$markers > 0} {
+  puts "route left $markers violations"
+  detailed_route -output_drc $out_dir/drc_cleanup.rpt -droute_time_limit $eco_time_limit -verbose 1
+}
+
 # EXTRACTED TIMING
 # The extraction reaches the timer only through a SPEF, read for each corner.
 proc worst_slack {side} {

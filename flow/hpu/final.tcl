@@ -16,8 +16,27 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# NET NAMES
+# A Verilog netlist gives nets and cells one namespace, so a net named like a
+# cell (the hand-built clock buffers of earlier runs) takes the suffix _out.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_out
+    incr renamed
+  }
+}
+puts "net names: $renamed nets renamed"
+
 # FILL
-filler_placement $fill_cells
+# Each threshold flavour has its own implant, so every flavour's fill is
+# offered and the rows take the one that matches their neighbours.
+set fill_masters {}
+foreach cell $fill_cells {
+  foreach vt {R L SL} { lappend fill_masters ${cell}_ASAP7_75t_$vt }
+}
+filler_placement $fill_masters
 check_placement -verbose
 global_connect
 check_supply

@@ -3,7 +3,7 @@ set spine_utilization 0.55          ;# standard cells over the rows outside the 
 set spine_min_height  45.0
 set edge_margin       2.0
 set trunk_strip       5.0           ;# clock trunk under the SW partition
-set central_channel   12.0          ;# the specification's widest, for the wires through it
+set central_channel   12.0          ;# room for the wires through it; rounds up to 12.096 um
 set macro_halo        1.0           ;# partitions and register files
 set queue_master      fakeregfile_64x64
 set queue_columns     4
@@ -73,6 +73,5 @@ set route_iterations    100           ;# global route rounds against overflow
 set route_overflow_limit 10           ;# gcell edges
 set route_time_limit    3600          ;# s, detailed route
 set eco_repair          1
-set eco_time_limit      900           ;# s, detailed route of the repaired nets
-set fill_cells          {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-                         DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set eco_time_limit      600           ;# s, each detailed route of the ECO
+set fill_cells          {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}

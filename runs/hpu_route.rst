@@ -1,0 +1,103 @@
+Top routing: pin access, noise cures and the central channel
+=============================================================
+
+These runs take the clock tree of ``hpu`` through ``flow/hpu/route.tcl``:
+global route, setup and hold repair on the global routes, and detailed
+route. Timing is at the slow corner (setup) and the worse of slow and fast
+(hold), with ``constraints/hpu_flow.sdc``.
+
+Repair on global routes
+-----------------------
+
+The first route ran ``repair_design`` on the global routes. The router's
+repair also treats nets that switching neighbours could disturb, which no
+limit of the specification asks for, and on this top it rebuilt most long
+nets::
+
+  [INFO RSZ-9972] Found 8353 net(s) into or over blocks that need sharper edges.
+  [INFO RSZ-0038] Inserted 79929 buffers in 70850 nets.
+  [INFO RSZ-0094] Found 9476 endpoints with setup violations.
+
+That run was stopped. The noise cures are now off (``tools/hooks/repair.tcl``)
+and design repair is left to the placement and clock tree stages; on the
+global routes only ``repair_timing`` runs.
+
+Pin access of the mirrored partitions
+-------------------------------------
+
+The detailed router then stopped before routing::
+
+  [ERROR DRT-0073] No access point for u_part3/rsp_valid[0] (hpu_part).
+  724 pins have none (hpu_part/bc_bucket[10] FN: 1, hpu_part/bc_bucket[10] S: 1, ...
+
+together with every pin of the upper row of register files (S and FS) and
+the M4 pins of the FS and S partitions. The upper register files and the
+partitions in FS and S now move by 8 and 6 nm in y onto the M4 tracks. The
+FN and S partitions cannot be moved onto both their M3 and their M5 tracks
+(``doc/floorplan.rst``). A second M5 pattern 6 nm beside the first was not
+taken for pin access (the same error, now on the N and FS copies). Second
+patterns at half pitch on both M3 and M5 were: a trial route of the same
+design ran without the error, and every later route has used them.
+
+Central channel
+---------------
+
+With a 10.37 um channel the detailed route did not converge (run top-9):
+79,115 violations after the first pass, 45,211 after seven, and 34,160 when
+the router stopped itself after 25 minutes. Most were shorts on M6 (20,403 in
+the first pass) in the channel between the south partitions and at its
+mouth into the spine, where the partitions' slow pins, the scan
+pass-throughs, the register port and the trunk all meet. The extractor then
+refused the layout (``RCX-0577: 5766 faults of the layout``).
+
+Widened to 12 um, the widest the specification allows, the same netlist
+placed with its tightest gcell in the spine instead of the channel (122%
+against 128%), and the route (run top-10) went from 37,360 violations after
+the first pass to 2,270 after four.
+
+=====================================  ===============  ===============
+figure                                 top-9 (10.37 um)  top-10 (12 um)
+=====================================  ===============  ===============
+die                                    321.408 um wide  323.136 um wide
+placed cells                           62,154           61,840
+global route overflow                  0                0
+setup / hold on global routes          -76.1 / -8.3 ps  +16.2 / +6.4 ps
+hold buffers on global routes          3,884            4,866
+clock insertion / skew, global routes  776.5 / 149.6 ps 664.1 / 111.9 ps
+violations after the first pass        79,115           37,360
+violations at the end                  34,160           2,405
+=====================================  ===============  ===============
+
+Top-10 went on through the ECO and final stages. The router stopped at 2,405
+violations because the count fell too slowly (1,572 to 1,627 over its last
+16 passes); a further bounded pass in the ECO stage moved between 1,072 and
+2,661 and left 2,292. The final check counts 2,291 markers, 405 of them
+shorts and 1,004 end-of-line keep-outs, most at the west end of the spine
+(the ``in_*`` ports beside the key queues) and at the mouths of the channel.
+With shorts left, the extractor refuses the layout, so the final figures of
+top-10 are on placement estimates::
+
+  worst slack max -2.4
+  worst slack min 2.7
+  slow     die: insertion 578.8 ps, skew 104.9 ps
+  fast     die: insertion 326.4 ps, skew 56.6 ps
+
+Trunk rule (R13)
+----------------
+
+The eleven nets of the trunk and the H-tree carry ``clock_trunk`` in the
+final DEF. Their routed length is 514.7 um horizontal on M6 and 303.4 um
+vertical on M7, with 2.8 um on M3 to M5 to reach the cell pins::
+
+  - clock_trunk_1 ( clock_trunk_1 Y ) ( clock_trunk_2 A ) + USE CLOCK + NONDEFAULTRULE clock_trunk
+      NEW M7 ( 158224 4944 ) ( * 33296 )
+      NEW M6 ( 137936 4944 ) ( 158224 * )
+
+Not checked
+-----------
+
+The central channel of top-10 is 12.096 um, 0.096 um over the limit; the
+setting of 11.6 um that would give 11.664 um has not been routed. No routed
+run has extracted parasitics yet, so setup, hold, insertion and skew of the
+routed top are estimates. The ECO's timing repair did not run, since it
+repairs only on extracted wires.
