@@ -139,9 +139,9 @@ Layout figures are at the slow corner unless a row says otherwise.
      - One 50 um array with VDD and VSS alternating. The share between the
        levels is kept and checked at the first IR run.
      - Partition: 0.215% against its share of 0.4% in its whole sign-off
-       run part-9. Top: the IR run on the bump sources is part of the top's
-       whole sign-off run, which has not finished. The share is therefore
-       checked at the partition only.
+       run part-9. Top: the first IR run on the bump sources (whole sign-off run
+       of layout top-10) gives 14.42% on VDD and 11.86% on VSS against the
+       top's 2.0%, so the top's grid misses its share (open).
    * - R12
      - Eight requests a cycle cannot read all 16 banks, so the bank datapath
        activity is below the specified virus.
@@ -151,7 +151,7 @@ Layout figures are at the slow corner unless a row says otherwise.
        is stated with the IR results. The virus pattern is replaced under S5.
      - ``+test=power_virus`` passes and prints 8 bank reads per cycle
        (part-9). The partition's IR at that activity is 0.215%. The top's
-       IR run has not finished.
+       first IR run misses its share (R11).
    * - R13
      - A double-width M7 rule is no legal M7 width, and a horizontal trunk leg
        on M7 runs against its direction.
@@ -174,9 +174,10 @@ Layout figures are at the slow corner unless a row says otherwise.
        ``core_clk`` flop on the early reset, one cycle before the core's
        synchronous reset acts.
      - ``+test=core_reset`` (register access across the reset edge)
-       passes. The clock-domain crossing check belongs to the top's whole
-       sign-off run, which has not finished. The partition has one clock,
-       and its check found no crossing (part-9).
+       passes. The top's first whole sign-off run (layout top-10) finds the
+       reset-state crossings into the register port and the TAP without a
+       configuration entry (open). The partition has one clock, and its
+       check found no crossing (part-9).
    * - S2
      - A build vector is followed by a probe vector with lane 5 masked off,
        then one with lane 5 active. A barrier held only in the lanes of the
@@ -232,10 +233,10 @@ Layout figures are at the slow corner unless a row says otherwise.
        (``bench_virus_reads_per_cycle``, part-9), lanes 0 to 3 on the banks
        of partition 0. The partition's IR run takes the power of
        ``u_part0`` under this run, 31.3 mW, and gives 0.215% (part-9). The
-       top's IR run has not finished.
+       top's first IR run misses its share (R11).
 
-Every row is covered by a run that passed, except where the top's whole
-sign-off run is named. That run includes the top's IR run (R11, R12, S5)
-and its clock-domain crossing check (S1), and it had not finished when this
-note was last brought up to date. The placement and clock figures of the
-top are on estimated wires, because no routed top has been extracted yet.
+Every row is covered by a run that passed, except where the top's first
+whole sign-off run (layout top-10, runs record Top sign-off) is named: its
+IR drop (R11, R12, S5) and its crossing entries (S1) are open. The top's
+clock figures from the flow are on placement estimates, because the
+router's extractor refuses the unclosed route of top-10.

@@ -627,8 +627,10 @@ workload, and the top's IR run the whole die.
      - not measured
      - 2.0%
 
-The top's IR run is part of its whole sign-off run, which has not finished,
-so the top's drop and the sum of the two levels are not known yet.
+The top's first IR run (whole sign-off run of layout top-10) gives 14.42%
+on VDD and 11.86% on VSS at the power virus, against the top's 2.0%, so the
+grid below M8 over the spine must be rebuilt before the sum of the two
+levels means anything.
 
 Test and modes
 --------------
@@ -727,8 +729,10 @@ What has run:
 - the project's own checks, last on an earlier final stage of the partition
   and top-8's clock tree (record Own checks: first runs).
 
-The top's whole sign-off run has not finished, so the top has no sign-off
-figure yet, and no routed top has been extracted.
+The top's first whole sign-off run, on layout top-10, gives SIGNOFF FAIL
+(runs record Top sign-off): setup passes at every corner and hold in func
+and mbist, and the IR drop, the unclosed route and the older netlist are
+the main misses.
 
 RTL freeze
 ----------
