@@ -2,34 +2,95 @@ Mutant survivors
 ================
 
 The sign-off command's mutant check draws 30 mutants over all modules and 20
-more in control logic at each level. Before the last round of tests the top
-caught 26 of 30 and 15 of 20, and the partition 28 of 30 and 19 of 20. Each
-survivor got a better test where one could reach it (runs
+more in control logic at each level. Before the earlier rounds of tests the
+top caught 26 of 30 and 15 of 20, and the partition 28 of 30 and 19 of 20.
+Each survivor got a better test where one could reach it (runs
 ``+test=review``, ``chains``, ``tap`` and ``mbist_fault``). Afterwards the
 top caught 28 of 30 and 18 of 20, and the partition 29 of 30 and 19 of 20
 (the partition's whole sign-off run part-9 and the CI run agree).
 
-Survivors that remain, with our reading of each:
+Last round
+----------
+
+We added two tests in this round:
+
+- The ``chains`` run now ends its fill of every overflow area with 8,192
+  build vectors whose eight inserts all fail at the first read (row 64 of
+  eight banks, full and without a link). This carries ``FAILED_INSERTS``
+  into its high half, which an earlier draw left untested (a stuck bit of
+  ``read_high`` at ``hpu_regs.sv:239``). The run grows from 2.8 s to 4.2 s.
+- A partition bench, ``tb/hpu_part_tb.sv`` with the run ``+test=blocked``,
+  drives the ports of ``hpu_part`` and is listed as an extra bench in
+  ``signoff/hpu_part.toml``. It holds a request in a bank queue across a
+  pulse of ``mbist_en`` with neither read nor write, and keeps every lane's
+  entries going around ``RETRY`` through a table clear. A request taken off
+  the queue in the last cycle of the pulse reaches compare with the bank no
+  longer blocked, and its answer must still be ``RETRY`` or the table's own.
+  The run takes 1,152 cycles.
+
+The draw did not change, since no RTL changed. The results of the check are
+these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Level
+     - All modules
+     - Control logic
+     - Survivors
+   * - ``hpu_part``
+     - 29 of 30
+     - 20 of 20 (was 19)
+     - ``hpu_bank.sv:156`` constant
+   * - ``hpu``
+     - 29 of 30
+     - 18 of 20
+     - ``hpu_mode_ctrl.sv:83``, ``hpu_bank.sv:156`` ``!blocked``,
+       ``hpu_lane_pick.sv:41``
+
+The partition's control mutant at ``hpu_bank.sv:257`` (``compare_read``
+stuck at 1 in the retry answer) is caught by the partition bench, which
+answers a probe of a present key with ``MISS``::
+
+  ERROR lane 1 entry 0: probe of key 7f8539b7 in bucket 91c answered status 0 data 000000, expected 1 9da810
+
+An extra bench does not count at a release, where the partition's own bench
+alone gives 29 of 30 and 19 of 20. Both are above the bars.
+
+Survivors
+---------
 
 - ``hpu_part``, ``hpu_bank.sv:156``, bit 0 of a constant inverted in
-  ``queue_room >= 1``: a bypass needs an empty queue, and empty is a register
-  equal to a count of 0, so the room is always the full depth there. We
-  found no input that tells the mutant apart.
-- ``hpu_part``, ``hpu_bank.sv:257``, ``compare_read`` stuck at 1 in the
-  retry answer: a bank sees a request while blocked only if one arrives
-  during a clear or MBIST, and the top drains the unit before both, so no
-  test through the top's ports reaches it. Only a bench that drives the
-  partition's ports during ``clear_busy`` could.
-- ``hpu``, ``hpu_mode_ctrl.sv:83``, the settle-count arm never taken:
-  ``unit_idle`` is a register that already includes ``in_ready`` low, so the
-  mutant only adds early clear pulses that the regular one restarts. BUSY
-  and ``in_ready`` come out the same cycle for cycle.
-- ``hpu``, ``hpu_regs.sv:239``, the high half of FAILED_INSERTS: it needs
-  65,536 failed inserts, far beyond a short run.
-- ``hpu``, ``hpu_lane_pick.sv:41``, the refill pick never rotating: results
-  leave in order and a lane issues once a cycle either way, so we found no
-  difference in delivery time, and the specification states no bound on a
-  refill's wait that a test could hold.
+  ``queue_room >= 1``. This is equivalent. The queue writes ``count`` and
+  ``empty`` at the same edge from one ``count_next``, so ``empty`` implies a
+  count of 0. A bypass needs ``empty``, which rules out a pop, and the room
+  is then the full depth of 8. The mutant's ``>= 0`` and the design's
+  ``>= 1`` are both true there. The all-zero start of the proof is the only
+  state in which flag and count disagree, and its flag is 0.
+- ``hpu``, ``hpu_mode_ctrl.sv:83``, "the arm is never taken" in the logic of
+  ``clear_start``. The changed cell is the multiplexer of ``clear_start``
+  over the state, whose first select covers ``CLEAR_WAIT_HIGH``,
+  ``CLEAR_WAIT_LOW`` and ``RUN``. With the select off, these states give
+  ``clear_start`` the value of ``mbist_done`` in place of 0. This is
+  equivalent. ``mbist_done`` is a one-cycle pulse at the end of a run, a run
+  starts only on ``mbist_start``, which the controller gives as it enters
+  ``MBIST_RUN``, and the controller leaves ``MBIST_RUN`` only on
+  ``mbist_done``. Both share the core reset. A probe in a copy of the mutant
+  RTL saw ``mbist_done`` outside ``MBIST_RUN`` in none of the twelve runs.
+  Our earlier reading of this mutant (early clear pulses) was wrong.
+- ``hpu``, ``hpu_bank.sv:156``, ``!blocked`` stuck at 1 in the partition.
+  The second winner then enters the queue during a clear or MBIST, and one
+  that arrives in the last cycle of a clear is served instead of answered
+  ``RETRY``. The partition bench catches it, but it is not run at the top,
+  and the top's ports cannot reach it because the top drains the unit
+  before a clear and before MBIST.
+- ``hpu``, ``hpu_lane_pick.sv:41``, the refill pick never rotating. The
+  pick only orders refills that wait together. A lane still issues one
+  waiting refill a cycle before any new key, so its rate does not change,
+  and every outcome the order can touch is free in the specification. The
+  specification gives no bound on a refill's wait. The throughput run gives
+  5.745 probes a cycle on the mutant against 5.752.
 
 The draw of each run depends on the expressions' text, so the set of
 survivors in a given run can differ from this list.

@@ -68,6 +68,14 @@ modes = ["shift"]
 input_ns = [0.0, 6.0]
 output_ns = [0.0, 6.0]
 
+# BENCHES
+# Requests that wait in a bank while MBIST owns it come only from the
+# partition's own ports, because the top drains the unit first.
+[[extra_bench]]
+top = "hpu_part_tb"
+files = ["tb/cells/ICGx1_ASAP7_75t_R.v", "tb/hpu_part_tb.sv"]
+plusargs = ["+test=blocked"]
+
 # POWER
 [power]
 workload = "test=power_virus"

@@ -1799,6 +1799,7 @@ module hpu_tb;
       logic [31:0] failed_key;
       logic [31:0] status;
       logic [31:0] bank_keys [BANKS][$];
+      logic [31:0] full_row_keys [LANES];
       vector_t vector;
       vector_t burst [$];
 
@@ -1942,6 +1943,26 @@ module hpu_tb;
         insert_keys(refill);
       end
       check_counters("with every overflow area full");
+
+      // FAILED_INSERTS past 65,535
+      // Row 64 of every bank is full and has no link, and every overflow row
+      // is taken. Each insert there fails at its first read, and eight lanes
+      // in eight banks take about one vector a cycle.
+      for (int l = 0; l < LANES; l++)
+        full_row_keys[l] = model.key_at(2 * l, 64);
+      for (int v = 0; v < 8192; v++) begin
+        vector = model.blank_vector(1'b1, 8'hFF);
+        for (int l = 0; l < LANES; l++)
+          vector = model.with_lane(vector, l, full_row_keys[l], model.fresh_row());
+        send(vector);
+        while (stimulus_queue.size() > 40)
+          @(posedge core_view);
+      end
+      wait_idle("after 65,536 failed inserts");
+      if (model.failed_inserts < 65536 || model.failed_inserts >= 131072)
+        fail($sformatf("bench model expects %0d failed inserts, not 65,536 to 131,071", model.failed_inserts));
+      check_counters("after 65,536 failed inserts");
+
       clear_table("with every overflow area full");
       for (int g = 0; g < 2; g++) begin
         refill.delete();

@@ -111,5 +111,6 @@ main ones:
 - The partition's scan chains hold about 1,210 flops each against a plan of
   about 1,000, since the plan's four partition chains are kept at a queue
   depth of 8 (doc/floorplan.rst, Scan).
-- Two partition mutants and two top mutants survive; each is discussed in
-  doc/checks.rst or runs/, and the bars pass.
+- One partition mutant and three top mutants survive, each discussed in
+  runs/mutants.rst, and the bars pass. One of the top's is caught by the
+  partition bench, which runs only at the partition level.
