@@ -6,6 +6,7 @@
     "rtl/common/hpu_clock_mux.sv",
     "rtl/common/hpu_core_reset_sync.sv",
     "rtl/common/hpu_queue_rf.sv",
+    "rtl/common/hpu_reset_mux.sv",
     "rtl/common/hpu_reset_sync.sv",
     "rtl/common/hpu_sync2.sv",
     "rtl/part/hpu_bank.sv",

@@ -31,6 +31,7 @@
       "rtl/common/hpu_clock_mux.sv",
       "rtl/common/hpu_core_reset_sync.sv",
       "rtl/common/hpu_queue_rf.sv",
+      "rtl/common/hpu_reset_mux.sv",
       "rtl/common/hpu_reset_sync.sv",
       "rtl/common/hpu_sync2.sv",
       "rtl/top/hpu.sv",

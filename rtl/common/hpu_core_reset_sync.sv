@@ -26,7 +26,18 @@ module hpu_core_reset_sync (
   end
 
   // scan shift controls the reset directly
-  assign rst_early_n = test_mode ? rst_in_n : stage[1];
-  assign rst_sync_n  = test_mode ? rst_in_n : delayed;
+  hpu_reset_mux u_early_bypass (
+    .rst_func_n (stage[1]),
+    .rst_test_n (rst_in_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (rst_early_n)
+  );
+
+  hpu_reset_mux u_sync_bypass (
+    .rst_func_n (delayed),
+    .rst_test_n (rst_in_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (rst_sync_n)
+  );
 
 endmodule

@@ -17,6 +17,11 @@ module hpu_reset_sync (
   end
 
   // scan shift controls the reset directly
-  assign rst_out_n = test_mode ? rst_in_n : stage[1];
+  hpu_reset_mux u_bypass (
+    .rst_func_n (stage[1]),
+    .rst_test_n (rst_in_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (rst_out_n)
+  );
 
 endmodule
