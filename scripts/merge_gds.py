@@ -59,5 +59,8 @@ for block_file in block_files:
 
 empty = [cell.name for cell in layout.each_cell() if cell.is_empty()]
 print("cells without shapes: %s" % " ".join(sorted(empty)))
-layout.write(out_file)
+# No time stamps, so that the same layout gives the same file.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out_file, options)
 print("wrote %s" % out_file)

@@ -50,6 +50,9 @@ for index in design.called_cells():
 if empty:
     sys.exit("cells without a layout: " + " ".join(sorted(empty)))
 
-layout.write(args.out)
+# No time stamps, so that the same layout gives the same file.
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(args.out, options)
 print(f"wrote {args.out}: top cell {design.name}, {len(list(design.called_cells()))} cells, "
       f"{design.child_instances()} instances")
