@@ -1,6 +1,6 @@
 # MODE SETTINGS
-set core_port_clock tck
-set register_port_clock tck
+set core_port_clock tck_core
+set register_port_clock tck_register
 set scan_budget 4000
 
 # In shift the tester holds every reset inactive, and the bypass in each reset synchronizer takes
@@ -9,8 +9,15 @@ set core_reset_bound 4000
 
 # CLOCKS
 create_clock -name tck -period 20000 [get_ports tck]
-set_clock_uncertainty -setup 28 [get_clocks tck]
-set_clock_uncertainty -hold 8 [get_clocks tck]
+
+# Behind the clock multiplexers tck takes the core and register trees, whose
+# insertion delays differ by some 350 ps. A clock at each multiplexer output
+# lets the ports of each domain count from the mean arrival of their own
+# tree. Paths between the two stay timed, as on one clock.
+create_generated_clock -name tck_core -source [get_ports tck] -divide_by 1 [get_pins u_clock_mux_core.u_mux/Y]
+create_generated_clock -name tck_register -source [get_ports tck] -divide_by 1 [get_pins u_clock_mux_reg.u_mux/Y]
+set_clock_uncertainty -setup 28 [get_clocks {tck tck_core tck_register}]
+set_clock_uncertainty -hold 8 [get_clocks {tck tck_core tck_register}]
 
 # TEST CONTROL
 # Scan shift: the clock multiplexers put tck on both clock roots, the reset synchronizers are
@@ -19,3 +26,13 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 source [file join [file dirname [info script]] hpu_ports.sdc]
+
+# CLOCK CROSSINGS
+# The paths between the core, register and test trees are the functional
+# crossings, each a synchronizer or data held by a handshake. In shift every
+# scan flop takes its scan input, the synchronizers' first stages are off the
+# chains and no chain runs from one tree to another, so nothing that shift
+# carries uses these paths, and their hold is not checked.
+set_false_path -hold -from [get_clocks tck_register] -to [get_clocks {tck_core tck}]
+set_false_path -hold -from [get_clocks tck_core] -to [get_clocks {tck_register tck}]
+set_false_path -hold -from [get_clocks tck] -to [get_clocks {tck_core tck_register}]
