@@ -12,7 +12,7 @@ export NUM_THREADS PLATFORM_DIR
 
 .PHONY: ci ci-flow synth-hpu_part floorplan-hpu_part pdn-hpu_part place-hpu_part views-hpu_part \
         cts-hpu_part route-hpu_part eco-hpu_part final-hpu_part gds-hpu_part \
-        synth-hpu floorplan-hpu pdn-hpu place-hpu cts-hpu route-hpu eco-hpu final-hpu gds-hpu \
+        synth-hpu floorplan-hpu pdn-hpu place-hpu cts-hpu shift-hpu route-hpu eco-hpu final-hpu gds-hpu \
         check-floorplan-hpu_part check-floorplan-hpu images FORCE
 FORCE:
 
@@ -25,7 +25,7 @@ define content_stamp
 	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); fi
 endef
 
-FLOW_COMMON = flow/platform.tcl flow/checks.tcl flow/scan.tcl flow/report_place.tcl tools/layout.mk
+FLOW_COMMON = flow/platform.tcl flow/checks.tcl flow/scan.tcl flow/port_buffers.tcl flow/report_place.tcl tools/layout.mk
 
 # PARTITION
 PART       = build/hpu_part
@@ -130,7 +130,7 @@ TOP_STAMP = $(TOP)/stamps
 TOP_SDC   = constraints/hpu_func.sdc constraints/hpu_ports.sdc constraints/hpu_crossings.sdc
 TOP_RTL   = designs/hpu.json $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/hpu.json"))["files"]))' 2>/dev/null)
 TOP_ENV   = BUILD_DIR=$(TOP) NETLIST=$(TOP)/synth.v SDC=constraints/hpu_func.sdc PART_VIEWS=$(PART)/views \
-            FLOW_SDC=constraints/hpu_flow.sdc
+            FLOW_SDC=constraints/hpu_flow.sdc SHIFT_SDC=constraints/hpu_shift.sdc
 
 # The top is synthesized against the partition's slow view when one exists.
 # CI empties TOP_SYNTH_VIEWS, so the top is synthesized with the partition as a
@@ -172,8 +172,15 @@ $(TOP)/cts/hpu.odb: $(TOP_STAMP)/cts.sha
 	$(TOP_ENV) $(call layout_stage,flow/hpu/cts.tcl,$(@D)/cts.log)
 cts-hpu: $(TOP)/cts/hpu.odb
 
-$(TOP_STAMP)/route.sha: $(TOP)/cts/hpu.odb FORCE
-	$(call content_stamp,$@,$(TOP_STAMP)/cts.sha $(TOP_LAYOUT) tools/hooks/repair.tcl flow/hpu/route.tcl)
+$(TOP_STAMP)/shift.sha: $(TOP)/cts/hpu.odb FORCE
+	$(call content_stamp,$@,$(TOP_STAMP)/cts.sha $(TOP_LAYOUT) constraints/hpu_shift.sdc flow/hpu/shift_hold.tcl)
+$(TOP)/shift/hpu.odb: $(TOP_STAMP)/shift.sha
+	@mkdir -p $(@D)
+	$(TOP_ENV) $(call layout_stage,flow/hpu/shift_hold.tcl,$(@D)/shift_hold.log)
+shift-hpu: $(TOP)/shift/hpu.odb
+
+$(TOP_STAMP)/route.sha: $(TOP)/shift/hpu.odb FORCE
+	$(call content_stamp,$@,$(TOP_STAMP)/shift.sha $(TOP_LAYOUT) tools/hooks/repair.tcl flow/hpu/route.tcl)
 $(TOP)/route/hpu.odb: $(TOP_STAMP)/route.sha
 	@mkdir -p $(@D)
 	$(TOP_ENV) $(call layout_stage,flow/hpu/route.tcl,$(@D)/route.log)

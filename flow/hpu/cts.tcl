@@ -206,17 +206,25 @@ set_dont_touch $trunk_net_names
 if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS)/clock_trunk.tcl }
 
 # TEST CLOCK
-# The TAP's registers and clock gates move to a net of their own behind a
-# buffer, and each clock multiplexer takes tck through a buffer beside it.
-# The test clock tree is then built over the TAP alone, and not traced
-# through the multiplexers into the core trees.
+# tck enters beside core_clk, and the core clock multiplexer takes it
+# straight from the pin, so that in shift the core tree sees the same root as
+# in operation. Everything else hangs behind a buffer at the pin: the
+# register clock multiplexer through a buffer beside it, and the TAP's
+# registers and clock gates on a net of their own behind a buffer at their
+# centre. The test clock tree is then built over the TAP alone, and not
+# traced through the multiplexers into the core trees.
 set test_net [[$block findBTerm tck] getNet]
+set core_mux_input {}
+set register_mux_inputs {}
 set test_sinks {}
 set x 0.0
 set y 0.0
 foreach iterm [$test_net getITerms] {
-  if {[string match u_clock_mux_* [[$iterm getInst] getName]]} {
-    insert_delay_stage $iterm $tap_buffer
+  set name [[$iterm getInst] getName]
+  if {$name eq $clock_mux} {
+    set core_mux_input $iterm
+  } elseif {[string match u_clock_mux_* $name]} {
+    lappend register_mux_inputs $iterm
   } else {
     lappend test_sinks $iterm
     lassign [[$iterm getInst] getLocation] sink_x sink_y
@@ -224,9 +232,18 @@ foreach iterm [$test_net getITerms] {
     set y [expr {$y + [microns $sink_y]}]
   }
 }
+if {$core_mux_input eq ""} { stop_flow "tck does not reach $clock_mux" }
+set test_pin_box [[lindex [[$block findBTerm tck] getBPins] 0] getBBox]
+set test_root_net [clock_buffer clock_test_root $tap_buffer [microns [$test_pin_box xCenter]] \
+  [expr {[microns [$test_pin_box yMax]] + 1.0}] $test_net]
+foreach iterm $register_mux_inputs {
+  $iterm disconnect
+  $iterm connect $test_root_net
+  insert_delay_stage $iterm $tap_buffer
+}
 foreach iterm $test_sinks { $iterm disconnect }
 set tap_clock_net [clock_buffer clock_test_tap $tap_buffer [expr {$x / [llength $test_sinks]}] \
-  [expr {$y / [llength $test_sinks]}] $test_net]
+  [expr {$y / [llength $test_sinks]}] $test_root_net]
 foreach iterm $test_sinks { $iterm connect $tap_clock_net }
 
 # LEAF TREES
@@ -401,7 +418,12 @@ report_clock_figures $out_dir/clock.rpt $::env(PART_VIEWS)
 # REPAIR
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+# Hold repair may use the delay cells, which the ban on fractional drives
+# would otherwise keep out. Each key input needs some 50 ps of hold delay,
+# and in plain buffers that took four to six cells a bit at the west end.
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 global_connect

@@ -84,7 +84,9 @@ report_tns -digits 1
 if {$eco_repair && $extracted && ($setup_slack < 0 || $hold_slack < 0)} {
   global_route -start_incremental
   repair_timing -setup -setup_margin 0
+  unset_dont_use $hold_cells
   repair_timing -hold -hold_margin 2
+  set_dont_use $hold_cells
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $out_dir/drc.rpt -droute_time_limit $eco_time_limit -verbose 1

@@ -195,7 +195,9 @@ foreach inst $partitions place $part_places {
 
 # REGISTER FILES
 # Key queues at the west end of the spine, reorder queues at the east end,
-# two rows of four, pins turned towards the lanes in the middle. The rows
+# two rows of four, pins turned towards the lanes in the middle. A strip of
+# rows stays free between each group and the die edge, where the 520 key
+# inputs and the 470 result outputs meet their port flops and hold buffers. The rows
 # mirror each other, so the address and clock pins of both rows meet at the
 # spine's centre line.
 set spine_bottom [expr {$spine_y + $macro_halo}]
@@ -203,8 +205,8 @@ set spine_top    [expr {$north_y - $macro_halo}]
 set column_pitch [expr {$queue_width + 2 * $macro_halo + $queue_channel}]
 set lower_y [expr {ceil(($spine_bottom + $macro_halo) / $row_height) * $row_height}]
 set upper_y [expr {floor(($spine_top - $macro_halo - $queue_height) / $row_height) * $row_height}]
-set spine_left  [expr {$edge_margin + $macro_halo}]
-set spine_right [expr {$die_width - $edge_margin - $macro_halo}]
+set spine_left  [expr {$edge_margin + $queue_edge_gap + $macro_halo}]
+set spine_right [expr {$die_width - $edge_margin - $queue_edge_gap - $macro_halo}]
 foreach inst $key_queues lane {0 1 2 3 4 5 6 7} {
   set x [expr {$spine_left + ($lane % 4) * $column_pitch}]
   set x [expr {round($x / $site_width) * $site_width}]

@@ -22,21 +22,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # M7 runs over the whole die and meets the partitions' M6 supply pins. M8
-# and M9 carry supply only, as pairs of wide straps under each row and
-# column of the 50 um bump array; VDD and VSS bumps alternate in a
-# checkerboard, so each bump lands on the strap of its own net.
+# and M9 carry supply only, as a dense mesh of alternating VDD and VSS
+# straps, so that every 16 um bump footprint covers straps of both nets and
+# current spreads from a bump in wide metal. M8 is held at 1.6 um, below
+# the width at which a wire needs two cuts; M9 has no such rule.
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing 0.072 -pitch $m5_strap_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing 0.096 -pitch $m6_strap_pitch -offset 0.5
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing 0.544 -pitch $m7_strap_pitch -offset 1.0
-set pair_spacing 1.0
-set pair_offset [expr {$bump_offset - $upper_strap_width - $pair_spacing / 2}]
-add_pdn_stripe -grid core -layer M8 -width $upper_strap_width -spacing $pair_spacing -pitch $bump_pitch \
-  -offset $pair_offset -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width $upper_strap_width -spacing $pair_spacing -pitch $bump_pitch \
-  -offset $pair_offset -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing [expr {$m8_pair_pitch / 2 - $m8_strap_width}] \
+  -pitch $m8_pair_pitch -offset 1.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -spacing [expr {$m9_pair_pitch / 2 - $m9_strap_width}] \
+  -pitch $m9_pair_pitch -offset 1.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -20,7 +20,7 @@ set channel_east [expr {double(max([[lindex $south_boxes 0] xMin], [[lindex $sou
 set south_ports {}
 foreach port [get_ports *] {
   set name [get_property $port name]
-  if {![string match in_* $name] && ![string match out_* $name] && $name ne "core_clk"} {
+  if {![string match in_* $name] && ![string match out_* $name] && $name ni {core_clk tck}} {
     lappend south_ports $name
   }
 }
@@ -28,7 +28,11 @@ foreach port [get_ports *] {
 # PIN PLACEMENT
 # Keys enter at the west end of the spine and results leave at its east
 # end. Register, test and reset pins sit on the south edge at the mouth of
-# the SW-SE channel, and the core clock at the southwest corner.
+# the SW-SE channel, and the core clock at the southwest corner. tck enters
+# beside core_clk, since in shift it drives the core tree through the clock
+# multiplexer there. From the channel mouth its wire to the multiplexer
+# added 120 ps to the core tree in shift, and with the derates that left the
+# key input flops short of hold.
 set spine_range [expr {$spine_bottom + 1.0}]-[expr {$spine_top - 1.0}]
 set mouth [expr {($channel_west + $channel_east) / 2}]
 clear_io_pin_constraints
@@ -37,4 +41,5 @@ set_io_pin_constraint -pin_names [get_ports out_*] -region right:$spine_range
 set_io_pin_constraint -pin_names $south_ports \
   -region bottom:[expr {$mouth - $south_pin_reach}]-[expr {$mouth + $south_pin_reach}]
 place_pin -pin_name core_clk -layer M5 -location [list $clock_pin_x 0] -pin_size {0.024 0.5} -force_to_die_boundary
+place_pin -pin_name tck -layer M5 -location [list $test_clock_pin_x 0] -pin_size {0.024 0.5} -force_to_die_boundary
 place_pins -hor_layers $port_layers_horizontal -ver_layers $port_layers_vertical -exclude top:*

@@ -2,6 +2,7 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/platform.tcl
 source $flow_dir/checks.tcl
 source $flow_dir/scan.tcl
+source $flow_dir/port_buffers.tcl
 source $flow_dir/hpu/settings.tcl
 set out_dir $::env(BUILD_DIR)/place
 file mkdir $out_dir
@@ -46,6 +47,25 @@ proc insts_named {names} {
   return $insts
 }
 
+# CHANNEL BLOCKAGES
+# The central channels carry the partitions' slow pins, the register and
+# test wires and the clock trunk. Left open, the placer fills them with
+# logic and global routing overflows at their mouths into the spine, so
+# they get soft blockages that keep the placer out and let buffers in. The
+# trunk strip below stays open for the buffers of the south ports.
+set block [ord::get_db_block]
+set part_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "hpu_part"} { lappend part_boxes [$inst getBBox] }
+}
+set channel_west [tcl::mathfunc::min {*}[lmap box $part_boxes { if {[$box xMin] > [[$block getDieArea] dx] / 2} continue; $box xMax }]]
+set channel_east [tcl::mathfunc::max {*}[lmap box $part_boxes { if {[$box xMin] < [[$block getDieArea] dx] / 2} continue; $box xMin }]]
+foreach box $part_boxes {
+  if {[$box xMin] > [[$block getDieArea] dx] / 2} { continue }
+  set blockage [odb::dbBlockage_create $block $channel_west [$box yMin] $channel_east [$box yMax]]
+  $blockage setSoft
+}
+
 # GLOBAL PLACEMENT
 global_placement -skip_io -density $place_density
 source $flow_dir/hpu/pins.tcl
@@ -57,6 +77,11 @@ for {set chain 16} {$chain <= 30} {incr chain} {
 }
 scan_stitch [insts_named $core_names] $core_in $core_out {_sync\.meta}
 scan_stitch [insts_named $register_names] {scan_in[31]} {scan_out[31]} {_sync\.meta}
+
+# PORT BUFFERS
+# The clock ports reach the clock multiplexers, which the tree stage moves
+# next to them.
+set_dont_touch [get_cells [buffer_logic_ports [ord::get_db_block] $port_buffer {core_clk reg_clk tck}]]
 check_constraints
 global_placement -timing_driven -density $place_density
 

@@ -11,7 +11,7 @@ read_lef $::env(PART_VIEWS)/hpu_part.lef
 foreach analysis_corner $analysis_corners {
   read_liberty -corner $analysis_corner $::env(PART_VIEWS)/hpu_part_$analysis_corner.lib
 }
-read_db $::env(BUILD_DIR)/cts/hpu.odb
+read_db $::env(BUILD_DIR)/shift/hpu.odb
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -46,8 +46,12 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
-repair_timing -setup -setup_margin [expr {$setup_margin / 2.0}]
-repair_timing -hold -hold_margin [expr {$hold_margin / 2.0}]
+# Setup repair keeps the hold buffers, and hold repair pads only the ends
+# that miss, since each round of both rebuilt thousands of the same paths.
+repair_timing -setup -setup_margin [expr {$setup_margin / 2.0}] -skip_buffer_removal
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin [expr {$hold_margin / 2.0}] -hold_missed_only
+set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
 check_placement -verbose

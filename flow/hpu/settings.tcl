@@ -2,12 +2,13 @@
 set spine_utilization 0.55          ;# standard cells over the rows outside the partitions
 set spine_min_height  45.0
 set edge_margin       2.0
-set trunk_strip       5.0           ;# clock trunk under the SW partition
-set central_channel   12.0          ;# room for the wires through it; rounds up to 12.096 um
+set trunk_strip       8.0           ;# clock trunk under the SW partition, and the south ports' buffers
+set central_channel   11.664        ;# 27 partition steps, the widest within 12 um
 set macro_halo        1.0           ;# partitions and register files
 set queue_master      fakeregfile_64x64
 set queue_columns     4
 set queue_channel     5.0           ;# pin channel beside each register file column
+set queue_edge_gap    0.0           ;# rows between the die edge and the register files, for the port flops
 set row_height        0.27
 set site_width        0.054
 set partition_step    0.432         ;# keeps the unmirrored partitions on the M3 and M5 tracks
@@ -15,8 +16,9 @@ set m3_half_offset    0.027         ;# second M3 and M5 track patterns, through 
 set m5_half_offset    0.036         ;# of the partitions mirrored in x
 set port_layers_horizontal {M4 M6}
 set port_layers_vertical   {M3 M5}
-set south_pin_reach   12.0          ;# south pins extend this far either side of the SW-SE channel
+set south_pin_reach   8.0           ;# south pins extend this far either side of the SW-SE channel
 set clock_pin_x       3.0
+set test_clock_pin_x  4.0           ;# beside core_clk
 
 # PDN
 set rail_width        0.018
@@ -26,9 +28,12 @@ set m6_strap_width    0.288
 set m6_strap_pitch    5.4
 set m7_strap_width    0.544
 set m7_strap_pitch    10.8
-set upper_strap_width 1.6           ;# M8 and M9, one pair of straps under each bump row and column
+set m8_strap_width    1.6           ;# below the 1.805 um at which a wire needs two cuts
+set m8_pair_pitch     6.25          ;# eight VDD and VSS pairs for each bump pitch
+set m9_strap_width    3.0
+set m9_pair_pitch     8.336         ;# about six pairs for each bump pitch
 set bump_pitch        50.0
-set bump_offset       25.0
+set bump_footprint    16.0
 set m7_cut_pitch      {0.34 0.08}
 set m9_cut_pitch      {0.114 0.114}
 
@@ -37,6 +42,7 @@ set signal_layers     M2-M7
 set clock_layers      M4-M7
 set tap_distance      25
 set place_density     0.62
+set port_buffer       BUFx4_ASAP7_75t_R
 
 # CLOCK TREE
 set clock_mux           u_clock_mux_core.u_mux
@@ -64,6 +70,8 @@ set partition_balance   10            ;# ps, partition registers against the mea
 set repair_corners      {slow fast}
 set setup_margin        10            ;# ps, for the routed wires to come
 set hold_margin         10            ;# ps
+set hold_cells          {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set shift_hold_margin   0             ;# ps, shift pads only what misses; the functional repair keeps its margin
 
 # ROUTE
 set route_iterations    100           ;# global route rounds against overflow

@@ -2,6 +2,7 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/platform.tcl
 source $flow_dir/checks.tcl
 source $flow_dir/scan.tcl
+source $flow_dir/port_buffers.tcl
 source $flow_dir/hpu_part/settings.tcl
 set out_dir $::env(BUILD_DIR)/place
 file mkdir $out_dir
@@ -29,43 +30,6 @@ scan_stitch [scan_flops] {scan_in[0] scan_in[1] scan_in[2] scan_in[3]} \
   {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
 
 # PORT BUFFERS
-# An input port must reach logic gates through a buffer. Ports whose loads
-# include more than flops and buffers get one next to their pin, kept from
-# the repairs by dont_touch. The clock port is left to the tree.
-proc buffer_logic_ports {block master_name} {
-  set master [[ord::get_db] findMaster $master_name]
-  set buffers {}
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} { continue }
-    set loads {}
-    set logic 0
-    set clock 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} { continue }
-      if {[[$iterm getMTerm] getName] eq "CLK"} { set clock 1 }
-      if {![regexp {^(BUF|HB|SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} { set logic 1 }
-      lappend loads $iterm
-    }
-    if {$clock || !$logic} { continue }
-    set index [llength $buffers]
-    set buffer [odb::dbInst_create $block $master port_buffer_$index]
-    set buffered [odb::dbNet_create $block port_buffered_$index]
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $buffered
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $buffered
-    set box [$bterm getBBox]
-    $buffer setLocation [$box xCenter] [$box yCenter]
-    $buffer setPlacementStatus PLACED
-    lappend buffers port_buffer_$index
-    puts "port buffer: [$bterm getName]"
-  }
-  return $buffers
-}
-
 set_dont_touch [get_cells [buffer_logic_ports [ord::get_db_block] $port_buffer]]
 check_constraints
 set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment

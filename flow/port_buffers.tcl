@@ -1,0 +1,38 @@
+# An input port must reach logic gates through a buffer. Ports whose loads
+# include more than flops and buffers get one next to their pin, kept from
+# the repairs by dont_touch. Clock ports, and those named in skip, are left
+# to the tree.
+proc buffer_logic_ports {block master_name {skip {}}} {
+  set master [[ord::get_db] findMaster $master_name]
+  set buffers {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $skip} { continue }
+    set loads {}
+    set logic 0
+    set clock 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      if {[[$iterm getMTerm] getName] eq "CLK"} { set clock 1 }
+      if {![regexp {^(BUF|HB|SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} { set logic 1 }
+      lappend loads $iterm
+    }
+    if {$clock || !$logic} { continue }
+    set index [llength $buffers]
+    set buffer [odb::dbInst_create $block $master port_buffer_$index]
+    set buffered [odb::dbNet_create $block port_buffered_$index]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    set box [$bterm getBBox]
+    $buffer setLocation [$box xCenter] [$box yCenter]
+    $buffer setPlacementStatus PLACED
+    lappend buffers port_buffer_$index
+    puts "port buffer: [$bterm getName]"
+  }
+  return $buffers
+}
+
