@@ -24,8 +24,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M7 runs over the whole die and meets the partitions' M6 supply pins. M8
 # and M9 carry supply only, as a dense mesh of alternating VDD and VSS
 # straps, so that every 16 um bump footprint covers straps of both nets and
-# current spreads from a bump in wide metal. M8 is held at 1.6 um, below
-# the width at which a wire needs two cuts; M9 has no such rule.
+# current spreads from a bump in wide metal. M8 straps take the layer's
+# 2 um maximum width; M9 has none.
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins

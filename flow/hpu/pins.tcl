@@ -43,3 +43,29 @@ set_io_pin_constraint -pin_names $south_ports \
 place_pin -pin_name core_clk -layer M5 -location [list $clock_pin_x 0] -pin_size {0.024 0.5} -force_to_die_boundary
 place_pin -pin_name tck -layer M5 -location [list $test_clock_pin_x 0] -pin_size {0.024 0.5} -force_to_die_boundary
 place_pins -hor_layers $port_layers_horizontal -ver_layers $port_layers_vertical -exclude top:*
+
+# SOUTH PINS SPREAD
+# place_pins packs the south pins against the channel's walls, two tracks
+# apart, and the router left some 450 violations among them at the die edge.
+# They keep its order and are spread evenly over the channel, alternately
+# on M3 and M5, each on a track of the layer's main pattern.
+set south_pins {}
+foreach name $south_ports {
+  set bpin [lindex [[$block findBTerm $name] getBPins] 0]
+  lappend south_pins [list [[$bpin getBBox] xCenter] $name]
+}
+set south_pins [lsort -integer -index 0 $south_pins]
+set south_left [expr {$mouth - $south_pin_reach}]
+set south_step [expr {2.0 * $south_pin_reach / [llength $south_pins]}]
+set index 0
+foreach pin $south_pins {
+  set layer_name [lindex $port_layers_vertical [expr {$index % 2}]]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  lassign [[$block findTrackGrid $layer] getGridPatternX 0] origin count pitch
+  set x [expr {round(($south_left + ($index + 0.5) * $south_step) * $dbu)}]
+  set x [expr {$origin + round(double($x - $origin) / $pitch) * $pitch}]
+  set width [expr {[$layer getWidth] / double($dbu)}]
+  place_pin -pin_name [lindex $pin 1] -layer $layer_name -location [list [expr {double($x) / $dbu}] 0] \
+    -pin_size [list $width 0.5] -force_to_die_boundary
+  incr index
+}

@@ -52,7 +52,9 @@ proc insts_named {names} {
 # test wires and the clock trunk. Left open, the placer fills them with
 # logic and global routing overflows at their mouths into the spine, so
 # they get soft blockages that keep the placer out and let buffers in. The
-# trunk strip below stays open for the buffers of the south ports.
+# trunk strip under the south partitions gets one too: left open, it drew the
+# register port, the TAP and MBIST down to the south pins, and their wires
+# filled the strip (about 600 router violations at the channel mouth).
 set block [ord::get_db_block]
 set part_boxes {}
 foreach inst [$block getInsts] {
@@ -65,6 +67,10 @@ foreach box $part_boxes {
   set blockage [odb::dbBlockage_create $block $channel_west [$box yMin] $channel_east [$box yMax]]
   $blockage setSoft
 }
+set south_bottom [tcl::mathfunc::min {*}[lmap box $part_boxes { $box yMin }]]
+set core [$block getCoreArea]
+set blockage [odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] $south_bottom]
+$blockage setSoft
 
 # GLOBAL PLACEMENT
 global_placement -skip_io -density $place_density

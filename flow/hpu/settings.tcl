@@ -16,7 +16,7 @@ set m3_half_offset    0.027         ;# second M3 and M5 track patterns, through 
 set m5_half_offset    0.036         ;# of the partitions mirrored in x
 set port_layers_horizontal {M4 M6}
 set port_layers_vertical   {M3 M5}
-set south_pin_reach   8.0           ;# south pins extend this far either side of the SW-SE channel
+set south_pin_reach   5.0           ;# south pins stay within the SW-SE channel, since the router jogs pins outside it along the die edge
 set clock_pin_x       3.0
 set test_clock_pin_x  4.0           ;# beside core_clk
 
@@ -27,11 +27,11 @@ set m5_strap_pitch    5.4
 set m6_strap_width    0.288
 set m6_strap_pitch    5.4
 set m7_strap_width    0.544
-set m7_strap_pitch    10.8
-set m8_strap_width    1.6           ;# below the 1.805 um at which a wire needs two cuts
-set m8_pair_pitch     6.25          ;# eight VDD and VSS pairs for each bump pitch
-set m9_strap_width    3.0
-set m9_pair_pitch     8.336         ;# about six pairs for each bump pitch
+set m7_strap_pitch    5.4           ;# twice the first grid, for the drop at the spine ends
+set m8_strap_width    2.0           ;# the layer's widest
+set m8_pair_pitch     6.0
+set m9_strap_width    4.0
+set m9_pair_pitch     10.0          ;# five pairs for each bump pitch
 set bump_pitch        50.0
 set bump_footprint    16.0
 set m7_cut_pitch      {0.34 0.08}
