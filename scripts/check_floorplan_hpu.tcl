@@ -57,7 +57,7 @@ foreach bterm [$block getBTerms] {
     set good [expr {$edge eq "left" && $position > $spine_low && $position < $spine_high}]
   } elseif {[string match out_* $name]} {
     set good [expr {$edge eq "right" && $position > $spine_low && $position < $spine_high}]
-  } elseif {$name eq "core_clk"} {
+  } elseif {$name in {core_clk tck}} {
     set good [expr {($edge eq "bottom" || $edge eq "left") && $position < 10.0}]
   } else {
     set good [expr {$edge eq "bottom" && abs($position - $mouth) <= $south_pin_reach + 0.5}]
@@ -65,4 +65,4 @@ foreach bterm [$block getBTerms] {
   if {!$good} { lappend misplaced "$name ($edge [format %.1f $position])" }
 }
 expect {[llength $misplaced] == 0} \
-  "keys west and results east on the spine, register and test pins at the SW-SE channel mouth, core_clk at the southwest corner [lrange $misplaced 0 3]"
+  "keys west and results east on the spine, register and test pins at the SW-SE channel mouth, core_clk and tck at the southwest corner [lrange $misplaced 0 3]"

@@ -51,7 +51,9 @@ place_pins -hor_layers $port_layers_horizontal -ver_layers $port_layers_vertical
 # on M3 and M5, each on a track of the layer's main pattern.
 set south_pins {}
 foreach name $south_ports {
-  set bpin [lindex [[$block findBTerm $name] getBPins] 0]
+  set bterm [$block findBTerm $name]
+  if {[$bterm getSigType] in {POWER GROUND}} { continue }
+  set bpin [lindex [$bterm getBPins] 0]
   lappend south_pins [list [[$bpin getBBox] xCenter] $name]
 }
 set south_pins [lsort -integer -index 0 $south_pins]
