@@ -139,8 +139,7 @@ Layout figures
 - **Channels.** The gap between every two partitions that face each other. A
   gap that holds no other macro is a plain channel and must be at most
   12 um. The spine holds the register files, so it is not a plain channel.
-  The central channel of the current top (run top-10) is 12.096 um, so this
-  check will miss on it.
+  The central channel of the current top is 11.664 um.
 - **SLVT share.** SLVT cells over all standard cells without taps, fill and
   decaps, for the partition, for the top's own cells and for the die with
   four partitions.

@@ -174,19 +174,23 @@ Outline
 ~~~~~~~
 
 The width is two partitions and the central channel. The partitions sit at
-x = 2.160 and x = 167.616 um (multiples of 0.432 um), which leaves a central
-channel of 12.096 um, and the die is 323.136 um wide with the partition of
-run part-7 (153.36 x 90.18 um). A channel of 10.37 um did not route (run
-top-9 in ``runs/hpu_route.rst``). Note that the rounding to 0.432 um takes
-the channel 0.096 um past the 12 um that the specification allows. A
-setting of 11.6 um gives 11.664 um and has not been routed yet.
+x = 2.160 and x = 167.184 um (multiples of 0.432 um), which leaves a central
+channel of 11.664 um, the widest multiple of 0.432 um within the 12 um that
+the specification allows, and the die is 322.704 um wide. A channel of
+10.37 um did not route (run top-9 in ``runs/hpu_route.rst``), and runs top-10
+and top-11 used 12.096 um. The channels carry soft placement blockages, so
+that the placer leaves them to the wires and only repair and clock buffers
+go there. Without them the placer filled the channels with logic and global
+routing overflowed at the mouth of the south channel (148 gcell edges at
+11.664 um). The trunk strip under the south partitions carries one too, for
+the same reason: left open, it drew the register port, the TAP and the
+MBIST controller down to the south pins, and their wires filled the strip.
 
-The height is a 5 um strip for the clock trunk under the SW partition, two
+The height is an 8 um strip for the clock trunk under the SW partition, two
 partitions with their 1 um halos, and the spine. The spine height follows from
 the top's cell area at 55% utilization, counting the rows of the central
 channels and of the strip as free. The figures below are those of the flow
-as it stands, which built top-10 (the netlist of top-6 to top-10, 12 um
-channel setting):
+as it stands, on the netlist of top-15 onwards:
 
 .. math::
 
@@ -196,19 +200,19 @@ channel setting):
 ============================================  ===============
 quantity                                      value
 ============================================  ===============
-cell area, flops as scan flops                7,163.4 um2
+cell area, flops as scan flops                7,137.3 um2
 register files with halos (16)                4,973 um2
-channel and strip rows                        3,122 um2
-spine width                                   319.1 um
-spine height from the cell area               46.6 um
+channel and strip rows                        4,016 um2
+spine width                                   318.7 um
+spine height from the cell area               43.7 um
 two rows of register files with halos         60.5 um
 spine height used                             60.75 um
-die                                           323.136 x 252.450 um
+die                                           322.704 x 255.420 um
 ============================================  ===============
 
 The spine must hold two rows of register files at each end, which sets its
-height above what the cell area needs. The die is 23 um wider and 22 um
-taller than the planned 300 x 230 um. The synthesized top has 40,889 cells,
+height above what the cell area needs. The die is 23 um wider and 25 um
+taller than the planned 300 x 230 um. The synthesized top has 40,478 cells,
 against about 17,000 in the plan, and the partition is 153.360 um wide
 instead of 144 um. Runs top-1 to top-5 used the outline of the part-4
 partition (293.760 x 252.450 um) and top-6 to top-9 a 10.37 um channel
@@ -252,12 +256,25 @@ ports                                        edge    layers  place
 ===========================================  ======  ======  ==================================
 ``in_*``                                     west    M4, M6  spine height
 ``out_*``                                    east    M4, M6  spine height
-``rp_*``, ``tck``, ``trst_n``, ``tms``,      south   M3, M5  within 12 um of the middle of the
-``tdi``, ``tdo``, ``test_mode``,                             SW-SE channel
-``scan_*``, ``core_rst_n``, ``reg_clk``,
-``reg_rst_n``
+``rp_*``, ``trst_n``, ``tms``, ``tdi``,     south   M3, M5  within 5 um of the middle of the
+``tdo``, ``test_mode``, ``scan_*``,                          SW-SE channel
+``core_rst_n``, ``reg_clk``, ``reg_rst_n``
 ``core_clk``                                 south   M5      3 um from the southwest corner
+``tck``                                      south   M5      4 um from the southwest corner
 ===========================================  ======  ======  ==================================
+
+The south pins stay within the channel's width, so that their wires run
+straight up it. Spread 12 um or 8 um either side of its middle, they left
+450 to 600 router violations at the die edge (runs top-13, top-15 and
+top-16): the router reached the pins under the partitions by M4 jogs along
+the edge, between the pins, while the pins inside the channel routed clean.
+
+``tck`` enters beside ``core_clk`` rather than at the channel mouth with the
+other test pins. In shift it drives the core tree through the clock
+multiplexer at the corner, and from the channel mouth its 170 um wire to the
+multiplexer added about 35 ps to the core tree. Under the 5% derates that
+left some 450 key input flops a few picoseconds short of hold in shift,
+which took over a thousand more hold buffers at the west end.
 
 Power grid
 ~~~~~~~~~~
@@ -268,16 +285,27 @@ layer   use                            width (um)  pitch (um)
 M1, M2  rails                          0.018       row pitch
 M5      straps in the spine            0.12        5.4
 M6      straps in the spine            0.288       5.4
-M7      straps over the whole die      0.544       10.8
-M8      a VDD and VSS pair per bump    1.6         50, pair centred on the
-        row                                        bump row
-M9      a VDD and VSS pair per bump    1.6         50, pair centred on the
-        column, supply pins                        bump column
+M7      straps over the whole die      0.544       5.4
+M8      VDD and VSS alternating        2.0         6.0 for a pair
+M9      VDD and VSS alternating,       4.0         10.0 for a pair
+        supply pins
 ======  =============================  ==========  ==========================
 
-The bumps form one array on a 50 um pitch, starting 25 um from the die
-origin, with VDD and VSS alternating in a checkerboard. A bump covers both
-straps of its column pair and lands on the one of its own net. The partitions
+M8 and M9 carry supply only, so they are covered about two thirds: M8 takes
+its 2 um maximum width and M9 4 um straps, with the 1 um spacing that wide
+straps need. The first grid had one pair of 1.6 um straps under each bump
+row and column, and the current from a bump had to spread 50 um in straps
+that covered 6% of the layer. Sign-off measured 14.4% drop on it (run
+top-10), against 2%. A mesh of 1.6 um M8 and 3 um M9 straps with M7 at
+10.8 um gave 2.76% on VDD and 3.10% on VSS (run top-13), worst at the spine
+ends among the register files, so M7 now runs at half that pitch and M8 and
+M9 are wider. M7 carried under 10% of the top's signal wiring there.
+
+The bumps form one array on a 50 um pitch, centred on the die, with VDD and
+VSS alternating in a checkerboard: 7 columns and 5 rows on the 322.704 x
+252.450 um die, the outer bumps 11.4 um from the east and west edges and
+26.2 um from the north and south edges. A bump's 16 um pad covers at least
+one whole M9 strap of each net and feeds those of its own. The partitions
 are joined by M7 straps dropping onto their M6 pins. Vias between M6 and M7
 use a cut pitch of 0.34 x 0.08 um, because the default array puts V6 cuts
 34 nm apart where 45 nm are needed, and vias between M8 and M9 use 0.114 um.
@@ -285,10 +313,11 @@ M8 and M9 get a resistance (``set_layer_rc``) that the platform lacks, in the
 grid stage and again before the final reports.
 
 Sign-off feeds the grid at the bumps. ``scripts/bump_sources.py`` reads the
-M8 and M9 pairs from the top's DEF, puts a bump on the middle of each
-crossing and writes nine source points for it, 2 um apart over a 16 um
-footprint, on the M9 strap of its own net. These are the ``[power]`` sources
-of ``signoff/hpu.toml``; they are written again whenever the outline moves.
+die size and the M9 straps from the top's DEF, places the bump array and
+writes source points 2 um apart over each bump's 16 um pad, on every M9
+strap of its own net that lies wholly under the pad. These are the
+``[power]`` sources of ``signoff/hpu.toml``; they are written again whenever
+the outline moves.
 
 Clock tree
 ~~~~~~~~~~
@@ -485,8 +514,7 @@ pins and macros, top               as in the top tables; central channel
                                    10 to 12 um
 =================================  ===========================================
 
-The central channel of the current top is 12.096 um, so the channel rule of
-this check misses on it until the channel setting is lowered.
+The central channel of the current top is 11.664 um.
 
 Placement repair adds buffers, so the placed utilization lies a few points
 above the figure the outline is sized for.

@@ -518,17 +518,18 @@ the south edge at the mouth of the SW-SE channel.
        the cells at 54% utilization (RTL freeze below)
    * - Spine
      - 298 x 45 um
-     - 319.1 x 60.75 um
+     - 318.7 x 60.75 um
      - two partitions and the central channel wide, two rows of register
        files high
    * - Central channels
      - 10 um
-     - 12.096 um
-     - plain, widened after the 10.37 um channel of run top-9 did not route
+     - 11.664 um
+     - plain, the widest multiple of 0.432 um within 12 um, after the
+       10.37 um channel of run top-9 did not route
    * - Die
      - 300 x 230 um
-     - 323.136 x 252.450 um
-     - 5 um trunk strip, two partition rows and the spine
+     - 322.704 x 255.420 um
+     - 8 um trunk strip, two partition rows and the spine
 
 - **Partition size.** The plan's estimate was 20,000 cells at about
   0.15 um\ :sup:`2` each, 3,000 um\ :sup:`2`, which with the banks gave
@@ -738,12 +739,13 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 5413034. A later change to it needs a reason from
-a report, a review or a failing test. The last change to the RTL was commit
-fa030b0 (the TAP reset synchronizer and the MBIST done flag). The partition's
-netlist of part-6 to part-9 was synthesized from the frozen RTL. The top's
-netlist of top-6 to top-10 was synthesized before fa030b0 and has no
-``u_tap.u_trst_sync``, so the top must be synthesized again before its
-layout can be signed off.
+a report, a review or a failing test. Two changes came after the freeze:
+commit fa030b0 (the TAP reset synchronizer and the MBIST done flag, from
+failing bench runs) and commit a3337cb (the reset synchronizers' test bypass
+built from instantiated cells, from the crossing check of sign-off). The
+partition's netlist is unchanged by both, and its layout of part-9 was
+rebuilt bit for bit from it. The top's layouts from top-12 on are
+synthesized from the RTL of a3337cb.
 
 The outline is derived from the measured cell area at 54% utilization of the
 rows that the banks leave. Flops are counted at the size of their scan
@@ -795,34 +797,36 @@ the same netlist, against its band of 50% to 58%.
    * - Quantity
      - Value
    * - Synthesized cells
-     - 40,889
-   * - Standard cells without partitions and register files
-     - 6,354.3 um\ :sup:`2`
+     - 40,478
    * - Standard cells, flops as scan flops
-     - 7,163.4 um\ :sup:`2`
-   * - Width, partitions at x = 2.160 and 167.616 um with 12.096 um between
-     - 323.136 um
+     - 7,137.3 um\ :sup:`2`
+   * - Width, partitions at x = 2.160 and 167.184 um with 11.664 um between
+     - 322.704 um
    * - Spine height from the cells at 55%
-     - 46.6 um
+     - 43.7 um
    * - Spine height from two rows of register files with halos
      - 60.75 um
-   * - Height, 5 um strip, two partitions with halos and the spine
-     - 252.450 um
-   * - Die area, 323.136 x 252.450 um
-     - 81,576 um\ :sup:`2`
+   * - Height, 8 um strip, two partitions with halos and the spine
+     - 255.420 um
+   * - Die area, 322.704 x 255.420 um
+     - 82,425 um\ :sup:`2`
 
 The numbers miss the plan in three places:
 
 - The partition is 153.360 x 90.180 um, 1.7:1, against 144 x 90 um and
   1.6:1. Counted as scan flops, the cells need 3,428 um\ :sup:`2` against
   the plan's 3,000 um\ :sup:`2`.
-- The die is 323.136 x 252.450 um, 18% larger than the planned 300 x 230 um.
-  The wider partition and the 12.096 um channel set the width, and the
-  register-file rows set the spine height.
+- The die is 322.704 x 255.420 um, 19% larger than the planned 300 x 230 um.
+  The wider partition and the 11.664 um channel set the width, and the
+  register-file rows and an 8 um trunk strip set the height.
 - The top has 40,889 cells, 2.4 times the plan's estimate of 17,000. That
   is over the specification's 34,000 cells and within the 51,000 that the
   sign-off size check allows for a synthesized netlist.
 
-Note that the central channel of 12.096 um is 0.096 um over the
-specification's 12 um. It comes from rounding the partitions' x to 0.432 um.
-A setting of 11.6 um gives 11.664 um and has not been routed.
+The outline first frozen here was 323.136 x 252.450 um, with a 12.096 um
+channel and a 5 um strip. The channel went over the specification's 12 um,
+and the strip left the south pins' wires no room (``doc/floorplan.rst``), so
+the outline was changed to the figures above after the freeze. The RTL
+change after the freeze is the reset synchronizers' test bypass, built from
+instantiated cells after the crossing check found the raw reset past the
+synchronizer in the synthesized netlist.

@@ -101,3 +101,47 @@ setting of 11.6 um that would give 11.664 um has not been routed. No routed
 run has extracted parasitics yet, so setup, hold, insertion and skew of the
 routed top are estimates. The ECO's timing repair did not run, since it
 repairs only on extracted wires.
+
+Second round: the frozen RTL, closing the route
+-----------------------------------------------
+
+Runs top-12 to top-18 take the frozen RTL from synthesis to the detailed
+route with the changes below, each made after the run before it showed its
+cause. The route stage's own count after the last pass of the router is
+given; each run stopped the router when its count no longer fell.
+
+==========  =================================================  ==================  ==========
+run         change                                             setup / hold on     router
+                                                               global routes       violations
+==========  =================================================  ==================  ==========
+top-12      11.664 um channel with soft blockages, dense M8    -110.2 / +5.2 ps    757, stopped
+            and M9 mesh, shift-mode hold stage, tck beside
+            core_clk
+top-13      HB delay cells for hold; global-route repair       +13.7 / +5.2 ps     580
+            keeps hold buffers and pads only what misses
+top-14      buffers at ports that meet logic; south pins       \-                  181 to 1,110,
+            within 5 um of the channel's middle                                    stopped
+top-15      reset bypass from cells (RTL); 8 um trunk strip,   +0.5 / +5.2 ps      700
+            south pins within 8 um
+top-16      soft blockage over the trunk strip; M7 straps at   +5.5 / +5.1 ps      1,383
+            5.4 um
+top-17      M8 at 2 um and M9 at 4 um (a copy of top-16)       \-                  1,233, stopped
+top-18      south pins within 5 um, spread evenly over the     see below           see below
+            channel
+==========  =================================================  ==================  ==========
+
+In top-12 the key inputs took four to six ``BUFx2`` hold buffers each at the
+west end, strung 60 um apart, and the worst setup path ran from ``in_key``
+through six of them (-110.2 ps after repair). With the ``HB`` delay cells the
+clock tree stage inserted 4,204 hold cells instead of 6,010 buffers. In
+top-13 the repair on global routes had removed 2,489 buffers and then
+inserted 4,777 hold buffers on the same paths; keeping the buffers and
+padding only the misses took that to 384.
+
+From top-13 on, most violations lay at the die edge under the mouth of the
+south channel. In top-14 and top-15 the register port, the TAP and MBIST had
+followed the south pins into the trunk strip (882 cells there in top-15), and
+in top-16, with the strip blocked to the placer, the violations sat at y = 0
+to 1 um between pins that ``place_pins`` had packed two tracks apart against
+the channel's walls. In top-18 the 148 south pins are spread evenly over the
+channel (``flow/hpu/pins.tcl``).

@@ -28,3 +28,9 @@ top-9,hpu,route,11054,,,,,0,34160,,,,hpu_route.rst
 top-10,hpu,final,11054,-2.4,-2.4,-2.4,2.7,0,2291,,73643,,hpu_route.rst
 part-9,hpu_part,final,4835,0.0,44.2,0.0,8.3,0,0,3912.2,25229,,hpu_part_signoff.rst
 top-11,hpu,place,11054,0.0,34.8,0.0,-6.4,0,not routed,9202.1,61434,53.1,hpu_place.rst
+top-12,hpu,route,11054,-110.2,-110.2,,5.2,0,757,,,,hpu_route.rst
+top-13,hpu,final,11054,0.0,0.9,0.0,5.4,0,580,,,,hpu_route.rst
+top-14,hpu,route,11054,,,,,0,181,,,,hpu_route.rst
+top-15,hpu,route,11054,0.0,0.5,0.0,5.2,0,700,,,,hpu_route.rst
+top-16,hpu,route,11054,0.0,5.5,0.0,5.1,0,1383,,,,hpu_route.rst
+top-17,hpu,route,11054,,,,,0,1233,,,,hpu_route.rst
