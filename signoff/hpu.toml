@@ -35,6 +35,21 @@ sdc = ["constraints/hpu_shift.sdc"]
 name = "mbist"
 sdc = ["constraints/hpu_mbist.sdc"]
 
+# CLOCKS
+# In shift tck is timed on a clock at each clock multiplexer's output, with
+# the test clock's period and uncertainty.
+[[timing.clock]]
+name = "tck_core"
+modes = ["shift"]
+period_ns = 20.0
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "tck_register"
+modes = ["shift"]
+period_ns = 20.0
+uncertainty_ns = [0.008, 0.028]
+
 # PORTS
 # In shift the functional ports keep their budgets, timed on tck.
 [[timing.port]]
