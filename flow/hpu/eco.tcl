@@ -41,16 +41,32 @@ foreach bpin [$bterm getBPins] {
 }
 
 # ROUTE CLEANUP
-# A route that the router left with violations gets one more bounded pass,
-# which goes on from the wires as they stand.
+# The nets of the violations that the router left lose their wires and get
+# new global routes, and the router then goes on from the rest as it stands.
+# Going on from the old wires alone had put the same wiring back.
 set markers 0
+set dirty {}
 if {[file exists $::env(BUILD_DIR)/route/drc.rpt]} {
   set channel [open $::env(BUILD_DIR)/route/drc.rpt]
-  set markers [regexp -all -line {^\s*violation type} [read $channel]]
+  set report [read $channel]
   close $channel
+  set markers [regexp -all -line {^\s*violation type} $report]
+  foreach {match name} [regexp -all -inline {net:(\S+)} $report] { lappend dirty $name }
 }
 if {$markers > 0} {
-  puts "route left $markers violations"
+  set cleared 0
+  global_route -start_incremental
+  foreach name [lsort -unique $dirty] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} { continue }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  global_route -end_incremental
+  puts "route left $markers violations; $cleared of their nets routed again"
   detailed_route -output_drc $out_dir/drc_cleanup.rpt -droute_time_limit $eco_time_limit -verbose 1
 }
 
