@@ -415,7 +415,8 @@ own-reset-x-netlist:
 FLAT        = $(OWN_DIR)/flat
 CLOCK_TREES = $(if $(filter-out cts route eco final,$(PART_CHECK_STAGE) $(TOP_CHECK_STAGE)),0,1)
 own_spef    = $(or $(CHECK_SPEF_$(1)),$(wildcard build/$(1)/$(2)/$(1)_$(3).spef build/$(1)/$(2)/$(1).spef), \
-                $(if $(filter final,$(2)),build/signoff/$(1)/parasitics/$(3).spef),$(FLAT)/$(1)_$(2).spef)
+                $(if $(filter final,$(2)),build/signoff/$(1)/parasitics/$(call signoff_corner,$(3)).spef),$(FLAT)/$(1)_$(2).spef)
+signoff_corner = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 own_parasitics_mode = $(if $(filter place cts,$(1)),placement,extraction)
 
 # $(call own_parasitics,LEVEL,STAGE,MORE_ENVIRONMENT) writes the parasitics that the stage lacks.
