@@ -227,6 +227,18 @@ runs/hpu_route.png: $(TOP)/final/hpu.def
 	  $(OPENROAD) -exit scripts/layout_image.tcl > $(TOP)/final/image.log 2>&1
 images: runs/hpu_part_place.png runs/hpu_part_route.png runs/hpu_place.png runs/hpu_route.png
 
+# IR maps at 1.25 times the power virus, from the latest whole sign-off run of
+# each level; static drop is linear in the power. The colour scale of each
+# level ends at its share of the limit at that power, 2.5% for the top and
+# 0.5% for the partition.
+IR_MAP = python3 scripts/ir_map.py --supply 0.7 --scale 1.25
+.PHONY: ir-maps
+ir-maps:
+	$(IR_MAP) --csv build/signoff/hpu/ir/VDD.voltage.csv --net VDD --full-scale 2.5 --def $(TOP)/final/hpu.def --out runs/hpu_ir_vdd.png
+	$(IR_MAP) --csv build/signoff/hpu/ir/VSS.voltage.csv --net VSS --full-scale 2.5 --def $(TOP)/final/hpu.def --out runs/hpu_ir_vss.png
+	$(IR_MAP) --csv build/signoff/hpu_part/ir/VDD.voltage.csv --net VDD --full-scale 0.5 --def $(PART)/final/hpu_part.def --out runs/hpu_part_ir_vdd.png
+	$(IR_MAP) --csv build/signoff/hpu_part/ir/VSS.voltage.csv --net VSS --full-scale 0.5 --def $(PART)/final/hpu_part.def --out runs/hpu_part_ir_vss.png
+
 # SIGN-OFF
 # Rebuilds both levels to GDS, ECO stages included, runs the sign-off command
 # on each and then the project's own checks. Every part runs even when an

@@ -1,5 +1,5 @@
-Own checks: first runs
-======================
+Own checks
+==========
 
 The own checks of ``doc/checks.rst`` were run with ``make own-checks`` while
 the flow moved on, so the stages differ from run to run. The first runs found
@@ -34,6 +34,32 @@ The SLVT shares are those of the partition, the top's own cells and the die.
 The misses of the last run stand in ``signoff/pending`` under
 ``flat_setup``, ``flat_hold``, ``core_clock_skew``, ``core_clock_insertion``
 and ``partition_utilization``.
+
+Final layouts, runs part-9 and top-18
+-------------------------------------
+
+``make own-checks`` on the final stages of both levels, with sign-off's
+extracted parasitics (its SS and FF files) for the flat sessions:
+
+======================  =======================  =======================================
+check                   target                   partition part-9, top top-18
+======================  =======================  =======================================
+scan shift, partition   pattern intact           PASS, 4 chains, longest 1,209 flops
+scan shift, top         pattern intact           PASS, 32 chains, 30,394 flops
+reset X, RTL            16 outputs known         PASS
+reset X, netlists       16 outputs known         PASS
+flat setup, slow        0 ps or more             -7.0 ps (TNS -77.6 ps), miss
+flat hold, fast         0 ps or more             +1.8 ps
+core clock skew         100 ps, both corners     89.6 ps slow, 52.1 ps fast
+core clock insertion    600 ps, slow corner      579.8 ps
+partition utilization   54% within 4 points      61.6%, miss
+plain channels          12 um                    11.66 um, both
+SLVT share              32%                      5.4% / 17.0% / 10.0%
+======================  =======================  =======================================
+
+The worst flat setup path is a result output, ``u_output.shown_valid`` to
+``out_probe_row[83]``, the path that missed in the earlier pairing too. The
+two misses stand in ``signoff/pending``.
 
 Flat timing
 -----------
