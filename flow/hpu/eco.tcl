@@ -43,20 +43,25 @@ foreach bpin [$bterm getBPins] {
 # ROUTE CLEANUP
 # The nets of the violations that the router left lose their wires and get
 # new global routes, and the router then goes on from the rest as it stands.
-# Going on from the old wires alone had put the same wiring back.
-set markers 0
-set dirty {}
-if {[file exists $::env(BUILD_DIR)/route/drc.rpt]} {
-  set channel [open $::env(BUILD_DIR)/route/drc.rpt]
+# Going on from the old wires alone had put the same wiring back. Each round
+# starts from the violations of the one before.
+proc violations {report_file} {
+  if {![file exists $report_file]} { return [list 0 {}] }
+  set channel [open $report_file]
   set report [read $channel]
   close $channel
-  set markers [regexp -all -line {^\s*violation type} $report]
-  foreach {match name} [regexp -all -inline {net:(\S+)} $report] { lappend dirty $name }
+  set nets {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $report] { lappend nets $name }
+  return [list [regexp -all -line {^\s*violation type} $report] [lsort -unique $nets]]
 }
-if {$markers > 0} {
+set cleanup_rounds 3
+set report_file $::env(BUILD_DIR)/route/drc.rpt
+for {set round 1} {$round <= $cleanup_rounds} {incr round} {
+  lassign [violations $report_file] markers dirty
+  if {$markers == 0} { break }
   set cleared 0
   global_route -start_incremental
-  foreach name [lsort -unique $dirty] {
+  foreach name $dirty {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} { continue }
     set wire [$net getWire]
@@ -66,9 +71,12 @@ if {$markers > 0} {
     }
   }
   global_route -end_incremental
-  puts "route left $markers violations; $cleared of their nets routed again"
-  detailed_route -output_drc $out_dir/drc_cleanup.rpt -droute_time_limit $eco_time_limit -verbose 1
+  puts "cleanup round $round: $markers violations; $cleared of their nets routed again"
+  set report_file $out_dir/drc_cleanup_$round.rpt
+  detailed_route -output_drc $report_file -droute_time_limit $eco_time_limit -verbose 1
 }
+lassign [violations $report_file] markers dirty
+puts "route cleanup leaves $markers violations"
 
 # EXTRACTED TIMING
 # The extraction reaches the timer only through a SPEF, read for each corner.
