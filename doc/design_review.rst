@@ -140,8 +140,9 @@ Layout figures are at the slow corner unless a row says otherwise.
        levels is kept and checked at the first IR run.
      - Partition: 0.215% against its share of 0.4% in its whole sign-off
        run part-9. Top: the first IR run on the bump sources (whole sign-off run
-       of layout top-10) gives 14.42% on VDD and 11.86% on VSS against the
-       top's 2.0%, so the top's grid misses its share (open).
+       of layout top-10) gave 14.42% on VDD and 11.86% on VSS, and the rebuilt
+       grid gives 2.12% and 2.57% (run top-18) against the top's 2.0%, so the
+       top still misses its share (open).
    * - R12
      - Eight requests a cycle cannot read all 16 banks, so the bank datapath
        activity is below the specified virus.

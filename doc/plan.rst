@@ -623,15 +623,18 @@ workload, and the top's IR run the whole die.
      -
      - 0.245%
      - 0.4%
-   * - Top
-     - not measured
-     - not measured
+   * - Top, top-18 whole sign-off
+     - 266.3 mW
+     - 2.57% (18.0 mV) on VSS, 2.12% on VDD
      - 2.0%
 
-The top's first IR run (whole sign-off run of layout top-10) gives 14.42%
-on VDD and 11.86% on VSS at the power virus, against the top's 2.0%, so the
-grid below M8 over the spine must be rebuilt before the sum of the two
-levels means anything.
+The top's first IR run (whole sign-off run of layout top-10) gave 14.42% on
+VDD and 11.86% on VSS, on a grid with one pair of M8 and M9 straps under each
+bump row and column. With the dense M8 and M9 mesh and M7 at half its pitch
+the top gives 2.12% and 2.57% (run top-18), still over its share. The maps
+put the worst drop in the pin channels between the register file columns at
+the spine ends (``make ir-maps``), so the sum of the two levels, 2.8%, is
+not yet within the 2.4% that the specification allows at virus power.
 
 Test and modes
 --------------

@@ -93,3 +93,62 @@ their Liberty views. The extractor of the router refused the final layout
 because of the shorts, so the flow's own final timing was on placement
 estimates, and only sign-off's extraction gave the figures above. The central
 channel is 0.096 um wider than the specification allows.
+
+Second whole run: layout top-18
+===============================
+
+The second whole sign-off of ``hpu`` ran on layout top-18, synthesized from
+the RTL of commit a3337cb, with the GDS of partition run part-9 under each
+instance, after the partition's own whole run had passed again on that GDS.
+It was made with ``signoff run signoff/hpu.toml -j 8 --record`` and took 47
+minutes::
+
+  SIGNOFF FAIL hpu (not signed off): 23 passed; failed: clocks, electrical;
+  open: routing, ir, drc, lvs; not applicable: frozen, antenna, rebuilt,
+  faults, record
+
+The check ``clocks`` failed only on a pending row whose item now passes
+(port skew 23.1 ps against 47.15 ps); the row is gone.
+
+===============================  =================  =================
+figure                           top-10 (hpu_full)  top-18
+===============================  =================  =================
+setup slack, SS                  +38.5 ps           +17.9 ps
+hold slack, all modes            -433.2 ps (shift)  +1.9 ps (FF)
+core_clk mean arrival, SS        549.5 ps           554.0 ps
+clock skew, SS                   not recorded       56.5 ps
+power at the power virus         143.1 mW           266.3 mW
+static IR drop, VDD              14.42%             2.12% (14.9 mV)
+static IR drop, VSS              11.86%             2.57% (18.0 mV)
+router markers                   2,752              63
+DRC markers judged               439                10
+LVS shorts                       248                27
+===============================  =================  =================
+
+Of the 266.3 mW, 235.3 mW is in the macros (partitions and register
+files), against 110.4 mW of 143.1 mW in the first run, so the two IR figures
+are not at the same power. We have not traced where the macros' figure
+changed between the runs. The IR maps at 1.25 times the
+power (``make ir-maps``, ``runs/hpu_ir_vdd.png`` and ``runs/hpu_ir_vss.png``)
+show the drop highest in the pin channels between the register file columns
+at both ends of the spine.
+
+Items that stay open, each a row of ``signoff/pending``:
+
+- **routing, drc, lvs.** All at the mouth of the north channel (x 165 to
+  175 um, y 158 to 163 um), where the route stage left 82 violations and the
+  ECO's single round of rerouting 63.
+- **ir.** 2.12% and 2.57% against 2%.
+- **electrical.** ``test_mode`` reaches the partitions at 448 ps of slew
+  against 320 ps, behind a port buffer that the repairs left alone, and
+  ``scan_out[8]`` and ``scan_out[12]`` leave the partitions with no buffer at
+  the port.
+
+Route cleanup after the run (top-19)
+------------------------------------
+
+The ECO stage now reroutes the nets of the router's last violations for up
+to three rounds. On the routed database of top-18 the rounds went from 82 to
+63, 6 and 0 violations, and the extracted slack of the stage is +10.7 ps
+setup and +6.6 ps hold. That layout is run top-19; its whole sign-off run
+has not been made.

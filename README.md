@@ -8,7 +8,7 @@ With the build flag set the same stream inserts keys. It is built in ASAP7 at
 1.06 GHz (943 ps) as one top level, `hpu`, and four identical hardened bank
 partitions, `hpu_part`, with 32 SRAMs in all.
 
-![Top level after placement](runs/hpu_place.png)
+![Top level after routing, run top-18](runs/hpu_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
@@ -17,28 +17,37 @@ are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 ## Status
 
 The partition `hpu_part` gives **SIGNOFF PASS** in a whole sign-off run of
-its layout part-9 (`runs/hpu_part_signoff.rst`). The top `hpu` is **not
-signed off**: it is placed on the frozen RTL (run top-11) and routed only on
-an older netlist (run top-10), whose first whole sign-off run misses on IR
-drop, routing and the items listed in `signoff/pending`. The RTL is frozen
-(doc/plan.rst, section RTL freeze).
+its layout part-9 (`runs/hpu_part_signoff.rst`), made again on this machine
+on the same GDS. The top `hpu` is **not signed off**: its whole sign-off run
+on layout top-18 (`runs/hpu_signoff.rst`) passes 23 checks, timing among
+them in every mode and corner, and misses on IR drop (2.12% and 2.57%
+against 2%), two electrical items, and the route at the mouth of the north
+channel (63 router markers, 10 DRC markers, 27 LVS shorts). The ECO stage
+now routes those nets again and leaves no router violation (layout top-19),
+but top-19 has had no sign-off run yet. Each miss is a row of
+`signoff/pending`. The RTL is frozen (doc/plan.rst, section RTL freeze).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 943 ps | partition +59.0 ps; top +34.8 ps at placement with ideal clocks | sign-off part-9; top-11 |
-| hold at FF | 0 ps or more | partition +6.1 ps; top passes in func and mbist, misses by 433 ps in shift | sign-off part-9; sign-off top-10 |
-| probes per cycle, uniform keys, half load | at least 5 | 5.75 | bench `+test=throughput`, sign-off part-9 |
+| core clock, setup at SS with OCV | 943 ps | partition +59.0 ps; top +17.9 ps | sign-off part-9; sign-off top-18 |
+| hold at FF, every mode | 0 ps or more | partition +6.1 ps; top +1.9 ps | sign-off part-9; sign-off top-18 |
+| flat timing across the levels | 0 ps or more | setup -7.0 ps (miss), hold +1.8 ps | own check on part-9 and top-18 |
+| probes per cycle, uniform keys, half load | at least 5 | 5.75 | bench `+test=throughput` |
 | latency, key to result | at most 20 cycles | 13 | bench `+test=latency` |
 | each further chain hop | at most 10 cycles | 7 | bench `+test=latency` |
-| partition utilization | 54% | 57.0% placed, 61.8% after clock tree and hold repair | CI floorplan check; own check on part-8 |
-| plain channels between partitions | at most 12 um | 12.096 um (miss) | floorplan of top-10 and top-11 |
-| SLVT share | at most 32% | partition 4.8%, top 9.4% | own check; top-11 |
-| core clock skew | at most 100 ps | 104.9 ps (miss) on placement estimates | top-10 |
-| core clock insertion | at most 600 ps | 578.8 ps on placement estimates, 664.1 ps on global routes | top-10 |
+| partition utilization | 54% | 61.6% after clock tree and hold repair (miss) | own check on part-9 |
+| plain channels between partitions | at most 12 um | 11.66 um | own check on top-18 |
+| SLVT share | at most 32% | partition 5.4%, top 17.0%, die 10.0% | own check on part-9 and top-18 |
+| core clock skew | at most 100 ps | 89.6 ps flat over 30,342 registers | own check on part-9 and top-18 |
+| core clock insertion | at most 600 ps | 579.8 ps flat | own check on part-9 and top-18 |
 | IR drop, partition, at virus power | at most 0.4% | 0.215% | sign-off part-9 |
-| IR drop, top, at virus power | at most 2.0% | 14.4% VDD, 11.9% VSS (miss) | sign-off top-10 |
-| cells, partition | about 20,000 | 20,067 synthesized (queue depth 8) | runs/synthesis.rst |
-| cells, top | 34,000 (1.5 times allowed at synthesis) | 40,993 synthesized | top-11 |
+| IR drop, top, at virus power | at most 2.0% | 2.12% VDD, 2.57% VSS (miss) | sign-off top-18 |
+| cells, partition | about 20,000 | 20,063 synthesized (queue depth 8) | sign-off part-9 |
+| cells, top | 34,000 (1.5 times allowed at synthesis) | 40,458 synthesized | sign-off top-18 |
+
+The IR maps at 1.25 times the power virus are `runs/hpu_ir_vdd.png`,
+`runs/hpu_ir_vss.png` and the partition's `runs/hpu_part_ir_*.png`
+(`make ir-maps`).
 
 The bank SRAM and the register files have typical-only views, so their
 timing, power and IR shares are estimates.
@@ -66,6 +75,8 @@ Other targets:
 | `make own-checks` | the project's own checks (doc/checks.rst) |
 | `make model` | the Murphi models and the throughput model (outside CI) |
 | `make images` | the layout pictures under runs/ |
+| `make ir-maps` | the IR-drop maps at 1.25 times the power virus, from the latest whole sign-off runs |
+| `make signoff` | both levels from a clean checkout to GDS, a whole sign-off run of each, and the own checks |
 
 ## What the project needs
 
@@ -98,16 +109,18 @@ Other targets:
 Every open item stands in `signoff/pending` with its figure and cause. The
 main ones:
 
-- The top's IR drop is six to seven times its share, and the grid from the
-  bump array to the spine must be rebuilt.
-- The top's routing leaves 2,291 router markers at the mouths of the central
-  channel, and the channel that routes best (12.096 um) is over the 12 um
-  limit.
-- The routed top is an older netlist; the frozen RTL is placed (top-11) and
-  must be taken through the clock tree and routing again.
-- Flat timing across the levels, core clock skew and insertion, and the
-  partition's utilization after repair miss their targets on the latest
-  layouts (`make own-checks`).
+- The top's IR drop is 2.12% on VDD and 2.57% on VSS against its share of
+  2%, highest in the pin channels between the register file columns at the
+  spine ends.
+- The route of top-18 is not closed at the mouth of the north channel; the
+  ECO stage's rerouting closes it in top-19, which still needs its whole
+  sign-off run.
+- `test_mode` reaches the partitions with too slow an edge, behind a port
+  buffer that the repairs leave alone, and two scan outputs have no buffer
+  at the port.
+- Flat setup across the levels misses by 7.0 ps on a result output, and the
+  partition's utilization after repair is 61.6% against 54% within 4 points
+  (`make own-checks`).
 - The partition's scan chains hold about 1,210 flops each against a plan of
   about 1,000, since the plan's four partition chains are kept at a queue
   depth of 8 (doc/floorplan.rst, Scan).
