@@ -264,10 +264,13 @@ ports                                        edge    layers  place
 ===========================================  ======  ======  ==================================
 
 The south pins stay within the channel's width, so that their wires run
-straight up it. Spread 12 um or 8 um either side of its middle, they left
-450 to 600 router violations at the die edge (runs top-13, top-15 and
-top-16): the router reached the pins under the partitions by M4 jogs along
-the edge, between the pins, while the pins inside the channel routed clean.
+straight up it, and a script spreads them evenly over its width, alternately
+on M3 and M5. Spread 12 um or 8 um either side of its middle, they left 450
+to 600 router violations at the die edge (runs top-13, top-15 and top-16),
+where the router reached the pins under the partitions by M4 jogs along the
+edge. Within the channel, ``place_pins`` packed them two tracks apart against
+its walls, with 450 violations there (top-17). Spread evenly, they routed
+clean (top-18).
 
 ``tck`` enters beside ``core_clk`` rather than at the channel mouth with the
 other test pins. In shift it drives the core tree through the clock

@@ -125,23 +125,26 @@ top-15      reset bypass from cells (RTL); 8 um trunk strip,   +0.5 / +5.2 ps   
             south pins within 8 um
 top-16      soft blockage over the trunk strip; M7 straps at   +5.5 / +5.1 ps      1,383
             5.4 um
-top-17      M8 at 2 um and M9 at 4 um (a copy of top-16)       \-                  1,233, stopped
-top-18      south pins within 5 um, spread evenly over the     see below           see below
-            channel
+top-17      M8 at 2 um and M9 at 4 um; south pins within 5 um     +11.8 / +5.0 ps     547, stopped
+top-18      south pins spread evenly over the channel          -5.8 / +5.2 ps      82; 63 after
+                                                                                   the ECO
 ==========  =================================================  ==================  ==========
 
 In top-12 the key inputs took four to six ``BUFx2`` hold buffers each at the
 west end, strung 60 um apart, and the worst setup path ran from ``in_key``
 through six of them (-110.2 ps after repair). With the ``HB`` delay cells the
-clock tree stage inserted 4,204 hold cells instead of 6,010 buffers. In
-top-13 the repair on global routes had removed 2,489 buffers and then
-inserted 4,777 hold buffers on the same paths; keeping the buffers and
-padding only the misses took that to 384.
+clock tree stage inserted 4,204 hold cells instead of 6,010 buffers. In a
+first trial of this round the repair on global routes had removed 2,489
+buffers and then inserted 4,777 hold buffers on the same paths; keeping the
+buffers and padding only the misses took that to 384 in top-13.
 
 From top-13 on, most violations lay at the die edge under the mouth of the
 south channel. In top-14 and top-15 the register port, the TAP and MBIST had
-followed the south pins into the trunk strip (882 cells there in top-15), and
-in top-16, with the strip blocked to the placer, the violations sat at y = 0
-to 1 um between pins that ``place_pins`` had packed two tracks apart against
-the channel's walls. In top-18 the 148 south pins are spread evenly over the
-channel (``flow/hpu/pins.tcl``).
+followed the south pins into the trunk strip (882 cells there in top-15). In
+top-16, with the strip blocked to the placer, the violations sat at y = 0 to
+1 um on the pins outside the channel, which the router reached by M4 jogs
+along the die edge, and in top-17, with the pins inside the channel, between
+pins that ``place_pins`` had packed two tracks apart against the channel's
+walls. In top-18 the 148 south pins are spread evenly over the channel
+(``flow/hpu/pins.tcl``), and the 82 violations left lie at the mouth of the
+north channel. The ECO stage's rerouting is in ``runs/hpu_signoff.rst``.

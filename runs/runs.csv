@@ -33,4 +33,5 @@ top-13,hpu,final,11054,0.0,0.9,0.0,5.4,0,580,,,,hpu_route.rst
 top-14,hpu,route,11054,,,,,0,181,,,,hpu_route.rst
 top-15,hpu,route,11054,0.0,0.5,0.0,5.2,0,700,,,,hpu_route.rst
 top-16,hpu,route,11054,0.0,5.5,0.0,5.1,0,1383,,,,hpu_route.rst
-top-17,hpu,route,11054,,,,,0,1233,,,,hpu_route.rst
+top-17,hpu,route,11054,0.0,11.8,0.0,5.0,0,547,,,,hpu_route.rst
+top-18,hpu,final,11054,0.0,17.9,0.0,1.9,0,63,9703.8,,,hpu_signoff.rst
