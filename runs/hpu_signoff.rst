@@ -150,5 +150,13 @@ Route cleanup after the run (top-19)
 The ECO stage now reroutes the nets of the router's last violations for up
 to three rounds. On the routed database of top-18 the rounds went from 82 to
 63, 6 and 0 violations, and the extracted slack of the stage is +10.7 ps
-setup and +6.6 ps hold. That layout is run top-19; its whole sign-off run
-has not been made.
+setup and +6.6 ps hold. That layout is run top-19. Sign-off's routing and
+LVS checks alone (``--only routing,lvs``) find nothing on it: the only items
+that fail are the pending rows of top-18, which have nothing left to hold::
+
+  fail pending/*: nothing fails under the pending row hpu:routing:*: remove the row
+  fail pending/shorts: nothing fails under the pending row hpu:lvs:shorts: remove the row
+
+The whole sign-off run of top-19 has not been made, so its DRC, IR,
+timing and electrical figures are not known, and the pending rows still
+give those of top-18.
