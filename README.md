@@ -23,8 +23,8 @@ on layout top-18 (`runs/hpu_signoff.rst`) passes 23 checks, timing among
 them in every mode and corner, and misses on IR drop (2.12% and 2.57%
 against 2%), two electrical items, and the route at the mouth of the north
 channel (63 router markers, 10 DRC markers, 27 LVS shorts). The ECO stage
-now routes those nets again and leaves no router violation (layout top-19),
-but top-19 has had no sign-off run yet. Each miss is a row of
+now routes those nets again (layout top-19), where sign-off's routing and
+LVS checks alone find nothing, but top-19 has had no whole run yet. Each miss is a row of
 `signoff/pending`. The RTL is frozen (doc/plan.rst, section RTL freeze).
 
 | target | limit | measured | run |
