@@ -65,3 +65,7 @@ max = 20
 [[goal]]
 figure = "bench_hop_cycles"        # each further chain hop
 max = 10
+
+[[goal]]
+figure = "die_area_um2"            # die with four partitions at 54% utilization, 11.7 um channels, spine and trunk strip
+max = 87500

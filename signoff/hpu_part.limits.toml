@@ -25,3 +25,7 @@ name = "tck"
 modes = ["shift"]
 period_ns = 20.0
 uncertainty_ns = [0.008, 0.028]
+
+[[goal]]
+figure = "die_area_um2"            # outline at 54% utilization of the final layout's 3,912 um2 of cells, about 1.6:1
+max = 15000
