@@ -25,9 +25,16 @@ set outside [at_mean_arrival $port_clock]
 # wire along the spine. The slow control pins take the same budget.
 set bus_budget 600
 
+# Every data and slow input is launched by a flop of the top, so its earliest change comes a
+# clock to output and the shortest wire after the top's clock edge. In flat timing of layout top-18
+# at FF the earliest one reached a partition pin 73 ps after the partition's mean clock arrival. A
+# minimum of 40 ps keeps 33 ps of that for a top flop clocked ahead of the mean on a new layout,
+# and the flat hold check confirms it on every final pair of layouts.
+set bus_hold_budget 40
+
 # REQUEST BROADCAST
 set_input_delay {*}$outside -max $bus_budget [get_ports {bc_valid* bc_op* bc_entry* bc_bucket* bc_key* bc_row*}]
-set_input_delay {*}$outside -min 0 [get_ports {bc_valid* bc_op* bc_entry* bc_bucket* bc_key* bc_row*}]
+set_input_delay {*}$outside -min $bus_hold_budget [get_ports {bc_valid* bc_op* bc_entry* bc_bucket* bc_key* bc_row*}]
 
 # RESPONSE
 set_output_delay {*}$outside -max $bus_budget [get_ports {rsp_valid* rsp_entry* rsp_status* rsp_data*}]
@@ -38,7 +45,7 @@ set_output_delay {*}$outside -min 0 [get_ports {rsp_valid* rsp_entry* rsp_status
 # so it is timed like the other slow pins and needs no exception.
 set slow_inputs [get_ports {core_rst_n part_id* clear_start mbist_en mbist_write mbist_read mbist_addr* mbist_data*}]
 set_input_delay {*}$outside -max $bus_budget $slow_inputs
-set_input_delay {*}$outside -min 0 $slow_inputs
+set_input_delay {*}$outside -min $bus_hold_budget $slow_inputs
 set_output_delay {*}$outside -max $bus_budget [get_ports {clear_busy mbist_fail*}]
 set_output_delay {*}$outside -min 0 [get_ports {clear_busy mbist_fail*}]
 

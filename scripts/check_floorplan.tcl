@@ -70,8 +70,9 @@ proc layer_number {name} {
 
 # UTILIZATION
 # Placed standard cells, taps left out, over the rows that the macros leave.
-# The partition outline is sized for 54% of the scan netlist and placement
-# repair adds buffers, so 50% to 62% passes. The top's spine is at least
+# The partition outline is sized for 54% of the final layout's cells, about
+# 1.6:1, and placement comes before the clock tree and hold repair, so 44%
+# to 58% passes there. The top's spine is at least
 # two register files high and its long wires take more buffers, so 45% to
 # 65% passes there.
 set cell_area 0.0
@@ -89,8 +90,9 @@ foreach row [$block getRows] {
 }
 set utilization [expr {100.0 * $cell_area / $row_area}]
 if {$level eq "hpu_part"} {
-  expect {$core_utilization == 0.54} "outline sized for [expr {100 * $core_utilization}]% utilization"
-  lassign {50.0 62.0} low high
+  set aspect [expr {$die_width / $die_height}]
+  expect {$aspect >= 1.5 && $aspect <= 1.7} [format "outline %.3f x %.3f um, %.2f:1" $die_width $die_height $aspect]
+  lassign {44.0 58.0} low high
 } else {
   lassign {45.0 65.0} low high
 }

@@ -30,9 +30,11 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+# The top launches every data and slow input from a flop, so an input changes
+# no earlier than 40 ps after the mean clock (constraints, port budgets).
 [[timing.port]]
 name = "bc_*"
-input_ns = [0.0, 0.6]
+input_ns = [0.04, 0.6]
 
 [[timing.port]]
 name = "rsp_*"
@@ -40,20 +42,20 @@ output_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = "core_rst_n"
-input_ns = [0.0, 0.6]
+input_ns = [0.04, 0.6]
 
 [[timing.port]]
 name = "part_id"
-input_ns = [0.0, 0.6]
+input_ns = [0.04, 0.6]
 
 [[timing.port]]
 name = "clear_*"
-input_ns = [0.0, 0.6]
+input_ns = [0.04, 0.6]
 output_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = "mbist_*"
-input_ns = [0.0, 0.6]
+input_ns = [0.04, 0.6]
 output_ns = [0.0, 0.6]
 
 [[timing.port]]

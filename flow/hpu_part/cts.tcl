@@ -32,7 +32,8 @@ foreach inst [$block getInsts] {
 # TREE
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels -apply_ndr $clock_ndr
+  -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels -apply_ndr $clock_ndr \
+  -max_skew $clock_max_skew
 
 # BANKS ON THE REGISTER TREE
 proc gated_net {net} {

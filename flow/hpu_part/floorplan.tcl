@@ -38,17 +38,20 @@ set banks {}
 foreach name [lsort -dictionary [dict keys $bank_names]] { lappend banks [dict get $bank_names $name] }
 
 # OUTLINE
-# The banks stand as full-height columns, so the width left for cells is the
-# cell area over the utilization and the core height.
+# The banks stand as full-height columns, and the width beside them is
+# shared between the two pin channels and the rows at the outer edges.
 set bank_width  [expr {double([[[lindex $banks 0] getMaster] getWidth]) / $dbu}]
 set bank_height [expr {double([[[lindex $banks 0] getMaster] getHeight]) / $dbu}]
 set core_height [expr {$die_height - 2 * $core_margin}]
-set free_width  [expr {$cell_area / ($core_utilization * $core_height)}]
+set core_width  [expr {$die_width - 2 * $core_margin}]
+set free_width  [expr {$core_width - 4 * $bank_width - 5 * $macro_halo - $bank_gap}]
 set channel     [expr {$channel_share * $free_width}]
-set core_width  [expr {4 * $bank_width + 5 * $macro_halo + $bank_gap + $free_width}]
-set die_width   [expr {ceil(($core_width + 2 * $core_margin) / $width_step) * $width_step}]
-puts [format "outline: cell area %.1f um2, free width %.1f um, die %.3f x %.3f um" \
-  $cell_area $free_width $die_width $die_height]
+if {abs($die_width / $width_step - round($die_width / $width_step)) > 1e-6} {
+  stop_flow "die width $die_width is off the $width_step um step"
+}
+puts [format "outline: synthesized cell area %.1f um2 (%.1f%% of the free core), free width %.1f um, die %.3f x %.3f um" \
+  $cell_area [expr {100.0 * $cell_area / ($free_width * $core_height + 4 * $bank_width * ($core_height - $bank_height))}] \
+  $free_width $die_width $die_height]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $die_width $die_height] \

@@ -16,10 +16,12 @@ foreach port [get_ports *] {
 # Bus pins sit on the inner part of the spine (south) edge, slow pins on the
 # edge that faces the central channel (east).
 set bus_begin [expr {$die_width * (1.0 - $bus_pin_share)}]
-set bus_end   [expr {$die_width - $pin_corner_gap}]
+# Both groups keep clear of the corner at the channel mouth, where the top
+# turns the channel's nets into the spine.
+set bus_end   [expr {$die_width - $mouth_gap}]
 clear_io_pin_constraints
 set_io_pin_constraint -pin_names $bus_ports -region bottom:$bus_begin-$bus_end
-set_io_pin_constraint -pin_names $slow_ports -region right:$pin_corner_gap-[expr {$die_height - $pin_corner_gap}]
+set_io_pin_constraint -pin_names $slow_ports -region right:$mouth_gap-[expr {$die_height - $pin_corner_gap}]
 place_pin -pin_name core_clk -layer $clock_pin_layer -location [list [expr {$die_width / 2}] 0] \
   -pin_size {0.024 0.5} -force_to_die_boundary
 place_pins -hor_layers $slow_pin_layers -ver_layers $bus_pin_layers -exclude left:* -exclude top:*

@@ -1,6 +1,9 @@
 # FLOORPLAN
-set core_utilization 0.54           ;# standard cells over the rows left by the banks
-set die_height       90.18          ;# 334 rows
+# The width is set by the four banks, their pin channels and the bus pins
+# along the spine edge. The height gives 54% utilization on the final
+# layout's cell area (doc/plan.rst, RTL freeze), close to 1.6:1.
+set die_width        153.360
+set die_height       95.85          ;# 355 rows
 set core_margin      0.54
 set width_step       0.432          ;# common multiple of the site and the M3 and M5 pitches
 set bank_master      fakeram_256x128
@@ -9,11 +12,12 @@ set bank_gap         4.0            ;# back to back between the two pairs
 set m4_track_offset  0.012          ;# as the platform's make_tracks
 set m4_track_pitch   0.048
 set channel_share    0.28           ;# of the free area, for each pair's pin channel
-set bus_pin_share    0.35           ;# inner share of the spine edge that holds the bus pins
+set bus_pin_share    0.45           ;# inner share of the spine edge that holds the bus pins
 set bus_pin_layers   {M3 M5}
 set slow_pin_layers  {M4}
 set clock_pin_layer  M5
 set pin_corner_gap   1.0
+set mouth_gap        4.0            ;# pin-free corner at the channel mouth, where channel nets turn into the spine
 
 # PDN
 set rail_width       0.018
@@ -36,6 +40,7 @@ set clock_root_buffer      BUFx12f_ASAP7_75t_SL
 set clock_buffers          {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_cluster_size     40
 set clock_cluster_diameter 50           ;# um
+set clock_max_skew         30           ;# ps, since the die's skew adds the top's spread to this tree's own
 set clock_wire_layer       M5
 set clock_ndr              root_only    ;# double spacing on the root nets alone, which frees tracks by the clock pin
 set bank_clock_buffer      BUFx12f_ASAP7_75t_SL
