@@ -36,3 +36,28 @@ proc buffer_logic_ports {block master_name {skip {}}} {
   return $buffers
 }
 
+
+# Every output port leaves through a buffer next to its pin. Loads inside
+# the level stay on the driver's net, and the port moves to the buffer's.
+proc buffer_output_ports {block master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set buffers {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} { continue }
+    if {[$bterm getSigType] eq "POWER" || [$bterm getSigType] eq "GROUND"} { continue }
+    set index [llength $buffers]
+    set buffer [odb::dbInst_create $block $master output_buffer_$index]
+    set port_net [odb::dbNet_create $block output_buffered_$index]
+    $bterm disconnect
+    $bterm connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    set box [$bterm getBBox]
+    $buffer setLocation [$box xCenter] [$box yCenter]
+    $buffer setPlacementStatus PLACED
+    lappend buffers output_buffer_$index
+  }
+  puts "output buffers: [llength $buffers]"
+  return $buffers
+}

@@ -87,15 +87,22 @@ scan_stitch [insts_named $register_names] {scan_in[31]} {scan_out[31]} {_sync\.m
 # PORT BUFFERS
 # The clock ports reach the clock multiplexers, which the tree stage moves
 # next to them.
-set_dont_touch [get_cells [buffer_logic_ports [ord::get_db_block] $port_buffer {core_clk reg_clk tck}]]
+set port_buffers [buffer_logic_ports [ord::get_db_block] $port_buffer {core_clk reg_clk tck}]
+lappend port_buffers {*}[buffer_output_ports [ord::get_db_block] $port_buffer]
+set_dont_touch [get_cells $port_buffers]
 check_constraints
 global_placement -timing_driven -density $place_density
 
 # REPAIR AND LEGALIZATION
 # Setup repair runs here already, on ideal clocks, so that the placed
 # figures show what the logic and the wires leave rather than weak drivers.
+# test_mode is a constant in the functional constraints, which leaves its
+# net to every partition without slew repair, so the case is lifted for
+# the design repair alone.
 estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -repair_tns 100
 detailed_placement
 check_placement -verbose
