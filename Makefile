@@ -109,7 +109,8 @@ gds-hpu_part: $(PART)/final/hpu_part.gds
 # Timing views are written one corner a session, because a session with
 # several corners gives every view the slow clock-to-output.
 VIEW_CORNERS = slow typical fast
-PART_VIEWS   = $(PART)/views/hpu_part.lef $(foreach corner,$(VIEW_CORNERS),$(PART)/views/hpu_part_$(corner).lib)
+PART_VIEWS   = $(PART)/views/hpu_part.lef $(foreach corner,$(VIEW_CORNERS),$(PART)/views/hpu_part_$(corner).lib \
+               $(PART)/views/hpu_part_$(corner).clock)
 
 $(PART_STAMP)/views.sha: $(PART)/final/hpu_part.def FORCE
 	$(call content_stamp,$@,$(PART_STAMP)/final.sha constraints/hpu_part_view.sdc flow/hpu_part/views.tcl)

@@ -11,18 +11,19 @@ proc pin_clock_arrival {pin_name clock corner} {
   return [expr {($early + $late) / 2}]
 }
 
-# The latest clock tree delay inside the partition, from its timing view.
-proc partition_internal_latency {liberty_file} {
-  set file [open $liberty_file]
-  set text [read $file]
+# The span of the partition's registers behind its clock pin, which its
+# views step writes beside each timing view: {min max mean} in ps. The
+# model's own clock tree paths also reach the banks and clock gates.
+proc partition_register_span {part_views corner} {
+  set file_name $part_views/hpu_part_$corner.clock
+  if {![file exists $file_name]} { stop_flow "no register clock span $file_name" }
+  set file [open $file_name]
+  set line [gets $file]
   close $file
-  set latency 0.0
-  foreach {match body} [regexp -all -inline {max_clock_tree_path;(.*?)\}\s*cell_fall} $text] {
-    foreach value [regexp -all -inline {[-0-9.]+} [lindex [regexp -inline {values\("([^"]*)"\)} $body] 1]] {
-      set latency [expr {max($latency, $value)}]
-    }
+  if {[scan $line "registers %d min %f max %f mean %f" count low high mean] != 4} {
+    stop_flow "cannot read the register clock span in $file_name"
   }
-  return $latency
+  return [list $low $high $mean]
 }
 
 # A buffer between a clock pin and its net, at the pin. The pin's cell and
@@ -57,13 +58,13 @@ proc insert_delay_stage {iterm master} {
 
 # Insertion delay and skew over every core register of the die: the top's
 # own registers and register files, and the partitions' registers at their
-# pin arrival plus the latency inside, at each corner.
+# pin arrival plus the span of latency inside, at each corner, as the flat
+# timing check measures them.
 proc report_clock_figures {file part_views} {
   set block [ord::get_db_block]
   set lines {}
   set figures {}
   foreach corner [lmap scene [sta::scenes] { $scene name }] {
-    set internal [partition_internal_latency $part_views/hpu_part_$corner.lib]
     set top {}
     foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
       set cell [$pin instance]
@@ -75,7 +76,9 @@ proc report_clock_figures {file part_views} {
     foreach inst [$block getInsts] {
       set master [[$inst getMaster] getName]
       if {$master eq "hpu_part"} {
-        lappend partitions [expr {[pin_clock_arrival [$inst getName]/core_clk core_clk $corner] + $internal}]
+        lassign [partition_register_span $part_views $corner] earliest latest
+        set arrival [pin_clock_arrival [$inst getName]/core_clk core_clk $corner]
+        lappend partitions [expr {$arrival + $earliest}] [expr {$arrival + $latest}]
       } elseif {[string match fakeregfile* $master]} {
         foreach pin {wclk rclk} { lappend queues [pin_clock_arrival [$inst getName]/$pin core_clk $corner] }
       }
@@ -88,7 +91,8 @@ proc report_clock_figures {file part_views} {
       [tcl::mathfunc::min {*}$top] [tcl::mathfunc::max {*}$top]]
     lappend lines [format "%-8s register files %3d  min %6.1f  max %6.1f ps" $corner [llength $queues] \
       [tcl::mathfunc::min {*}$queues] [tcl::mathfunc::max {*}$queues]]
-    lappend lines [format "%-8s partitions %d, internal %.1f ps  min %6.1f  max %6.1f ps" $corner [llength $partitions] $internal \
+    lappend lines [format "%-8s partitions %d, internal %.1f to %.1f ps  min %6.1f  max %6.1f ps" $corner \
+      [expr {[llength $partitions] / 2}] $earliest $latest \
       [tcl::mathfunc::min {*}$partitions] [tcl::mathfunc::max {*}$partitions]]
     lappend lines [format "%-8s die: insertion %.1f ps, skew %.1f ps" $corner $high [expr {$high - $low}]]
     dict set figures $corner [list $high [expr {$high - $low}]]

@@ -369,10 +369,12 @@ estimate_parasitics -placement
 
 # PARTITION BALANCE
 # A partition's registers are clocked at its pin plus the latency inside it,
-# which its timing view gives. The branch that reaches its registers first,
-# the partition's or the top's taps, gets delay buffers until the two meet.
-set internal [partition_internal_latency $::env(PART_VIEWS)/hpu_part_slow.lib]
-puts [format "partition internal latency %.1f ps (slow view)" $internal]
+# which its views step gives from the earliest to the latest register. Their
+# mean meets the top's mean, as the port budgets take both.
+# The branch that reaches its registers first, the partition's or the top's
+# taps, gets delay buffers until the two meet.
+lassign [partition_register_span $::env(PART_VIEWS) slow] earliest latest internal
+puts [format "partition registers %.1f to %.1f ps behind the clock pin, mean %.1f ps (slow)" $earliest $latest $internal]
 set stage $delay_stage
 set last {}
 for {set round 0} {$round < 3} {incr round} {
