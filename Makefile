@@ -240,11 +240,20 @@ ir-maps:
 	$(IR_MAP) --csv build/signoff/hpu_part/ir/VDD.voltage.csv --net VDD --full-scale 0.5 --def $(PART)/final/hpu_part.def --out runs/hpu_part_ir_vdd.png
 	$(IR_MAP) --csv build/signoff/hpu_part/ir/VSS.voltage.csv --net VSS --full-scale 0.5 --def $(PART)/final/hpu_part.def --out runs/hpu_part_ir_vss.png
 
+# MEMORY VIEWS FOR SIGN-OFF
+# The kit's memory views without their internal power, so that sign-off
+# counts each memory with the specification's macro power alone.
+MACRO_VIEWS = build/macros/fakeram_256x128.lib build/macros/fakeregfile_64x64.lib
+build/macros/%.lib: scripts/macro_power_view.py
+	@mkdir -p $(@D)
+	python3 scripts/macro_power_view.py --lib $(PLATFORM_DIR)/lib/NLDM/$*.lib --out $@
+macro-views: $(MACRO_VIEWS)
+
 # SIGN-OFF
 # Rebuilds both levels to GDS, ECO stages included, runs the sign-off command
 # on each and then the project's own checks. Every part runs even when an
 # earlier one fails, and the target fails if any of them did.
-.PHONY: signoff signoff-hpu_part signoff-hpu
+.PHONY: signoff signoff-hpu_part signoff-hpu macro-views
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-hpu_part || status=1; \
@@ -252,10 +261,10 @@ signoff:
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-signoff-hpu_part: gds-hpu_part views-hpu_part
+signoff-hpu_part: gds-hpu_part views-hpu_part $(MACRO_VIEWS)
 	$(SIGNOFF) run signoff/hpu_part.toml -j $(SIGNOFF_JOBS)
 
-signoff-hpu: gds-hpu
+signoff-hpu: gds-hpu $(MACRO_VIEWS)
 	$(SIGNOFF) run signoff/hpu.toml -j $(SIGNOFF_JOBS)
 
 # CI
@@ -272,20 +281,20 @@ ci-flow: place-hpu_part check-floorplan-hpu_part
 ci-model:
 	python3 model/test_model.py
 
-ci-function-hpu_part:
+ci-function-hpu_part: $(MACRO_VIEWS)
 	$(SIGNOFF) run signoff/hpu_part.toml -j $(SIGNOFF_JOBS) --only $(CI_ONLY) --out build/signoff/ci_hpu_part
 
-ci-function-hpu:
+ci-function-hpu: $(MACRO_VIEWS)
 	$(SIGNOFF) run signoff/hpu.toml -j $(SIGNOFF_JOBS) --only $(CI_ONLY) --out build/signoff/ci_hpu
 
 ci-equiv-hpu_part: place-hpu_part
 	$(call equivalence,hpu_part,$(PART)/place/hpu_part.v)
 	@tail -n 5 $(PART)/equiv.log
 
-ci-early-hpu_part: place-hpu_part
+ci-early-hpu_part: place-hpu_part $(MACRO_VIEWS)
 	$(SIGNOFF) run signoff/hpu_part.toml -j $(SIGNOFF_JOBS) --early $(PART)/place/placed.def --out build/signoff/ci_hpu_part.early
 
-ci-early-hpu:
+ci-early-hpu: $(MACRO_VIEWS)
 	$(MAKE) --no-print-directory synth-hpu TOP_SYNTH_VIEWS=
 	$(SIGNOFF) run signoff/hpu.toml -j $(SIGNOFF_JOBS) --early $(TOP)/synth.v --out build/signoff/ci_hpu.early
 

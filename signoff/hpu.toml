@@ -8,9 +8,15 @@ def = "build/hpu/final/hpu.def"
 gds = "build/hpu/final/hpu.gds"
 
 # MACROS
+# The kit's view of this memory charges 1.345 pJ on both edges of each clock
+# pin, whether or not the memory is accessed, and sign-off adds the
+# specification's macro power on top of that. The view that sign-off reads
+# is the kit's with its internal power removed (scripts/macro_power_view.py),
+# so the macro counts with the specification's figure alone.
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.v"]
+lib = "build/macros/fakeregfile_64x64.lib"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -7,9 +7,15 @@ def = "build/hpu_part/final/hpu_part.def"
 gds = "build/hpu_part/final/hpu_part.gds"
 
 # MACROS
+# The kit's view of this memory charges 1.345 pJ on both edges of each clock
+# pin, whether or not the memory is accessed, and sign-off adds the
+# specification's macro power on top of that. The view that sign-off reads
+# is the kit's with its internal power removed (scripts/macro_power_view.py),
+# so the macro counts with the specification's figure alone.
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.v"]
+lib = "build/macros/fakeram_256x128.lib"
 
 # MODES
 [[mode]]
