@@ -74,11 +74,11 @@ module hpu (
   logic        unit_idle;
 
   // MEMORY BIST
-  logic        rf_bist_en;
-  logic        rf_bist_write;
-  logic        rf_bist_read;
-  logic [5:0]  rf_bist_addr;
-  logic [1:0]  rf_bist_data;
+  logic [1:0]       rf_bist_en;
+  logic [1:0]       rf_bist_write;
+  logic [1:0]       rf_bist_read;
+  logic [1:0][5:0]  rf_bist_addr;
+  logic [1:0][1:0]  rf_bist_data;
   logic [7:0]  key_queue_fail;
   logic [7:0]  reorder_queue_fail;
   logic        part_mbist_en;
@@ -302,11 +302,11 @@ module hpu (
     .read_enable  (key_read_enable),
     .read_addr    (key_read_addr),
     .read_data    (key_read_data),
-    .bist_en      (rf_bist_en),
-    .bist_write   (rf_bist_write),
-    .bist_read    (rf_bist_read),
-    .bist_addr    (rf_bist_addr),
-    .bist_data    (rf_bist_data),
+    .bist_en      (rf_bist_en[0]),
+    .bist_write   (rf_bist_write[0]),
+    .bist_read    (rf_bist_read[0]),
+    .bist_addr    (rf_bist_addr[0]),
+    .bist_data    (rf_bist_data[0]),
     .bist_fail    (key_queue_fail)
   );
 
@@ -380,11 +380,11 @@ module hpu (
     .read_enable  (reorder_read_enable),
     .read_addr    (reorder_read_addr),
     .read_data    (reorder_read_data),
-    .bist_en      (rf_bist_en),
-    .bist_write   (rf_bist_write),
-    .bist_read    (rf_bist_read),
-    .bist_addr    (rf_bist_addr),
-    .bist_data    (rf_bist_data),
+    .bist_en      (rf_bist_en[1]),
+    .bist_write   (rf_bist_write[1]),
+    .bist_read    (rf_bist_read[1]),
+    .bist_addr    (rf_bist_addr[1]),
+    .bist_data    (rf_bist_data[1]),
     .bist_fail    (reorder_queue_fail)
   );
 

@@ -10,11 +10,11 @@ module hpu_mbist (
   output logic        status_busy,
   output logic        done_flag,
   output logic [31:0] fail_map,
-  output logic        rf_bist_en,
-  output logic        rf_bist_write,
-  output logic        rf_bist_read,
-  output logic [5:0]  rf_bist_addr,
-  output logic [1:0]  rf_bist_data,
+  output logic [1:0]       rf_bist_en,          // a copy for each queue row: key, reorder
+  output logic [1:0]       rf_bist_write,
+  output logic [1:0]       rf_bist_read,
+  output logic [1:0][5:0]  rf_bist_addr,
+  output logic [1:0][1:0]  rf_bist_data,
   input  logic [15:0] rf_bist_fail,
   output logic        part_mbist_en,
   output logic        part_mbist_write,
@@ -191,18 +191,21 @@ module hpu_mbist (
   end
 
   // BIST OUTPUT REGISTERS
+  // The register file controls are kept twice, one copy for each queue row,
+  // because the key and reorder queues sit at opposite ends of the spine and
+  // a single copy drove about 1,500 loads across it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rf_bist_en       <= 1'b0;
-      rf_bist_write    <= 1'b0;
-      rf_bist_read     <= 1'b0;
+      rf_bist_en       <= 2'b00;
+      rf_bist_write    <= 2'b00;
+      rf_bist_read     <= 2'b00;
       part_mbist_en    <= 1'b0;
       part_mbist_write <= 1'b0;
       part_mbist_read  <= 1'b0;
     end else begin
-      rf_bist_en       <= state == SETUP || state == MARCH || state == DRAIN;
-      rf_bist_write    <= state == MARCH && rf_active && operation_write;
-      rf_bist_read     <= state == MARCH && rf_active && !operation_write;
+      rf_bist_en       <= {2{state == SETUP || state == MARCH || state == DRAIN}};
+      rf_bist_write    <= {2{state == MARCH && rf_active && operation_write}};
+      rf_bist_read     <= {2{state == MARCH && rf_active && !operation_write}};
       part_mbist_en    <= state == SETUP || state == MARCH || state == DRAIN;
       part_mbist_write <= state == MARCH && operation_write;
       part_mbist_read  <= state == MARCH && !operation_write;
@@ -210,8 +213,8 @@ module hpu_mbist (
   end
 
   always_ff @(posedge clk) begin
-    rf_bist_addr    <= address[5:0];
-    rf_bist_data    <= pattern;
+    rf_bist_addr    <= {2{address[5:0]}};
+    rf_bist_data    <= {2{pattern}};
     part_mbist_addr <= address;
     part_mbist_data <= pattern;
   end
