@@ -311,7 +311,7 @@ OWN_CPUS   ?= 12-13
 OWN_STAGES  = place cts route eco final
 OWN_TIMEOUT = timeout 1800
 OWN_CHECKS  = own-scan-hpu_part own-scan-hpu own-reset-x-rtl own-reset-x-netlist own-flat-timing \
-              own-clock-tree own-layout-figures
+              own-clock-tree own-layout-figures own-exceptions
 
 # A level's stage is the last one in flow order whose layout is no older
 # than the one before it, so that a stage left over from an earlier run is
@@ -486,6 +486,27 @@ own-layout-figures:
 	@python3 scripts/judge_figures.py layout --stage "$(CHECK_STAGES)" --partition $(FIGURES)/hpu_part.figures \
 	  --top $(FIGURES)/hpu.figures
 
+# TIMING EXCEPTIONS
+# Each mode's exceptions with the endpoints that they remove, one session a
+# mode on the top's netlist with the partition's timing views. A session that
+# does not finish leaves no endpoint file, which fails the check.
+EXCEPTIONS        = $(OWN_DIR)/exceptions
+EXCEPTION_SDC_DIR = constraints
+EXCEPTION_MODES   = func shift mbist flow
+EXCEPTION_VIEWS   = build/hpu_part/views
+
+own-exceptions:
+	$(call own_netlist_from_database,hpu,$(TOP_CHECK_STAGE),$(TOP_CHECK_NETLIST))
+	@mkdir -p $(EXCEPTIONS)
+	@rm -f $(EXCEPTIONS)/*.endpoints
+	@echo "timing exceptions of hpu on the $(TOP_CHECK_STAGE) netlist"
+	@for mode in $(EXCEPTION_MODES); do \
+	  ( MODE=$$mode SDC=$(EXCEPTION_SDC_DIR)/hpu_$$mode.sdc TOP_NETLIST=$(TOP_CHECK_NETLIST) PART_VIEWS=$(EXCEPTION_VIEWS) \
+	    OUT_DIR=$(EXCEPTIONS) $(call layout_stage,scripts/check_exceptions.tcl,$(EXCEPTIONS)/$$mode.log) ) || true; \
+	done
+	@python3 scripts/check_exceptions.py --stage "hpu $(TOP_CHECK_STAGE)" --out $(EXCEPTIONS) \
+	  $(foreach mode,$(EXCEPTION_MODES),--mode $(mode)=$(EXCEPTIONS)/$(mode).endpoints)
+
 # BAD INPUTS
 # Each check once on an input made to fail it, in folders of their own. A
 # check that passes there, or fails for another reason, fails this target.
@@ -514,4 +535,8 @@ own-checks-bad: own-flat-sessions
 	$(call expect_failure,own-flat-timing,CHECK_SPEF_hpu_part=$(BAD_INPUTS)/hpu_part_half.spef,flat_parasitics,MISS: [1-9][0-9]* loaded drivers without parasitics)
 	$(call expect_failure,own-clock-tree,PART_CHECK_STAGE=place TOP_CHECK_STAGE=place CLOCK_TREES=1,clock_untreed,MISS: skew)
 	$(call expect_failure,own-layout-figures,TOP_CHECK_DEF=$(BAD_INPUTS)/hpu_wide_channel.def,wide_channel,MISS: plain channel u_part0 - u_part1)
+	@python3 tests/cases/bad_exceptions.py --constraints constraints --out $(BAD_INPUTS)/exceptions_sdc
+	$(call expect_failure,own-exceptions,EXCEPTION_SDC_DIR=$(BAD_INPUTS)/exceptions_sdc,exception_reason,MISS: .*hpu_crossings.sdc:8 has no written reason)
+	$(call expect_failure,own-exceptions,EXCEPTION_SDC_DIR=$(BAD_INPUTS)/exceptions_sdc,exception_chain,MISS: .*hpu_shift.sdc:[0-9]+ \(shift\) removes hold at [0-9]+ SI pins? of (a )?scan cells?)
+	$(call expect_failure,own-exceptions,EXCEPTION_SDC_DIR=$(BAD_INPUTS)/exceptions_sdc,exception_unmatched,MISS: .*hpu_crossings.sdc:[0-9]+ \(func\) matches no endpoint)
 	@echo "PASS bad inputs: every own check failed on its bad input"

@@ -49,6 +49,13 @@ Checks and targets
      - Partition utilization, plain channels between partitions, SLVT share
      - 54% within 4 points, at most 12 um, at most 32% of the cells of each
        level and of the die
+   * - ``own-exceptions``
+     - Every path exception of the top's ``func``, ``shift``, ``mbist`` and
+       layout constraints, with the endpoints it removes, its written reason
+       and its proof
+     - Each has a reason and an endpoint. An exception inside one clock
+       source removes no check at a scan cell, a lockup latch in a chain, a
+       scan output, a partition's scan input or a cell that drives a chain
 
 Stages
 ------
@@ -144,6 +151,43 @@ Layout figures
   decaps, for the partition, for the top's own cells and for the die with
   four partitions.
 
+Timing exceptions
+-----------------
+
+``scripts/check_exceptions.tcl`` reads the top's netlist with the
+partition's slow view, once for each of ``constraints/hpu_func.sdc``,
+``hpu_shift.sdc``, ``hpu_mbist.sdc`` and ``hpu_flow.sdc``. Each exception is
+recorded with its file and line instead of being applied. Its endpoints are
+those of the paths, timed or not, that its ``-from``, ``-through`` and
+``-to`` select, for the check that it changes (hold for ``-hold``, setup for
+``set_max_delay``, both for a plain false path). Where both sides are lists
+of clocks, each pair is taken alone. The lists go to
+``build/checks/exceptions/MODE.endpoints``, and
+``scripts/check_exceptions.py`` judges them:
+
+- The reason is the comment right above the exception, or above the unbroken
+  run of the same command that it belongs to, without the section labels in
+  capitals. It must have three words or more.
+- An exception must match at least one endpoint in every mode that reads it.
+- An endpoint whose two clocks come from one source (``tck_core`` and
+  ``tck_register`` are generated from ``tck``) needs the scan-chain proof,
+  which holds only in a mode with ``test_mode`` and ``scan_en`` at 1. The
+  endpoint must not be a scan cell (``SDF`` cells and every cell with an
+  ``SI`` or ``SE`` pin, so clock gates count too), a scan output, a
+  partition's scan input, or a cell whose output reaches an ``SI`` pin, a
+  partition's scan input or a ``scan_out`` port through buffers, inverters
+  and latches. A partition pin that is not a scan input fails too, because
+  the flop behind it is not seen at the top.
+- Endpoints between clocks of different ports are crossings and are left to
+  sign-off's crossing check. Endpoints of a port without a clock pass if
+  each is an asynchronous clear or preset (a recovery or removal check).
+  Others are taken on the test procedure that holds the port still, which
+  the check does not prove and says so.
+
+A D pin of a scan flop is not used while shifting, but capture runs with
+``test_mode`` at 1 and both trees on ``tck``, and no mode times its hold
+across the trees. It therefore breaks the proof like an ``SI`` pin.
+
 Bad inputs
 ----------
 
@@ -158,7 +202,11 @@ the expected miss. The broken inputs are:
   cut,
 - the partition's parasitics with every second net removed,
 - the placed netlists taken as if they had clock trees,
-- the top's DEF with ``u_part1`` moved 5 um east.
+- the top's DEF with ``u_part1`` moved 5 um east,
+- copies of the top's constraints (``tests/cases/bad_exceptions.py``) with
+  the reason of a hold false path removed, a shift hold false path inside
+  ``tck_register`` that takes hold off chain 31, and a false path from
+  ``reg_clk`` to ``tdo``, which matches nothing.
 
 Latest results
 --------------
