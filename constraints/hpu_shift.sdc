@@ -28,11 +28,6 @@ set_case_analysis 1 [get_ports scan_en]
 source [file join [file dirname [info script]] hpu_ports.sdc]
 
 # CLOCK CROSSINGS
-# The paths between the core, register and test trees are the functional
-# crossings, each a synchronizer or data held by a handshake. In shift every
-# scan flop takes its scan input, the synchronizers' first stages are off the
-# chains and no chain runs from one tree to another, so nothing that shift
-# carries uses these paths, and their hold is not checked.
-set_false_path -hold -from [get_clocks tck_register] -to [get_clocks {tck_core tck}]
-set_false_path -hold -from [get_clocks tck_core] -to [get_clocks {tck_register tck}]
-set_false_path -hold -from [get_clocks tck] -to [get_clocks {tck_core tck_register}]
+# In test mode tck drives the core, register and test trees, so the paths
+# between them are timed for hold like any path of one clock. A capture cycle
+# uses them, and some synchronizers' first stages are scan flops.
