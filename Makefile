@@ -1,6 +1,7 @@
 -include tools/tools.mk
 include tools/layout.mk
 -include model/model.mk
+include doc/integration.mk
 
 SHELL        := /bin/bash
 NUM_THREADS  ?= 8
