@@ -1,4 +1,4 @@
-// Completion tracking, reorder queue read, fan-back of merged lanes and the output skid buffer.
+// Completion tracking, reorder queue read, fan-back of merged lanes and the output and skid registers.
 module hpu_output (
   input  logic             clk,
   input  logic             rst_n,
@@ -54,17 +54,16 @@ module hpu_output (
   logic             read_build;
   logic [RESULT_BITS-1:0] read_result;
 
-  logic             ready_q;
-  logic             shown_valid;
-  logic             taken;
-  logic             show;             // slot on the port this cycle
-  logic             head;             // slot of the oldest word
-  logic             head_after;
-  logic [1:0]       slot_valid;
-  logic [1:0]       valid_after;
-  logic             target;           // slot that takes the read data
-  logic             push;
-  logic [RESULT_BITS-1:0] slot_result [2];
+  logic             push;             // read data leaves the reorder read stage
+  logic             load_output;      // output register empty or its word taken
+  logic             load_skid;
+  logic             output_clk;
+  logic             skid_clk;
+  logic             skid_valid;
+  logic             skid_select;      // copy of skid_valid for the wide select
+  logic             delivered;
+  logic [RESULT_BITS-1:0] output_result;
+  logic [RESULT_BITS-1:0] skid_result;
 
   // WRITTEN LANES
   // Each lane writes one vector a cycle at most. The bits of a vector are
@@ -110,32 +109,10 @@ module hpu_output (
     end
   end
 
-  // SKID BUFFER
-  // out_ready goes to ready_q only. A word shown in the last cycle and taken
-  // at the last edge is known from ready_q, and the port then shows the
-  // other slot, so the data ports sit behind one 2:1 multiplexer.
-  // The handshake flops take the early reset, so out_valid is low from the
-  // first edge of a core reset on.
-  always_ff @(posedge clk) begin
-    if (!early_rst_n) begin
-      ready_q     <= 1'b0;
-      shown_valid <= 1'b0;
-    end else begin
-      ready_q     <= out_ready;
-      shown_valid <= out_valid;
-    end
-  end
-
-  assign taken = ready_q && shown_valid;
-  assign show  = head ^ taken;
-
-  assign out_valid = slot_valid[show];
-  assign {out_build, out_mask, out_hit, out_probe_row, out_build_row} = slot_result[show];
-
   // REORDER READ
   // The macro read data holds while read_enable is low, so it serves as the
-  // pipeline register between the read and the skid buffer.
-  assign push      = read_valid && !(&valid_after);
+  // pipeline register between the read and the output register.
+  assign push      = read_valid && !skid_valid;
   assign read_fire = ((read_pointer != complete_pointer) || complete_advance)
                      && (!read_valid || push);
 
@@ -187,44 +164,58 @@ module hpu_output (
     read_result = {read_build, read_mask, hit, probe_row, build_row};
   end
 
-  // SKID SLOTS
-  // The two slots form a ring. A taken word leaves the head slot, and the
-  // read data fills the first free slot behind the head.
-  always_comb begin
-    valid_after       = slot_valid;
-    valid_after[head] = slot_valid[head] && !taken;
-    head_after        = head ^ taken;
-    target            = valid_after[head_after] ? !head_after : head_after;
+  // OUTPUT REGISTER
+  // Every out_ port leaves a flop. The register loads when it is empty or its
+  // word is taken, from the skid register if that holds a word, else from the
+  // read data. out_ready is used in the same cycle, but only by the two clock
+  // gate enables and the handshake flops, never by the wide select.
+  assign load_output = !out_valid || out_ready;
+  assign load_skid   = push && out_valid && !out_ready;
+
+  hpu_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (load_output && (skid_valid || push)),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    output_result <= skid_select ? skid_result : read_result;
   end
 
+  assign {out_build, out_mask, out_hit, out_probe_row, out_build_row} = output_result;
+
+  // SKID REGISTER
+  // The read stage sees only skid_valid, a flop, so the reorder read never
+  // waits on out_ready. A word pushed while the output register is held
+  // lands here.
+  hpu_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (load_skid),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_result <= read_result;
+  end
+
+  // HANDSHAKE
+  // The handshake flops take the early reset, so out_valid is low from the
+  // first edge of a core reset on. skid_select drives only the select of the
+  // 465 result bits, so its buffer tree stays off the read control paths.
   always_ff @(posedge clk) begin
     if (!early_rst_n) begin
-      head       <= 1'b0;
-      slot_valid <= 2'b00;
+      out_valid   <= 1'b0;
+      skid_valid  <= 1'b0;
+      skid_select <= 1'b0;
+      delivered   <= 1'b0;
     end else begin
-      head <= head_after;
-      for (int i = 0; i < 2; i++) begin
-        slot_valid[i] <= valid_after[i] || (push && (target == 1'(i)));
-      end
+      out_valid   <= skid_valid || push || (out_valid && !out_ready);
+      skid_valid  <= out_valid && !out_ready && (skid_valid || push);
+      skid_select <= out_valid && !out_ready && (skid_valid || push);
+      delivered   <= out_valid && out_ready;
     end
-  end
-
-  for (genvar i = 0; i < 2; i++) begin : g_slot
-    logic                   slot_clk;
-    logic [RESULT_BITS-1:0] result;
-
-    hpu_clock_gate u_slot_gate (
-      .clk         (clk),
-      .enable      (push && (target == 1'(i))),
-      .test_enable (scan_en),
-      .gated_clk   (slot_clk)
-    );
-
-    always_ff @(posedge slot_clk) begin
-      result <= read_result;
-    end
-
-    assign slot_result[i] = result;
   end
 
   // STATUS
@@ -233,13 +224,22 @@ module hpu_output (
       unit_idle    <= 1'b0;
       event_vector <= 1'b0;
     end else begin
-      unit_idle    <= vectors_empty && !in_ready && !read_valid && !(|slot_valid);
-      event_vector <= taken;
+      unit_idle    <= vectors_empty && !in_ready && !read_valid && !out_valid && !skid_valid;
+      event_vector <= delivered;
     end
   end
 
-  // A taken word was in the head slot.
+  // The skid register fills only behind a held output word, and the select
+  // copy follows skid_valid. Both are written as implications, so that the
+  // unknown state before the first reset passes vacuously.
   assert property (@(posedge clk) disable iff (!rst_n)
-                   taken |-> slot_valid[head]);
+                   skid_valid |-> out_valid && skid_select);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   skid_select |-> skid_valid);
+
+  // A held word stays on the port until it is taken.
+  assert property (@(posedge clk) disable iff (!early_rst_n)
+                   out_valid && !out_ready |=> out_valid && $stable(output_result));
 
 endmodule

@@ -44,8 +44,6 @@ module hpu_tap (
   logic [3:0]  instruction_shift;
   logic [3:0]  instruction;
   logic [33:0] data_shift;
-  logic        tdo_enable;
-  logic        tdo_data;
 
   logic        tap_reset_n;
   logic        core_reset_sync_n;
@@ -176,20 +174,18 @@ module hpu_tap (
   end
 
   // TDO
-  // The enable resets with the state machine, so tdo is known before the
-  // first tck edge.
+  // One falling-edge flop drives the port, so no gate sits behind it. It
+  // resets with the state machine, so tdo is known before the first tck edge.
   always_ff @(negedge tck or negedge tap_reset_n) begin
     if (!tap_reset_n) begin
-      tdo_enable <= 1'b0;
+      tdo <= 1'b0;
+    end else if (state == SHIFT_IR) begin
+      tdo <= instruction_shift[0];
+    end else if (state == SHIFT_DR) begin
+      tdo <= data_shift[0];
     end else begin
-      tdo_enable <= state == SHIFT_DR || state == SHIFT_IR;
+      tdo <= 1'b0;
     end
   end
-
-  always_ff @(negedge tck) begin
-    tdo_data <= (state == SHIFT_IR) ? instruction_shift[0] : data_shift[0];
-  end
-
-  assign tdo = tdo_enable & tdo_data;
 
 endmodule
