@@ -188,6 +188,13 @@ A D pin of a scan flop is not used while shifting, but capture runs with
 ``test_mode`` at 1 and both trees on ``tck``, and no mode times its hold
 across the trees. It therefore breaks the proof like an ``SI`` pin.
 
+Port drivers
+------------
+
+``scripts/port_drivers.py`` traces every output port of a netlist back through
+buffers, inverters and the partitions' netlists, and fails where the cell that
+drives it is not a flop. It has no make target yet.
+
 Bad inputs
 ----------
 
