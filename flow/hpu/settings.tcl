@@ -45,20 +45,22 @@ set place_density     0.62
 set port_buffer       BUFx4_ASAP7_75t_R
 
 # CLOCK TREE
+# SLVT clock buffers, as in the partition: with RVT ones the final layout of
+# top-20 had 606 ps of insertion at the slow corner, against 600 ps.
 set clock_mux           u_clock_mux_core.u_mux
-set trunk_buffer        BUFx16f_ASAP7_75t_R
+set trunk_buffer        BUFx16f_ASAP7_75t_SL
 set trunk_step          140.0          ;# um between trunk buffers
 set trunk_rule_width    0.16          ;# M6 and M7, a width of the layers' width table
 set trunk_rule_spacing  0.064
 set trunk_layers        M6-M7
-set tap_buffer          BUFx12f_ASAP7_75t_R
+set tap_buffer          BUFx12f_ASAP7_75t_SL
 set tap_count           8
 set delay_buffer        BUFx4_ASAP7_75t_R
-set queue_clock_buffer  BUFx8_ASAP7_75t_R
+set queue_clock_buffer  BUFx8_ASAP7_75t_SL
 set delay_stage         34            ;# ps, a delay buffer with its wire at the slow corner
 set delay_stages_max    12            ;# in one round
 set tap_samples         400           ;# registers timed in each tap tree
-set clock_buffers       {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_buffers       {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_cluster_size  24
 set clock_cluster_diameter 30         ;# um
 set clock_max_skew      30            ;# ps, within each leaf tree
