@@ -2,6 +2,7 @@
 include tools/layout.mk
 -include model/model.mk
 include doc/integration.mk
+include flow/handoff.mk
 
 SHELL        := /bin/bash
 NUM_THREADS  ?= 8
