@@ -166,94 +166,110 @@ reason = "stable while the done flag is set, and captured by the TAP only behind
 
 # POWER
 # The supply enters at one bump array on a 50 um pitch, centred on the die,
-# VDD and VSS in a checkerboard. Each bump feeds the M9 straps of its own net
-# under its 16 um pad. The sources are written by scripts/bump_sources.py
-# from the top's DEF.
+# VDD and VSS in a checkerboard, 7 x 6 bumps on the 322.704 x 266.760 um
+# die. Each bump feeds the M9 straps of its own net under its 16 um pad.
+# The sources are written by scripts/bump_sources.py from the top's DEF.
 [power]
 workload = "test=power_virus"
 sources.VDD = [
-  ["M9", 13.052, 19.710], ["M9", 13.052, 21.710], ["M9", 13.052, 23.710], ["M9", 13.052, 25.710],
-  ["M9", 13.052, 27.710], ["M9", 13.052, 29.710], ["M9", 13.052, 31.710], ["M9", 13.052, 33.710],
-  ["M9", 13.052, 35.710], ["M9", 13.052, 119.710], ["M9", 13.052, 121.710], ["M9", 13.052, 123.710],
-  ["M9", 13.052, 125.710], ["M9", 13.052, 127.710], ["M9", 13.052, 129.710], ["M9", 13.052, 131.710],
-  ["M9", 13.052, 133.710], ["M9", 13.052, 135.710], ["M9", 13.052, 219.710], ["M9", 13.052, 221.710],
-  ["M9", 13.052, 223.710], ["M9", 13.052, 225.710], ["M9", 13.052, 227.710], ["M9", 13.052, 229.710],
-  ["M9", 13.052, 231.710], ["M9", 13.052, 233.710], ["M9", 13.052, 235.710], ["M9", 63.052, 69.710],
-  ["M9", 63.052, 71.710], ["M9", 63.052, 73.710], ["M9", 63.052, 75.710], ["M9", 63.052, 77.710],
-  ["M9", 63.052, 79.710], ["M9", 63.052, 81.710], ["M9", 63.052, 83.710], ["M9", 63.052, 85.710],
-  ["M9", 63.052, 169.710], ["M9", 63.052, 171.710], ["M9", 63.052, 173.710], ["M9", 63.052, 175.710],
-  ["M9", 63.052, 177.710], ["M9", 63.052, 179.710], ["M9", 63.052, 181.710], ["M9", 63.052, 183.710],
-  ["M9", 63.052, 185.710], ["M9", 113.052, 19.710], ["M9", 113.052, 21.710], ["M9", 113.052, 23.710],
-  ["M9", 113.052, 25.710], ["M9", 113.052, 27.710], ["M9", 113.052, 29.710], ["M9", 113.052, 31.710],
-  ["M9", 113.052, 33.710], ["M9", 113.052, 35.710], ["M9", 113.052, 119.710], ["M9", 113.052, 121.710],
-  ["M9", 113.052, 123.710], ["M9", 113.052, 125.710], ["M9", 113.052, 127.710], ["M9", 113.052, 129.710],
-  ["M9", 113.052, 131.710], ["M9", 113.052, 133.710], ["M9", 113.052, 135.710], ["M9", 113.052, 219.710],
-  ["M9", 113.052, 221.710], ["M9", 113.052, 223.710], ["M9", 113.052, 225.710], ["M9", 113.052, 227.710],
-  ["M9", 113.052, 229.710], ["M9", 113.052, 231.710], ["M9", 113.052, 233.710], ["M9", 113.052, 235.710],
-  ["M9", 163.052, 69.710], ["M9", 163.052, 71.710], ["M9", 163.052, 73.710], ["M9", 163.052, 75.710],
-  ["M9", 163.052, 77.710], ["M9", 163.052, 79.710], ["M9", 163.052, 81.710], ["M9", 163.052, 83.710],
-  ["M9", 163.052, 85.710], ["M9", 163.052, 169.710], ["M9", 163.052, 171.710], ["M9", 163.052, 173.710],
-  ["M9", 163.052, 175.710], ["M9", 163.052, 177.710], ["M9", 163.052, 179.710], ["M9", 163.052, 181.710],
-  ["M9", 163.052, 183.710], ["M9", 163.052, 185.710], ["M9", 213.052, 19.710], ["M9", 213.052, 21.710],
-  ["M9", 213.052, 23.710], ["M9", 213.052, 25.710], ["M9", 213.052, 27.710], ["M9", 213.052, 29.710],
-  ["M9", 213.052, 31.710], ["M9", 213.052, 33.710], ["M9", 213.052, 35.710], ["M9", 213.052, 119.710],
-  ["M9", 213.052, 121.710], ["M9", 213.052, 123.710], ["M9", 213.052, 125.710], ["M9", 213.052, 127.710],
-  ["M9", 213.052, 129.710], ["M9", 213.052, 131.710], ["M9", 213.052, 133.710], ["M9", 213.052, 135.710],
-  ["M9", 213.052, 219.710], ["M9", 213.052, 221.710], ["M9", 213.052, 223.710], ["M9", 213.052, 225.710],
-  ["M9", 213.052, 227.710], ["M9", 213.052, 229.710], ["M9", 213.052, 231.710], ["M9", 213.052, 233.710],
-  ["M9", 213.052, 235.710], ["M9", 263.052, 69.710], ["M9", 263.052, 71.710], ["M9", 263.052, 73.710],
-  ["M9", 263.052, 75.710], ["M9", 263.052, 77.710], ["M9", 263.052, 79.710], ["M9", 263.052, 81.710],
-  ["M9", 263.052, 83.710], ["M9", 263.052, 85.710], ["M9", 263.052, 169.710], ["M9", 263.052, 171.710],
-  ["M9", 263.052, 173.710], ["M9", 263.052, 175.710], ["M9", 263.052, 177.710], ["M9", 263.052, 179.710],
-  ["M9", 263.052, 181.710], ["M9", 263.052, 183.710], ["M9", 263.052, 185.710], ["M9", 313.052, 19.710],
-  ["M9", 313.052, 21.710], ["M9", 313.052, 23.710], ["M9", 313.052, 25.710], ["M9", 313.052, 27.710],
-  ["M9", 313.052, 29.710], ["M9", 313.052, 31.710], ["M9", 313.052, 33.710], ["M9", 313.052, 35.710],
-  ["M9", 313.052, 119.710], ["M9", 313.052, 121.710], ["M9", 313.052, 123.710], ["M9", 313.052, 125.710],
-  ["M9", 313.052, 127.710], ["M9", 313.052, 129.710], ["M9", 313.052, 131.710], ["M9", 313.052, 133.710],
-  ["M9", 313.052, 135.710], ["M9", 313.052, 219.710], ["M9", 313.052, 221.710], ["M9", 313.052, 223.710],
-  ["M9", 313.052, 225.710], ["M9", 313.052, 227.710], ["M9", 313.052, 229.710], ["M9", 313.052, 231.710],
-  ["M9", 313.052, 233.710], ["M9", 313.052, 235.710],
+  ["M9", 13.052, 0.380], ["M9", 13.052, 2.380], ["M9", 13.052, 4.380], ["M9", 13.052, 6.380],
+  ["M9", 13.052, 8.380], ["M9", 13.052, 10.380], ["M9", 13.052, 12.380], ["M9", 13.052, 14.380],
+  ["M9", 13.052, 16.380], ["M9", 13.052, 100.380], ["M9", 13.052, 102.380], ["M9", 13.052, 104.380],
+  ["M9", 13.052, 106.380], ["M9", 13.052, 108.380], ["M9", 13.052, 110.380], ["M9", 13.052, 112.380],
+  ["M9", 13.052, 114.380], ["M9", 13.052, 116.380], ["M9", 13.052, 200.380], ["M9", 13.052, 202.380],
+  ["M9", 13.052, 204.380], ["M9", 13.052, 206.380], ["M9", 13.052, 208.380], ["M9", 13.052, 210.380],
+  ["M9", 13.052, 212.380], ["M9", 13.052, 214.380], ["M9", 13.052, 216.380], ["M9", 63.052, 50.380],
+  ["M9", 63.052, 52.380], ["M9", 63.052, 54.380], ["M9", 63.052, 56.380], ["M9", 63.052, 58.380],
+  ["M9", 63.052, 60.380], ["M9", 63.052, 62.380], ["M9", 63.052, 64.380], ["M9", 63.052, 66.380],
+  ["M9", 63.052, 150.380], ["M9", 63.052, 152.380], ["M9", 63.052, 154.380], ["M9", 63.052, 156.380],
+  ["M9", 63.052, 158.380], ["M9", 63.052, 160.380], ["M9", 63.052, 162.380], ["M9", 63.052, 164.380],
+  ["M9", 63.052, 166.380], ["M9", 63.052, 250.380], ["M9", 63.052, 252.380], ["M9", 63.052, 254.380],
+  ["M9", 63.052, 256.380], ["M9", 63.052, 258.380], ["M9", 63.052, 260.380], ["M9", 63.052, 262.380],
+  ["M9", 63.052, 264.380], ["M9", 63.052, 266.380], ["M9", 113.052, 0.380], ["M9", 113.052, 2.380],
+  ["M9", 113.052, 4.380], ["M9", 113.052, 6.380], ["M9", 113.052, 8.380], ["M9", 113.052, 10.380],
+  ["M9", 113.052, 12.380], ["M9", 113.052, 14.380], ["M9", 113.052, 16.380], ["M9", 113.052, 100.380],
+  ["M9", 113.052, 102.380], ["M9", 113.052, 104.380], ["M9", 113.052, 106.380], ["M9", 113.052, 108.380],
+  ["M9", 113.052, 110.380], ["M9", 113.052, 112.380], ["M9", 113.052, 114.380], ["M9", 113.052, 116.380],
+  ["M9", 113.052, 200.380], ["M9", 113.052, 202.380], ["M9", 113.052, 204.380], ["M9", 113.052, 206.380],
+  ["M9", 113.052, 208.380], ["M9", 113.052, 210.380], ["M9", 113.052, 212.380], ["M9", 113.052, 214.380],
+  ["M9", 113.052, 216.380], ["M9", 163.052, 50.380], ["M9", 163.052, 52.380], ["M9", 163.052, 54.380],
+  ["M9", 163.052, 56.380], ["M9", 163.052, 58.380], ["M9", 163.052, 60.380], ["M9", 163.052, 62.380],
+  ["M9", 163.052, 64.380], ["M9", 163.052, 66.380], ["M9", 163.052, 150.380], ["M9", 163.052, 152.380],
+  ["M9", 163.052, 154.380], ["M9", 163.052, 156.380], ["M9", 163.052, 158.380], ["M9", 163.052, 160.380],
+  ["M9", 163.052, 162.380], ["M9", 163.052, 164.380], ["M9", 163.052, 166.380], ["M9", 163.052, 250.380],
+  ["M9", 163.052, 252.380], ["M9", 163.052, 254.380], ["M9", 163.052, 256.380], ["M9", 163.052, 258.380],
+  ["M9", 163.052, 260.380], ["M9", 163.052, 262.380], ["M9", 163.052, 264.380], ["M9", 163.052, 266.380],
+  ["M9", 213.052, 0.380], ["M9", 213.052, 2.380], ["M9", 213.052, 4.380], ["M9", 213.052, 6.380],
+  ["M9", 213.052, 8.380], ["M9", 213.052, 10.380], ["M9", 213.052, 12.380], ["M9", 213.052, 14.380],
+  ["M9", 213.052, 16.380], ["M9", 213.052, 100.380], ["M9", 213.052, 102.380], ["M9", 213.052, 104.380],
+  ["M9", 213.052, 106.380], ["M9", 213.052, 108.380], ["M9", 213.052, 110.380], ["M9", 213.052, 112.380],
+  ["M9", 213.052, 114.380], ["M9", 213.052, 116.380], ["M9", 213.052, 200.380], ["M9", 213.052, 202.380],
+  ["M9", 213.052, 204.380], ["M9", 213.052, 206.380], ["M9", 213.052, 208.380], ["M9", 213.052, 210.380],
+  ["M9", 213.052, 212.380], ["M9", 213.052, 214.380], ["M9", 213.052, 216.380], ["M9", 263.052, 50.380],
+  ["M9", 263.052, 52.380], ["M9", 263.052, 54.380], ["M9", 263.052, 56.380], ["M9", 263.052, 58.380],
+  ["M9", 263.052, 60.380], ["M9", 263.052, 62.380], ["M9", 263.052, 64.380], ["M9", 263.052, 66.380],
+  ["M9", 263.052, 150.380], ["M9", 263.052, 152.380], ["M9", 263.052, 154.380], ["M9", 263.052, 156.380],
+  ["M9", 263.052, 158.380], ["M9", 263.052, 160.380], ["M9", 263.052, 162.380], ["M9", 263.052, 164.380],
+  ["M9", 263.052, 166.380], ["M9", 263.052, 250.380], ["M9", 263.052, 252.380], ["M9", 263.052, 254.380],
+  ["M9", 263.052, 256.380], ["M9", 263.052, 258.380], ["M9", 263.052, 260.380], ["M9", 263.052, 262.380],
+  ["M9", 263.052, 264.380], ["M9", 263.052, 266.380], ["M9", 313.052, 0.380], ["M9", 313.052, 2.380],
+  ["M9", 313.052, 4.380], ["M9", 313.052, 6.380], ["M9", 313.052, 8.380], ["M9", 313.052, 10.380],
+  ["M9", 313.052, 12.380], ["M9", 313.052, 14.380], ["M9", 313.052, 16.380], ["M9", 313.052, 100.380],
+  ["M9", 313.052, 102.380], ["M9", 313.052, 104.380], ["M9", 313.052, 106.380], ["M9", 313.052, 108.380],
+  ["M9", 313.052, 110.380], ["M9", 313.052, 112.380], ["M9", 313.052, 114.380], ["M9", 313.052, 116.380],
+  ["M9", 313.052, 200.380], ["M9", 313.052, 202.380], ["M9", 313.052, 204.380], ["M9", 313.052, 206.380],
+  ["M9", 313.052, 208.380], ["M9", 313.052, 210.380], ["M9", 313.052, 212.380], ["M9", 313.052, 214.380],
+  ["M9", 313.052, 216.380],
 ]
 sources.VSS = [
-  ["M9", 8.052, 69.710], ["M9", 8.052, 71.710], ["M9", 8.052, 73.710], ["M9", 8.052, 75.710],
-  ["M9", 8.052, 77.710], ["M9", 8.052, 79.710], ["M9", 8.052, 81.710], ["M9", 8.052, 83.710],
-  ["M9", 8.052, 85.710], ["M9", 8.052, 169.710], ["M9", 8.052, 171.710], ["M9", 8.052, 173.710],
-  ["M9", 8.052, 175.710], ["M9", 8.052, 177.710], ["M9", 8.052, 179.710], ["M9", 8.052, 181.710],
-  ["M9", 8.052, 183.710], ["M9", 8.052, 185.710], ["M9", 58.052, 19.710], ["M9", 58.052, 21.710],
-  ["M9", 58.052, 23.710], ["M9", 58.052, 25.710], ["M9", 58.052, 27.710], ["M9", 58.052, 29.710],
-  ["M9", 58.052, 31.710], ["M9", 58.052, 33.710], ["M9", 58.052, 35.710], ["M9", 58.052, 119.710],
-  ["M9", 58.052, 121.710], ["M9", 58.052, 123.710], ["M9", 58.052, 125.710], ["M9", 58.052, 127.710],
-  ["M9", 58.052, 129.710], ["M9", 58.052, 131.710], ["M9", 58.052, 133.710], ["M9", 58.052, 135.710],
-  ["M9", 58.052, 219.710], ["M9", 58.052, 221.710], ["M9", 58.052, 223.710], ["M9", 58.052, 225.710],
-  ["M9", 58.052, 227.710], ["M9", 58.052, 229.710], ["M9", 58.052, 231.710], ["M9", 58.052, 233.710],
-  ["M9", 58.052, 235.710], ["M9", 108.052, 69.710], ["M9", 108.052, 71.710], ["M9", 108.052, 73.710],
-  ["M9", 108.052, 75.710], ["M9", 108.052, 77.710], ["M9", 108.052, 79.710], ["M9", 108.052, 81.710],
-  ["M9", 108.052, 83.710], ["M9", 108.052, 85.710], ["M9", 108.052, 169.710], ["M9", 108.052, 171.710],
-  ["M9", 108.052, 173.710], ["M9", 108.052, 175.710], ["M9", 108.052, 177.710], ["M9", 108.052, 179.710],
-  ["M9", 108.052, 181.710], ["M9", 108.052, 183.710], ["M9", 108.052, 185.710], ["M9", 158.052, 19.710],
-  ["M9", 158.052, 21.710], ["M9", 158.052, 23.710], ["M9", 158.052, 25.710], ["M9", 158.052, 27.710],
-  ["M9", 158.052, 29.710], ["M9", 158.052, 31.710], ["M9", 158.052, 33.710], ["M9", 158.052, 35.710],
-  ["M9", 158.052, 119.710], ["M9", 158.052, 121.710], ["M9", 158.052, 123.710], ["M9", 158.052, 125.710],
-  ["M9", 158.052, 127.710], ["M9", 158.052, 129.710], ["M9", 158.052, 131.710], ["M9", 158.052, 133.710],
-  ["M9", 158.052, 135.710], ["M9", 158.052, 219.710], ["M9", 158.052, 221.710], ["M9", 158.052, 223.710],
-  ["M9", 158.052, 225.710], ["M9", 158.052, 227.710], ["M9", 158.052, 229.710], ["M9", 158.052, 231.710],
-  ["M9", 158.052, 233.710], ["M9", 158.052, 235.710], ["M9", 208.052, 69.710], ["M9", 208.052, 71.710],
-  ["M9", 208.052, 73.710], ["M9", 208.052, 75.710], ["M9", 208.052, 77.710], ["M9", 208.052, 79.710],
-  ["M9", 208.052, 81.710], ["M9", 208.052, 83.710], ["M9", 208.052, 85.710], ["M9", 208.052, 169.710],
-  ["M9", 208.052, 171.710], ["M9", 208.052, 173.710], ["M9", 208.052, 175.710], ["M9", 208.052, 177.710],
-  ["M9", 208.052, 179.710], ["M9", 208.052, 181.710], ["M9", 208.052, 183.710], ["M9", 208.052, 185.710],
-  ["M9", 258.052, 19.710], ["M9", 258.052, 21.710], ["M9", 258.052, 23.710], ["M9", 258.052, 25.710],
-  ["M9", 258.052, 27.710], ["M9", 258.052, 29.710], ["M9", 258.052, 31.710], ["M9", 258.052, 33.710],
-  ["M9", 258.052, 35.710], ["M9", 258.052, 119.710], ["M9", 258.052, 121.710], ["M9", 258.052, 123.710],
-  ["M9", 258.052, 125.710], ["M9", 258.052, 127.710], ["M9", 258.052, 129.710], ["M9", 258.052, 131.710],
-  ["M9", 258.052, 133.710], ["M9", 258.052, 135.710], ["M9", 258.052, 219.710], ["M9", 258.052, 221.710],
-  ["M9", 258.052, 223.710], ["M9", 258.052, 225.710], ["M9", 258.052, 227.710], ["M9", 258.052, 229.710],
-  ["M9", 258.052, 231.710], ["M9", 258.052, 233.710], ["M9", 258.052, 235.710], ["M9", 308.052, 69.710],
-  ["M9", 308.052, 71.710], ["M9", 308.052, 73.710], ["M9", 308.052, 75.710], ["M9", 308.052, 77.710],
-  ["M9", 308.052, 79.710], ["M9", 308.052, 81.710], ["M9", 308.052, 83.710], ["M9", 308.052, 85.710],
-  ["M9", 308.052, 169.710], ["M9", 308.052, 171.710], ["M9", 308.052, 173.710], ["M9", 308.052, 175.710],
-  ["M9", 308.052, 177.710], ["M9", 308.052, 179.710], ["M9", 308.052, 181.710], ["M9", 308.052, 183.710],
-  ["M9", 308.052, 185.710],
+  ["M9", 8.052, 50.380], ["M9", 8.052, 52.380], ["M9", 8.052, 54.380], ["M9", 8.052, 56.380],
+  ["M9", 8.052, 58.380], ["M9", 8.052, 60.380], ["M9", 8.052, 62.380], ["M9", 8.052, 64.380],
+  ["M9", 8.052, 66.380], ["M9", 8.052, 150.380], ["M9", 8.052, 152.380], ["M9", 8.052, 154.380],
+  ["M9", 8.052, 156.380], ["M9", 8.052, 158.380], ["M9", 8.052, 160.380], ["M9", 8.052, 162.380],
+  ["M9", 8.052, 164.380], ["M9", 8.052, 166.380], ["M9", 8.052, 250.380], ["M9", 8.052, 252.380],
+  ["M9", 8.052, 254.380], ["M9", 8.052, 256.380], ["M9", 8.052, 258.380], ["M9", 8.052, 260.380],
+  ["M9", 8.052, 262.380], ["M9", 8.052, 264.380], ["M9", 8.052, 266.380], ["M9", 58.052, 0.380],
+  ["M9", 58.052, 2.380], ["M9", 58.052, 4.380], ["M9", 58.052, 6.380], ["M9", 58.052, 8.380],
+  ["M9", 58.052, 10.380], ["M9", 58.052, 12.380], ["M9", 58.052, 14.380], ["M9", 58.052, 16.380],
+  ["M9", 58.052, 100.380], ["M9", 58.052, 102.380], ["M9", 58.052, 104.380], ["M9", 58.052, 106.380],
+  ["M9", 58.052, 108.380], ["M9", 58.052, 110.380], ["M9", 58.052, 112.380], ["M9", 58.052, 114.380],
+  ["M9", 58.052, 116.380], ["M9", 58.052, 200.380], ["M9", 58.052, 202.380], ["M9", 58.052, 204.380],
+  ["M9", 58.052, 206.380], ["M9", 58.052, 208.380], ["M9", 58.052, 210.380], ["M9", 58.052, 212.380],
+  ["M9", 58.052, 214.380], ["M9", 58.052, 216.380], ["M9", 108.052, 50.380], ["M9", 108.052, 52.380],
+  ["M9", 108.052, 54.380], ["M9", 108.052, 56.380], ["M9", 108.052, 58.380], ["M9", 108.052, 60.380],
+  ["M9", 108.052, 62.380], ["M9", 108.052, 64.380], ["M9", 108.052, 66.380], ["M9", 108.052, 150.380],
+  ["M9", 108.052, 152.380], ["M9", 108.052, 154.380], ["M9", 108.052, 156.380], ["M9", 108.052, 158.380],
+  ["M9", 108.052, 160.380], ["M9", 108.052, 162.380], ["M9", 108.052, 164.380], ["M9", 108.052, 166.380],
+  ["M9", 108.052, 250.380], ["M9", 108.052, 252.380], ["M9", 108.052, 254.380], ["M9", 108.052, 256.380],
+  ["M9", 108.052, 258.380], ["M9", 108.052, 260.380], ["M9", 108.052, 262.380], ["M9", 108.052, 264.380],
+  ["M9", 108.052, 266.380], ["M9", 158.052, 0.380], ["M9", 158.052, 2.380], ["M9", 158.052, 4.380],
+  ["M9", 158.052, 6.380], ["M9", 158.052, 8.380], ["M9", 158.052, 10.380], ["M9", 158.052, 12.380],
+  ["M9", 158.052, 14.380], ["M9", 158.052, 16.380], ["M9", 158.052, 100.380], ["M9", 158.052, 102.380],
+  ["M9", 158.052, 104.380], ["M9", 158.052, 106.380], ["M9", 158.052, 108.380], ["M9", 158.052, 110.380],
+  ["M9", 158.052, 112.380], ["M9", 158.052, 114.380], ["M9", 158.052, 116.380], ["M9", 158.052, 200.380],
+  ["M9", 158.052, 202.380], ["M9", 158.052, 204.380], ["M9", 158.052, 206.380], ["M9", 158.052, 208.380],
+  ["M9", 158.052, 210.380], ["M9", 158.052, 212.380], ["M9", 158.052, 214.380], ["M9", 158.052, 216.380],
+  ["M9", 208.052, 50.380], ["M9", 208.052, 52.380], ["M9", 208.052, 54.380], ["M9", 208.052, 56.380],
+  ["M9", 208.052, 58.380], ["M9", 208.052, 60.380], ["M9", 208.052, 62.380], ["M9", 208.052, 64.380],
+  ["M9", 208.052, 66.380], ["M9", 208.052, 150.380], ["M9", 208.052, 152.380], ["M9", 208.052, 154.380],
+  ["M9", 208.052, 156.380], ["M9", 208.052, 158.380], ["M9", 208.052, 160.380], ["M9", 208.052, 162.380],
+  ["M9", 208.052, 164.380], ["M9", 208.052, 166.380], ["M9", 208.052, 250.380], ["M9", 208.052, 252.380],
+  ["M9", 208.052, 254.380], ["M9", 208.052, 256.380], ["M9", 208.052, 258.380], ["M9", 208.052, 260.380],
+  ["M9", 208.052, 262.380], ["M9", 208.052, 264.380], ["M9", 208.052, 266.380], ["M9", 258.052, 0.380],
+  ["M9", 258.052, 2.380], ["M9", 258.052, 4.380], ["M9", 258.052, 6.380], ["M9", 258.052, 8.380],
+  ["M9", 258.052, 10.380], ["M9", 258.052, 12.380], ["M9", 258.052, 14.380], ["M9", 258.052, 16.380],
+  ["M9", 258.052, 100.380], ["M9", 258.052, 102.380], ["M9", 258.052, 104.380], ["M9", 258.052, 106.380],
+  ["M9", 258.052, 108.380], ["M9", 258.052, 110.380], ["M9", 258.052, 112.380], ["M9", 258.052, 114.380],
+  ["M9", 258.052, 116.380], ["M9", 258.052, 200.380], ["M9", 258.052, 202.380], ["M9", 258.052, 204.380],
+  ["M9", 258.052, 206.380], ["M9", 258.052, 208.380], ["M9", 258.052, 210.380], ["M9", 258.052, 212.380],
+  ["M9", 258.052, 214.380], ["M9", 258.052, 216.380], ["M9", 308.052, 50.380], ["M9", 308.052, 52.380],
+  ["M9", 308.052, 54.380], ["M9", 308.052, 56.380], ["M9", 308.052, 58.380], ["M9", 308.052, 60.380],
+  ["M9", 308.052, 62.380], ["M9", 308.052, 64.380], ["M9", 308.052, 66.380], ["M9", 308.052, 150.380],
+  ["M9", 308.052, 152.380], ["M9", 308.052, 154.380], ["M9", 308.052, 156.380], ["M9", 308.052, 158.380],
+  ["M9", 308.052, 160.380], ["M9", 308.052, 162.380], ["M9", 308.052, 164.380], ["M9", 308.052, 166.380],
+  ["M9", 308.052, 250.380], ["M9", 308.052, 252.380], ["M9", 308.052, 254.380], ["M9", 308.052, 256.380],
+  ["M9", 308.052, 258.380], ["M9", 308.052, 260.380], ["M9", 308.052, 262.380], ["M9", 308.052, 264.380],
+  ["M9", 308.052, 266.380],
 ]
 
 # SCAN
