@@ -3,6 +3,7 @@ include tools/layout.mk
 -include model/model.mk
 include doc/integration.mk
 include flow/handoff.mk
+include tests/mbist_netlist.mk
 
 SHELL        := /bin/bash
 NUM_THREADS  ?= 8
