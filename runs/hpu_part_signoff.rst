@@ -1,6 +1,50 @@
 Partition sign-off
 ==================
 
+Run part-10
+-----------
+
+The partition of part-10 has the taller outline of ``runs/hpu_part_outline.rst``
+(153.360 x 95.850 um), the 40 ps minimum delay on its bus and slow inputs and
+the pins kept clear of the channel mouth. It went through a whole sign-off
+run with the figures recorded in ``runs/signoff.csv``::
+
+  signoff run signoff/hpu_part.toml -j 4 --record
+
+The run took 32 minutes on seven shared cores and ended
+``SIGNOFF PASS hpu_part: 28 passed``. Sign-off now reads the bank SRAM's view
+without its internal power, so each bank counts with the specification's
+3.0 mW alone (``signoff/hpu_part.toml``, comment above ``[[macro]]``).
+
+============  ==========  ==================================================
+check         result      figure
+============  ==========  ==================================================
+slack         pass        setup +53.9 ps (func, slow), hold +6.6 ps (fast)
+clocks        pass        mean arrival 219 ps, skew 32 ps, port skew 18 ps,
+                          clock slew 30 ps
+electrical    pass        worst slew 273 ps (``scan_en`` at bank 3, slow),
+                          limit 320 ps
+routing       pass        0 router markers, 280,917 um of wire, 324,095 vias
+drc           pass        0 judged markers; 27,164 in rules that stock
+                          blocks break too
+lvs           pass        bank SRAM taken as its LEF pins
+ir            pass        0.193% (1.35 mV), limit 0.4%
+power         pass        19.9 mW, of which 12.6 mW in the four banks
+bench         pass        15 of 15 runs
+gatesim       pass        24 of 24 runs
+coverage      pass        lines and branches 100%
+mutants       pass        96.7% of mutants caught (29 of 30)
+goals         pass        die area 14,700 um2, at most 15,000 um2
+============  ==========  ==================================================
+
+The power fell from 31.3 mW (part-9) to 19.9 mW because the banks' view no
+longer adds 1.345 pJ on each clock edge to the specification's 3.0 mW. The
+workload is the same power virus, which reads each bank of ``u_part0`` in
+every cycle (review case S5).
+
+Run part-9
+----------
+
 The routed partition of run part-9 (``synth.v`` 2eb457e77dde, 4,835 flops,
 final DEF a7aab4085a98) went through a whole sign-off run with the figures
 recorded in ``runs/signoff.csv``::

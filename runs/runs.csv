@@ -35,3 +35,9 @@ top-15,hpu,route,11054,0.0,0.5,0.0,5.2,0,700,,,,hpu_route.rst
 top-16,hpu,route,11054,0.0,5.5,0.0,5.1,0,1383,,,,hpu_route.rst
 top-17,hpu,route,11054,0.0,11.8,0.0,5.0,0,547,,,,hpu_route.rst
 top-18,hpu,final,11054,0.0,17.9,0.0,1.9,0,63,9703.8,,,hpu_signoff.rst
+part-10,hpu_part,place,4835,0.0,61.7,0.0,25.6,0,not routed,3673.6,22316,50.5,hpu_part_outline.rst
+part-10,hpu_part,final,4835,0.0,46.3,0.0,4.5,0,0,3897.6,25445,,hpu_part_signoff.rst
+top-20,hpu,place,11054,0.0,42.0,0.0,-6.5,0,not routed,9049.6,59765,49.6,hpu_route.rst
+top-20,hpu,final,11054,0.0,8.6,0.0,9.0,0,0,,,,hpu_route.rst
+top-21,hpu,place,11064,0.0,40.7,0.0,-6.4,0,not routed,9294.3,61146,50.9,hpu_route.rst
+top-21,hpu,final,11064,0.0,9.0,0.0,10.3,0,0,,67618,,hpu_signoff.rst

@@ -24,15 +24,15 @@ hpu_part,bench_probes_per_cycle,5.752
 hpu_part,bench_virus_end_ns,4206.1
 hpu_part,bench_virus_reads_per_cycle,8
 hpu_part,bench_virus_start_ns,1660
-hpu_part,cell_area_um2,3912.22
-hpu_part,core_area_um2,11898.6
-hpu_part,die_area_um2,13830
+hpu_part,cell_area_um2,3897.58
+hpu_part,core_area_um2,14431.6
+hpu_part,die_area_um2,14699.6
 hpu_part,excepted_endpoints,0
 hpu_part,exceptions,6
-hpu_part,hold_slack_ns,0.006148
+hpu_part,hold_slack_ns,0.00658
 hpu_part,period_ns,0.943
-hpu_part,power_mw,31.2836
-hpu_part,setup_slack_ns,0.059016
+hpu_part,power_mw,19.8865
+hpu_part,setup_slack_ns,0.053907
 hpu_part,synth_cells,20063
 hpu_part,timed_endpoints,31983
-hpu_part,wire_length_um,279076
+hpu_part,wire_length_um,280917
