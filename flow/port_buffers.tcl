@@ -36,23 +36,36 @@ proc buffer_logic_ports {block master_name {skip {}}} {
   return $buffers
 }
 
-
-# Every output port leaves through a buffer next to its pin. Loads inside
-# the level stay on the driver's net, and the port moves to the buffer's.
+# Every output port leaves through a buffer next to its pin. The port keeps
+# its net, which carries the port's name in the netlist, and the driver and
+# any loads inside the level move to a new net behind the buffer.
 proc buffer_output_ports {block master_name} {
   set master [[ord::get_db] findMaster $master_name]
   set buffers {}
+  set inner_nets {}
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} { continue }
     if {[$bterm getSigType] eq "POWER" || [$bterm getSigType] eq "GROUND"} { continue }
     set index [llength $buffers]
     set buffer [odb::dbInst_create $block $master output_buffer_$index]
-    set port_net [odb::dbNet_create $block output_buffered_$index]
-    $bterm disconnect
-    $bterm connect $port_net
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
+    if {[dict exists $inner_nets [$net getName]]} {
+      # A second port on the same net gets a net of its own behind its buffer.
+      set inner [dict get $inner_nets [$net getName]]
+      set port_net [odb::dbNet_create $block output_port_$index]
+      $bterm disconnect
+      $bterm connect $port_net
+      set net $port_net
+    } else {
+      set inner [odb::dbNet_create $block output_driven_$index]
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+      dict set inner_nets [$net getName] $inner
+    }
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
     set box [$bterm getBBox]
     $buffer setLocation [$box xCenter] [$box yCenter]
     $buffer setPlacementStatus PLACED
