@@ -257,18 +257,23 @@ macro-views: $(MACRO_VIEWS)
 # on each and then the project's own checks. Every part runs even when an
 # earlier one fails, and the target fails if any of them did.
 .PHONY: signoff signoff-hpu_part signoff-hpu macro-views
+# The partition's sign-off run goes alongside the top's layout flow, and the
+# top's run starts only after it, since it counts each partition with the
+# power of the partition's own run. SIGNOFF_FLAGS passes --release or
+# --record to both runs.
+SIGNOFF_FLAGS ?=
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-hpu_part || status=1; \
+	$(MAKE) --no-print-directory -j 2 -k signoff-hpu_part gds-hpu || status=1; \
 	$(MAKE) --no-print-directory signoff-hpu || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
 signoff-hpu_part: gds-hpu_part views-hpu_part $(MACRO_VIEWS)
-	$(SIGNOFF) run signoff/hpu_part.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/hpu_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-hpu: gds-hpu $(MACRO_VIEWS)
-	$(SIGNOFF) run signoff/hpu.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/hpu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # CI
 # Each step is a target of its own, so scripts/ci.sh can run the rest after
