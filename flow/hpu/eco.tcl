@@ -105,11 +105,11 @@ report_tns -digits 1
 # Only a miss is repaired, since every reroute of the die costs a detailed
 # route over all of it. Moved and new cells lose their wires, and the router
 # takes them up again from what is left.
-if {$eco_repair && $extracted && ($setup_slack < 0 || $hold_slack < 0)} {
+if {$eco_repair && $extracted && ($setup_slack < 0 || $hold_slack < $eco_hold_margin)} {
   global_route -start_incremental
   repair_timing -setup -setup_margin 0
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin 2
+  repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
   set_dont_use $hold_cells
   detailed_placement
   global_route -end_incremental

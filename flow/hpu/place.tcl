@@ -96,13 +96,16 @@ global_placement -timing_driven -density $place_density
 # REPAIR AND LEGALIZATION
 # Setup repair runs here already, on ideal clocks, so that the placed
 # figures show what the logic and the wires leave rather than weak drivers.
-# test_mode is a constant in the functional constraints, which leaves its
-# net to every partition without slew repair, so the case is lifted for
-# the design repair alone.
+# The design repair leaves alone the nets of held cells, and test_mode is a
+# constant in the functional constraints, so the port buffers are released
+# and the case lifted for the design repair alone. Each port buffer then
+# drives a tree of its own, test_mode's to every partition too.
 estimate_parasitics -placement
+unset_dont_touch [get_cells $port_buffers]
 unset_case_analysis [get_ports test_mode]
 repair_design
 set_case_analysis 0 [get_ports test_mode]
+set_dont_touch [get_cells $port_buffers]
 repair_timing -setup -repair_tns 100
 detailed_placement
 check_placement -verbose

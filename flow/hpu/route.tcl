@@ -47,10 +47,12 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
 # Setup repair keeps the hold buffers, and hold repair pads only the ends
-# that miss, since each round of both rebuilt thousands of the same paths.
+# under its margin, since each round of both rebuilt thousands of the same
+# paths. The margin is the full one, because sign-off's FF parasitics read a
+# routed scan input path of top-22 9.5 ps worse than the flow's extraction.
 repair_timing -setup -setup_margin [expr {$setup_margin / 2.0}] -skip_buffer_removal
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin [expr {$hold_margin / 2.0}] -hold_missed_only
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt

@@ -83,5 +83,6 @@ set route_iterations    100           ;# global route rounds against overflow
 set route_overflow_limit 10           ;# gcell edges
 set route_time_limit    3600          ;# s, detailed route
 set eco_repair          1
+set eco_hold_margin     5             ;# ps, on the flow's extraction, which reads hold a few ps better than sign-off's
 set eco_time_limit      600           ;# s, each detailed route of the ECO
 set fill_cells          {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
