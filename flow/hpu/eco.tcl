@@ -102,8 +102,8 @@ set hold_slack [worst_slack min]
 report_tns -digits 1
 
 # ROUTED REPAIR
-# Only a miss is repaired, since every reroute of the die costs a detailed
-# route over all of it. Moved and new cells lose their wires, and the router
+# Only a setup miss and the hold ends under the ECO's margin are repaired,
+# since every reroute of the die costs a detailed route over all of it. Moved and new cells lose their wires, and the router
 # takes them up again from what is left.
 if {$eco_repair && $extracted && ($setup_slack < 0 || $hold_slack < $eco_hold_margin)} {
   global_route -start_incremental
