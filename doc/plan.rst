@@ -833,3 +833,57 @@ the outline was changed to the figures above after the freeze. The RTL
 change after the freeze is the reset synchronizers' test bypass, built from
 instantiated cells after the crossing check found the raw reset past the
 synchronizer in the synthesized netlist.
+
+Outline and RTL at closure
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Part-9's final layout put 3,912.2 um\ :sup:`2` of cells into an outline sized
+for the synthesized 3,428 um\ :sup:`2`, 61.6% of the rows against 54% within
+4 points. Hold cells took only 118 um\ :sup:`2` of that, so the outline now
+grows in height at the width that the banks and bus pins set
+(``runs/hpu_part_outline.rst``).
+
+.. list-table:: Partition outline from the final layout's cells
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Value
+   * - Final cell area of part-9
+     - 3,912.2 um\ :sup:`2`
+   * - Rows needed at 54%, 3,912.2 / 0.54
+     - 7,245 um\ :sup:`2`
+   * - Rows of the 153.360 x 90.180 um outline
+     - 6,351 um\ :sup:`2`
+   * - Rows gained per um of height, at 153.360 um width
+     - 163 um\ :sup:`2`
+   * - Height needed, 90.180 + (7,245 - 6,351) / 163
+     - 95.67 um
+   * - Height, rounded up to 355 rows
+     - 95.850 um
+   * - Partition, 153.360 x 95.850 um, 1.60:1
+     - 14,700 um\ :sup:`2`
+   * - Rows of part-10 (floorplan check)
+     - 7,275 um\ :sup:`2`
+   * - Final cell area of part-10, utilization
+     - 3,897.6 um\ :sup:`2`, 53.6%
+
+The die follows the partitions. Its width is unchanged at 322.704 um with the
+11.664 um central channel, and its height grows by twice the partitions'
+5.67 um to 266.760 um, so the die is 86,085 um\ :sup:`2` against the
+specification's goal of 87,500 um\ :sup:`2`. A sixth row of bumps fits on
+the taller die (``signoff/hpu.toml``, ``[power]``).
+
+Two more RTL changes came after the freeze, each with its reason from a report:
+
+- The result ports, ``in_ready`` and ``tdo`` come straight from flops
+  (commit 660173d). Flat timing of part-9 and top-18 missed setup by
+  7.0 ps from ``u_output.shown_valid`` to ``out_probe_row[83]``, because the
+  skid ring's select fanned out to all 467 result bits ahead of the ports
+  (``runs/hpu_output_stage.rst``).
+- The MBIST controller keeps its register file controls twice, one copy for
+  each queue row (commit d6dbb2c). The cell growth record of top-18 found
+  ``rf_bist_en`` and ``rf_bist_data`` driving about 1,500 loads each through
+  some 230 buffers across the spine (``runs/hpu_cell_growth.rst``).
+
+The partition's RTL is unchanged by both.
