@@ -104,3 +104,64 @@ The trunk and H-tree nets carry the rule ``clock_trunk``, 0.16 um wide with
 0.064 um spacing on M6 and M7, and the router's layer range M6-M7 for single
 nets. 0.16 um is the second entry of both layers' width tables, where a
 double-width wire (0.064 um) is not.
+
+Partition span and SLVT buffers (top-20, top-21)
+------------------------------------------------
+
+On top-18 the flow's final clock report read 579.5 ps of insertion and
+62.5 ps of skew at the slow corner, while the flat own check read 579.8 ps
+and 89.6 ps. The report counted every partition register at the latest clock
+tree path of the partition's timing view (232.3 ps). That path also reaches
+the banks and clock gates, and one figure for all registers shows none of
+the partition's own spread, which flat timing counts. The partition's views
+step now writes the span of its registers behind the clock pin at each
+corner (``build/hpu_part/views/hpu_part_CORNER.clock``), each register midway
+between its early and late arrival as the flat check takes it. The top's
+report puts the partitions' registers from the earliest to the latest of that
+span, and the partition balance of the tree stage brings the span's mean,
+rather than its latest register, to the top's mean, as the port budgets take
+both. The register files stay in the report and out of the flat check, which
+counts flops only.
+
+Part-10's span is 179.0 to 212.4 ps at the slow corner (mean 194.1 ps) and
+108.0 to 136.4 ps at the fast corner, against 232.3 and 146.0 ps as single
+figures before. Its tree is now built with a 30 ps skew bound.
+
+Top-20, the first layout on the taller partitions, read 606.3 ps of
+insertion at the slow corner on its final report, over the 600 ps target.
+The latest sinks were the key queues' read clocks (606.3 ps) and the
+registers of a lane entry (598.7 ps), and the top's own registers spread
+from 521.2 to 606.3 ps. The top's trunk, taps and leaf trees were built from
+RVT buffers, where the partition's are SLVT for the same reason. Top-21
+builds them from SLVT buffers and keeps the delay stages RVT:
+
+.. list-table:: Flow's final clock report, slow corner (fast in brackets)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - top-18 (RVT)
+     - top-20 (RVT)
+     - top-21 (SLVT)
+   * - Top registers, mean
+     - 544.6 ps
+     - 560.7 ps
+     - 430.4 ps (262.6 ps)
+   * - Top registers, range
+     - 517.0 to 579.4 ps
+     - 521.2 to 606.3 ps
+     - 393.8 to 463.5 ps
+   * - Partition registers
+     - 538.1 to 544.0 ps (latest path only)
+     - 528.0 to 563.9 ps
+     - 416.8 to 457.3 ps
+   * - Die insertion
+     - 579.5 ps
+     - 606.3 ps
+     - 463.5 ps (287.7 ps)
+   * - Die skew
+     - 62.5 ps
+     - 85.2 ps
+     - 69.7 ps (47.0 ps)
+
+The flat own check on the final pair of layouts is in ``runs/own_checks.rst``.
