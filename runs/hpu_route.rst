@@ -148,3 +148,51 @@ pins that ``place_pins`` had packed two tracks apart against the channel's
 walls. In top-18 the 148 south pins are spread evenly over the channel
 (``flow/hpu/pins.tcl``), and the 82 violations left lie at the mouth of the
 north channel. The ECO stage's rerouting is in ``runs/hpu_signoff.rst``.
+
+Channel mouth (top-20, top-21)
+------------------------------
+
+Top-18's route stage left 82 violations, all at the mouth of the north
+channel (x 165 to 175 um, y 158 to 163 um), which the ECO's rerouting
+cleared only in three rounds (top-19). That corner is the south-west corner
+of ``u_part1``. There the partition's bus pins, packed into the inner 35% of
+its spine edge, began 1 um from the corner, and its slow pins, which the pin
+placer draws toward the spine, began 1 um above it on the channel edge. The
+top's nets that come down the channel turn into the spine at that corner,
+across the drops of the first bus pins, and the placement congestion map of
+top-18 showed its hottest gcells along the partitions' spine edges next to
+the channel.
+
+The partition now keeps both pin groups 4 um clear of that corner and
+spreads the bus pins over the inner 45% of the spine edge
+(``flow/hpu_part/settings.tcl``, ``mouth_gap`` and ``bus_pin_share``),
+which puts 840 pins over 69 um instead of 54 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - top-18
+     - top-20
+     - top-21
+   * - Global route overflow
+     - 0
+     - 0
+     - 0
+   * - Violations left by the route stage
+     - 82 (channel mouth)
+     - 0
+     - 1 (M6 spacing on the clock H-tree at x 190.7, y 136.2 um)
+   * - Violations after the ECO stage
+     - 63 (one round), 0 (three rounds, top-19)
+     - 0
+     - 0
+
+The placement congestion map of top-21 (``runs/hpu_place_congestion.png``,
+``scripts/congestion_image.tcl`` on the placed DEF) has its warmest gcells in
+the middle of the spine rather than at the mouths. Top-20 and top-21 are
+both on the part-10 partition; top-21 also has the new output stage, the
+duplicated BIST controls and SLVT clock buffers. The ECO's rerouting stays
+as the last step; in top-21 its detailed routes after the timing repair
+ended with no violation.
