@@ -234,10 +234,78 @@ Layout figures are at the slow corner unless a row says otherwise.
        (``bench_virus_reads_per_cycle``, part-9), lanes 0 to 3 on the banks
        of partition 0. The partition's IR run takes the power of
        ``u_part0`` under this run, 31.3 mW, and gives 0.215% (part-9). The
-       top's first IR run misses its share (R11).
+       top's first IR run missed its share (R11), and top-22's is within it
+       (C3).
+   * - C1
+     - The partition's final layout holds 3,912 um2 of cells in an outline
+       sized for the synthesized 3,428 um2, 61.6% of the rows against 54%
+       within 4 points (part-9).
+     - medium
+     - The outline grows in height to 153.360 x 95.850 um (1.60:1), sized
+       from the final layout's cells, and the bus and slow inputs take a
+       40 ps minimum input delay derived from the top's earliest launch
+       (``runs/hpu_part_outline.rst``). The die follows at 322.704 x
+       266.760 um.
+     - Own layout check, 53.6% (part-10). Partition sign-off run of part-10
+       passes, die area 14,700 um2 against the 15,000 um2 goal.
+   * - C2
+     - Each memory is counted twice in sign-off's power: by the kit's view,
+       which charges each clock edge whether or not the memory is accessed,
+       and by the specification's macro power. The top read 266.3 mW
+       (top-18) against about 141 mW expected.
+     - high
+     - Sign-off reads the kit's memory views without their internal power,
+       so each memory counts with the specification's figure alone
+       (``runs/hpu_power_ir.rst``).
+     - Power check of part-10 (19.9 mW) and of top-22 (127.6 mW, each
+       partition at its own run's power).
+   * - C3
+     - The top's static drop was 2.12% and 2.57% against its 2.0% share
+       (top-18), so the two levels did not add within the limit.
+     - high
+     - The corrected memory power, and a sixth row of bumps on the taller
+       die.
+     - IR check of top-22: 1.02% and 0.97%, with part-10's 0.193% a sum of
+       1.21% (1.51% at 1.25 times the power, against 3%).
+   * - C4
+     - The route stage left 82 violations at the mouth of the north
+       channel, where the first bus pins and slow pins of a partition met at
+       its corner (top-18).
+     - medium
+     - Both pin groups keep 4 um clear of the corner, and the bus pins
+       spread over 45% of the spine edge (``runs/hpu_route.rst``).
+     - Route stage of top-20 with 0 violations and of top-21 with 1, away
+       from the mouth; sign-off's routing, drc and lvs checks of top-22.
+   * - C5
+     - ``test_mode`` reached the partitions at 448 ps of slew behind a kept
+       port buffer, and two scan outputs left the top with no buffer
+       (top-18).
+     - medium
+     - Every output port gets a kept buffer at its pin, and the port
+       buffers are released for the placement stage's design repair, which
+       left their nets alone.
+     - Electrical check of the final top (``runs/hpu_signoff.rst``).
+   * - C6
+     - In shift, hold between the trees of ``tck_core``, ``tck_register``
+       and ``tck`` was removed by false paths, although the three share one
+       source. Behind them 13 paths from the register tree to the core tree
+       missed hold by up to 146.5 ps (top-18, FF).
+     - high
+     - The false paths are removed, and the shift stage's hold repair pads
+       those paths (``runs/exceptions.rst``).
+     - ``make own-exceptions`` on top-21 and later, and sign-off's shift
+       hold.
+   * - C7
+     - The top's clock report read 62.5 ps of skew where flat timing read
+       89.6 ps, and on the taller die the insertion rose to 606.3 ps against
+       600 ps (top-20).
+     - medium
+     - The report and the tree's balance take the partition's register
+       span from its views step, and the top's clock buffers are SLVT
+       (``runs/hpu_clock_tree.rst``).
+     - Flow report of top-22: 475.9 ps and 64.5 ps. ``make own-clock-tree``
+       on the final pair.
 
-Every row is covered by a run that passed, except where the top's first
-whole sign-off run (layout top-10, runs record Top sign-off) is named: its
-IR drop (R11, R12, S5) and its crossing entries (S1) are open. The top's
-clock figures from the flow are on placement estimates, because the
-router's extractor refuses the unclosed route of top-10.
+Every row is covered by a run that passed. C1 to C7 come from the review of
+the landed layouts part-9 and top-18. The rows up to S5 name the runs that first covered them; the final runs of both
+levels are in ``runs/hpu_part_signoff.rst`` and ``runs/hpu_signoff.rst``.
