@@ -3,8 +3,9 @@ Villanelle-HPU design review
 
 Each row is a fault of the plan with a case that fails, and the change that
 the plan now carries. R1 to R13 came from the review of the plan before design
-work began, and S1 to S5 from a second reading of the plan. Testbench runs are
-named by their ``+test=`` argument, and ``make model`` runs the Murphi models.
+work began, S1 to S5 from a second reading of the plan, and T1 from the flat
+timing of the final layouts. Testbench runs are named by their ``+test=``
+argument, and ``make model`` runs the Murphi models.
 
 Every testbench run named below passed in the partition's whole sign-off run
 part-9. Its bench check runs all twelve runs on the RTL of the whole unit,
@@ -305,7 +306,28 @@ Layout figures are at the slow corner unless a row says otherwise.
        (``runs/hpu_clock_tree.rst``).
      - Flow report of top-22: 475.9 ps and 64.5 ps. ``make own-clock-tree``
        on the final pair.
+   * - T1
+     - The select of the output skid buffer (``head ^ taken``) fans out to
+       all 465 result bits and ``out_valid`` in front of the ports, so the
+       result outputs leave through a buffer tree and a multiplexer instead
+       of a flop. Flat setup on part-9 with top-18 misses by 7.0 ps (TNS
+       -77.6 ps) from ``u_output.shown_valid`` to ``out_probe_row[83]``.
+     - medium
+     - An output register drives the result ports and ``out_valid``, with a
+       skid register behind it. ``out_ready`` reaches only two clock gate
+       enables and the handshake flops in the same cycle. ``tdo`` leaves one
+       falling-edge flop. Commit 92aa25a, after the RTL freeze.
+     - The port driver query ``scripts/port_drivers.py`` finds every output
+       bit of the synthesized top behind a flop, and 467 bits behind other
+       cells on the earlier RTL's netlist. At synthesis the worst result
+       output has +174.8 ps in the layout estimate against +5.1 ps before,
+       and ``out_ready`` has +250.8 ps to the skid clock gate. The top's
+       bench runs and the four-state reset check pass on the new RTL (record
+       Output stage from flops). Flat timing waits for a top layout of this
+       RTL (open).
 
-Every row is covered by a run that passed. C1 to C7 come from the review of
-the landed layouts part-9 and top-18. The rows up to S5 name the runs that first covered them; the final runs of both
-levels are in ``runs/hpu_part_signoff.rst`` and ``runs/hpu_signoff.rst``.
+Every row is covered by a run that passed, T1's flat timing by the own check
+of the final pair. C1 to C7 and T1 come from the review of the landed
+layouts part-9 and top-18. The rows up to S5 name the runs that first
+covered them; the final runs of both levels are in
+``runs/hpu_part_signoff.rst`` and ``runs/hpu_signoff.rst``.

@@ -212,8 +212,11 @@ transfer.
   reason for the picker. A link or a retry queues a refill.
 - **Output.** When every active lane of the oldest vector is written, the
   eight queues are read together, merged lanes take their source's hit and
-  build row, and the result is registered towards the east edge. A skid
-  buffer keeps ``out_ready`` on a single flop.
+  build row, and the result is registered in the output register that
+  drives the east ports. A skid register behind it takes a word that arrives
+  while the output word is held, so ``out_ready`` reaches only the two
+  registers' clock gate enables and the handshake flops, never the reorder
+  read.
 
 A chain hop runs from the response at the merge flops (cycle 9) through merge,
 refill issue, request build, broadcast and the partition to the next response
@@ -409,8 +412,8 @@ setup uncertainty is 28 ps and the hold uncertainty 8 ps.
      - output register
    * - ``out_ready``
      - 520 ps
-     - 395 ps to its flop
-     - one flop
+     - 395 ps to its flops and clock gates
+     - handshake flops, output and skid register clock gates
    * - ``rp_*``
      - 2.0 ns each way
      - 2.97 ns
@@ -749,6 +752,14 @@ built from instantiated cells, from the crossing check of sign-off). The
 partition's netlist is unchanged by both, and its layout of part-9 was
 rebuilt bit for bit from it. The top's layouts from top-12 on are
 synthesized from the RTL of a3337cb.
+
+A third change, commit 92aa25a, comes from the flat timing of the final
+layouts part-9 and top-18, which missed setup by 7.0 ps from
+``u_output.shown_valid`` to ``out_probe_row[83]``. The select of the output
+skid buffer fanned out to every result bit in front of the ports. Each result
+port is now driven by an output register with a skid register behind it, and
+``tdo`` by one flop. The partition's RTL is unchanged, and no top layout has
+been built from this RTL yet (record Output stage from flops).
 
 The outline is derived from the measured cell area at 54% utilization of the
 rows that the banks leave. Flops are counted at the size of their scan
