@@ -316,7 +316,7 @@ Layout figures are at the slow corner unless a row says otherwise.
      - An output register drives the result ports and ``out_valid``, with a
        skid register behind it. ``out_ready`` reaches only two clock gate
        enables and the handshake flops in the same cycle. ``tdo`` leaves one
-       falling-edge flop. Commit 92aa25a, after the RTL freeze.
+       falling-edge flop. Commit 660173d, after the RTL freeze.
      - The port driver query ``scripts/port_drivers.py`` finds every output
        bit of the synthesized top behind a flop, and 467 bits behind other
        cells on the earlier RTL's netlist. At synthesis the worst result

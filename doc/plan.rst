@@ -753,14 +753,6 @@ partition's netlist is unchanged by both, and its layout of part-9 was
 rebuilt bit for bit from it. The top's layouts from top-12 on are
 synthesized from the RTL of a3337cb.
 
-A third change, commit 92aa25a, comes from the flat timing of the final
-layouts part-9 and top-18, which missed setup by 7.0 ps from
-``u_output.shown_valid`` to ``out_probe_row[83]``. The select of the output
-skid buffer fanned out to every result bit in front of the ports. Each result
-port is now driven by an output register with a skid register behind it, and
-``tdo`` by one flop. The partition's RTL is unchanged, and no top layout has
-been built from this RTL yet (record Output stage from flops).
-
 The outline is derived from the measured cell area at 54% utilization of the
 rows that the banks leave. Flops are counted at the size of their scan
 twins, because the scan swap comes after the floorplan. The cell counts and

@@ -3,7 +3,7 @@ Output stage from flops
 
 The result ports of the top are now driven by an output register, with a skid
 register behind it, and ``tdo`` by one flop. This is an RTL change after the
-freeze (commit 92aa25a). No layout has been built from it yet.
+freeze (commit 660173d). No layout has been built from it yet.
 
 Cause
 -----
@@ -82,13 +82,13 @@ Results
 
 Both netlists come from the top's synthesis as CI runs it (partition as a
 black box, ``make synth-hpu TOP_SYNTH_VIEWS=``), the first from the RTL of
-commit 0f72a3a and the second from 92aa25a. The timing report is the
+commit 0f72a3a and the second from 660173d. The timing report is the
 synthesis report before repair, on ideal clocks, with 60 ps kept at each clock
 gate for its earlier clock. The layout estimate is synthesis's own estimate
 of the placed design.
 
 ========================================  ============================  ============================
-figure                                    before (0f72a3a)              after (92aa25a)
+figure                                    before (0f72a3a)              after (660173d)
 ========================================  ============================  ============================
 cells, registers                          40,480, 11,121                41,450, 11,119
 cell area                                 9,994.8 um2                   10,028.4 um2
