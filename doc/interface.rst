@@ -125,7 +125,8 @@ Top ports
      - in
      - 1
      - ``core_clk``
-     - The receiver takes the result (captured by one flop)
+     - The receiver takes the result (reaches only the handshake flops and
+       the load enables of the output and skid registers)
    * - ``out_build``
      - out
      - 1
