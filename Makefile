@@ -319,7 +319,7 @@ OWN_CPUS   ?= 12-13
 OWN_STAGES  = place cts route eco final
 OWN_TIMEOUT = timeout 1800
 OWN_CHECKS  = own-scan-hpu_part own-scan-hpu own-reset-x-rtl own-reset-x-netlist own-flat-timing \
-              own-clock-tree own-layout-figures own-exceptions
+              own-clock-tree own-layout-figures own-exceptions own-port-drivers
 
 # A level's stage is the last one in flow order whose layout is no older
 # than the one before it, so that a stage left over from an earlier run is
@@ -481,6 +481,18 @@ own-flat-timing: own-flat-sessions
 own-clock-tree: own-flat-sessions
 	@python3 scripts/judge_figures.py clock --stage "$(CHECK_STAGES)" --slow $(FLAT)/slow.figures --fast $(FLAT)/fast.figures
 
+# PORT DRIVERS
+# Every output bit of the top leaves a flop through buffers and inverters
+# only, traced into the partitions' netlists.
+PORT_LIBERTY = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_*.lib*) \
+               $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+own-port-drivers:
+	$(own_netlists)
+	@mkdir -p $(OWN_DIR)
+	@$(PINNED) python3 scripts/port_drivers.py --top hpu --netlist $(TOP_CHECK_NETLIST) --block $(PART_CHECK_NETLIST) \
+	  --liberty $(PORT_LIBERTY) --report $(OWN_DIR)/port_drivers.txt
+
 # LAYOUT FIGURES
 FIGURES = $(OWN_DIR)/figures
 
@@ -535,7 +547,8 @@ endef
 own-checks-bad: own-flat-sessions
 	@mkdir -p $(BAD_INPUTS) $(BAD_RUNS)
 	@python3 tests/cases/bad_inputs.py --out $(BAD_INPUTS) --part-netlist $(PART_CHECK_NETLIST) \
-	  --part-spef $(call own_spef,hpu_part,$(PART_CHECK_STAGE),slow) --top-def $(TOP_CHECK_DEF)
+	  --part-spef $(call own_spef,hpu_part,$(PART_CHECK_STAGE),slow) --top-def $(TOP_CHECK_DEF) \
+	  --top-netlist $(TOP_CHECK_NETLIST)
 	$(call expect_failure,own-scan-hpu_part,PART_CHECK_NETLIST=$(BAD_INPUTS)/hpu_part_scan_enable_low.v,scan_enable_low,chains corrupt the pattern)
 	$(call expect_failure,own-scan-hpu_part,PART_CHECK_NETLIST=$(BAD_INPUTS)/hpu_part_scan_input_cut.v,scan_input_cut,reaches 0 scan targets)
 	$(call expect_failure,own-reset-x-rtl,RESET_X_DESIGN=$(BAD_INPUTS)/hpu.json,reset_x_rtl,control outputs unknown after reset)
@@ -543,6 +556,7 @@ own-checks-bad: own-flat-sessions
 	$(call expect_failure,own-flat-timing,CHECK_SPEF_hpu_part=$(BAD_INPUTS)/hpu_part_half.spef,flat_parasitics,MISS: [1-9][0-9]* loaded drivers without parasitics)
 	$(call expect_failure,own-clock-tree,PART_CHECK_STAGE=place TOP_CHECK_STAGE=place CLOCK_TREES=1,clock_untreed,MISS: skew)
 	$(call expect_failure,own-layout-figures,TOP_CHECK_DEF=$(BAD_INPUTS)/hpu_wide_channel.def,wide_channel,MISS: plain channel u_part0 - u_part1)
+	$(call expect_failure,own-port-drivers,TOP_CHECK_NETLIST=$(BAD_INPUTS)/hpu_port_logic.v,port_logic,out_valid.*logic)
 	@python3 tests/cases/bad_exceptions.py --constraints constraints --out $(BAD_INPUTS)/exceptions_sdc
 	$(call expect_failure,own-exceptions,EXCEPTION_SDC_DIR=$(BAD_INPUTS)/exceptions_sdc,exception_reason,MISS: .*hpu_crossings.sdc:8 has no written reason)
 	$(call expect_failure,own-exceptions,EXCEPTION_SDC_DIR=$(BAD_INPUTS)/exceptions_sdc,exception_chain,MISS: .*hpu_shift.sdc:[0-9]+ \(shift\) removes hold at [0-9]+ SI pins? of (a )?scan cells?)

@@ -45,6 +45,10 @@ Checks and targets
        with propagated clocks
      - Skew at most 100 ps at both corners, insertion delay at most 600 ps
        at the slow corner
+   * - ``own-port-drivers``
+     - The cell behind every output bit of the top, through buffers,
+       inverters and the partitions' netlists
+     - Every bit leaves a flop
    * - ``own-layout-figures``
      - Partition utilization, plain channels between partitions, SLVT share
      - 54% within 4 points, at most 12 um, at most 32% of the cells of each
@@ -193,7 +197,9 @@ Port drivers
 
 ``scripts/port_drivers.py`` traces every output port of a netlist back through
 buffers, inverters and the partitions' netlists, and fails where the cell that
-drives it is not a flop. It has no make target yet.
+drives it is not a flop. ``make own-port-drivers`` runs it on the top's
+netlist of the checked stage with the partition's netlist, and its bad input
+is the same netlist with ``out_valid`` behind an AND gate.
 
 Bad inputs
 ----------

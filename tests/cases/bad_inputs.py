@@ -61,12 +61,23 @@ def partition_moved(definition, instance, shift):
     return text
 
 
+def port_through_logic(netlist, port):
+    # The cell at the port becomes a gate, so the port no longer leaves a flop.
+    pattern = re.compile(r"^ (BUF\w+) (\S+) \(\.A\(([^)]*)\),\s*\.Y\(" + re.escape(port) + r"\)\);", re.M)
+    match = pattern.search(netlist)
+    if not match:
+        sys.exit(f"no buffer drives {port} in the top netlist")
+    gate = f" AND2x2_ASAP7_75t_R {match.group(2)} (.A({match.group(3)}),\n    .B({match.group(3)}),\n    .Y({port}));"
+    return netlist[:match.start()] + gate + netlist[match.end():]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
     parser.add_argument("--part-netlist", required=True)
     parser.add_argument("--part-spef", required=True)
     parser.add_argument("--top-def", required=True)
+    parser.add_argument("--top-netlist", required=True)
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
     out = arguments.out
@@ -99,6 +110,9 @@ def main():
 
     write(f"{out}/hpu_wide_channel.def", partition_moved(read(arguments.top_def), "u_part1", 5000))
     print("  u_part1 moved 5 um east")
+
+    write(f"{out}/hpu_port_logic.v", port_through_logic(read(arguments.top_netlist), "out_valid"))
+    print("  out_valid leaves an AND gate")
 
 
 if __name__ == "__main__":
