@@ -101,12 +101,38 @@ set setup_slack [worst_slack max]
 set hold_slack [worst_slack min]
 report_tns -digits 1
 
+# TEST MODE SLEW
+# test_mode is a constant in the flow's constraints, and the design repair
+# passes over a net that a case holds. Its net runs from the port buffer to
+# every partition, so the slew is checked on the extracted wires with the
+# case lifted and repaired with 10% of the limit in hand: sign-off read
+# 358 ps against 320 ps on top-22, where placement had seen no miss.
+set test_slew_margin 10
+set slew_failing 0
+if {$extracted} {
+  unset_case_analysis [get_ports test_mode]
+  set headroom [sta::max_slew_check_slack_limit]
+  set_case_analysis 0 [get_ports test_mode]
+  puts [format "slew headroom with test_mode free %.1f%%" [expr {$headroom * 100}]]
+  set slew_failing [expr {$headroom * 100 < $test_slew_margin}]
+}
+
 # ROUTED REPAIR
-# Only a setup miss and the hold ends under the ECO's margin are repaired,
-# since every reroute of the die costs a detailed route over all of it. Moved and new cells lose their wires, and the router
+# Only a setup miss, the hold ends under the ECO's margin and a slew short of
+# its margin are repaired, since every reroute of the die costs a detailed
+# route over all of it. The port buffers are released for the design repair,
+# which leaves the nets of held cells alone. Moved and new cells lose their wires, and the router
 # takes them up again from what is left.
-if {$eco_repair && $extracted && ($setup_slack < 0 || $hold_slack < $eco_hold_margin)} {
+if {$eco_repair && $extracted && ($setup_slack < 0 || $hold_slack < $eco_hold_margin || $slew_failing)} {
   global_route -start_incremental
+  if {$slew_failing} {
+    set port_buffers [get_cells -quiet {port_buffer_* output_buffer_*}]
+    unset_dont_touch $port_buffers
+    unset_case_analysis [get_ports test_mode]
+    repair_design -slew_margin $test_slew_margin
+    set_case_analysis 0 [get_ports test_mode]
+    set_dont_touch $port_buffers
+  }
   repair_timing -setup -setup_margin 0
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
