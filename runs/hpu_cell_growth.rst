@@ -521,3 +521,68 @@ Not counted
 - The clock arrival difference behind each hold cell, as stated above.
 - The expected savings of the duplication candidates are estimates from
   the buffer density of local trees in this layout, not the result of a run.
+
+Changes and layout top-23
+-------------------------
+
+The same tables on the final layout top-23 (part-10 partitions, the output
+register, the copied BIST controls, output port buffers, SLVT clock
+buffers):
+
+.. list-table:: Cells added by step, top-18 against top-23
+   :header-rows: 1
+
+   * - Step
+     - top-18
+     - top-23
+   * - Synthesized cells
+     - 40,458
+     - 41,514
+   * - Placement repair, kept by timing-driven placement
+     - 16,926
+     - 14,991
+   * - Design repair at placement
+     - 390
+     - 1,349
+   * - Rebuilt logic (placement and route stages)
+     - 1,343
+     - 2,771
+   * - Output port buffers
+     - 0
+     - 533
+   * - Clock tree
+     - 1,860
+     - 1,769
+   * - Hold repair, all stages
+     - 4,110
+     - 5,046
+   * - Cells of the final layout
+     - 66,401
+     - 66,816
+
+- **Output stage.** The buffer trees that leave ``u_output`` hold 3,170
+  buffers at placement, against 4,011 on top-18. The select now comes from
+  ``skid_select``, whose tree (95 buffers, 1,366 loads) sits ahead of the
+  output register instead of ahead of the ports.
+- **BIST controls.** One copy of each control for each queue row took the
+  BIST registers' own trees from 90 to 87 buffers, not the 125 that the
+  estimate above expected. Synthesis gates each row's write data with its
+  enable right after the copies, and that gate now carries the fan-out of
+  256 write pins to the row's register files. A copy at each register file,
+  with the gating inside each queue wrapper, would be needed to shorten those
+  nets; it was not made.
+- **Hold.** The route stage now pads to the full 10 ps margin (940 cells
+  against 163), because sign-off read one routed scan input path 9.5 ps worse
+  than the flow's extraction on top-22 (``runs/hpu_signoff.rst``). Of the
+  5,039 hold cells in the final layout, 3,271 sit between scan neighbours
+  and 887 behind input ports.
+- **Placement repair.** A trial on top-20's netlist with timing-driven
+  placement told to keep none of its repair placed 57,961 cells against
+  59,765, with +28.0 ps of setup against +42.0 ps and 2.4% more wire. We
+  kept the flow as it is: later repair puts most of those buffers back, and
+  14 ps of the placement's setup margin went with them.
+
+The die holds 66,816 cells in the top and 4 x 25,445 in the partitions,
+168,596 in all, 1.74 times the plan's 97,000 (own layout check of part-10
+and top-23). The register-to-scan-input hold cells and the placement repair
+on local nets remain the largest causes, and neither was changed.
