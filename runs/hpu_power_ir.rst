@@ -57,7 +57,7 @@ macro power.
    * - Total
      - 266.3 mW
      - 127.6 mW
-     -
+     - top-23 also 127.6 mW
 
 Each partition's figure is taken from its own run, which drives the four
 banks of ``u_part0`` with a read in every cycle (review case S5), so the top
@@ -89,13 +89,18 @@ its limit between the levels (doc/plan.rst, Power).
      - 1.27%, 1.22%
      - a clock buffer of the east tap (290.3, 156.3 um) and a delay stage
        at the west end (43.5, 133.9 um)
+   * - Top, top-23
+     - 0.95% VDD (6.66 mV), 0.99% VSS (6.95 mV)
+     - 1.19%, 1.24%
+     - a hold cell at the west end (17.1, 155.8 um) and the same delay
+       stage (43.5, 133.9 um)
    * - Partition, part-10
      - 0.193% (1.35 mV)
      - 0.241%
      - a bank clock buffer (38.6, 6.5 um)
-   * - Sum of the levels
-     - 1.21%
-     - 1.51%
+   * - Sum of the levels, top-23 and part-10
+     - 1.19%
+     - 1.48%
      - against 2.4% and 3.0%
 
 Two changes brought the top within its share. The corrected memory power
@@ -106,6 +111,10 @@ the grid is fed at 189 points of each rail on M9 (42 bumps) instead of 162
 and 153 (35 bumps). The grid itself is unchanged from top-18.
 
 The IR maps at 1.25 times the power are ``runs/hpu_ir_vdd.png``,
-``runs/hpu_ir_vss.png``, ``runs/hpu_part_ir_vdd.png`` and
-``runs/hpu_part_ir_vss.png`` (``make ir-maps``). The current density is not
+``runs/hpu_ir_vss.png`` (top-23, worst 1.19% and 1.24%, scale to the top's
+2.5% share), ``runs/hpu_part_ir_vdd.png`` and ``runs/hpu_part_ir_vss.png``
+(part-10, worst 0.236% and 0.241%, scale to the partition's 0.5% share),
+written by ``make ir-maps`` from the sign-off runs of those layouts. On the
+top the drop is spread along the spine, without the hot columns at its ends
+that top-18 had. The current density is not
 judged by sign-off, and we did not check it.

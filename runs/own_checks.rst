@@ -128,6 +128,37 @@ layout figures         ``u_part1`` moved 5 um east in a copy of    ``MISS: plain
                        the top's DEF                               15.37 um, at most 12``
 =====================  ==========================================  ==============================================
 
+Final layouts, runs part-10 and top-23
+--------------------------------------
+
+``make own-checks`` on the final stages of both levels, with sign-off's SS
+and FF parasitics of part-10 and top-23 for the flat sessions. All nine
+checks pass:
+
+======================  =======================  =======================================
+check                   target                   partition part-10, top top-23
+======================  =======================  =======================================
+scan shift, partition   pattern intact           PASS, 4 chains, longest 1,209 flops
+scan shift, top         pattern intact           PASS, 32 chains, longest 1,209 flops
+reset X, RTL            16 outputs known         PASS
+reset X, netlists       16 outputs known         PASS
+flat setup, slow        0 ps or more             +27.7 ps (TNS 0)
+flat hold, fast         0 ps or more             +8.0 ps
+core clock skew         100 ps, both corners     59.2 ps slow, 46.6 ps fast
+core clock insertion    600 ps, slow corner      463.6 ps
+partition utilization   54% within 4 points      53.6%
+plain channels          12 um                    11.66 um, both
+SLVT share              32%                      7.3% / 10.3% / 8.5%
+timing exceptions       reason, endpoint, proof  PASS, every exception of four modes
+port drivers            every output from a flop PASS, 533 of 533 bits
+======================  =======================  =======================================
+
+The flat figures of the clock tree equal the top's own clock report of
+top-23 (463.6 ps and 59.2 ps at the slow corner), now that the report takes
+the partition's register span (``runs/hpu_clock_tree.rst``). The flat hold
+of +8.0 ps sits above the partition's own +6.6 ps (part-10 sign-off), so
+the 4 to 6 ps that flat timing reads worse inside a partition is in hand.
+
 Stage selection
 ---------------
 
