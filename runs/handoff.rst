@@ -1,5 +1,33 @@
-Hand-off views of layouts part-9 and top-18
-============================================
+Hand-off views
+==============
+
+Layouts part-10 and top-23
+--------------------------
+
+``make handoff HANDOFF_PART_RUN=part-10 HANDOFF_TOP_RUN=top-23`` on the
+final databases of the partition and the top that passed their own checks,
+at commit 4569eb1 with this record and the README still uncommitted. The
+manifest lists 30 files, 779.6 MB, and the top's view check passes. The
+tightest budgeted arcs at the slow and fast views:
+
+==========  ============  ======  ===========================
+ports       arc           arcs    worst slack
+==========  ============  ======  ===========================
+``in_*``    input hold    522     +22.3 ps (``in_row[114]``)
+``in_*``    input setup   522     +86.6 ps (``in_valid``)
+``out_*``   output hold   466     +53.1 ps
+``out_*``   output setup  466     +140.7 ps (``out_probe_row[111]``)
+``out_*``   input hold    1       +25.5 ps (``out_ready``)
+``rp_*``    input hold    13      +16.8 ps (``rp_addr[5]``)
+``scan_*``  input hold    32      +23.8 ps
+==========  ============  ======  ===========================
+
+The result outputs gained 75 ps of setup against top-18 (+65.5 ps there),
+since they now leave the output register. The release's hand-off is in
+``runs/release.rst``.
+
+Layouts part-9 and top-18
+-------------------------
 
 Chip integration places sixteen copies of the unit, so each level is handed
 off as the same set of views, written from its final database: GDS, LEF

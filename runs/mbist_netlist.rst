@@ -1,6 +1,22 @@
 MBIST through the TAP on the final netlists
 ===========================================
 
+Layouts part-10 and top-23
+--------------------------
+
+``make mbist-netlist`` on the final netlists of top-23 and part-10, the SDF
+of the top written from sign-off's SS and FF parasitics of top-23 and of the
+partition from its own extraction, ended ``mbist netlist: 9 passed, 0 failed,
+472 s``. Every run read back the fail map that it expected (``00000000``
+clean, ``00000200`` with the bank bit stuck, ``20000000`` with the register
+file bit stuck), and with delays all 167,504 cells were annotated and no
+timing check failed after the resets were released, at either corner. The
+top's netlist of top-23 has the output register and the copied BIST
+controls; the runs below are of the earlier pair.
+
+Layouts part-9 and top-18
+-------------------------
+
 We simulated the top's final netlist of layout top-18 together with four
 copies of the partition's final netlist of layout part-9 and the behavioural
 memory models, driven at the top's ports only. The testbench

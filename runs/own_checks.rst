@@ -159,6 +159,12 @@ the partition's register span (``runs/hpu_clock_tree.rst``). The flat hold
 of +8.0 ps sits above the partition's own +6.6 ps (part-10 sign-off), so
 the 4 to 6 ps that flat timing reads worse inside a partition is in hand.
 
+``make own-checks-bad`` on the same pair ended ``PASS bad inputs: every own
+check failed on its bad input``, with eleven bad inputs, among them the port
+driver query on ``out_valid`` behind an AND gate (``out_valid 1 logic
+(miss)``) and the exception check on a shift false path that covers 54
+``SI`` pins.
+
 Stage selection
 ---------------
 
