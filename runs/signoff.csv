@@ -5,19 +5,19 @@ hpu,bench_probes_per_cycle,5.752
 hpu,bench_virus_end_ns,4206.1
 hpu,bench_virus_reads_per_cycle,8
 hpu,bench_virus_start_ns,1660
-hpu,cell_area_um2,9703.81
-hpu,core_area_um2,80000.5
-hpu,die_area_um2,82425.1
-hpu,excepted_endpoints,1646
-hpu,exceptions,23
-hpu,hold_slack_ns,0.001878
+hpu,cell_area_um2,9595.23
+hpu,core_area_um2,83613.4
+hpu,die_area_um2,86084.5
+hpu,excepted_endpoints,1568
+hpu,exceptions,20
+hpu,hold_slack_ns,0.00479
 hpu,max_delays_ns,4.943
 hpu,period_ns,0.943
-hpu,power_mw,266.281
-hpu,setup_slack_ns,0.017891
-hpu,synth_cells,40458
-hpu,timed_endpoints,79871
-hpu,wire_length_um,758047
+hpu,power_mw,127.604
+hpu,setup_slack_ns,0.040275
+hpu,synth_cells,41514
+hpu,timed_endpoints,79928
+hpu,wire_length_um,779947
 hpu_part,bench_hop_cycles,7
 hpu_part,bench_latency_cycles,13
 hpu_part,bench_probes_per_cycle,5.752
