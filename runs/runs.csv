@@ -42,5 +42,5 @@ top-20,hpu,final,11054,0.0,8.6,0.0,9.0,0,0,,,,hpu_route.rst
 top-21,hpu,place,11064,0.0,40.7,0.0,-6.4,0,not routed,9294.3,61146,50.9,hpu_route.rst
 top-21,hpu,final,11064,0.0,9.0,0.0,10.3,0,0,,67618,,hpu_signoff.rst
 top-22,hpu,final,11064,0.0,21.0,0.0,4.1,0,0,,,,hpu_signoff.rst
-top-23,hpu,place,11064,0.0,40.7,0.0,-6.4,0,not routed,9294.3,61146,50.9,hpu_signoff.rst
+top-23,hpu,place,11064,0.0,52.8,0.0,-6.4,0,not routed,9032.4,60192,49.5,hpu_signoff.rst
 top-23,hpu,final,11064,0.0,40.3,0.0,4.8,0,0,9595.2,66816,,hpu_signoff.rst
