@@ -1,5 +1,68 @@
-Top sign-off: run hpu_full
-==========================
+Top sign-off
+============
+
+Layout top-23: SIGNOFF PASS
+---------------------------
+
+Top-23 is the top on the part-10 partitions, with the output register, the
+copied BIST controls, a buffer at every output port, SLVT clock buffers and
+the flow's fixes from top-22 below. Its whole run::
+
+  signoff run signoff/hpu.toml -j 8 --record
+  SIGNOFF PASS hpu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+It took 42 minutes. The partition entered by the views and GDS of part-10,
+whose own run had passed (``runs/hpu_part_signoff.rst``).
+
+============  ==========  ==================================================
+check         result      figure
+============  ==========  ==================================================
+slack         pass        setup +40.3 ps, hold +4.8 ps over func, shift and
+                          mbist at SS, TT and FF; worst setup into a reorder
+                          queue's write data
+clocks        pass        mean arrival 424 ps (SS), skew 56.6 ps, port skew
+                          27.3 ps
+electrical    pass        worst slew 247 ps at ``u_part0/test_mode`` (SS),
+                          limit 320 ps
+routing       pass        0 router markers, 779,947 um of wire, 914,357 vias
+drc           pass        0 judged markers in 179 of 891 windows
+lvs           pass        0 shorts and opens
+power         pass        127.6 mW at the power virus (``runs/hpu_power_ir.rst``)
+ir            pass        0.95% VDD, 0.99% VSS, share 2.0%
+mutants       pass        96.7% of all mutants, 90% of control mutants
+goals         pass        die area 86,085 um2, at most 87,500 um2
+============  ==========  ==================================================
+
+Layout top-22 and the fixes it led to
+-------------------------------------
+
+Top-22 had the same design as top-23 with the flow of before. Its whole run
+ended ``SIGNOFF FAIL hpu (not signed off): 27 passed; failed: slack,
+electrical``::
+
+  fail slew/func/SS: 16 pins over; worst u_part0/test_mode 0.3584 ns (at most 0.32)
+  fail hold/func/FF: -0.005436 ns (at least 0), scan_in[16] to
+  u_regs.access_address[6]$_DFFE_PP_/SI; 1 of 26069 endpoints miss
+
+- ``test_mode``. The placement stage released the port buffers for its
+  design repair and lifted the case on ``test_mode``, but the placement's
+  wire estimate saw no miss, so the kept port buffer still drove all 20
+  loads. The ECO stage now checks the slew on the extracted wires with the
+  case lifted, and on top-23 it read -11.6% of headroom, resized one cell
+  and inserted one buffer: 247 ps in sign-off.
+- Hold on ``scan_in[16]``. The path from the port to the first flop of its
+  chain had one hold cell and read +4.1 ps in the flow's extraction against
+  -5.4 ps in sign-off's. Hold repair on global routes now aims at the full
+  10 ps margin (940 cells on top-23 against 163), and the ECO stage repairs
+  every end under 5 ps: +4.8 ps in sign-off.
+
+Top-21 was stopped early. Its structure check found 517 ports driven twice,
+because the first version of the output port buffers moved each port to a
+new net and left the driver on the net that carries the port's name
+(``flow/port_buffers.tcl`` now keeps the port on its net).
+
+Layout top-10: run hpu_full
+---------------------------
 
 The whole sign-off of ``hpu`` ran on the layout of run top-10 (12 um central
 channel, final DEF and GDS with the GDS of partition run part-9 under each of
@@ -34,7 +97,7 @@ core_clk mean arrival            549.5 ps    402.8 ps    319.2 ps
 figure                           value
 ===============================  ====================================
 placed cells                     73,643 (40,851 logic cells in synthesis)
-utilisation (cells, taps, macros) 87.9%
+utilisation, taps and macros     87.9%
 wire length                      813,232 um, none on M8 and M9
 power at the power virus         143.1 mW (110.4 mW in the macros)
 static IR drop                   14.42% (101 mV) VDD, 11.86% VSS
