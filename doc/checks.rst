@@ -224,31 +224,32 @@ the expected miss. The broken inputs are:
 Latest results
 --------------
 
-The last run of ``make own-checks`` is older than the current layouts. It
-found the partition at a final stage before part-9 and the top after the
-clock tree of top-8, with a central channel of 10.37 um. Its figures
-(record Own checks: first runs) are:
+The last run of ``make own-checks`` found both levels at their final stages,
+layouts part-10 and top-23, and used sign-off's SS and FF parasitics for the
+flat sessions (record Own checks, section Final layouts, runs part-10 and
+top-23). All nine checks pass:
 
 ======================  =======================  ==========================
-check                   target                   last run, older layouts
+check                   target                   part-10 and top-23
 ======================  =======================  ==========================
 scan shift, partition   pattern intact           PASS, 4 chains of 1,208
                                                  and 1,209
 scan shift, top         pattern intact           PASS, 32 chains
 reset X, RTL            16 outputs known         PASS
 reset X, netlists       16 outputs known         PASS
-flat setup, slow        0 ps or more             -13.8 ps
-flat hold, fast         0 ps or more             -5.8 ps
-core clock skew         100 ps                   106.3 ps slow, 61.1 ps fast
-core clock insertion    600 ps, slow corner      607.2 ps
-partition utilization   54% within 4 points      61.8%
-plain channels          12 um                    10.37 um
-SLVT share              32%                      4.8% / 10.7% / 7.2%
+flat setup, slow        0 ps or more             +27.7 ps
+flat hold, fast         0 ps or more             +8.0 ps
+core clock skew         100 ps                   59.2 ps slow, 46.6 ps fast
+core clock insertion    600 ps, slow corner      463.6 ps
+partition utilization   54% within 4 points      53.6%
+plain channels          12 um                    11.66 um
+SLVT share              32%                      7.3% / 10.3% / 8.5%
+timing exceptions       reason, endpoint, proof  PASS
+port drivers            every output from a flop PASS, 533 bits
 ======================  =======================  ==========================
 
-No own check has run on part-9 or top-10. The top's routed layout of top-10
-could not be extracted, so flat timing on it would use placement estimates
-of the top's wires.
+``make own-checks-bad`` on the same pair saw every check fail on its bad
+input.
 
 Misses
 ------
