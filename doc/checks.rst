@@ -245,7 +245,7 @@ partition utilization   54% within 4 points      53.6%
 plain channels          12 um                    11.66 um
 SLVT share              32%                      7.3% / 10.3% / 8.5%
 timing exceptions       reason, endpoint, proof  PASS
-port drivers            every output from a flop PASS, 533 bits
+port drivers            outputs leave flops      PASS, 533 bits
 ======================  =======================  ==========================
 
 ``make own-checks-bad`` on the same pair saw every check fail on its bad
