@@ -167,6 +167,19 @@ the two stay timed, as on one clock") would then be true again. The
 constraints were not changed here, and the setup cost of the padding was not
 measured.
 
+After the change (top-21 to top-23)
+-----------------------------------
+
+The three false paths are gone from ``constraints/hpu_shift.sdc`` (commit
+08c349e), and the shift stage's hold repair now pads the paths between the
+test clock's trees with 5 ps in hand: it inserted 58 hold cells on top-21 and
+60 on top-23. ``make own-exceptions`` passes on top-21 and top-23::
+
+  PASS timing exceptions (hpu final, build/hpu/final/hpu.v): every exception has a reason, an endpoint and a proof
+
+and sign-off's shift hold passes on top-23 (+4.8 ps at FF over every mode,
+``runs/hpu_signoff.rst``).
+
 Other findings
 --------------
 
