@@ -142,8 +142,9 @@ Layout figures are at the slow corner unless a row says otherwise.
      - Partition: 0.215% against its share of 0.4% in its whole sign-off
        run part-9. Top: the first IR run on the bump sources (whole sign-off run
        of layout top-10) gave 14.42% on VDD and 11.86% on VSS, and the rebuilt
-       grid gives 2.12% and 2.57% (run top-18) against the top's 2.0%, so the
-       top still misses its share (open).
+       grid gives 2.12% and 2.57% (run top-18) against the top's 2.0%. With
+       each memory at the specification's power and 42 bumps, top-23 gives
+       0.95% and 0.99% (C3).
    * - R12
      - Eight requests a cycle cannot read all 16 banks, so the bank datapath
        activity is below the specified virus.
@@ -178,8 +179,9 @@ Layout figures are at the slow corner unless a row says otherwise.
      - ``+test=core_reset`` (register access across the reset edge)
        passes. The top's first whole sign-off run (layout top-10) finds the
        reset-state crossings into the register port and the TAP without a
-       configuration entry (open). The partition has one clock, and its
-       check found no crossing (part-9).
+       configuration entry; with the entry added, the crossings check passes
+       on top-18 and top-23. The partition has one clock, and its check
+       found no crossing (part-9).
    * - S2
      - A build vector is followed by a probe vector with lane 5 masked off,
        then one with lane 5 active. A barrier held only in the lanes of the
@@ -323,11 +325,10 @@ Layout figures are at the slow corner unless a row says otherwise.
        output has +174.8 ps in the layout estimate against +5.1 ps before,
        and ``out_ready`` has +250.8 ps to the skid clock gate. The top's
        bench runs and the four-state reset check pass on the new RTL (record
-       Output stage from flops). Flat timing waits for a top layout of this
-       RTL (open).
+       Output stage from flops). Flat timing on part-10 and top-23 passes
+       at +27.7 ps, with no result output among its worst paths.
 
-Every row is covered by a run that passed, T1's flat timing by the own check
-of the final pair. C1 to C7 and T1 come from the review of the landed
+Every row is covered by a run that passed. C1 to C7 and T1 come from the review of the landed
 layouts part-9 and top-18. The rows up to S5 name the runs that first
 covered them; the final runs of both levels are in
 ``runs/hpu_part_signoff.rst`` and ``runs/hpu_signoff.rst``.

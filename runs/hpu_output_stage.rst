@@ -3,7 +3,7 @@ Output stage from flops
 
 The result ports of the top are now driven by an output register, with a skid
 register behind it, and ``tdo`` by one flop. This is an RTL change after the
-freeze (commit 660173d). No layout has been built from it yet.
+freeze (commit 660173d). Layout top-23 is built from it (section Layout).
 
 Cause
 -----
@@ -210,3 +210,15 @@ Not run
   shift check need new layouts of the top. The partition's layout part-9 is
   unaffected, since its RTL did not change.
 - No gate-level simulation of the new netlist was run.
+
+Layout
+------
+
+Top-23 (with part-10) is the first layout of this RTL. Flat timing with
+sign-off's parasitics passes setup at +27.7 ps and hold at +8.0 ps, and the
+result outputs are no longer among its worst paths. The top's hand-off view
+gives the result outputs +140.7 ps of setup against their budget (+65.5 ps
+on top-18), and ``make own-port-drivers`` finds all 533 output bits behind
+flops. The top's whole sign-off run passes (``runs/hpu_signoff.rst``), with
+the worst setup path into a reorder queue's write data, not at an output.
+
