@@ -591,10 +591,11 @@ the two levels add, and we share the budget as below.
      - 0.5%
      - 0.4%
 
-The plan modelled the SRAMs as accessed every cycle, 3.0 mW per 256x128
-and 1.0 mW per 64x64. Sign-off takes their power from the Liberty views
-instead, which gave 24.0 mW for the four banks of ``u_part0`` under the
-power virus (part-9). The spine is the hot spot, since the broadcast and
+The plan models the SRAMs as accessed every cycle, 3.0 mW per 256x128
+and 1.0 mW per 64x64, which sign-off adds to each instance as its macro
+power. The kit's views also charge each clock edge, so sign-off reads them
+with their internal power removed and each memory counts with the model's
+figure alone (``runs/hpu_power_ir.rst``). The spine is the hot spot, since the broadcast and
 response buses, the clock root branches and the top queues sit under the same
 bumps. Spreading its cells must not cost the timing of the crossings.
 
@@ -618,26 +619,22 @@ workload, and the top's IR run the whole die.
      - Power
      - Static drop
      - Share at virus power
-   * - Partition, part-9 whole sign-off
-     - 31.3 mW
-     - 0.215% (1.5 mV)
+   * - Partition, part-10 whole sign-off
+     - 19.9 mW
+     - 0.193% (1.35 mV)
      - 0.4%
-   * - Partition, part-6 sign-off
-     -
-     - 0.245%
-     - 0.4%
-   * - Top, top-18 whole sign-off
-     - 266.3 mW
-     - 2.57% (18.0 mV) on VSS, 2.12% on VDD
+   * - Top, top-23 whole sign-off
+     - 127.6 mW
+     - 0.99% (6.95 mV) on VSS, 0.95% on VDD
      - 2.0%
 
 The top's first IR run (whole sign-off run of layout top-10) gave 14.42% on
 VDD and 11.86% on VSS, on a grid with one pair of M8 and M9 straps under each
 bump row and column. With the dense M8 and M9 mesh and M7 at half its pitch
-the top gives 2.12% and 2.57% (run top-18), still over its share. The maps
-put the worst drop in the pin channels between the register file columns at
-the spine ends (``make ir-maps``), so the sum of the two levels, 2.8%, is
-not yet within the 2.4% that the specification allows at virus power.
+the top gave 2.12% and 2.57% (run top-18), with each memory still counted
+twice and 35 bumps. Top-23 has the corrected memory power and 42 bumps on
+its taller die, and the two levels add to 1.19% at virus power, within the
+2.4% that the specification allows, and to 1.48% at 1.25 times that power.
 
 Test and modes
 --------------
