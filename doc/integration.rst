@@ -12,19 +12,22 @@ supply, clock, reset and test each copy. The meaning of every port and
 register is in the interface note (Villanelle-HPU interface) and is not
 repeated here.
 
-None of the figures below comes from a signed-off top. Each names the run
-that made it, and the list under Open items says which of them the final
-runs will replace.
+Both levels are signed off. The final layouts are part-10 for the partition
+``hpu_part`` and top-23 for the top, which holds four copies of part-10. The
+whole sign-off run of part-10 ended ``SIGNOFF PASS`` with 28 checks passed
+(run record Partition sign-off, section Run part-10), and that of top-23
+ended ``SIGNOFF PASS`` with 29 checks passed (run record Top sign-off,
+section Layout top-23: SIGNOFF PASS). Every figure below names the run or
+layout that made it.
 
 Outline and pin map
 -------------------
 
-The tables below are written by ``scripts/pin_map.py`` from the placed DEF of
-layout top-20 (``make integration-pins``). Pins are fixed at placement and do
-not move in the later stages, and the final DEF of top-20 gave the same
-tables. Positions are in um from the die origin at the southwest corner.
-Along the south edge a position is the x of the pin centre, and along the
-west and east edges it is the y.
+The tables below are written by ``scripts/pin_map.py`` from the final DEF of
+layout top-23 (``make integration-pins``). Pins are fixed at placement and do
+not move in the later stages. Positions are in um from the die origin at the
+southwest corner. Along the south edge a position is the x of the pin
+centre, and along the west and east edges it is the y.
 
 .. include:: integration_pins.rst
 
@@ -33,10 +36,9 @@ M7, and M8 and M9 carry supply straps over about two thirds of their area
 (Floorplan and placement, section Top, Power grid), so the integrating level
 must route around the unit and not over it.
 
-- The top-20 die is 322.704 x 266.760 um, 86,085 um\ :sup:`2` against the
-  specification's 87,500 um\ :sup:`2`. It is 11.3 um taller than the
-  255.420 um of top-18 and top-19, because the partition of top-20 is
-  153.360 x 95.850 um instead of 153.360 x 90.180 um.
+- The top-23 die is 322.704 x 266.760 um, 86,085 um\ :sup:`2` against the
+  specification's goal of 87,500 um\ :sup:`2`. Each partition (part-10) is
+  153.360 x 95.850 um, 14,700 um\ :sup:`2`.
 - The key and result buses span the height of the spine on the west and
   east edges, on M4 and M6.
 - All south pins but ``core_clk`` and ``tck`` lie in one narrow window at
@@ -52,14 +54,14 @@ them and show as pins only where they end at the west and east edges. The
 unit expects its supply from a bump array on a 50 um pitch, centred on the
 die, with VDD and VSS in a checkerboard. Each bump's 16 um pad lies over at
 least one whole M9 strap of each net and feeds those of its own net.
-``scripts/bump_sources.py`` places the array by this rule from the top's DEF
-and writes sign-off's IR sources from it.
 
-On the 255.420 um die of top-18 and top-19 the rule gives 7 columns and 5
-rows, 35 bumps, and these are the sources in ``signoff/hpu.toml`` today. On
-the 266.760 um die of top-20 the same rule fits a sixth row (the bump table
-above), and the outer rows then come within 0.38 um of the south and north
-edges. The array of the final layout is therefore still open (Open items).
+On the 266.760 um die this rule gives 7 columns and 6 rows, 42 bumps (the
+bump table above). ``scripts/bump_sources.py`` placed the array from the
+placed DEF of that die, whose M9 straps are those of top-23, and wrote the
+IR sources of ``signoff/hpu.toml`` from it. Sign-off therefore feeds each
+rail at 189 points on the M9 straps under the pads. The pads of the outer
+rows lie 0.38 um inside the south and north die edges, and the chip's bump
+plan must allow for that.
 
 Sign-off takes the bump pads as ideal sources. The unit's share of the drop
 (section IR-drop shares) starts at the bumps, so the integrating level must
@@ -72,76 +74,82 @@ Core clock
 The clock multiplexer for shift mode stands next to the pin, and a trunk of
 ``BUFx16f`` buffers runs east in the strip under the SW partition, north up
 the central channel and into an H-tree in the spine (Floorplan and
-placement, section Top, Clock tree). ``tck`` enters about 1 um east
-of ``core_clk``, because it drives the core tree through the same multiplexer
+placement, section Top, Clock tree). The top's trunk, taps and leaf trees
+are built from SLVT buffers. ``tck`` enters about 1 um east of
+``core_clk``, because it drives the core tree through the same multiplexer
 in shift.
 
 The port budgets count from the mean clock arrival at the unit's port
 registers, not from the ``core_clk`` pin. To balance a copy against its
 neighbours, the integrating level must therefore deliver ``core_clk`` to the
-pin earlier than the neighbours' port registers by the mean insertion delay
-below. The port registers lie within 23.1 ps of the mean at the SS corner
-(port skew in the whole sign-off run of top-18, against 47.15 ps).
+pin earlier than the neighbours' port registers by the mean arrival below.
+In the whole sign-off run of top-23 the port registers lie within 27.3 ps of
+that mean at the SS corner, against the specification's 47.15 ps.
+
+.. list-table:: Mean arrival of ``core_clk`` at the port registers, top-23 whole sign-off
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Mean arrival
+     - 419.1 ps
+     - 321.3 ps
+     - 268.4 ps
+
+Over the registers of the whole die the figures are as follows. The
+specification allows 600 ps of insertion at the slow corner and 100 ps of
+skew.
 
 .. list-table:: Core clock at the registers of the whole die
    :header-rows: 1
-   :widths: 40 10 18 18 14
+   :widths: 52 14 17 17
 
    * - Run and wires
      - Corner
-     - Mean arrival
-     - Insertion, latest register
+     - Insertion
      - Skew
-   * - top-20 final stage, the flow's extraction
+   * - top-23 final stage, the flow's extraction
      - slow
-     - 560.7 ps
-     - 606.3 ps
-     - 85.2 ps
-   * - top-20 final stage, the flow's extraction
+     - 463.6 ps
+     - 59.2 ps
+   * - top-23 final stage, the flow's extraction
      - fast
-     - 299.5 ps
-     - 327.5 ps
-     - 51.5 ps
-   * - top-20 clock tree stage, placement estimates
+     - 286.9 ps
+     - 46.3 ps
+   * - part-10 and top-23 flat, sign-off's parasitics
      - slow
-     - 498.2 ps
-     - 549.0 ps
-     - 84.5 ps
-   * - top-20 clock tree stage, placement estimates
+     - 463.6 ps
+     - 59.2 ps
+   * - part-10 and top-23 flat, sign-off's parasitics
      - fast
-     - 269.4 ps
-     - 294.2 ps
-     - 45.1 ps
-   * - part-9 and top-18 flat, sign-off's parasitics
-     - slow
-     -
-     - 579.8 ps
-     - 89.6 ps
-   * - part-9 and top-18 flat, sign-off's parasitics
-     - fast
-     -
-     -
-     - 52.1 ps
-   * - top-18 whole sign-off
+     - 287.2 ps
+     - 46.6 ps
+   * - top-23 whole sign-off
      - SS
-     - 554.0 ps
      -
-     - 56.5 ps
+     - 56.6 ps
 
-The top-20 rows come from the clock reports of the flow
-(``build/hpu/final/clock.rpt`` and ``build/hpu/cts/clock.rpt``), which add
-the partition view's internal latency to the arrival at each partition pin
-and give the mean over the top's own registers. Sign-off gives its own mean
-over the registers it times. The top-20 partitions are the 95.850 um layout
-part-10, with 179.0 to 212.4 ps inside at the slow corner and 108.0 to 136.4
-ps at the fast one. The flat rows come from the own check over all 30,342
-registers of part-9 and top-18 (run record Own checks, section Final
-layouts, runs part-9 and top-18). We have no typical-corner figure for a
-current layout. The last one, a mean arrival of 402.8 ps at TT, is from the
-sign-off run of top-10.
+The final-stage rows come from the clock report of the flow, which counts
+the die's registers with the register files. The flat rows come from the own
+check over the 30,352 core flops of part-10 and top-23, register files left
+out (run record Own checks, section Final layouts, runs part-10 and top-23).
+The two measures agree at the slow corner and nearly so at the fast one,
+because the top's report now places each partition's registers over
+the partition's own register span (run record Top clock tree: trunk, taps
+and balance, section Partition span and SLVT buffers). Sign-off's clock
+check of top-23 reads a mean arrival of 424.3 ps at SS over the registers
+it times, and 25.4 ps of clock slew.
 
-Note that the final stage of top-20 reads 606.3 ps at the slow corner,
-over the specification's 600 ps, while its clock tree stage read 549.0 ps.
+Inside part-10 the registers sit 179.0 to 212.4 ps behind the partition's
+clock pin at the slow corner (mean 194.1 ps) and 108.0 to 136.4 ps at the
+fast corner. The partition's own sign-off run gives a mean arrival of
+219.4 ps at SS and 32.3 ps of skew.
+
+Top-20 read 606.3 ps of insertion at the slow corner while the top's trees
+were still RVT, and the SLVT trees of the later layouts removed that miss.
 The register files use typical-only views, so their share of these figures
 is an estimate.
 
@@ -208,7 +216,54 @@ and 8 ps of hold uncertainty.
 timed to a clock. Inside the unit ``core_rst_n`` reaches the core reset
 synchronizer within 943 ps of the pin, and ``reg_rst_n`` and ``trst_n``
 reach theirs within 4.0 ns. ``test_mode`` is static, and ``scan_en`` is
-held by case analysis in every mode, so neither has a budget.
+held by case analysis in every mode, so neither has a budget. In the
+sign-off run of top-23 ``test_mode`` reaches the partitions with 247 ps of
+slew at SS, against the specification's 320 ps.
+
+Every output port has a buffer at its pin. The result outputs, ``in_ready``,
+``rp_rdata``, ``rp_ready`` and ``tdo`` each leave a flop, which
+``make own-port-drivers`` checks on the final netlists. ``out_ready`` reaches
+only the handshake flops and the load enables of the output and skid
+registers.
+
+The hand-off views of part-10 and top-23 leave the following worst slacks
+against the budgets (run record Hand-off views, section Layouts part-10 and
+top-23).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Ports
+     - Check
+     - Worst slack
+   * - ``in_*``
+     - input setup
+     - +86.6 ps
+   * - ``in_*``
+     - input hold
+     - +22.3 ps
+   * - ``out_*``
+     - output setup
+     - +140.7 ps
+   * - ``out_*``
+     - output hold
+     - +53.1 ps
+   * - ``out_ready``
+     - input hold
+     - +25.5 ps
+   * - ``rp_*``
+     - input hold
+     - +16.8 ps
+   * - ``scan_*``
+     - input hold
+     - +23.8 ps
+
+The hand-off check applies the budgets without the constraints' derates and
+without common clock path credit, so it reads more slack than flat timing
+(same record, section Weaknesses). Sign-off's timing is the measure. It
+covers the ports in func, shift and mbist at SS, TT and FF, and its worst
+slacks on top-23 are +40.3 ps of setup and +4.8 ps of hold.
 
 Resets
 ------
@@ -345,23 +400,28 @@ inverted at every other stage (Floorplan and placement, section Scan).
    * - 16 to 30
      - the top's own
      - ``core_clk``
-     - 733 or 734
+     - 734
    * - 31
      - the top's own
      - ``reg_clk``
      - 54
 
-The chains hold 30,394 flops, and the scan own check shifted a pattern
-through all 32 intact on part-9 and top-18 (run record Own checks, section
-Final layouts, runs part-9 and top-18). The placed top-20 has the same
-11,054 scan flops in the top as top-18. One load through the longest chain
-takes 1,209 ``tck`` cycles, 24.2 us at 20 ns.
+The 32 chains of top-23 hold 30,404 scan flops, 11,064 in the top and
+4,835 in each partition (part-10). The scan own check on part-10 and top-23
+shifted a pattern through all 32 chains intact (run record Own checks,
+section Final layouts, runs part-10 and top-23). That check simulates cells
+without timing, so it proves the connections and the shift order. Hold on
+the shift paths, including hold between the trees that ``tck`` drives
+through the two clock multiplexers, is timed by sign-off in the shift mode.
+One load through the longest chain takes 1,209 ``tck`` cycles, 24.2 us at
+20 ns.
 
 Sixteen copies bring 512 scan inputs and 512 scan outputs. The integrating
 level has to share them, for example through a compressor or by chaining
 copies, which lengthens the shift in proportion. Capture runs on ``tck`` as
-well, and ``scan_en`` is not timed in any mode, so it must settle well
-within a ``tck`` cycle.
+well, but sign-off times only the func, shift and mbist modes, so no capture
+timing is signed off. ``scan_en`` is not timed in any mode and must settle
+well within a ``tck`` cycle.
 
 MBIST
 ~~~~~
@@ -405,29 +465,56 @@ before the March depends on the traffic. The March and the clear take the
 same number of cycles in every copy, since they do not depend on the table's
 contents.
 
+
+On the final netlists of top-23 and part-10, ``make mbist-netlist`` passed
+all nine runs, clean, with a bank bit stuck and with a register file bit
+stuck, each without delays and with the SDF of the slow and of the fast
+corner, in 472 s (run record MBIST through the TAP on the final netlists,
+section Layouts part-10 and top-23). Every run read back the fail map it
+expected through the TAP.
+
 Power at the power virus
 ------------------------
 
 Power is given at the power virus, the bench's ``+test=power_virus`` run.
 Every lane is active in every cycle with distinct keys whose bits toggle,
-and eight of the sixteen banks run at full duty, 8.00 bank reads a cycle over
-3,200 vectors (part-9). The top's figure covers the whole die, the
-partitions included.
+and eight of the sixteen banks run at full duty, 8 bank reads a cycle in the
+bench figures of the top-23 sign-off run. The top's figure covers the whole
+die, the partitions included.
 
-The current figure comes from the final whole sign-off runs and is recorded
-in the run record Top sign-off for the top and Partition sign-off for the
-partition. The figures recorded so far (266.3 mW for top-18 and 31.3 mW for
-``u_part0`` of part-9) were computed while each memory still carried the
-clock-pin power of the kit's view on top of the specification's macro power.
-Sign-off now counts each memory with the specification's macro power alone
-(``signoff/hpu.toml``, comment above the first ``[[macro]]``), so those
-figures are too high and are not the current power. The memory power is the
-specification's model of a memory accessed in every cycle, 1.0 mW for a
-64x64 register file and 3.0 mW for a bank, so every power figure of the unit
-is an estimate.
+.. list-table:: Power at the power virus, TT, top-23 whole sign-off
+   :header-rows: 1
+   :widths: 50 25 25
 
-The integrating level should budget sixteen times the final figure, since
-every copy can run the power virus at once.
+   * - Part
+     - Power
+     - Source
+   * - Four partitions
+     - 4 x 19.89 mW
+     - part-10 own sign-off run
+   * - Sixteen register files, macro power
+     - 16 x 1.0 mW
+     - specification
+   * - Sixteen register files, views
+     - 16 x 0.19 mW
+     - leakage and pin switching
+   * - Top cells
+     - 29.1 mW
+     - top-23
+   * - Total
+     - 127.6 mW
+     -
+
+Each memory counts with the specification's macro power alone, 1.0 mW for a
+64x64 register file and 3.0 mW for a bank, which models a memory accessed
+in every cycle (run record Top power by part and IR drop of both levels,
+section Power). The figures recorded earlier for top-18 (266.3 mW) and part-9
+(31.3 mW) counted each memory twice, once by the kit's view and once by the
+specification's model, and no longer apply. The memory views are typical
+only, so every power figure of the unit is an estimate.
+
+The integrating level should budget sixteen times 127.6 mW, since every copy
+can run the power virus at once.
 
 IR-drop shares
 --------------
@@ -435,75 +522,60 @@ IR-drop shares
 The specification allows 3% static drop per rail at 1.25 times the power
 virus, 2.4% at virus power, and shares it between the two levels
 (Villanelle-HPU plan, section Power grid and IR drop). Sign-off judges each
-level at virus power.
+level at virus power, and the drop at 1.25 times is the static drop scaled
+with the power.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 14 22 20
+   :widths: 24 12 12 20 14 18
 
    * - Level
-     - At 1.25 x virus
-     - At virus power
+     - Share at 1.25 x virus
+     - Share at virus power
      - Measured at virus power
+     - Measured at 1.25 x
      - Run
    * - Top, bumps to the partition pins and spine cells
      - 2.5%
      - 2.0%
-     - 2.12% VDD, 2.57% VSS
-     - top-18 whole sign-off
+     - 0.95% VDD (6.66 mV), 0.99% VSS (6.95 mV)
+     - 1.19% VDD, 1.24% VSS
+     - top-23 whole sign-off
    * - Partition, supply pins to its cells
      - 0.5%
      - 0.4%
-     - 0.215%
-     - part-9 whole sign-off
+     - 0.193% (1.35 mV)
+     - 0.241%
+     - part-10 whole sign-off
    * - Unit
      - 3.0%
      - 2.4%
-     - 2.8% worst
-     - top-18 and part-9
+     - 1.19%
+     - 1.48%
+     - top-23 and part-10
 
-Both measured figures rest on the old memory power and the old outlines
-(255.420 um and 90.180 um), so the final runs will replace them, and on the
-typical-only memory views, so they are estimates. The top
-misses its share in the pin channels between the register file columns at
-the spine ends (``make ir-maps``). The unit's shares use the whole 3% from
-the bumps down, which leaves nothing for the drop above the bumps.
+The figures rest on the typical-only memory views, so they are estimates.
+``make ir-maps`` draws the drop at 1.25 times the power from the sign-off
+runs (``runs/hpu_ir_vdd.png`` and ``runs/hpu_ir_vss.png`` for top-23,
+``runs/hpu_part_ir_vdd.png`` and ``runs/hpu_part_ir_vss.png`` for part-10).
+On the top the drop is spread along the spine. The unit's shares use the
+whole 3% from the bumps down, which leaves nothing for the drop above the
+bumps.
 
-Open items
+Weaknesses
 ----------
 
-- **Sign-off.** The top is not signed off. Top-20 has no whole sign-off run,
-  and its partition, part-10, has no record yet. The figures of part-9 and
-  top-18 stand for them here.
-- **Bump array.** ``signoff/hpu.toml`` holds the 7 x 5 sources of the
-  255.420 um die, and the rule of ``scripts/bump_sources.py`` gives 7 x 6
-  on the die of top-20, with the outer rows 0.38 um from the edge. The
-  array is settled with the final outline, and the sources are written
-  again from it.
-- **Power and IR.** The power and IR drop under the current memory model
-  come with the final whole runs. The top's drop was over its share in
-  top-18.
-- **Clock.** The final stage of top-20 reads 606.3 ps of insertion at the
-  slow corner, against 600 ps. The flat check and the top's own clock
-  report have disagreed by up to 30 ps on the same layouts (run record Own
-  checks, section Core clock tree), and the two measures have not been
-  reconciled.
-- **Ports.** Flat setup across the levels missed by 7.0 ps on a result
-  output in the own check on part-9 and top-18, so the unit does not yet
-  keep the 520 ps output budget.
-  ``test_mode`` reached the partitions with a 448 ps slew, and
-  ``scan_out[8]`` and ``scan_out[12]`` had no port buffer (top-18).
-- **Typical-only memory views.** Timing, power and IR figures that rest on
-  the memories are estimates.
+``signoff/pending`` is empty, and no sign-off item is open on either level.
+The following limits remain:
 
-When the final layouts exist, these notes are brought up to date as
-follows:
-
-- ``make integration-pins PIN_LAYOUT=top-N`` writes the pin tables from the
-  final DEF, which it takes by default.
-- The clock table takes the final stage's clock report and the flat own
-  check on the final pair.
-- Power and both IR-drop rows take the figures of the final whole sign-off
-  runs, and the bump section takes the array that those runs used.
-- The scan table is checked against the scan own check of the final
-  netlists.
+- **Memory views.** The kit's memory views are typical only, so the timing,
+  power and IR figures of the memories are estimates, and the bank SRAM and
+  register files have no layout in the GDS.
+- **DRC.** Sign-off checks DRC on sampled windows, 179 of 891 on top-23.
+- **Current density.** Sign-off does not judge the current density of the
+  grid, and it was not checked otherwise.
+- **Cell count.** The top-23 die holds 168,596 cells, 1.74 times the 97,000
+  of the plan.
+- **Capture.** Sign-off times the func, shift and mbist modes. No capture
+  mode is signed off, although hold between the test clock's trees is timed
+  in shift.
