@@ -8,46 +8,56 @@ With the build flag set the same stream inserts keys. It is built in ASAP7 at
 1.06 GHz (943 ps) as one top level, `hpu`, and four identical hardened bank
 partitions, `hpu_part`, with 32 SRAMs in all.
 
-![Top level after routing, run top-18](runs/hpu_route.png)
+![Top level after routing, layout top-23](runs/hpu_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
-are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
-[doc/design_review.rst](doc/design_review.rst).
+are in [doc/interface.rst](doc/interface.rst), the review of the plan is
+[doc/design_review.rst](doc/design_review.rst), and what chip integration
+needs is in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The partition `hpu_part` gives **SIGNOFF PASS** in a whole sign-off run of
-its layout part-9 (`runs/hpu_part_signoff.rst`), made again on this machine
-on the same GDS. The top `hpu` is **not signed off**: its whole sign-off run
-on layout top-18 (`runs/hpu_signoff.rst`) passes 23 checks, timing among
-them in every mode and corner, and misses on IR drop (2.12% and 2.57%
-against 2%), two electrical items, and the route at the mouth of the north
-channel (63 router markers, 10 DRC markers, 27 LVS shorts). The ECO stage
-now routes those nets again (layout top-19), where sign-off's routing and
-LVS checks alone find nothing, but top-19 has had no whole run yet. Each miss is a row of
-`signoff/pending`. The RTL is frozen (doc/plan.rst, section RTL freeze).
+**Release 1.0 is commit c9fe3df.** One `make signoff` with the release
+bars (`SIGNOFF_FLAGS=--release`) from a clean checkout of that commit gave
+`SIGNOFF PASS hpu_part` (28 checks), `SIGNOFF PASS hpu` (29 checks) and
+`own checks: 9 passed, 0 failed`, and rebuilt the layouts part-10 and top-23
+bit for bit (`runs/release.rst`).
+
+Both levels are signed off on the layouts part-10 and top-23, built from
+commit c9fe3df. The partition's whole sign-off run gives **SIGNOFF PASS**
+with 28 checks (`runs/hpu_part_signoff.rst`) and the top's **SIGNOFF PASS**
+with 29 checks (`runs/hpu_signoff.rst`). The project's own checks pass on the
+same pair, all nine of them (`runs/own_checks.rst`), and `signoff/pending`
+is empty. The RTL was frozen at 5413034, and the changes after the freeze
+and their reasons are in doc/plan.rst (RTL freeze).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 943 ps | partition +59.0 ps; top +17.9 ps | sign-off part-9; sign-off top-18 |
-| hold at FF, every mode | 0 ps or more | partition +6.1 ps; top +1.9 ps | sign-off part-9; sign-off top-18 |
-| flat timing across the levels | 0 ps or more | setup -7.0 ps (miss), hold +1.8 ps | own check on part-9 and top-18 |
-| probes per cycle, uniform keys, half load | at least 5 | 5.75 | bench `+test=throughput` |
-| latency, key to result | at most 20 cycles | 13 | bench `+test=latency` |
-| each further chain hop | at most 10 cycles | 7 | bench `+test=latency` |
-| partition utilization | 54% | 61.6% after clock tree and hold repair (miss) | own check on part-9 |
-| plain channels between partitions | at most 12 um | 11.66 um | own check on top-18 |
-| SLVT share | at most 32% | partition 5.4%, top 17.0%, die 10.0% | own check on part-9 and top-18 |
-| core clock skew | at most 100 ps | 89.6 ps flat over 30,342 registers | own check on part-9 and top-18 |
-| core clock insertion | at most 600 ps | 579.8 ps flat | own check on part-9 and top-18 |
-| IR drop, partition, at virus power | at most 0.4% | 0.215% | sign-off part-9 |
-| IR drop, top, at virus power | at most 2.0% | 2.12% VDD, 2.57% VSS (miss) | sign-off top-18 |
-| cells, partition | about 20,000 | 20,063 synthesized (queue depth 8) | sign-off part-9 |
-| cells, top | 34,000 (1.5 times allowed at synthesis) | 40,458 synthesized | sign-off top-18 |
+| core clock, setup at SS with OCV | 943 ps | partition +53.9 ps; top +40.3 ps | sign-off part-10; sign-off top-23 |
+| hold at FF, every mode | 0 ps or more | partition +6.6 ps; top +4.8 ps | sign-off part-10; sign-off top-23 |
+| flat timing across the levels | 0 ps or more | setup +27.7 ps, hold +8.0 ps | own check on part-10 and top-23 |
+| probes per cycle, uniform keys, half load | at least 5 | 5.75 | bench `+test=throughput`, sign-off top-23 |
+| latency, key to result | at most 20 cycles | 13 | bench `+test=latency`, sign-off top-23 |
+| each further chain hop | at most 10 cycles | 7 | bench `+test=latency`, sign-off top-23 |
+| partition outline | at most 15,000 um2 | 153.360 x 95.850 um, 14,700 um2 | sign-off part-10 |
+| die outline | at most 87,500 um2 | 322.704 x 266.760 um, 86,085 um2 | sign-off top-23 |
+| partition utilization | 54% within 4 points | 53.6% | own check on part-10 |
+| plain channels between partitions | at most 12 um | 11.66 um | own check on top-23 |
+| SLVT share | at most 32% | partition 7.3%, top 10.3%, die 8.5% | own check on part-10 and top-23 |
+| core clock skew | at most 100 ps | 59.2 ps flat over 30,352 registers | own check on part-10 and top-23 |
+| core clock insertion | at most 600 ps | 463.6 ps flat | own check on part-10 and top-23 |
+| IR drop, partition, at virus power | at most 0.4% | 0.193% | sign-off part-10 |
+| IR drop, top, at virus power | at most 2.0% | 0.95% VDD, 0.99% VSS | sign-off top-23 |
+| cells, partition | about 20,000 | 20,063 synthesized | sign-off part-10 |
+| cells, top | 34,000 (1.5 times allowed at synthesis) | 41,514 synthesized | sign-off top-23 |
+| cells, die placed | plan's estimate 97,000 | 168,596 (top 66,816, partitions 4 x 25,445) | own check on part-10 and top-23 |
 
-The IR maps at 1.25 times the power virus are `runs/hpu_ir_vdd.png`,
-`runs/hpu_ir_vss.png` and the partition's `runs/hpu_part_ir_*.png`
-(`make ir-maps`).
+The power at the power virus is 127.6 mW for the die and 19.9 mW for a
+partition, with each memory at the specification's macro power
+(`runs/hpu_power_ir.rst`). The IR maps at 1.25 times that power are
+`runs/hpu_ir_vdd.png`, `runs/hpu_ir_vss.png` and the partition's
+`runs/hpu_part_ir_*.png` (`make ir-maps`); the two levels add to 1.48%
+there against 3%.
 
 The bank SRAM and the register files have typical-only views, so their
 timing, power and IR shares are estimates.
@@ -76,7 +86,11 @@ Other targets:
 | `make model` | the Murphi models and the throughput model (outside CI) |
 | `make images` | the layout pictures under runs/ |
 | `make ir-maps` | the IR-drop maps at 1.25 times the power virus, from the latest whole sign-off runs |
-| `make signoff` | both levels from a clean checkout to GDS, a whole sign-off run of each, and the own checks |
+| `make signoff` | both levels from a clean checkout to GDS, a whole sign-off run of each (`SIGNOFF_FLAGS=--release` for a release), and the own checks |
+| `make own-checks-bad` | each own check once on an input made to fail it |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and mode SDC of both levels with a manifest, and the top's view check (`HANDOFF_PART_RUN` and `HANDOFF_TOP_RUN` name the layouts) |
+| `make mbist-netlist` | MBIST and the TAP on the final netlists, clean and with planted faults, without delays and with slow and fast SDF (outside CI) |
+| `make integration-pins` | the pin tables of doc/integration.rst from the top's final DEF |
 
 ## What the project needs
 
@@ -106,24 +120,21 @@ Other targets:
 
 ## Open items
 
-Every open item stands in `signoff/pending` with its figure and cause. The
-main ones:
+`signoff/pending` is empty. What the sign-off and the own checks do not
+cover is written down where it applies:
 
-- The top's IR drop is 2.12% on VDD and 2.57% on VSS against its share of
-  2%, highest in the pin channels between the register file columns at the
-  spine ends.
-- The route of top-18 is not closed at the mouth of the north channel; the
-  ECO stage's rerouting closes it in top-19, which still needs its whole
-  sign-off run.
-- `test_mode` reaches the partitions with too slow an edge, behind a port
-  buffer that the repairs leave alone, and two scan outputs have no buffer
-  at the port.
-- Flat setup across the levels misses by 7.0 ps on a result output, and the
-  partition's utilization after repair is 61.6% against 54% within 4 points
-  (`make own-checks`).
+- The memories' views are typical only, so their timing, power and IR
+  figures are estimates.
+- Sign-off's DRC runs on sampled windows (179 of 891 on top-23), and the
+  current density of the grid is not judged.
+- No capture-mode timing is signed off. The modes are `func`, `shift` and
+  `mbist`, and hold between the test clock's trees is timed in shift.
+- The die holds 1.74 times the plan's cell count. Placement repair on local
+  nets and hold cells between scan neighbours are the largest causes, and
+  the copies of the BIST controls saved no buffers
+  (`runs/hpu_cell_growth.rst`).
 - The partition's scan chains hold about 1,210 flops each against a plan of
   about 1,000, since the plan's four partition chains are kept at a queue
   depth of 8 (doc/floorplan.rst, Scan).
 - One partition mutant and three top mutants survive, each discussed in
-  runs/mutants.rst, and the bars pass. One of the top's is caught by the
-  partition bench, which runs only at the partition level.
+  runs/mutants.rst, and the bars pass.
