@@ -56,6 +56,14 @@ The outline of part-6 to part-9 is the one frozen with the RTL (plan, RTL
 freeze). It is 9.4 um wider than the planned 144 x 90 um, because the deeper
 bank queues added 1,148 flops.
 
+Its final layout held 3,912 um2 of cells, 61.6% of the rows, because repair,
+the clock tree and hold cells came on top of the synthesized area. From
+part-10 on, the floorplan stage takes the width of 153.360 um as it stands
+and the height from ``flow/hpu_part/settings.tcl``: 95.850 um (355 rows),
+which puts the final cells at 54% of the rows (plan, RTL freeze, section
+Outline and RTL at closure). Part-10 has 3,898 um2 of cells at 53.6% and an
+aspect ratio of 1.60.
+
 Banks
 ~~~~~
 
@@ -104,9 +112,11 @@ facing the central channel is the east edge.
 ==================================  ======  ======  =========================================
 pins                                edge    layers  place
 ==================================  ======  ======  =========================================
-``bc_*``, ``rsp_*`` (840)           south   M3, M5  inner 35% of the edge, x from 99.7 um
+``bc_*``, ``rsp_*`` (840)           south   M3, M5  inner 45% of the edge, x from 84.3 um,
+                                                    4 um clear of the channel-mouth corner
 ``core_clk``                        south   M5      middle of the edge
-``clear_*``, ``mbist_*``,           east    M4      whole edge, 1 um from the corners
+``clear_*``, ``mbist_*``,           east    M4      whole edge, 4 um from the channel-mouth
+                                                    corner and 1 um from the other
 ``part_id``, ``core_rst_n``,
 ``test_mode``, ``scan_*``
 ``VDD``, ``VSS``                    top     M6      straps across the whole block
@@ -207,7 +217,8 @@ spine width                                   318.7 um
 spine height from the cell area               43.7 um
 two rows of register files with halos         60.5 um
 spine height used                             60.75 um
-die                                           322.704 x 255.420 um
+die with part-9                               322.704 x 255.420 um
+die with part-10 (95.850 um partitions)       322.704 x 266.760 um
 ============================================  ===============
 
 The spine must hold two rows of register files at each end, which sets its
@@ -256,7 +267,7 @@ ports                                        edge    layers  place
 ===========================================  ======  ======  ==================================
 ``in_*``                                     west    M4, M6  spine height
 ``out_*``                                    east    M4, M6  spine height
-``rp_*``, ``trst_n``, ``tms``, ``tdi``,     south   M3, M5  within 5 um of the middle of the
+``rp_*``, ``trst_n``, ``tms``, ``tdi``,      south   M3, M5  within 5 um of the middle of the
 ``tdo``, ``test_mode``, ``scan_*``,                          SW-SE channel
 ``core_rst_n``, ``reg_clk``, ``reg_rst_n``
 ``core_clk``                                 south   M5      3 um from the southwest corner

@@ -516,9 +516,9 @@ the south edge at the mouth of the SW-SE channel.
      - Derivation
    * - Partition
      - 144 x 90 um
-     - 153.360 x 90.180 um
-     - height from the 84 um banks and their halos, width from the banks and
-       the cells at 54% utilization (RTL freeze below)
+     - 153.360 x 95.850 um
+     - width from the banks, their pin channels and the bus pins, height
+       from the final layout's cells at 54% utilization (RTL freeze below)
    * - Spine
      - 298 x 45 um
      - 318.7 x 60.75 um
@@ -531,7 +531,7 @@ the south edge at the mouth of the SW-SE channel.
        10.37 um channel of run top-9 did not route
    * - Die
      - 300 x 230 um
-     - 322.704 x 255.420 um
+     - 322.704 x 266.760 um
      - 8 um trunk strip, two partition rows and the spine
 
 - **Partition size.** The plan's estimate was 20,000 cells at about
@@ -546,9 +546,11 @@ the south edge at the mouth of the SW-SE channel.
 - **Bus pins.** A partition has 840 bus pins (592 in, 248 out). On every
   second track of M3 (0.036 um pitch) and M5 (0.048 um pitch) a micron of
   edge holds 24 pins, so the bus needs about 35 um. The pins take the inner
-  35% of the spine edge (about 54 um, from x = 99.7 um in the partition's
+  45% of the spine edge (about 65 um, from x = 84.3 um in the partition's
   own frame) next to the central channel, beside the spine's lanes and clear
-  of its register-file rows. Lane select and response steering sit beside
+  of its register-file rows. They and the slow pins keep 4 um clear of the
+  corner at the channel mouth, where the top's channel nets turn into the
+  spine. Lane select and response steering sit beside
   the pins.
 - **Spine.** The eight key queues stand in one row at the west end and the
   eight reorder queues at the east end (each row about 67 x 28 um), with
