@@ -55,18 +55,18 @@ placed with its tightest gcell in the spine instead of the channel (122%
 against 128%), and the route (run top-10) went from 37,360 violations after
 the first pass to 2,270 after four.
 
-=====================================  ===============  ===============
+=====================================  ================  ================
 figure                                 top-9 (10.37 um)  top-10 (12 um)
-=====================================  ===============  ===============
-die                                    321.408 um wide  323.136 um wide
-placed cells                           62,154           61,840
-global route overflow                  0                0
-setup / hold on global routes          -76.1 / -8.3 ps  +16.2 / +6.4 ps
-hold buffers on global routes          3,884            4,866
-clock insertion / skew, global routes  776.5 / 149.6 ps 664.1 / 111.9 ps
-violations after the first pass        79,115           37,360
-violations at the end                  34,160           2,405
-=====================================  ===============  ===============
+=====================================  ================  ================
+die                                    321.408 um wide   323.136 um wide
+placed cells                           62,154            61,840
+global route overflow                  0                 0
+setup / hold on global routes          -76.1 / -8.3 ps   +16.2 / +6.4 ps
+hold buffers on global routes          3,884             4,866
+clock insertion / skew, global routes  776.5 / 149.6 ps  664.1 / 111.9 ps
+violations after the first pass        79,115            37,360
+violations at the end                  34,160            2,405
+=====================================  ================  ================
 
 Top-10 went on through the ECO and final stages. The router stopped at 2,405
 violations because the count fell too slowly (1,572 to 1,627 over its last

@@ -150,7 +150,7 @@ partition utilization   54% within 4 points      53.6%
 plain channels          12 um                    11.66 um, both
 SLVT share              32%                      7.3% / 10.3% / 8.5%
 timing exceptions       reason, endpoint, proof  PASS, every exception of four modes
-port drivers            every output from a flop PASS, 533 of 533 bits
+port drivers            outputs leave flops      PASS, 533 of 533 bits
 ======================  =======================  =======================================
 
 The flat figures of the clock tree equal the top's own clock report of
