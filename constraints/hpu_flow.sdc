@@ -18,8 +18,8 @@ set_clock_uncertainty -hold 8 [get_clocks {core_clk reg_clk tck}]
 # core_clk and reg_clk.
 set_case_analysis 0 [get_ports test_mode]
 
-# scan_en changes only while the clocks are stopped, between shift and
-# capture, so its own paths are not timed.
+# scan_en turns only between shift and capture, on tck, so its own paths are
+# timed in the capture constraints and not against the functional clocks.
 set_false_path -from [get_ports scan_en]
 
 source [file join [file dirname [info script]] hpu_ports.sdc]

@@ -158,7 +158,8 @@ Port budgets
 
 The budgets are the specification's (Villanelle-HPU plan, section Port
 budgets, and ``signoff/hpu.limits.toml``). Sign-off also times the shift
-mode and the test ports with the budgets of ``signoff/hpu.toml``. A budget
+and capture modes and the test ports with the budgets of
+``signoff/hpu.toml``. A budget
 is the time that the integrating level uses outside the unit, counted from
 the mean clock arrival at the port registers. For an input the max delay is
 its latest arrival and the min delay its earliest change, and for an output
@@ -203,11 +204,15 @@ and 8 ps of hold uncertainty.
      - ``tck``
      - 4.0 ns
      - 0 ns
-   * - ``scan_in``, ``scan_out`` in shift
+   * - ``scan_in``, ``scan_out`` in shift and capture
      - ``tck``
      - 4.0 ns
      - 0 ns
-   * - ``in_*`` and ``out_*`` in shift
+   * - ``scan_en`` in capture
+     - ``tck``
+     - 4.0 ns
+     - 0 ns
+   * - ``in_*`` and ``out_*`` in shift and capture
      - ``tck``
      - as in functional mode
      - 0 ps
@@ -215,8 +220,9 @@ and 8 ps of hold uncertainty.
 ``tdo`` is launched on the falling edge of ``tck``. The resets are not
 timed to a clock. Inside the unit ``core_rst_n`` reaches the core reset
 synchronizer within 943 ps of the pin, and ``reg_rst_n`` and ``trst_n``
-reach theirs within 4.0 ns. ``test_mode`` is static, and ``scan_en`` is
-held by case analysis in every mode, so neither has a budget. In the
+reach theirs within 4.0 ns. ``test_mode`` is static and has no budget.
+``scan_en`` is held by case analysis in func, mbist and shift, and has the
+scan budget in capture. In the
 sign-off run of top-23 ``test_mode`` reaches the partitions with 247 ps of
 slew at SS, against the specification's 320 ps.
 
@@ -419,9 +425,16 @@ One load through the longest chain takes 1,209 ``tck`` cycles, 24.2 us at
 Sixteen copies bring 512 scan inputs and 512 scan outputs. The integrating
 level has to share them, for example through a compressor or by chaining
 copies, which lengthens the shift in proportion. Capture runs on ``tck`` as
-well, but sign-off times only the func, shift and mbist modes, so no capture
-timing is signed off. ``scan_en`` is not timed in any mode and must settle
-well within a ``tck`` cycle.
+well, with ``test_mode`` = 1 and ``scan_en`` = 0 at the capture edge.
+Sign-off times it as the capture mode at both levels, with ``scan_en`` left
+free and timed as an input of ``tck`` with the scan budget (4.0 ns at the
+top, 6.0 ns at a partition's pin). That one analysis covers the capture
+paths into D, the shift paths into SI, and the turn of ``scan_en`` between
+shift and capture at every SE pin and clock gate test enable. The
+partition's timing views are written in the functional mode, so at the top
+``scan_en`` is timed to the partitions' pins but not behind them. Each
+partition times its own ``scan_en`` paths from its pin with 6.0 ns, and the
+top's tree delivers it well within the 2.0 ns between the two budgets.
 
 MBIST
 ~~~~~
@@ -576,6 +589,3 @@ The following limits remain:
   grid, and it was not checked otherwise.
 - **Cell count.** The top-23 die holds 168,596 cells, 1.74 times the 97,000
   of the plan.
-- **Capture.** Sign-off times the func, shift and mbist modes. No capture
-  mode is signed off, although hold between the test clock's trees is timed
-  in shift.

@@ -27,8 +27,9 @@ class Mode:
         self.exceptions = OrderedDict() # number: TimingException
         self.complete = False
 
+    # Shift holds scan_en at 1, and capture leaves it free, so both time the chains.
     def shifting(self):
-        return self.cases.get("scan_en") == "1" and self.cases.get("test_mode") == "1"
+        return self.cases.get("test_mode") == "1" and self.cases.get("scan_en") != "0"
 
 
 class TimingException:

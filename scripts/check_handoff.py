@@ -20,7 +20,7 @@ EXEMPT = {
     'reg_rst_n': 'reset, asserted asynchronously and released through the register clock synchronizer',
     'trst_n': 'TAP reset, asynchronous, released with tck held',
     'test_mode': 'test control, held at 0 outside scan test',
-    'scan_en': 'scan enable, held at 0 outside scan shift',
+    'scan_en': 'scan enable, held at 0 in operation and timed on tck in capture',
 }
 
 

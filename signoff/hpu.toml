@@ -41,38 +41,42 @@ sdc = ["constraints/hpu_shift.sdc"]
 name = "mbist"
 sdc = ["constraints/hpu_mbist.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/hpu_capture.sdc"]
+
 # CLOCKS
-# In shift tck is timed on a clock at each clock multiplexer's output, with
-# the test clock's period and uncertainty.
+# In shift and capture tck is timed on a clock at each clock multiplexer's
+# output, with the test clock's period and uncertainty.
 [[timing.clock]]
 name = "tck_core"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 20.0
 uncertainty_ns = [0.008, 0.028]
 
 [[timing.clock]]
 name = "tck_register"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 20.0
 uncertainty_ns = [0.008, 0.028]
 
 # PORTS
-# In shift the functional ports keep their budgets, timed on tck.
+# In shift and capture the functional ports keep their budgets, timed on tck.
 [[timing.port]]
 name = "in_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 0.38]
 output_ns = [0.0, 0.38]
 
 [[timing.port]]
 name = "out_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 0.52]
 output_ns = [0.0, 0.52]
 
 [[timing.port]]
 name = "rp_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
@@ -96,7 +100,7 @@ output_ns = [0.0, 0.2]
 
 [[timing.port]]
 name = "scan_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
@@ -120,8 +124,8 @@ reason = "asserted asynchronously from outside, released through a reset synchro
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n", "reg_rst_n", "trst_n"]
-modes = ["shift"]
-reason = "the reset synchronizers are bypassed in test mode and the tester holds the resets inactive while it shifts"
+modes = ["shift", "capture"]
+reason = "the reset synchronizers are bypassed in test mode and the tester holds the resets inactive through shift and capture"
 
 [[crossing]]
 scheme = "reset"

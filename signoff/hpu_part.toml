@@ -30,6 +30,19 @@ sdc = ["constraints/hpu_part_shift.sdc"]
 name = "mbist"
 sdc = ["constraints/hpu_part_mbist.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/hpu_part_capture.sdc"]
+
+# CLOCKS
+# In capture the top's clock multiplexer puts the test clock on core_clk, as
+# in shift, with the test clock's period and uncertainty.
+[[timing.clock]]
+name = "tck"
+modes = ["capture"]
+period_ns = 20.0
+uncertainty_ns = [0.008, 0.028]
+
 # PORTS
 [[timing.port]]
 name = "*"
@@ -72,7 +85,7 @@ output_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = "scan_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 6.0]
 output_ns = [0.0, 6.0]
 
