@@ -15,7 +15,7 @@ export NUM_THREADS PLATFORM_DIR
 
 .PHONY: ci ci-flow synth-hpu_part floorplan-hpu_part pdn-hpu_part place-hpu_part views-hpu_part \
         cts-hpu_part route-hpu_part eco-hpu_part final-hpu_part gds-hpu_part \
-        synth-hpu floorplan-hpu pdn-hpu place-hpu cts-hpu shift-hpu route-hpu eco-hpu final-hpu gds-hpu \
+        synth-hpu floorplan-hpu pdn-hpu place-hpu cts-hpu test-hpu route-hpu eco-hpu final-hpu gds-hpu \
         check-floorplan-hpu_part check-floorplan-hpu images FORCE
 FORCE:
 
@@ -134,7 +134,7 @@ TOP_STAMP = $(TOP)/stamps
 TOP_SDC   = constraints/hpu_func.sdc constraints/hpu_ports.sdc constraints/hpu_crossings.sdc
 TOP_RTL   = designs/hpu.json $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/hpu.json"))["files"]))' 2>/dev/null)
 TOP_ENV   = BUILD_DIR=$(TOP) NETLIST=$(TOP)/synth.v SDC=constraints/hpu_func.sdc PART_VIEWS=$(PART)/views \
-            FLOW_SDC=constraints/hpu_flow.sdc SHIFT_SDC=constraints/hpu_shift.sdc
+            FLOW_SDC=constraints/hpu_flow.sdc TEST_SDC=constraints/hpu_capture.sdc
 
 # The top is synthesized against the partition's slow view when one exists.
 # CI empties TOP_SYNTH_VIEWS, so the top is synthesized with the partition as a
@@ -176,15 +176,15 @@ $(TOP)/cts/hpu.odb: $(TOP_STAMP)/cts.sha
 	$(TOP_ENV) $(call layout_stage,flow/hpu/cts.tcl,$(@D)/cts.log)
 cts-hpu: $(TOP)/cts/hpu.odb
 
-$(TOP_STAMP)/shift.sha: $(TOP)/cts/hpu.odb FORCE
-	$(call content_stamp,$@,$(TOP_STAMP)/cts.sha $(TOP_LAYOUT) constraints/hpu_shift.sdc flow/hpu/shift_hold.tcl)
-$(TOP)/shift/hpu.odb: $(TOP_STAMP)/shift.sha
+$(TOP_STAMP)/test.sha: $(TOP)/cts/hpu.odb FORCE
+	$(call content_stamp,$@,$(TOP_STAMP)/cts.sha $(TOP_LAYOUT) constraints/hpu_capture.sdc flow/hpu/test_hold.tcl)
+$(TOP)/test/hpu.odb: $(TOP_STAMP)/test.sha
 	@mkdir -p $(@D)
-	$(TOP_ENV) $(call layout_stage,flow/hpu/shift_hold.tcl,$(@D)/shift_hold.log)
-shift-hpu: $(TOP)/shift/hpu.odb
+	$(TOP_ENV) $(call layout_stage,flow/hpu/test_hold.tcl,$(@D)/test_hold.log)
+test-hpu: $(TOP)/test/hpu.odb
 
-$(TOP_STAMP)/route.sha: $(TOP)/shift/hpu.odb FORCE
-	$(call content_stamp,$@,$(TOP_STAMP)/shift.sha $(TOP_LAYOUT) tools/hooks/repair.tcl flow/hpu/route.tcl)
+$(TOP_STAMP)/route.sha: $(TOP)/test/hpu.odb FORCE
+	$(call content_stamp,$@,$(TOP_STAMP)/test.sha $(TOP_LAYOUT) tools/hooks/repair.tcl flow/hpu/route.tcl)
 $(TOP)/route/hpu.odb: $(TOP_STAMP)/route.sha
 	@mkdir -p $(@D)
 	$(TOP_ENV) $(call layout_stage,flow/hpu/route.tcl,$(@D)/route.log)
@@ -512,7 +512,7 @@ own-layout-figures:
 # does not finish leaves no endpoint file, which fails the check.
 EXCEPTIONS        = $(OWN_DIR)/exceptions
 EXCEPTION_SDC_DIR = constraints
-EXCEPTION_MODES   = func shift mbist flow
+EXCEPTION_MODES   = func shift capture mbist flow
 EXCEPTION_VIEWS   = build/hpu_part/views
 
 own-exceptions:

@@ -11,7 +11,7 @@ read_lef $::env(PART_VIEWS)/hpu_part.lef
 foreach analysis_corner $analysis_corners {
   read_liberty -corner $analysis_corner $::env(PART_VIEWS)/hpu_part_$analysis_corner.lib
 }
-read_db $::env(BUILD_DIR)/shift/hpu.odb
+read_db $::env(BUILD_DIR)/test/hpu.odb
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]

@@ -73,7 +73,7 @@ set repair_corners      {slow fast}
 set setup_margin        10            ;# ps, for the routed wires to come
 set hold_margin         10            ;# ps
 set hold_cells          {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-set shift_hold_margin   5             ;# ps, for the routed wires to come on paths between the test clock's trees
+set test_hold_margin    5             ;# ps, for the routed wires to come on paths between the test clock's trees
 
 # ROUTE
 set route_iterations    100           ;# global route rounds against overflow
