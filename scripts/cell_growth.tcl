@@ -40,21 +40,35 @@ proc step_of {name master_name stage} {
     {^hold}               { return hold }
     {^remap}              { return "rebuilt logic" }
     {^port_buffer_}       { return port }
-    {^(clock_|clkbuf_|clkload)} { return clock }
+    {^(clock_|clkbuf_|clkload|bank_clock_buffer_)} { return clock }
     {^scan_out_inverter_} { return scan }
   }
   return other
 }
 
 # REGIONS
-# Partition boxes set the spine band, the central channel and the south strip.
+# At the top the partition boxes set the spine band, the central channel and
+# the south strip. In the partition the bank columns set the regions: the
+# pin channels between them and the field east of the last bank.
 set part_boxes {}
+set bank_boxes {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "hpu_part"} { lappend part_boxes [$inst getBBox] }
+  set master_name [[$inst getMaster] getName]
+  if {$master_name eq "hpu_part"} { lappend part_boxes [$inst getBBox] }
+  if {$master_name eq "fakeram_256x128"} { lappend bank_boxes [$inst getBBox] }
 }
-if {[llength $part_boxes] != 4} { error "cell growth: [llength $part_boxes] partitions, expected 4" }
+if {[llength $part_boxes] == 0} {
+  set level partition
+  if {[llength $bank_boxes] != 4} { error "cell growth: [llength $bank_boxes] banks, expected 4" }
+  set bank_boxes [lsort -command {apply {{a b} { expr {[$a xMin] - [$b xMin]} }}} $bank_boxes]
+} elseif {[llength $part_boxes] == 4} {
+  set level top
+} else {
+  error "cell growth: [llength $part_boxes] partitions, expected 4"
+}
 set die_x [[$block getDieArea] dx]
-set south_bottom [tcl::mathfunc::min {*}[lmap box $part_boxes { $box yMin }]]
+set south_bottom 0
+if {$level eq "top"} { set south_bottom [tcl::mathfunc::min {*}[lmap box $part_boxes { $box yMin }]] }
 set spine_bottom 0
 set spine_top 1e12
 set channel_west 0
@@ -72,8 +86,22 @@ foreach box $part_boxes {
   }
 }
 
+proc bank_region_of {x} {
+  global bank_boxes
+  set index 0
+  foreach box $bank_boxes {
+    if {$x < [$box xMin]} {
+      return [expr {$index == 0 ? "west of the banks" : "between banks [expr {$index - 1}] and $index"}]
+    }
+    if {$x <= [$box xMax]} { return "bank $index rows" }
+    incr index
+  }
+  return "east of the banks"
+}
+
 proc region_of {x y} {
-  global south_bottom spine_bottom spine_top channel_west channel_east die_x part_boxes
+  global level south_bottom spine_bottom spine_top channel_west channel_east die_x part_boxes
+  if {$level eq "partition"} { return [bank_region_of $x] }
   foreach box $part_boxes {
     if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { return "partition pins" }
   }
@@ -100,12 +128,15 @@ proc pin_xy {term} {
 }
 
 # DESTINATION GROUPS
-# Synthesis flattened the top, so only registers, register files and
+# Synthesis flattened both levels, so only registers, memories and
 # partitions keep their module path. A gate takes the group that most of its
-# loads reach.
+# loads reach. In the partition the banks' own registers and RAMs go by
+# bank, and the lane capture registers form one group.
 proc named_group {name} {
   set name [string map {\\ {}} $name]
   if {[regexp {^u_part[0-3]$} $name]} { return $name }
+  if {[regexp {^g_bank\[([0-9]+)\]\.} $name -> bank]} { return "bank $bank" }
+  if {[string match g_lane_capture* $name]} { return "lane capture" }
   if {![regexp {^([^.]+)\.} $name -> head]} { return "" }
   if {[string match u_key_queue* $head]} { return "key queues" }
   if {[string match u_reorder_queue* $head]} { return "reorder queues" }
@@ -287,7 +318,7 @@ close $channel
 # local net.
 set fanout_limit 16
 set long_limit [expr {100 * $dbu}]
-set inserted_pattern {^(rebuffer|load_slew|max_length|hold|port_buffer_|clock_|clkbuf_|clkload)}
+set inserted_pattern {^(rebuffer|load_slew|max_length|hold|port_buffer_|clock_|clkbuf_|clkload|bank_clock_buffer_)}
 set roots {}
 foreach inst [$block getInsts] {
   if {![is_buffer $inst] || ![regexp $inserted_pattern [$inst getName]]} { continue }
@@ -485,6 +516,8 @@ foreach inst [$block getInsts] {
     set master [[$leaf getInst] getMaster]
     if {[$master getName] eq "hpu_part"} {
       dict set ends "partition pin" 1
+    } elseif {[$master getName] eq "fakeram_256x128"} {
+      dict set ends "bank pin" 1
     } elseif {[$master isBlock]} {
       dict set ends "register file pin" 1
     } elseif {$pin eq "SI"} {
