@@ -36,10 +36,10 @@ proc step_of {name master_name stage} {
   if {[regexp {^TIE(HI|LO)} $master_name]} { return tie }
   switch -regexp -- $name {
     {^rebuffer}           { return [expr {$stage eq "place" ? "placement repair" : "setup repair"}] }
-    {^(load_slew|max_length)} { return "design repair" }
+    {^(load_slew|max_length|max_cap)} { return "design repair" }
     {^hold}               { return hold }
     {^remap}              { return "rebuilt logic" }
-    {^port_buffer_}       { return port }
+    {^(port_buffer_|output_buffer_)} { return port }
     {^(clock_|clkbuf_|clkload|bank_clock_buffer_)} { return clock }
     {^scan_out_inverter_} { return scan }
   }
@@ -318,7 +318,7 @@ close $channel
 # local net.
 set fanout_limit 16
 set long_limit [expr {100 * $dbu}]
-set inserted_pattern {^(rebuffer|load_slew|max_length|hold|port_buffer_|clock_|clkbuf_|clkload|bank_clock_buffer_)}
+set inserted_pattern {^(rebuffer|load_slew|max_length|max_cap|hold|port_buffer_|output_buffer_|clock_|clkbuf_|clkload|bank_clock_buffer_)}
 set roots {}
 foreach inst [$block getInsts] {
   if {![is_buffer $inst] || ![regexp $inserted_pattern [$inst getName]]} { continue }
