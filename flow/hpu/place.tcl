@@ -91,7 +91,12 @@ set port_buffers [buffer_logic_ports [ord::get_db_block] $port_buffer {core_clk 
 lappend port_buffers {*}[buffer_output_ports [ord::get_db_block] $port_buffer]
 set_dont_touch [get_cells $port_buffers]
 check_constraints
-global_placement -timing_driven -density $place_density
+# The placer's own repair passes run while the cells are still spread, and
+# most of the buffers that it kept there sat on local nets once the cells
+# were legal. It is told to keep none, and the repair below runs once on the
+# legal placement.
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
+detailed_placement
 
 # REPAIR AND LEGALIZATION
 # Setup repair runs here already, on ideal clocks, so that the placed
