@@ -98,6 +98,62 @@ check_constraints
 global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 detailed_placement
 
+# TIE CELLS
+# Synthesis leaves one tie cell of each kind for the whole top, and design
+# repair would give each of its 1,145 loads a tie of its own. The loads in
+# each square of $tie_distance share one tie instead, placed at their middle.
+# The shared nets are held, since design repair splits any tie net that it
+# may touch.
+set tie_step [expr {round($tie_distance * [$block getDbUnitsPerMicron])}]
+set tie_squares {}
+set tie_loads 0
+foreach inst [$block getInsts] {
+  set tie_master [[$inst getMaster] getName]
+  if {![string match TIE* $tie_master]} { continue }
+  set tie_net [[$inst getFirstOutput] getNet]
+  foreach load [$tie_net getITerms] {
+    if {[$load getInst] eq $inst} { continue }
+    lassign [$load getAvgXY] found x y
+    if {!$found} {
+      set box [[$load getInst] getBBox]
+      set x [$box xCenter]
+      set y [$box yCenter]
+    }
+    dict lappend tie_squares [list $tie_master [expr {$x / $tie_step}] [expr {$y / $tie_step}]] [list $inst $load $x $y]
+    incr tie_loads
+  }
+}
+set old_ties {}
+set new_ties {}
+dict for {square members} $tie_squares {
+  set tie_master [lindex $square 0]
+  set tie [odb::dbInst_create $block [[ord::get_db] findMaster $tie_master] tie_[llength $new_ties]]
+  set tie_net [odb::dbNet_create $block tie_net_[llength $new_ties]]
+  [$tie getFirstOutput] connect $tie_net
+  set x_sum 0
+  set y_sum 0
+  foreach member $members {
+    lassign $member inst load x y
+    $load disconnect
+    $load connect $tie_net
+    dict set old_ties [$inst getName] $inst
+    incr x_sum $x
+    incr y_sum $y
+  }
+  $tie setLocation [expr {$x_sum / [llength $members]}] [expr {$y_sum / [llength $members]}]
+  $tie setPlacementStatus PLACED
+  $tie_net setDoNotTouch 1
+  lappend new_ties $tie
+}
+foreach inst [dict values $old_ties] {
+  set tie_net [[$inst getFirstOutput] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $tie_net
+}
+puts [format "tie cells: %d loads share %d ties in squares of %.1f um" $tie_loads [llength $new_ties] $tie_distance]
+global_connect
+detailed_placement
+
 # REPAIR AND LEGALIZATION
 # Setup repair runs here already, on ideal clocks, so that the placed
 # figures show what the logic and the wires leave rather than weak drivers.

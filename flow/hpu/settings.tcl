@@ -43,6 +43,10 @@ set clock_layers      M4-M7
 set tap_distance      25
 set place_density     0.62
 set port_buffer       BUFx4_ASAP7_75t_R
+# The loads of the tie cells are nearly all register file pins (wmask_in, 64
+# on each 28 um pin edge). A 10 um square takes about a third of an edge, so
+# a shared tie net stays inside the 5 um pin channel beside its column.
+set tie_distance      10.0          ;# um
 
 # CLOCK TREE
 # SLVT clock buffers, as in the partition: with RVT ones the final layout of
