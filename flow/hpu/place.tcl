@@ -56,6 +56,7 @@ proc insts_named {names} {
 # register port, the TAP and MBIST down to the south pins, and their wires
 # filled the strip (about 600 router violations at the channel mouth).
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set part_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "hpu_part"} { lappend part_boxes [$inst getBBox] }
@@ -104,7 +105,7 @@ detailed_placement
 # each square of $tie_distance share one tie instead, placed at their middle.
 # The shared nets are held, since design repair splits any tie net that it
 # may touch.
-set tie_step [expr {round($tie_distance * [$block getDbUnitsPerMicron])}]
+set tie_step [expr {round($tie_distance * $dbu)}]
 set tie_squares {}
 set tie_loads 0
 foreach inst [$block getInsts] {
@@ -183,3 +184,57 @@ write_verilog $out_dir/hpu.v
 # REPORTS
 estimate_parasitics -placement
 source $flow_dir/report_place.tcl
+
+# BROADCAST NETS
+# The registers that drive the partitions' broadcast pins are found back
+# through buffers and inverters. The buffers on their trees and the paths
+# from the lanes into them are reported.
+set broadcast_registers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "hpu_part"} { continue }
+  foreach iterm [$inst getITerms] {
+    if {![string match $broadcast_pins [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} { continue }
+    set driver [[$iterm getNet] getFirstOutput]
+    while {$driver ne "NULL" && [regexp {^(BUF|INV|CKINV|HB)} [[[$driver getInst] getMaster] getName]]} {
+      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] findMTerm CLK] eq "NULL"} {
+      stop_flow "[$inst getName]/[[$iterm getMTerm] getName] is not driven by a register"
+    }
+    dict set broadcast_registers [[$driver getInst] getName] [$driver getInst]
+  }
+}
+if {[dict size $broadcast_registers] == 0} { stop_flow "no register drives a partition pin named $broadcast_pins" }
+set broadcast_buffers 0
+foreach inst [dict values $broadcast_registers] {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+  }
+  while {[llength $nets] > 0} {
+    set further {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|CKINV|HB)} [[$load getMaster] getName]]} { continue }
+        incr broadcast_buffers
+        lappend further [[$load findITerm Y] getNet]
+      }
+    }
+    set nets $further
+  }
+}
+set broadcast_d_pins [get_pins -of_objects [get_cells [lmap inst [dict values $broadcast_registers] { $inst getName }]] -filter "direction == input && name == D"]
+report_checks -path_delay max -to $broadcast_d_pins -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $out_dir/broadcast_paths.rpt
+set broadcast_slack 1e9
+foreach pin $broadcast_d_pins {
+  set slack [get_property $pin slack_max]
+  if {$slack ne "" && $slack ne "INF" && $slack < $broadcast_slack} { set broadcast_slack $slack }
+}
+puts [format "broadcast registers %d, buffers on their trees %d, worst slack into them %.1f ps" \
+  [dict size $broadcast_registers] $broadcast_buffers $broadcast_slack]
+set metrics_file [open $out_dir/metrics.txt a]
+puts $metrics_file "broadcast_buffers $broadcast_buffers"
+puts $metrics_file [format "broadcast_slack_ps %.1f" $broadcast_slack]
+close $metrics_file

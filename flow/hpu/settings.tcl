@@ -47,6 +47,7 @@ set port_buffer       BUFx4_ASAP7_75t_R
 # on each 28 um pin edge). A 10 um square takes about a third of an edge, so
 # a shared tie net stays inside the 5 um pin channel beside its column.
 set tie_distance      10.0          ;# um
+set broadcast_pins    bc_*
 
 # CLOCK TREE
 # SLVT clock buffers, as in the partition: with RVT ones the final layout of
