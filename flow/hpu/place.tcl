@@ -56,7 +56,6 @@ proc insts_named {names} {
 # register port, the TAP and MBIST down to the south pins, and their wires
 # filled the strip (about 600 router violations at the channel mouth).
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set part_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "hpu_part"} { lappend part_boxes [$inst getBBox] }
@@ -92,10 +91,10 @@ set port_buffers [buffer_logic_ports [ord::get_db_block] $port_buffer {core_clk 
 lappend port_buffers {*}[buffer_output_ports [ord::get_db_block] $port_buffer]
 set_dont_touch [get_cells $port_buffers]
 check_constraints
-# The placer's own repair passes run while the cells are still spread, and
-# most of the buffers that it kept there sat on local nets once the cells
-# were legal. It is told to keep none, and the repair below runs once on the
-# legal placement.
+# The placer's own repair runs while the cells are still spread. On top-23
+# it kept 14,991 buffers, 5,707 of them on local nets, where repair on the
+# legal cells puts 1,872. It is told to keep none, and the repair below runs
+# once on the legal placement.
 global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 detailed_placement
 
@@ -105,7 +104,7 @@ detailed_placement
 # each square of $tie_distance share one tie instead, placed at their middle.
 # The shared nets are held, since design repair splits any tie net that it
 # may touch.
-set tie_step [expr {round($tie_distance * $dbu)}]
+set tie_step [expr {round($tie_distance * [$block getDbUnitsPerMicron])}]
 set tie_squares {}
 set tie_loads 0
 foreach inst [$block getInsts] {

@@ -33,10 +33,9 @@ scan_stitch [scan_flops] {scan_in[0] scan_in[1] scan_in[2] scan_in[3]} \
 set_dont_touch [get_cells [buffer_logic_ports [ord::get_db_block] $port_buffer]]
 check_constraints
 set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
-# The placer's own repair passes run while the cells are still spread, and
-# the buffers that it keeps there mostly sit on short nets once the cells are
-# legal. It is told to keep none, and the repair below runs once on the
-# legal placement.
+# The placer's own repair runs while the cells are still spread, and on
+# part-10 it kept 2,329 buffers. It is told to keep none, and the repair
+# below runs once on the legal placement.
 global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
 detailed_placement
 
