@@ -1,0 +1,222 @@
+Cell recovery at placement
+==========================
+
+Release 1.0 places 60,192 cells in the top (1.45 times its 41,514
+synthesized cells) and 22,316 in the partition (1.11 times its 20,063), and
+its final layouts hold 66,816 and 25,445. We changed the place stage of both
+levels so that fewer of those cells are made, and judged each change at
+placement and after the clock tree stage. The RTL and the netlists are
+unchanged. The goals were at most 1.30 times the synthesized count in the top
+(53,968) and 1.15 times in the partition (23,072), with setup still met.
+
+Every run below was made from the worktree's stage scripts on the released
+floorplan and grid of part-10 and top-23, with part-10's views at the top, on
+four cores. Its folder is ``build/trials/NAME``. Runs part-p0 and top-p0 are
+the unchanged scripts: they give part-10's and top-23's place and tree stage
+figures to the last digit, so they stand for the release. Cell counts leave
+out fill, tap and decap cells and the macros. The layouts hold no spare
+cells. Setup is at the slow corner on ideal clocks at placement, and with
+the built tree after the clock tree stage.
+
+Results
+-------
+
+.. list-table:: Partition
+   :header-rows: 1
+
+   * - Figure
+     - part-p0 (part-10)
+     - part-p1
+   * - Cells at placement
+     - 22,316 (1.11 times)
+     - 21,658 (1.08 times)
+   * - Setup slack, WNS, TNS at placement
+     - +61.7 ps, 0, 0
+     - +48.8 ps, 0, 0
+   * - Wire of the placement's global route
+     - 329,748 um
+     - 324,688 um
+   * - Cells after the clock tree stage
+     - 24,066
+     - 23,649
+   * - Setup slack after the clock tree stage
+     - +38.5 ps
+     - +39.0 ps
+   * - Hold cells after the clock tree stage
+     - 1,415
+     - 1,423
+   * - Cells of the final layout
+     - 25,445 (1.27 times)
+     - 24,674 (1.23 times)
+   * - Final setup, hold at the fast corner
+     - +46.3 ps, +4.5 ps
+     - +47.7 ps, +10.4 ps
+   * - Final cell area, utilization of the rows
+     - 3,897.6 um2, 53.6%
+     - 3,864.9 um2, 53.1%
+
+.. list-table:: Top
+   :header-rows: 1
+
+   * - Figure
+     - top-p0 (top-23)
+     - top-p1
+     - top-p4
+     - top-p3 (dropped)
+   * - Change
+     - none
+     - repair on the legal placement
+     - and shared tie cells
+     - and a broadcast region
+   * - Cells at placement
+     - 60,192 (1.45 times)
+     - 53,151 (1.28 times)
+     - 52,095 (1.25 times)
+     - 57,770 (1.39 times)
+   * - Setup slack, WNS, TNS at placement
+     - +52.8 ps, 0, 0
+     - +57.7 ps, 0, 0
+     - +56.1 ps, 0, 0
+     - +52.8 ps, 0, 0
+   * - Wire of the placement's global route
+     - 889,693 um
+     - 983,547 um
+     - 981,970 um
+     - 974,441 um
+   * - Tie cells
+     - 1,119
+     - 1,120
+     - 47
+     - 43
+   * - Buffers on the broadcast trees
+     - 4,221
+     - 3,665
+     - 3,665
+     - 3,824
+   * - Worst slack into the broadcast registers
+     - +89.5 ps
+     - +79.0 ps
+     - +83.9 ps
+     - +77.1 ps
+   * - Cells after the clock tree stage
+     - 66,211
+     - 58,629
+     - 58,451
+     - not run
+   * - Setup slack after the clock tree stage
+     - +6.1 ps
+     - +14.1 ps
+     - +14.4 ps
+     - not run
+   * - Hold cells after the clock tree stage
+     - 4,046
+     - 3,562
+     - 3,781
+     - not run
+
+The flow of this branch is that of part-p1 and top-p4 (top-p5, the same
+script with its comments mended, gave top-p4's figures again). The top
+places 8,097 fewer cells than top-23, 1.25 times its synthesized count, and
+keeps 3.3 ps more setup slack at placement and 8.3 ps more after the tree.
+The partition places 658 fewer cells and ends 771 cells lighter, with
+12.9 ps less setup slack at placement and the same after the tree. The
+placed netlists of part-p1 and top-p4 are equivalent to the RTL, both
+floorplan checks pass (15 and 17 items), and part-p1 routes with no
+violations.
+
+Placement repair
+----------------
+
+Timing-driven global placement ran its own design repair while the cells
+were still spread and kept it: 2,329 buffers in the partition and 14,991 in
+the top (``runs/hpu_cell_growth.rst``, ``runs/hpu_part_cell_growth.rst``).
+The stage then repaired again on the legal cells, which added little. Global
+placement is now told to keep none of its repair
+(``-keep_resize_below_overflow 0``, an OpenROAD option), the cells are
+legalized, and design and setup repair run once on the legal placement,
+followed by a last detailed placement. The order of the ``scan_en`` and
+``test_mode`` repairs is unchanged: their cases are lifted for the design
+repair alone, as before.
+
+In the top, design repair on the legal cells puts 1,872 buffers on local
+nets, where the placer had kept 5,707, and 6,584 on long nets, where the
+placer and design repair had put 5,925 and 1,236. Setup repair then met
+timing by sizing alone and added no buffers. In the partition setup repair
+still adds 978 buffers and removes 266. The estimated wire of the top grew by
+10.4% (no overflow), while the placer's own wire length fell from 664,414 to
+633,424 um. We have not looked into the cause. An earlier trial on top-20
+(``runs/hpu_cell_growth.rst``) kept none of the placer's repair and lost
+14 ps of setup. We did not compare its script with this one.
+
+The ``scan_en`` trees hold fewer buffers (top 927 to 437, partition 284 to
+135). With its case lifted, the worst slew at a flop falls from 293.6 to
+208.0 ps in the top and from 314.7 to 239.3 ps in the partition (limit
+320 ps), and the latency through the tree grows from 1.33 to 1.62 ns and
+from 1.02 to 1.54 ns. ``scan_en`` is held in every signed-off mode, so the
+latency is not timed. ``test_mode`` keeps its port buffer and 20 loads. Its
+slew at the partition pins with the case lifted is 499 ps at placement
+against 480 ps on top-23, over the 320 ps limit as before, and the ECO stage
+repairs it on the extracted wires (not run here).
+
+Tie cells
+---------
+
+Synthesis leaves two tie cells in the top, a low one with 103 loads and a
+high one with 1,053, of which 1,024 are the ``wmask_in`` pins of the 16
+register files (64 on each 28 um pin edge). Design repair at the place stage
+gave each load a tie cell of its own, 1,119 in all. It splits any tie net
+that it may touch, also after a merge, so the place stage now groups the
+loads in squares of 10 um (``tie_distance``), gives each square one tie
+cell at the middle of its loads, and holds those nets. The stage log reads::
+
+  tie cells: 1145 loads share 47 ties in squares of 10.0 um
+
+The 47 ties survive the clock tree stage. A register file now takes one or
+two ties (up to 64 pins within 7.6 um). The nets are constant, and no
+Liberty or sign-off limit applies to a tie's fan-out. Repair warns about 36
+of the shared ties, since it would give each pin a tie of its own.
+
+Broadcast nets
+--------------
+
+The place stage now finds the registers that drive the partitions'
+``bc_*`` pins from the pins' nets, back through buffers and inverters
+(592 registers, the 584 of ``bc_key``, ``bc_row``, ``bc_bucket``,
+``bc_entry`` and ``bc_op`` and 8 of ``bc_valid``), and reports the buffers
+on their trees and the worst slack into them (``broadcast_buffers``,
+``broadcast_slack_ps`` in metrics.txt, paths in ``broadcast_paths.rpt``).
+It stops if a pin is not driven by a register, or if no register is found.
+Both were seen once: on a placed netlist, where repair had sized an inverter
+to ``CKINVDC`` before the walk took that cell, and with a pin pattern that
+matches nothing.
+
+In top-p3 the registers were kept in a region, the column of the spine
+between the two mouths of the central channel (155.5 to 167.2 um by 103.9
+to 168.5 um). It did not pay:
+
+- The buffers on the broadcast trees rose from 3,665 to 3,824. The four
+  bus pins of a bit lie mirrored about the channel on both sides of the
+  spine, and their box has a half perimeter of 138 um on average (75 to
+  200 um). The registers of top-p4 sit 23 um outside that box on average
+  (30 um on top-23), so the region can only save that part, and repair
+  puts a buffer at each partition's branch either way.
+- The paths from the lanes into the registers grow. With sizing alone
+  setup closes at +25.9 ps, worst at ``g_lane[4].u_lane.bc_bucket[7]``
+  (scratch run top-d3). The full setup repair of top-p3 bought +52.8 ps with
+  6,423 new buffers against 1,894 removed, most on local nets of the lanes
+  and ``u_input``, which took the stage to 57,770 cells.
+
+The region was taken out again, and the report stays.
+
+Open items
+----------
+
+- The top was not run past the clock tree stage with the new flow: no
+  route, shift hold, ECO or sign-off, so its final count and the effect of
+  the 10.4% more wire on routing are unknown.
+- The partition meets 1.15 times at placement (1.08) but not in its final
+  layout (1.23). Its largest cause is hold: 2,448 hold cells in part-p1's
+  final layout, 1,563 between scan neighbours and 777 behind the broadcast
+  inputs.
+- part-p1 was not signed off and its views were not written, so the top
+  runs use part-10's views.
