@@ -3,6 +3,7 @@ source $flow_dir/hpu_part/settings.tcl
 set analysis_corners $repair_corners
 source $flow_dir/platform.tcl
 source $flow_dir/checks.tcl
+source $flow_dir/port_buffers.tcl
 set out_dir $::env(BUILD_DIR)/cts
 file mkdir $out_dir
 
@@ -115,6 +116,13 @@ repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
+
+# PORT BUFFERS
+# Sign-off wants a buffer at every input that switches. The bus inputs reach
+# their capture flops directly and are left to hold repair, whose cells
+# stand in for that buffer on nearly all of them. The few that it leaves
+# bare get a port buffer now.
+set_dont_touch [get_cells [buffer_logic_ports [ord::get_db_block] $port_buffer {} 1]]
 detailed_placement
 check_placement -verbose
 global_connect
