@@ -27,33 +27,51 @@ Results
    * - Figure
      - part-p0 (part-10)
      - part-p1
+     - part-p2
+   * - Change
+     - none
+     - repair on the legal placement
+     - and buffers at bare inputs
    * - Cells at placement
      - 22,316 (1.11 times)
+     - 21,658 (1.08 times)
      - 21,658 (1.08 times)
    * - Setup slack, WNS, TNS at placement
      - +61.7 ps, 0, 0
      - +48.8 ps, 0, 0
+     - +48.8 ps, 0, 0
    * - Wire of the placement's global route
      - 329,748 um
+     - 324,688 um
      - 324,688 um
    * - Cells after the clock tree stage
      - 24,066
      - 23,649
+     - 23,699
    * - Setup slack after the clock tree stage
      - +38.5 ps
      - +39.0 ps
+     - +34.9 ps
    * - Hold cells after the clock tree stage
      - 1,415
+     - 1,423
      - 1,423
    * - Cells of the final layout
      - 25,445 (1.27 times)
      - 24,674 (1.23 times)
-   * - Final setup, hold at the fast corner
+     - 24,931 (1.24 times)
+   * - Final setup, hold at the fast corner (flow)
      - +46.3 ps, +4.5 ps
      - +47.7 ps, +10.4 ps
+     - +45.1 ps, +8.0 ps
    * - Final cell area, utilization of the rows
      - 3,897.6 um2, 53.6%
      - 3,864.9 um2, 53.1%
+     - 3,892.7 um2, 53.5%
+   * - Sign-off slack and electrical checks
+     - pass (+53.9 ps, +6.6 ps)
+     - electrical fails
+     - pass (+54.2 ps, +6.7 ps)
 
 .. list-table:: Top
    :header-rows: 1
@@ -114,15 +132,18 @@ Results
      - 3,781
      - not run
 
-The flow of this branch is that of part-p1 and top-p4 (top-p5, the same
-script with its comments mended, gave top-p4's figures again). The top
-places 8,097 fewer cells than top-23, 1.25 times its synthesized count, and
-keeps 3.3 ps more setup slack at placement and 8.3 ps more after the tree.
-The partition places 658 fewer cells and ends 771 cells lighter, with
-12.9 ps less setup slack at placement and the same after the tree. The
-placed netlists of part-p1 and top-p4 are equivalent to the RTL, both
-floorplan checks pass (15 and 17 items), and part-p1 routes with no
-violations.
+The flow of this branch is that of part-p2 and top-p4 (top-p5 and top-p6,
+the same top script with its comments and the port buffer procedure mended,
+gave top-p4's figures again). The top places 8,097 fewer cells than top-23,
+1.25 times its synthesized count, and keeps 3.3 ps more setup slack at
+placement and 8.3 ps more after the tree. The partition places 658 fewer
+cells and ends 514 cells lighter, with 12.9 ps less setup slack at
+placement, 3.6 ps less after the tree and about the same at sign-off. The
+placed netlists of part-p1 (the same placement as part-p2) and top-p4 are
+equivalent to the RTL, both floorplan checks pass (15 and 17 items), the
+partition's early sign-off run passes, and part-p2 routes with no
+violations. The sign-off figures of the partition are from runs of its
+slack and electrical checks alone on the final layouts.
 
 Placement repair
 ----------------
@@ -157,6 +178,22 @@ latency is not timed. ``test_mode`` keeps its port buffer and 20 loads. Its
 slew at the partition pins with the case lifted is 499 ps at placement
 against 480 ps on top-23, over the 320 ps limit as before, and the ECO stage
 repairs it on the extracted wires (not run here).
+
+Partition inputs
+----------------
+
+Sign-off wants a buffer at every input that switches. The partition's bus
+inputs go straight to their capture flops, and the place stage gives them
+no port buffer. In part-10 every bus input still met a hold cell first,
+so the check passed. With the new placement hold repair left two of them
+bare, and the electrical check of part-p1 failed::
+
+  fail port_buffers: 2 ports meet logic with no buffer or pad between: bc_row[170], bc_row[75]
+
+The partition's tree stage now gives a port buffer to each input that hold
+repair leaves bare (50 in part-p2, held like the other port buffers), and
+part-p2 passes. The top's inputs all meet a port buffer or the clock
+multiplexers, in top-23 and in top-p4 alike.
 
 Tie cells
 ---------
@@ -215,8 +252,8 @@ Open items
   route, shift hold, ECO or sign-off, so its final count and the effect of
   the 10.4% more wire on routing are unknown.
 - The partition meets 1.15 times at placement (1.08) but not in its final
-  layout (1.23). Its largest cause is hold: 2,448 hold cells in part-p1's
-  final layout, 1,563 between scan neighbours and 777 behind the broadcast
+  layout (1.24). Its largest cause is hold: 2,455 hold cells in part-p2's
+  final layout, 1,604 between scan neighbours and 746 behind the broadcast
   inputs.
-- part-p1 was not signed off and its views were not written, so the top
-  runs use part-10's views.
+- part-p2 ran only the slack and electrical checks of sign-off, and its
+  views were not written, so the top runs use part-10's views.

@@ -22,9 +22,11 @@ bars (`SIGNOFF_FLAGS=--release`) from a clean checkout of that commit gave
 `SIGNOFF PASS hpu_part` (28 checks), `SIGNOFF PASS hpu` (29 checks) and
 `own checks: 9 passed, 0 failed`, and rebuilt the layouts part-10 and top-23
 bit for bit (`runs/release.rst`). The commits after it change documents and
-run records, and the place stage of both levels, which now repairs once on
-the legal placement and shares the top's tie cells (`runs/cell_recovery.rst`).
-Layouts of the changed flow have not been signed off.
+run records, and the layout flow: the place stage of both levels repairs
+once on the legal placement, the top shares its tie cells, and the
+partition buffers the inputs that hold repair leaves bare
+(`runs/cell_recovery.rst`). Layouts of the changed flow have not been
+signed off.
 
 Both levels are signed off on the layouts part-10 and top-23, built from
 commit c9fe3df. The partition's whole sign-off run gives **SIGNOFF PASS**
