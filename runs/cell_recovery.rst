@@ -151,7 +151,8 @@ Placement repair
 Timing-driven global placement ran its own design repair while the cells
 were still spread and kept it: 2,329 buffers in the partition and 14,991 in
 the top (``runs/hpu_cell_growth.rst``, ``runs/hpu_part_cell_growth.rst``).
-The stage then repaired again on the legal cells, which added little. Global
+The stage then repaired again on the legal cells, which in the top added
+237 buffers net. Global
 placement is now told to keep none of its repair
 (``-keep_resize_below_overflow 0``, an OpenROAD option), the cells are
 legalized, and design and setup repair run once on the legal placement,
