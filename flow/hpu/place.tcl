@@ -91,7 +91,68 @@ set port_buffers [buffer_logic_ports [ord::get_db_block] $port_buffer {core_clk 
 lappend port_buffers {*}[buffer_output_ports [ord::get_db_block] $port_buffer]
 set_dont_touch [get_cells $port_buffers]
 check_constraints
-global_placement -timing_driven -density $place_density
+# The placer's own repair runs while the cells are still spread. On top-23
+# it kept 14,991 buffers, 5,707 of them on local nets, where repair on the
+# legal cells puts 1,872. It is told to keep none, and the repair below runs
+# once on the legal placement.
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
+detailed_placement
+
+# TIE CELLS
+# Synthesis leaves one tie cell of each kind for the whole top, and design
+# repair would give each of its 1,145 loads a tie of its own. The loads in
+# each square of $tie_distance share one tie instead, placed at their middle.
+# The shared nets are held, since design repair splits any tie net that it
+# may touch.
+set tie_step [expr {round($tie_distance * [$block getDbUnitsPerMicron])}]
+set tie_squares {}
+set tie_loads 0
+foreach inst [$block getInsts] {
+  set tie_master [[$inst getMaster] getName]
+  if {![string match TIE* $tie_master]} { continue }
+  set tie_net [[$inst getFirstOutput] getNet]
+  foreach load [$tie_net getITerms] {
+    if {[$load getInst] eq $inst} { continue }
+    lassign [$load getAvgXY] found x y
+    if {!$found} {
+      set box [[$load getInst] getBBox]
+      set x [$box xCenter]
+      set y [$box yCenter]
+    }
+    dict lappend tie_squares [list $tie_master [expr {$x / $tie_step}] [expr {$y / $tie_step}]] [list $inst $load $x $y]
+    incr tie_loads
+  }
+}
+set old_ties {}
+set new_ties {}
+dict for {square members} $tie_squares {
+  set tie_master [lindex $square 0]
+  set tie [odb::dbInst_create $block [[ord::get_db] findMaster $tie_master] tie_[llength $new_ties]]
+  set tie_net [odb::dbNet_create $block tie_net_[llength $new_ties]]
+  [$tie getFirstOutput] connect $tie_net
+  set x_sum 0
+  set y_sum 0
+  foreach member $members {
+    lassign $member inst load x y
+    $load disconnect
+    $load connect $tie_net
+    dict set old_ties [$inst getName] $inst
+    incr x_sum $x
+    incr y_sum $y
+  }
+  $tie setLocation [expr {$x_sum / [llength $members]}] [expr {$y_sum / [llength $members]}]
+  $tie setPlacementStatus PLACED
+  $tie_net setDoNotTouch 1
+  lappend new_ties $tie
+}
+foreach inst [dict values $old_ties] {
+  set tie_net [[$inst getFirstOutput] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $tie_net
+}
+puts [format "tie cells: %d loads share %d ties in squares of %.1f um" $tie_loads [llength $new_ties] $tie_distance]
+global_connect
+detailed_placement
 
 # REPAIR AND LEGALIZATION
 # Setup repair runs here already, on ideal clocks, so that the placed
@@ -122,3 +183,57 @@ write_verilog $out_dir/hpu.v
 # REPORTS
 estimate_parasitics -placement
 source $flow_dir/report_place.tcl
+
+# BROADCAST NETS
+# The registers that drive the partitions' broadcast pins are found back
+# through buffers and inverters. The buffers on their trees and the paths
+# from the lanes into them are reported.
+set broadcast_registers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "hpu_part"} { continue }
+  foreach iterm [$inst getITerms] {
+    if {![string match $broadcast_pins [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} { continue }
+    set driver [[$iterm getNet] getFirstOutput]
+    while {$driver ne "NULL" && [regexp {^(BUF|INV|CKINV|HB)} [[[$driver getInst] getMaster] getName]]} {
+      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] findMTerm CLK] eq "NULL"} {
+      stop_flow "[$inst getName]/[[$iterm getMTerm] getName] is not driven by a register"
+    }
+    dict set broadcast_registers [[$driver getInst] getName] [$driver getInst]
+  }
+}
+if {[dict size $broadcast_registers] == 0} { stop_flow "no register drives a partition pin named $broadcast_pins" }
+set broadcast_buffers 0
+foreach inst [dict values $broadcast_registers] {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+  }
+  while {[llength $nets] > 0} {
+    set further {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|CKINV|HB)} [[$load getMaster] getName]]} { continue }
+        incr broadcast_buffers
+        lappend further [[$load findITerm Y] getNet]
+      }
+    }
+    set nets $further
+  }
+}
+set broadcast_d_pins [get_pins -of_objects [get_cells [lmap inst [dict values $broadcast_registers] { $inst getName }]] -filter "direction == input && name == D"]
+report_checks -path_delay max -to $broadcast_d_pins -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $out_dir/broadcast_paths.rpt
+set broadcast_slack 1e9
+foreach pin $broadcast_d_pins {
+  set slack [get_property $pin slack_max]
+  if {$slack ne "" && $slack ne "INF" && $slack < $broadcast_slack} { set broadcast_slack $slack }
+}
+puts [format "broadcast registers %d, buffers on their trees %d, worst slack into them %.1f ps" \
+  [dict size $broadcast_registers] $broadcast_buffers $broadcast_slack]
+set metrics_file [open $out_dir/metrics.txt a]
+puts $metrics_file "broadcast_buffers $broadcast_buffers"
+puts $metrics_file [format "broadcast_slack_ps %.1f" $broadcast_slack]
+close $metrics_file
