@@ -4,6 +4,7 @@ set analysis_corners $repair_corners
 source $flow_dir/platform.tcl
 source $flow_dir/checks.tcl
 source $flow_dir/clock_figures.tcl
+source $flow_dir/scan.tcl
 set out_dir $::env(BUILD_DIR)/cts
 file mkdir $out_dir
 
@@ -415,6 +416,16 @@ for {set round 0} {$round < 3} {incr round} {
 # Port budgets now count from the mean clock arrival at the registers.
 read_constraints $::env(FLOW_SDC)
 estimate_parasitics -placement
+
+# SCAN ORDER
+# The chains were stitched by location before the tree existed. They are
+# stitched again in the order of the leaf nets, each root's chains on their
+# own, so that hold repair has fewer skewed scan paths to pad.
+set core_in {}
+for {set chain 16} {$chain <= 30} {incr chain} { lappend core_in "scan_in\[$chain\]" }
+scan_restitch $core_in core_clk $scan_order_corner $scan_tier_width $hold_margin {_sync\.meta}
+scan_restitch {scan_in[31]} reg_clk $scan_order_corner $scan_tier_width $hold_margin {_sync\.meta}
+estimate_parasitics -placement
 report_clock_figures $out_dir/clock.rpt $::env(PART_VIEWS)
 
 # REPAIR
@@ -441,6 +452,17 @@ report_clock_figures $out_dir/clock.rpt $::env(PART_VIEWS)
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $out_dir/setup_paths.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > $out_dir/hold_paths.rpt
+set metrics {}
+foreach scene [sta::scenes] {
+  lappend metrics setup_slack_[$scene name]_ps [format %.1f [expr {[sta::worst_slack_scene $scene max] * 1e12}]]
+  lappend metrics hold_slack_[$scene name]_ps [format %.1f [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
+}
+lassign [hold_cell_figures] hold_cells scan_hold_cells
+lappend metrics hold_cells $hold_cells scan_hold_cells $scan_hold_cells
+set metrics_file [open $out_dir/metrics.txt w]
+foreach {name value} $metrics { puts $metrics_file "$name $value" }
+close $metrics_file
+puts "metrics: $metrics"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

@@ -68,6 +68,10 @@ set clock_wire_layer    M5
 set partition_clock_pin core_clk
 set partition_balance   10            ;# ps, partition registers against the mean of the top's
 
+# SCAN ORDER
+set scan_order_corner   fast          ;# hold binds there
+set scan_tier_width     5             ;# ps, as in the partition
+
 # REPAIR
 set repair_corners      {slow fast}
 set setup_margin        10            ;# ps, for the routed wires to come

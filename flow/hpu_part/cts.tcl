@@ -3,6 +3,8 @@ source $flow_dir/hpu_part/settings.tcl
 set analysis_corners $repair_corners
 source $flow_dir/platform.tcl
 source $flow_dir/checks.tcl
+source $flow_dir/scan.tcl
+source $flow_dir/clock_figures.tcl
 set out_dir $::env(BUILD_DIR)/cts
 file mkdir $out_dir
 
@@ -104,6 +106,14 @@ read_constraints $::env(SDC)
 estimate_parasitics -placement
 report_clock_latency -digits 1
 report_clock_skew -digits 1
+
+# SCAN ORDER
+# The chains were stitched by location before the tree existed, and four
+# neighbours in five sat on different leaf nets (part-10). They are
+# stitched again in the order of the leaf nets, so that hold repair has
+# fewer skewed scan paths to pad.
+scan_restitch {scan_in[0] scan_in[1] scan_in[2] scan_in[3]} core_clk $scan_order_corner $scan_tier_width $hold_margin
+estimate_parasitics -placement
 report_checks -path_delay min -group_path_count 200 -format end > $out_dir/hold_before_repair.rpt
 
 # REPAIR
@@ -127,3 +137,9 @@ write_def $out_dir/hpu_part.def
 # REPORTS
 estimate_parasitics -placement
 source $flow_dir/report_stage.tcl
+lassign [hold_cell_figures] hold_cells scan_hold_cells
+set metrics_file [open $out_dir/metrics.txt a]
+puts $metrics_file "hold_cells $hold_cells"
+puts $metrics_file "scan_hold_cells $scan_hold_cells"
+close $metrics_file
+puts "hold cells $hold_cells, $scan_hold_cells of them between scan neighbours"

@@ -46,6 +46,13 @@ set clock_ndr              root_only    ;# double spacing on the root nets alone
 set bank_clock_buffer      BUFx12f_ASAP7_75t_SL
 set bank_clock_levels_up   3
 
+# SCAN ORDER
+# A chain may step to a leaf net clocked up to one tier later. Tiers of
+# 5 ps left 41 hold cells on scan paths at 21 mm of flop-to-flop wire,
+# 2 ps left 26 at 25 mm and a strict order 6 at 43 mm (part-10's place).
+set scan_order_corner      fast         ;# hold binds there
+set scan_tier_width        5            ;# ps
+
 # REPAIR
 set repair_corners         {slow fast}
 set setup_margin           10           ;# ps, for the routed wires to come
