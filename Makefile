@@ -28,7 +28,7 @@ define content_stamp
 	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); fi
 endef
 
-FLOW_COMMON = flow/platform.tcl flow/checks.tcl flow/scan.tcl flow/clock_figures.tcl flow/port_buffers.tcl \
+FLOW_COMMON = flow/platform.tcl flow/checks.tcl flow/scan.tcl flow/spares.tcl flow/clock_figures.tcl flow/port_buffers.tcl \
               flow/report_place.tcl tools/layout.mk
 
 # PARTITION

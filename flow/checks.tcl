@@ -96,3 +96,66 @@ proc check_supply {{stage placed}} {
   }
   puts "supply check: every supply pin connected, VDD and VSS grids whole"
 }
+
+# SPARES
+# Every spare group holds one cell of each of these and its tie cell, all
+# named spare_GROUP_KIND. Their inputs stay on the tie cell and their
+# outputs drive nothing until a metal change takes them into use.
+set spare_group_masters {INVx2 BUFx2 NAND2xp5 NOR2xp33 AOI22xp5 OAI22xp5 XOR2xp5 SDFHx1}
+set spare_tie_master TIELOx1
+
+proc check_spares {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set expected [lsort [concat $::spare_group_masters $::spare_tie_master]]
+  set faults {}
+  set groups {}
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^spare_([0-9]+)_} $name -> group]} { continue }
+    incr count
+    set master [regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] ""]
+    dict lappend groups $group $master
+    set box [$inst getBBox]
+    if {[lsearch {PLACED FIRM LOCKED} [$inst getPlacementStatus]] < 0 ||
+        [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name is not placed in the core"
+    }
+    set tie [string match TIE* $master]
+    if {$master ne "SDFHx1" && ![$inst isDoNotTouch]} { lappend faults "$name is not held with dont_touch" }
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {$tie && [$iterm isOutputSignal]} {
+        if {$net eq "NULL"} { lappend faults "$name/$pin drives no tie net"; continue }
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal] && ![string match spare_${group}_* [[$load getInst] getName]]} {
+            lappend faults "$name/$pin ties [[$load getInst] getName]/[[$load getMTerm] getName], which is no spare of its group"
+          }
+        }
+        if {[llength [$net getBTerms]] > 0} { lappend faults "$name/$pin reaches a port" }
+      } elseif {[$iterm isInputSignal]} {
+        set driver ""
+        if {$net ne "NULL"} {
+          foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst] }
+          }
+        }
+        if {$driver eq "" || ![string match TIE* [[$driver getMaster] getName]] || ![string match spare_* [$driver getName]]} {
+          lappend faults "$name/$pin is not tied"
+        }
+      } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+        if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} { lappend faults "$name/$pin drives a load" }
+      }
+    }
+  }
+  dict for {group masters} $groups {
+    if {[lsort $masters] ne $expected} { lappend faults "spare group $group holds [lsort $masters]" }
+  }
+  if {$count == 0} { lappend faults "no spare cells" }
+  if {[llength $faults] > 0} {
+    stop_flow "[llength $faults] spare cell faults, first: [join [lrange $faults 0 9] {; }]"
+  }
+  puts "spare check: $count spare cells in [dict size $groups] groups, placed, inputs tied, outputs open"
+}

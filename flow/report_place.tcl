@@ -19,16 +19,19 @@ set cell_count 0
 set scan_count 0
 set tap_count 0
 set slvt_count 0
+set spare_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} { continue }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  if {[$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* [$master getName]]} {
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_count
+  } elseif {[$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* [$master getName]]} {
     incr tap_count
   } else {
     incr cell_count
+    if {[string match SDFH* [$master getName]]} { incr scan_count }
   }
-  if {[string match SDFH* [$master getName]]} { incr scan_count }
   if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt_count }
   set cell_area [expr {$cell_area + $area}]
 }
@@ -38,11 +41,11 @@ foreach row [$block getRows] {
   set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
 }
 set utilization [expr {100.0 * $cell_area / $row_area}]
-puts [format "cells %d, taps %d, scan flops %d, cell area %.1f um2, rows %.1f um2, utilization %.1f%%" \
-  $cell_count $tap_count $scan_count $cell_area $row_area $utilization]
+puts [format "cells %d, taps %d, spares %d, scan flops %d, cell area %.1f um2, rows %.1f um2, utilization %.1f%%" \
+  $cell_count $tap_count $spare_count $scan_count $cell_area $row_area $utilization]
 set slvt_share [expr {100.0 * $slvt_count / $cell_count}]
 puts [format "SLVT cells %d (%.1f%%)" $slvt_count $slvt_share]
-lappend metrics cells $cell_count scan_flops $scan_count cell_area_um2 [format %.1f $cell_area] \
+lappend metrics cells $cell_count spare_cells $spare_count scan_flops $scan_count cell_area_um2 [format %.1f $cell_area] \
   utilization_pct [format %.1f $utilization] slvt_pct [format %.1f $slvt_share]
 report_design_area
 

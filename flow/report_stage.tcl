@@ -7,16 +7,18 @@ set metrics {}
 proc picoseconds {seconds} { format %.1f [expr {$seconds * 1e12}] }
 
 # AREA
+# Spare cells count in the area, not in the cells.
 set cell_count 0
+set spare_count 0
 set cell_area 0.0
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master isFiller] || [string match TAPCELL* [$master getName]]} { continue }
-  incr cell_count
+  if {[string match spare_* [$inst getName]]} { incr spare_count } else { incr cell_count }
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-lappend metrics cells $cell_count cell_area_um2 [format %.1f $cell_area]
+lappend metrics cells $cell_count spare_cells $spare_count cell_area_um2 [format %.1f $cell_area]
 
 # TIMING
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \

@@ -81,7 +81,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [string match TAPCELL* [$master getName]]} { continue }
   set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-  if {[string match SDFH* [$master getName]]} { incr flops }
+  if {[string match SDFH* [$master getName]] && ![string match spare_* [$inst getName]]} { incr flops }
 }
 set row_area 0.0
 foreach row [$block getRows] {

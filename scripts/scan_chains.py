@@ -9,6 +9,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist  # noqa: E402
 
 SCAN_FLOP = re.compile(r"^SDF")
+SPARE = re.compile(r"^spare_")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
 MAX_DEPTH = 64
@@ -25,11 +26,14 @@ class Level:
         self.loads = defaultdict(list)      # net bit: [(cell, instance, pin bit, pins)]
         self.aliases = defaultdict(list)    # net bit: [net bits assigned from it]
         self.scan_flops = {}                # instance: its QN net
+        self.spare_flops = set()            # spare cells, kept off the chains
         for cell, instance, connections in self.module.instances:
             pins = netlist.pin_bits(modules, cell, connections)
             for pin, net in pins.items():
                 self.loads[net].append((cell, instance, pin, pins))
-            if SCAN_FLOP.match(cell):
+            if SCAN_FLOP.match(cell) and SPARE.match(instance):
+                self.spare_flops.add(instance)
+            elif SCAN_FLOP.match(cell):
                 self.scan_flops[instance] = pins.get("QN")
         for target, source in self.module.assigns:
             self.aliases[source].append(target)
@@ -54,6 +58,8 @@ class Level:
                 for alias in self.aliases.get(current, []):
                     further.append((alias, inversions))
                 for cell, instance, pin, pins in self.loads.get(current, []):
+                    if SCAN_FLOP.match(cell) and pin == "SI" and instance in self.spare_flops:
+                        raise ChainError(f"the spare flop {instance} is on a chain")
                     if SCAN_FLOP.match(cell) and pin == "SI":
                         found.append(("flop", instance, inversions))
                     elif cell in self.modules and pin.startswith("scan_in["):

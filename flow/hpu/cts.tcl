@@ -441,6 +441,7 @@ detailed_placement
 check_placement -verbose
 global_connect
 check_supply
+check_spares
 
 # OUTPUT
 write_db  $out_dir/hpu.odb

@@ -151,6 +151,8 @@ if {$eco_repair && $extracted && ($setup_slack < 0 || $hold_slack < $eco_hold_ma
   puts "no routed repair: setup $setup_slack ps, hold $hold_slack ps"
 }
 
+check_spares
+
 # OUTPUT
 write_db  $out_dir/hpu.odb
 write_def $out_dir/hpu.def

@@ -40,6 +40,7 @@ filler_placement $fill_masters
 check_placement -verbose
 global_connect
 check_supply
+check_spares
 
 # OUTPUT
 # The database and the DEF are written before extraction, which drops the

@@ -92,6 +92,7 @@ lappend port_buffers {*}[buffer_output_ports [ord::get_db_block] $port_buffer]
 set_dont_touch [get_cells $port_buffers]
 check_constraints
 global_placement -timing_driven -density $place_density
+source $flow_dir/spares.tcl
 
 # REPAIR AND LEGALIZATION
 # Setup repair runs here already, on ideal clocks, so that the placed

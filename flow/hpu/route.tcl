@@ -76,6 +76,8 @@ if {[file exists $out_dir/drc.rpt]} {
 }
 puts "detailed route: $markers violations"
 
+check_spares
+
 # OUTPUT
 write_db  $out_dir/hpu.odb
 write_def $out_dir/hpu.def

@@ -43,6 +43,8 @@ set clock_layers      M4-M7
 set tap_distance      25
 set place_density     0.62
 set port_buffer       BUFx4_ASAP7_75t_R
+set spare_share       0.01          ;# of the placed cells
+set spare_area        spine
 
 # CLOCK TREE
 # SLVT clock buffers, as in the partition: with RVT ones the final layout of

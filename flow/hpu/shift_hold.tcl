@@ -37,6 +37,7 @@ detailed_placement
 check_placement -verbose
 global_connect
 check_supply
+check_spares
 
 # OUTPUT
 write_db  $out_dir/hpu.odb

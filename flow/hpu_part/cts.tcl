@@ -55,7 +55,7 @@ proc leaf_net_near {block x y} {
   set best ""
   set best_distance 1e12
   foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} { continue }
+    if {![string match SDFH* [[$inst getMaster] getName]] || [is_spare $inst]} { continue }
     set net [[$inst findITerm CLK] getNet]
     if {[gated_net $net]} { continue }
     lassign [$inst getLocation] flop_x flop_y
@@ -129,6 +129,7 @@ detailed_placement
 check_placement -verbose
 global_connect
 check_supply
+check_spares
 
 # OUTPUT
 write_db  $out_dir/hpu_part.odb

@@ -153,6 +153,8 @@ global_connect
 check_antennas -report_file $out_dir/antenna.rpt
 file copy -force $drc_report $out_dir/eco_drc.rpt
 
+check_spares
+
 # OUTPUT
 write_db  $out_dir/hpu_part.odb
 write_def $out_dir/hpu_part.def

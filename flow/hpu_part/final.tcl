@@ -17,6 +17,7 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 check_supply
+check_spares
 
 # OUTPUT
 write_db      $out_dir/hpu_part.odb

@@ -34,6 +34,7 @@ set_dont_touch [get_cells [buffer_logic_ports [ord::get_db_block] $port_buffer]]
 check_constraints
 set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
 global_placement -timing_driven -routability_driven -density $place_density
+source $flow_dir/spares.tcl
 
 # REPAIR AND LEGALIZATION
 # Setup repair runs here already, on ideal clocks, so that the placed

@@ -52,6 +52,8 @@ detailed_route -output_drc $out_dir/route_drc.rpt -bottom_routing_layer [lindex 
 # nothing here; it stays so that a change of rules would show.
 check_antennas -report_file $out_dir/antenna.rpt
 
+check_spares
+
 # OUTPUT
 write_db  $out_dir/hpu_part.odb
 write_def $out_dir/hpu_part.def

@@ -32,6 +32,8 @@ set clock_layers     M4-M6
 set tap_distance     25
 set place_density    0.55
 set port_buffer      BUFx4_ASAP7_75t_R
+set spare_share      0.01           ;# of the placed cells
+set spare_area       core
 
 # CLOCK TREE
 # SLVT buffers keep the insertion delay near 200 ps at the slow corner, where
