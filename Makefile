@@ -16,7 +16,7 @@ export NUM_THREADS PLATFORM_DIR
 .PHONY: ci ci-flow synth-hpu_part floorplan-hpu_part pdn-hpu_part place-hpu_part views-hpu_part \
         cts-hpu_part route-hpu_part eco-hpu_part final-hpu_part gds-hpu_part \
         synth-hpu floorplan-hpu pdn-hpu place-hpu cts-hpu shift-hpu route-hpu eco-hpu final-hpu gds-hpu \
-        check-floorplan-hpu_part check-floorplan-hpu images FORCE
+        check-floorplan-hpu_part check-floorplan-hpu check-spares-bad images FORCE
 FORCE:
 
 # CONTENT STAMPS
@@ -128,6 +128,21 @@ views-hpu_part: $(PART_VIEWS)
 check-floorplan-hpu_part: $(PART)/place/hpu_part.odb
 	LEVEL=hpu_part $(PART_ENV) $(call layout_stage,scripts/check_floorplan.tcl,$(PART)/place/check_floorplan.log)
 	@tail -n 20 $(PART)/place/check_floorplan.log
+
+# The spare check once on each fault planted in a copy of the partition's
+# clock tree database; each must stop the check with its own message.
+SPARE_FAULTS = output:drives.a.load input:is.not.tied placement:is.not.placed
+check-spares-bad: $(PART)/cts/hpu_part.odb
+	@for case in $(SPARE_FAULTS); do \
+	  fault=$${case%%:*}; expected=$${case#*:}; log=$(PART)/cts/spare_fault_$$fault.log; \
+	  if ( FAULT=$$fault DATABASE=$< $(PART_ENV) $(call layout_stage,tests/cases/spare_fault.tcl,$$log) ) > /dev/null; then \
+	    echo "FAIL spare check passed with fault $$fault, log $$log"; exit 1; \
+	  elif grep -q "FLOW CHECK FAILED: .*$$expected" $$log; then \
+	    echo "seen to fail, $$fault: $$(grep -m1 -o 'FLOW CHECK FAILED: .*' $$log | cut -c1-160)"; \
+	  else \
+	    echo "FAIL spare check failed for another reason with fault $$fault, log $$log"; exit 1; \
+	  fi; \
+	done
 
 # TOP
 TOP       = build/hpu
