@@ -1,8 +1,8 @@
 # An input port must reach logic gates through a buffer. Ports whose loads
 # include more than flops and buffers get one next to their pin, kept from
-# the repairs by dont_touch. Clock ports, and those named in skip, are left
-# to the tree.
-proc buffer_logic_ports {block master_name {skip {}}} {
+# the repairs by dont_touch. With flops set, a flop counts as a gate too.
+# Clock ports, and those named in skip, are left to the tree.
+proc buffer_logic_ports {block master_name {skip {}} {flops 0}} {
   set master [[ord::get_db] findMaster $master_name]
   set buffers {}
   foreach bterm [$block getBTerms] {
@@ -14,11 +14,13 @@ proc buffer_logic_ports {block master_name {skip {}}} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} { continue }
       if {[[$iterm getMTerm] getName] eq "CLK"} { set clock 1 }
-      if {![regexp {^(BUF|HB|SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} { set logic 1 }
+      set pattern [expr {$flops ? {^(BUF|HB)} : {^(BUF|HB|SDFH|DFF)}}]
+      if {![regexp $pattern [[[$iterm getInst] getMaster] getName]]} { set logic 1 }
       lappend loads $iterm
     }
     if {$clock || !$logic} { continue }
-    set index [llength $buffers]
+    set index 0
+    while {[$block findInst port_buffer_$index] ne "NULL"} { incr index }
     set buffer [odb::dbInst_create $block $master port_buffer_$index]
     set buffered [odb::dbNet_create $block port_buffered_$index]
     foreach iterm $loads {

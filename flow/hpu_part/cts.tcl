@@ -5,6 +5,7 @@ source $flow_dir/platform.tcl
 source $flow_dir/checks.tcl
 source $flow_dir/scan.tcl
 source $flow_dir/clock_figures.tcl
+source $flow_dir/port_buffers.tcl
 set out_dir $::env(BUILD_DIR)/cts
 file mkdir $out_dir
 
@@ -125,6 +126,14 @@ repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
+
+# BARE PORTS
+# Sign-off wants a buffer between an input port and a flop as well. Hold
+# repair pads most bus inputs, and the inputs that it leaves bare get a port
+# buffer here: three bus bits of the first spare-cell layout reached their
+# flops bare at sign-off.
+set bare_buffers [buffer_logic_ports $block $port_buffer {} 1]
+if {[llength $bare_buffers] > 0} { set_dont_touch [get_cells $bare_buffers] }
 detailed_placement
 check_placement -verbose
 global_connect
