@@ -407,6 +407,8 @@ The router has no scan commands, so scan is done by database edits in
 - After a first global placement the flops are ordered in a serpentine over
   10 um bands and cut into chains of equal length. A chain never ends on the
   first stage of a synchronizer.
+- Once the clock tree is built, and before hold repair, each clock root's
+  chains are stitched again in the order of the tree (section Scan order).
 - In the partition, design repair builds the ``scan_en`` tree at placement
   with the case analysis on ``scan_en`` lifted, since repair leaves a net
   held by case analysis as it is (232 cells in 10 levels, run part-8).
@@ -437,6 +439,91 @@ lockup latch. ``scan_en`` reaches the scan flops, the clock gates and the
 partitions through a buffer tree that design repair builds at placement
 (1,073 buffers in the top at the clock tree stage).
 
+Scan order
+~~~~~~~~~~
+
+A chain stitched by location, before the tree exists, steps to a flop on
+another leaf clock net at four links in five. Where the capturing flop is
+clocked later than the launching one, the bare QN to SI wire misses hold, and
+hold repair pads it. On part-10 and top-23 that gave 823 and 2,332 of the
+clock tree stage's hold cells.
+
+The clock tree stage of each level therefore stitches its chains again
+(``scan_restitch`` in ``flow/scan.tcl``):
+
+- The flops of the chains that share a clock root are grouped by the net on
+  their clock pin, the leaf groups of the tree. Each group is timed at one
+  flop at the fast corner.
+- Groups are taken from the latest to the earliest clock arrival, in tiers
+  of 5 ps. Within a tier they follow a serpentine over their centres, which
+  turns back on every other tier, and within a group each flop goes to its
+  nearest free neighbour. A step between groups therefore captures at most
+  5 ps later than it launches, which the QN to SI path covers.
+- The ordered flops are cut into the same chains as before: same ports,
+  same lengths, so the same end inverters, and the synchronizer end rule at
+  the top. Repair buffers left without loads are removed.
+
+We chose the tier from trial runs on part-10's placement:
+
+=============================  ==================  =======================
+order                          scan hold cells     flop-to-flop wire (mm)
+=============================  ==================  =======================
+by location (part-10)          823                 14.9
+leaf groups, no tiers          77                  18.8
+tiers of 5 ps                  41                  21.3
+tiers of 2 ps                  26                  24.5
+strictly by arrival            6                   43.5
+=============================  ==================  =======================
+
+Tiers of 5 ps keep most of the gain at half the extra wire of 2 ps. The
+routed wire of the partition grew by 3.7% (run record Scan order and spare
+cells). The clock tree stage reports ``hold_cells`` and ``scan_hold_cells``
+in its metrics.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare gates for metal-only changes. One group
+contains:
+
+=============  =====  ==================================================
+cell           count  use
+=============  =====  ==================================================
+``INVx2``      1      inverter
+``BUFx2``      1      buffer or delay
+``NAND2xp5``   1      two-input NAND
+``NOR2xp33``   1      two-input NOR
+``AOI22xp5``   1      AND-OR-invert, a 2:1 multiplexer with the inverter
+``OAI22xp5``   1      OR-AND-invert
+``XOR2xp5``    1      XOR or XNOR with the inverter
+``SDFHx1``     1      scan flop
+``TIELOx1``    1      holds every input of the group low
+=============  =====  ==================================================
+
+The kit has no multiplexer cell, so the AOI22 and the inverter stand in
+for one. All cells are RVT. The groups make up 1% of the placed cells and
+lie on an even grid over the rows that logic may use: the partition's
+core, and the top's spine between the partition rows, outside the central
+channels and the trunk strip. The pitch starts from the free row area for
+each group and is scaled until the grid points that fall in the rows give
+the count.
+
+============  ======  ===========  =======================================
+level         groups  spare cells  pitch
+============  ======  ===========  =======================================
+``hpu_part``  24      216          16.6 um over the core (22,566 cells)
+``hpu``       64      576          14.8 um over the spine (58,388 cells)
+============  ======  ===========  =======================================
+
+``flow/spares.tcl`` makes them after the timing-driven global placement,
+and the detailed placement legalizes them with the rest. They are named
+``spare_GROUP_KIND`` (``spare_7_nand2``, ``spare_7_tie``). The gates, the
+tie cells and the tie nets are held with dont_touch, so repair leaves them
+alone. The flop is not held, because the tree builder stops at a register
+under dont_touch. Its clock pin is tied, so the tree builder passes it by,
+and it stays off the chains. Stage metrics give ``spare_cells`` apart from
+``cells``, and the spares count in the cell area.
+
 Placement
 ---------
 
@@ -451,7 +538,11 @@ routability-driven, because the channels between the banks and the strip
 under them are where the bus wires meet the banks' pins. Every partition
 input whose loads are more than flops and buffers gets a ``BUFx4`` next to
 its pin before the timing-driven placement, kept with dont_touch, because
-sign-off wants a buffer between a port and any gate.
+sign-off wants a buffer between a port and any gate. Sign-off counts a flop
+as a gate too. Hold repair pads most inputs that reach flops alone, and the
+clock tree stage gives a port buffer to each input that it leaves bare
+(five in the partition, among them three bus bits that reached sign-off
+bare in the first layout with spare cells).
 
 Routing and final stages
 ------------------------
@@ -503,7 +594,13 @@ The stages stop with an error on any of these:
 - a macro that is not fixed, lies outside the core, is off the manufacturing
   grid or overlaps another,
 - an unconnected supply pin on any instance, or a supply grid that
-  ``check_power_grid`` finds broken.
+  ``check_power_grid`` finds broken,
+- from the clock tree stage on, a spare cell that is not placed in the
+  core, an input of one that is not on its group's tie cell, an output that
+  drives a load, a spare gate without dont_touch, or a group that lacks one
+  of its cells (``check_spares``). ``make check-spares-bad`` plants one
+  such fault at a time in the partition's clock tree database and expects
+  the check to stop on it.
 
 ``scripts/check_floorplan.tcl`` then holds the placed DEF to the floorplan and
 scan targets:

@@ -473,6 +473,43 @@ corner, in 472 s (run record MBIST through the TAP on the final netlists,
 section Layouts part-10 and top-23). Every run read back the fail map it
 expected through the TAP.
 
+Spare cells
+-----------
+
+Both levels carry spare gates for metal-only changes, in groups of one
+``INVx2``, ``BUFx2``, ``NAND2xp5``, ``NOR2xp33``, ``AOI22xp5``,
+``OAI22xp5``, ``XOR2xp5`` and ``SDFHx1`` with a ``TIELOx1`` of their own
+(Floorplan and placement, section Spare cells). After legalization the
+cells of a group lie within 3 um and four rows of each other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Spare cells
+     - Grid pitch
+     - Area
+   * - ``hpu_part``
+     - 24 in each copy
+     - 216 in each copy
+     - 16.6 um
+     - the core
+   * - ``hpu``
+     - 64
+     - 576
+     - 14.8 um
+     - the spine between the partition rows
+
+The die holds 1,440 spare cells in 160 groups. Their names are
+``spare_GROUP_KIND``, for example ``u_part2/spare_5_xor2`` in a partition.
+Every input is tied low through the group's tie net ``spare_GROUP_low`` and
+every output is open. The gates, tie cells and tie nets are held with
+dont_touch, which a change that uses a spare must lift. The spare flop's
+clock pin is tied as well, so it is on no clock tree and no scan chain: a
+change that uses it must bring it a clock and, for shift, a place in a
+chain. The spares are left out of the cell counts of this note.
+
 Power at the power virus
 ------------------------
 

@@ -21,8 +21,10 @@ needs is in [doc/integration.rst](doc/integration.rst).
 bars (`SIGNOFF_FLAGS=--release`) from a clean checkout of that commit gave
 `SIGNOFF PASS hpu_part` (28 checks), `SIGNOFF PASS hpu` (29 checks) and
 `own checks: 9 passed, 0 failed`, and rebuilt the layouts part-10 and top-23
-bit for bit (`runs/release.rst`). The commits after it change only
-documents and run records.
+bit for bit (`runs/release.rst`). After it the layout flow changed, and
+nothing else: the scan chains are stitched again after the clock tree and
+both levels carry spare cells (`runs/scan_order_spares.rst`). Those layouts
+are not signed off.
 
 Both levels are signed off on the layouts part-10 and top-23, built from
 commit c9fe3df. The partition's whole sign-off run gives **SIGNOFF PASS**
