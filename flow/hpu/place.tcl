@@ -153,6 +153,7 @@ foreach inst [dict values $old_ties] {
 puts [format "tie cells: %d loads share %d ties in squares of %.1f um" $tie_loads [llength $new_ties] $tie_distance]
 global_connect
 detailed_placement
+source $flow_dir/spares.tcl
 
 # REPAIR AND LEGALIZATION
 # Setup repair runs here already, on ideal clocks, so that the placed

@@ -48,6 +48,8 @@ set port_buffer       BUFx4_ASAP7_75t_R
 # a shared tie net stays inside the 5 um pin channel beside its column.
 set tie_distance      10.0          ;# um
 set broadcast_pins    bc_*
+set spare_share       0.01          ;# of the placed cells
+set spare_area        spine
 
 # CLOCK TREE
 # SLVT clock buffers, as in the partition: with RVT ones the final layout of
@@ -72,6 +74,10 @@ set clock_max_skew      30            ;# ps, within each leaf tree
 set clock_wire_layer    M5
 set partition_clock_pin core_clk
 set partition_balance   10            ;# ps, partition registers against the mean of the top's
+
+# SCAN ORDER
+set scan_order_corner   fast          ;# hold binds there
+set scan_tier_width     5             ;# ps, as in the partition
 
 # REPAIR
 set repair_corners      {slow fast}

@@ -3,6 +3,8 @@ source $flow_dir/hpu_part/settings.tcl
 set analysis_corners $repair_corners
 source $flow_dir/platform.tcl
 source $flow_dir/checks.tcl
+source $flow_dir/scan.tcl
+source $flow_dir/clock_figures.tcl
 source $flow_dir/port_buffers.tcl
 set out_dir $::env(BUILD_DIR)/cts
 file mkdir $out_dir
@@ -54,7 +56,7 @@ proc leaf_net_near {block x y} {
   set best ""
   set best_distance 1e12
   foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} { continue }
+    if {![string match SDFH* [[$inst getMaster] getName]] || [is_spare $inst]} { continue }
     set net [[$inst findITerm CLK] getNet]
     if {[gated_net $net]} { continue }
     lassign [$inst getLocation] flop_x flop_y
@@ -105,6 +107,14 @@ read_constraints $::env(SDC)
 estimate_parasitics -placement
 report_clock_latency -digits 1
 report_clock_skew -digits 1
+
+# SCAN ORDER
+# The chains were stitched by location before the tree existed, and four
+# neighbours in five sat on different leaf nets (part-10). They are
+# stitched again in the order of the leaf nets, so that hold repair has
+# fewer skewed scan paths to pad.
+scan_restitch {scan_in[0] scan_in[1] scan_in[2] scan_in[3]} core_clk $scan_order_corner $scan_tier_width $hold_margin
+estimate_parasitics -placement
 report_checks -path_delay min -group_path_count 200 -format end > $out_dir/hold_before_repair.rpt
 
 # REPAIR
@@ -113,20 +123,28 @@ repair_timing -setup -setup_margin $setup_margin
 # Hold repair may use the delay cells, which the ban on fractional drives
 # would otherwise keep out. Every bus input needs about 40 ps of hold delay,
 # because the outside launches at the mean clock arrival with no delay.
+# The capture mode times scan_en from its pin with no minimum delay, and the
+# shift and capture modes time the scan paths into SI. Hold repair sees both
+# with the case on scan_en lifted, on the same tree as the test clock's.
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_en]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
+set_case_analysis 0 [get_ports scan_en]
 
 # PORT BUFFERS
 # Sign-off wants a buffer at every input that switches. The bus inputs reach
 # their capture flops directly and are left to hold repair, whose cells
 # stand in for that buffer on nearly all of them. The few that it leaves
 # bare get a port buffer now.
-set_dont_touch [get_cells [buffer_logic_ports [ord::get_db_block] $port_buffer {} 1]]
+set bare_buffers [buffer_logic_ports [ord::get_db_block] $port_buffer {} 1]
+if {[llength $bare_buffers] > 0} { set_dont_touch [get_cells $bare_buffers] }
 detailed_placement
 check_placement -verbose
 global_connect
 check_supply
+check_spares
 
 # OUTPUT
 write_db  $out_dir/hpu_part.odb
@@ -135,3 +153,9 @@ write_def $out_dir/hpu_part.def
 # REPORTS
 estimate_parasitics -placement
 source $flow_dir/report_stage.tcl
+lassign [hold_cell_figures] hold_cells scan_hold_cells
+set metrics_file [open $out_dir/metrics.txt a]
+puts $metrics_file "hold_cells $hold_cells"
+puts $metrics_file "scan_hold_cells $scan_hold_cells"
+close $metrics_file
+puts "hold cells $hold_cells, $scan_hold_cells of them between scan neighbours"

@@ -38,6 +38,7 @@ set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
 # below runs once on the legal placement.
 global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
 detailed_placement
+source $flow_dir/spares.tcl
 
 # REPAIR AND LEGALIZATION
 # Setup repair runs here already, on ideal clocks, so that the placed

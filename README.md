@@ -21,12 +21,12 @@ needs is in [doc/integration.rst](doc/integration.rst).
 bars (`SIGNOFF_FLAGS=--release`) from a clean checkout of that commit gave
 `SIGNOFF PASS hpu_part` (28 checks), `SIGNOFF PASS hpu` (29 checks) and
 `own checks: 9 passed, 0 failed`, and rebuilt the layouts part-10 and top-23
-bit for bit (`runs/release.rst`). The commits after it change documents and
-run records, and the layout flow: the place stage of both levels repairs
-once on the legal placement, the top shares its tie cells, and the
-partition buffers the inputs that hold repair leaves bare
-(`runs/cell_recovery.rst`). Layouts of the changed flow have not been
-signed off.
+bit for bit (`runs/release.rst`). After it the layout flow changed: the
+place stage of both levels repairs once on the legal placement and the top
+shares its tie cells (`runs/cell_recovery.rst`), the scan chains are
+stitched again after the clock tree and both levels carry spare cells
+(`runs/scan_order_spares.rst`), and a capture mode is timed
+(`runs/capture_mode.rst`). Those layouts are not signed off yet.
 
 Both levels are signed off on the layouts part-10 and top-23, built from
 commit c9fe3df. The partition's whole sign-off run gives **SIGNOFF PASS**
