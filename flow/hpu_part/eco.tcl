@@ -116,8 +116,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   puts [format "eco round %d: slew headroom with scan_en free %.1f%%" $round [expr {$headroom * 100}]]
   set slew_failing [expr {$headroom * 100 < $scan_slew_margin}]
   set timing_failing 0
+  # The route stage pads only the hold misses, so the ECO brings hold up to
+  # its margin on the extracted wires, which flat timing at the top needs.
   foreach {corner setup hold} $slacks {
-    if {$setup < 0 || $hold < 0} { set timing_failing 1 }
+    if {$setup < 0 || $hold < $eco_hold_margin * 1e-12} { set timing_failing 1 }
   }
   if {!$slew_failing && !$timing_failing} { break }
 
@@ -135,7 +137,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     repair_design
     repair_timing -setup -setup_margin $eco_setup_margin
     unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
     set_dont_use $hold_cells
   }
   detailed_placement

@@ -59,6 +59,11 @@ set scan_tier_width        5            ;# ps
 set repair_corners         {slow fast}
 set setup_margin           10           ;# ps, for the routed wires to come
 set hold_margin            10           ;# ps, flat timing at the top reads a few ps worse
+# On global routes the tree stage's 10 ps took 701 more buffers at 176
+# endpoints that all met hold (part-11). The ECO keeps 5 ps on extracted
+# wires, and sign-off read part-10's hold 2 ps better than the flow, which
+# leaves the 4 to 6 ps that flat timing takes off.
+set route_hold_margin      6            ;# ps
 set hold_cells             {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # ROUTE
