@@ -91,11 +91,11 @@ set port_buffers [buffer_logic_ports [ord::get_db_block] $port_buffer {core_clk 
 lappend port_buffers {*}[buffer_output_ports [ord::get_db_block] $port_buffer]
 set_dont_touch [get_cells $port_buffers]
 check_constraints
-# The placer's own repair runs while the cells are still spread. On top-23
-# it kept 14,991 buffers, 5,707 of them on local nets, where repair on the
-# legal cells puts 1,872. It is told to keep none, and the repair below runs
-# once on the legal placement.
-global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
+# The placer keeps the buffers of its own repair here. Told to keep none, it
+# saved 1,300 to 8,000 cells at placement but left 7.4% of the die above
+# what detailed routing can fill, against 4.4% (top-24), and the router
+# ended with 88,662 violations.
+global_placement -timing_driven -density $place_density
 detailed_placement
 
 # TIE CELLS
