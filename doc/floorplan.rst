@@ -511,8 +511,8 @@ the count.
 ============  ======  ===========  =======================================
 level         groups  spare cells  pitch
 ============  ======  ===========  =======================================
-``hpu_part``  24      216          16.6 um over the core (22,566 cells)
-``hpu``       64      576          14.8 um over the spine (58,388 cells)
+``hpu_part``  20      180          18.5 um over the core, 1% of 20,080 cells
+``hpu``       64      576          14.8 um over the spine, 1% of 58,472 cells
 ============  ======  ===========  =======================================
 
 ``flow/spares.tcl`` makes them after the timing-driven global placement,

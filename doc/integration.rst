@@ -504,9 +504,9 @@ cells of a group lie within 3 um and four rows of each other.
      - Grid pitch
      - Area
    * - ``hpu_part``
-     - 24 in each copy
-     - 216 in each copy
-     - 16.6 um
+     - 20 in each copy
+     - 180 in each copy
+     - 18.5 um
      - the core
    * - ``hpu``
      - 64
@@ -514,7 +514,7 @@ cells of a group lie within 3 um and four rows of each other.
      - 14.8 um
      - the spine between the partition rows
 
-The die holds 1,440 spare cells in 160 groups. Their names are
+The die holds 1,296 spare cells in 144 groups. Their names are
 ``spare_GROUP_KIND``, for example ``u_part2/spare_5_xor2`` in a partition.
 Every input is tied low through the group's tie net ``spare_GROUP_low`` and
 every output is open. The gates, tie cells and tie nets are held with

@@ -282,3 +282,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into the top's 16 chains after the floorplan"
+
+# RELEASE 1.1 TARGETS
+# The project's own targets for the cell and power recovery, not the
+# specification's. The cell count leaves out the 576 spare cells that the
+# place stage adds (its spare_cells figure). The die's power at the power
+# virus, partitions included, was 127.6 mW in release 1.0.
+[[goal]]
+figure = "placed_cells_per_synthesized"
+value = "(placed_cells - 576) / synth_cells"
+max = 1.30
+
+[[goal]]
+figure = "power_mw"
+max = 122.0

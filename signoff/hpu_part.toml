@@ -113,3 +113,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into four chains after the floorplan"
+
+# RELEASE 1.1 TARGETS
+# The project's own targets for the cell and power recovery, not the
+# specification's. The cell count leaves out the 180 spare cells that the
+# place stage adds (its spare_cells figure), and the power may not rise above
+# release 1.0's 19.89 mW.
+[[goal]]
+figure = "placed_cells_per_synthesized"
+value = "(placed_cells - 180) / synth_cells"
+max = 1.15
+
+[[goal]]
+figure = "power_mw"
+max = 19.89
