@@ -246,15 +246,85 @@ to 168.5 um). It did not pay:
 
 The region was taken out again, and the report stays.
 
-Open items
-----------
+Routed layouts
+--------------
 
-- The top was not run past the clock tree stage with the new flow: no
-  route, shift hold, ECO or sign-off, so its final count and the effect of
-  the 10.4% more wire on routing are unknown.
-- The partition meets 1.15 times at placement (1.08) but not in its final
-  layout (1.24). Its largest cause is hold: 2,455 hold cells in part-p2's
-  final layout, 1,604 between scan neighbours and 746 behind the broadcast
-  inputs.
-- part-p2 ran only the slack and electrical checks of sign-off, and its
-  views were not written, so the top runs use part-10's views.
+The changes above were merged with the scan order and spare cells
+(``runs/scan_order_spares.rst``) and built to GDS on both levels with the
+project's make targets, part-11 with its own views and top-24 and top-25 on
+part-11's views.
+
+Partition. The routed partition showed the route stage's hold repair as the
+next cause: on global routes it padded 176 endpoints, all of which met hold,
+with 701 buffers and 201 resized cells. With the delay cells allowed there
+it took 967 cells, and with a margin of 6 ps instead of 10 it still took 698.
+The route stage now pads only the ends that miss its 6 ps
+(``-hold_missed_only``, 59 buffers), and the ECO stage, which used to repair
+only on a negative slack, brings hold up to its 5 ps on the extracted wires
+(21 buffers in one round). Two further trials ended higher and were dropped:
+no setup repair at placement (23,783 final cells) and setup repair without
+buffering at placement (23,287).
+
+.. list-table:: Partition, final layouts
+   :header-rows: 1
+
+   * - Figure
+     - part-10 (release 1.0)
+     - part-11a (route repair as before)
+     - part-11
+   * - Cells without spares
+     - 25,445 (1.27 times)
+     - 23,747 (1.184 times)
+     - 23,126 (1.153 times)
+   * - Spare cells
+     - none
+     - 180
+     - 180
+   * - Setup SS, hold SS, hold FF (flow)
+     - +46.3, not recorded, +4.5 ps
+     - +49.1, +13.1, +11.8 ps
+     - +48.9, +5.1, +9.3 ps
+
+Top. Top-24 placed 57,812 cells, not top-p4's 52,095: its setup repair at
+placement kept 6,630 buffers that top-p4's repair had taken back, with the
+same scripts and part-11's views. Routing then failed. The global route of
+the place stage left 7.4% of the die above what detailed routing can fill
+(top-p0, the release flow, 4.0%), the route stage's global route needed 22
+rounds to clear its overflow, and the detailed router ended with 88,662
+violations and gave up. The tightest areas lie at the mouths of the central
+channel. Placement with ``-routability_driven`` as well gave top-24's
+placement again, cell for cell (scratch run). The top's placer therefore
+keeps its own repair again, and only the tie cells, the spares, the scan
+order and the test stage are new there (top-25, 4.4% above, 0 router
+violations).
+
+.. list-table:: Top, routed
+   :header-rows: 1
+
+   * - Figure
+     - top-23 (release 1.0)
+     - top-24
+     - top-25
+   * - Cells at placement without spares
+     - 60,192
+     - 57,812
+     - 59,146
+   * - Share of the die above what detailed routing fills
+     - 4.0% (top-p0)
+     - 7.4%
+     - 4.4%
+   * - Cells after the clock tree stage
+     - 66,211
+     - 62,983
+     - 63,518
+   * - Final cells without spares
+     - 66,816 (1.61 times)
+     - 62,912, not routable
+     - 63,689 (1.534 times)
+   * - Router violations
+     - 0
+     - 88,662
+     - 0
+
+Both cell counts stay over their targets, and each is listed in
+``signoff/pending`` with its best figure and cause.
