@@ -54,8 +54,8 @@ Checks and targets
      - 54% within 4 points, at most 12 um, at most 32% of the cells of each
        level and of the die
    * - ``own-exceptions``
-     - Every path exception of the top's ``func``, ``shift``, ``mbist`` and
-       layout constraints, with the endpoints it removes, its written reason
+     - Every path exception of the top's ``func``, ``shift``, ``capture``,
+       ``mbist`` and layout constraints, with the endpoints it removes, its written reason
        and its proof
      - Each has a reason and an endpoint. An exception inside one clock
        source removes no check at a scan cell, a lockup latch in a chain, a
@@ -160,7 +160,8 @@ Timing exceptions
 
 ``scripts/check_exceptions.tcl`` reads the top's netlist with the
 partition's slow view, once for each of ``constraints/hpu_func.sdc``,
-``hpu_shift.sdc``, ``hpu_mbist.sdc`` and ``hpu_flow.sdc``. Each exception is
+``hpu_shift.sdc``, ``hpu_capture.sdc``, ``hpu_mbist.sdc`` and
+``hpu_flow.sdc``. Each exception is
 recorded with its file and line instead of being applied. Its endpoints are
 those of the paths, timed or not, that its ``-from``, ``-through`` and
 ``-to`` select, for the check that it changes (hold for ``-hold``, setup for
@@ -175,7 +176,8 @@ of clocks, each pair is taken alone. The lists go to
 - An exception must match at least one endpoint in every mode that reads it.
 - An endpoint whose two clocks come from one source (``tck_core`` and
   ``tck_register`` are generated from ``tck``) needs the scan-chain proof,
-  which holds only in a mode with ``test_mode`` and ``scan_en`` at 1. The
+  which holds only in a mode with ``test_mode`` at 1 and ``scan_en`` at 1
+or free (shift and capture). The
   endpoint must not be a scan cell (``SDF`` cells and every cell with an
   ``SI`` or ``SE`` pin, so clock gates count too), a scan output, a
   partition's scan input, or a cell whose output reaches an ``SI`` pin, a
@@ -189,8 +191,9 @@ of clocks, each pair is taken alone. The lists go to
   the check does not prove and says so.
 
 A D pin of a scan flop is not used while shifting, but capture runs with
-``test_mode`` at 1 and both trees on ``tck``, and no mode times its hold
-across the trees. It therefore breaks the proof like an ``SI`` pin.
+``test_mode`` at 1 and both trees on ``tck``, and the capture mode times its
+hold across the trees. An exception that removes it therefore breaks the
+proof like one on an ``SI`` pin.
 
 Port drivers
 ------------

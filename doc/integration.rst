@@ -268,8 +268,8 @@ top-23).
 The hand-off check applies the budgets without the constraints' derates and
 without common clock path credit, so it reads more slack than flat timing
 (same record, section Weaknesses). Sign-off's timing is the measure. It
-covers the ports in func, shift and mbist at SS, TT and FF, and its worst
-slacks on top-23 are +40.3 ps of setup and +4.8 ps of hold.
+covers the ports in func, shift, capture and mbist at SS, TT and FF, and
+its worst slacks on top-23 are +40.3 ps of setup and +4.8 ps of hold.
 
 Resets
 ------

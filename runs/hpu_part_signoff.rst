@@ -1,6 +1,48 @@
 Partition sign-off
 ==================
 
+Run part-11
+-----------
+
+Part-11 is the partition of release 1.1: the outline of part-10, placement
+repair once on the legal placement, the scan chains stitched again after the
+clock tree, 180 spare cells, and hold padding on global routes only where
+it misses (``runs/cell_recovery.rst``, ``runs/scan_order_spares.rst``).
+The capture mode is timed as a fourth mode (``runs/capture_mode.rst``).
+The first whole run was stopped after its timing checks, since it had no
+``--record``. The record run took 37 minutes on seven shared cores::
+
+  signoff run signoff/hpu_part.toml -j 4 --record
+
+and ended ``SIGNOFF OPEN hpu_part: 27 passed; open: goals``. The open item
+is the project's cell target (1.1527 against 1.15), listed in
+``signoff/pending``.
+
+============  ==========  ==================================================
+check         result      figure
+============  ==========  ==================================================
+slack         pass        setup +56.2 ps (func, SS), hold +4.9 ps (SS) and
+                          +5.9 ps (FF) in each of the four modes
+clocks        pass        mean arrival 216 ps, skew 49 ps, port skew 32 ps,
+                          clock slew 33 ps
+electrical    pass        worst slew 245 ps (``scan_en`` at an SE pin, SS),
+                          limit 320 ps
+routing       pass        0 router markers, 286,884 um of wire, 329,335 vias
+drc           pass        0 judged markers; 28,121 in rules that stock
+                          blocks break too
+ir            pass        0.272% (1.91 mV), limit 0.4%
+power         pass        19.84 mW, of which 12.59 mW in the four banks
+mutants       pass        96.7% of mutants caught, control 100%
+goals         open        cells 1.1527 times synthesis (at most 1.15);
+                          power 19.84 mW (at most 19.89); die area
+                          14,700 um2 (at most 15,000)
+============  ==========  ==================================================
+
+Against part-10, setup gained 2.3 ps and hold lost 1.7 ps at SS, where the
+ECO now holds it at 5 ps on the flow's extraction. The drop rose from
+0.193% to 0.272%. We have not traced the cause, and it stays within the
+partition's share.
+
 Run part-10
 -----------
 

@@ -44,3 +44,8 @@ top-21,hpu,final,11064,0.0,9.0,0.0,10.3,0,0,,67618,,hpu_signoff.rst
 top-22,hpu,final,11064,0.0,21.0,0.0,4.1,0,0,,,,hpu_signoff.rst
 top-23,hpu,place,11064,0.0,52.8,0.0,-6.4,0,not routed,9032.4,60192,49.5,hpu_signoff.rst
 top-23,hpu,final,11064,0.0,40.3,0.0,4.8,0,0,9595.2,66816,,hpu_signoff.rst
+part-11,hpu_part,place,4835,0.0,61.7,0.0,23.2,0,not routed,3662.2,21763,50.3,cell_recovery.rst
+part-11,hpu_part,final,4835,0.0,56.2,0.0,4.9,0,0,3783.2,23126,52.0,hpu_part_signoff.rst
+top-24,hpu,place,11064,0.0,46.2,0.0,-6.5,0,not routed,9013.7,57812,49.4,cell_recovery.rst
+top-24,hpu,route,11064,,,,,0,88662,,62912,,cell_recovery.rst
+top-25,hpu,place,11064,0.0,41.7,0.0,-6.4,0,not routed,9056.9,59146,49.6,cell_recovery.rst
