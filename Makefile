@@ -576,5 +576,6 @@ own-checks-bad: own-flat-sessions
 	@python3 tests/cases/bad_exceptions.py --constraints constraints --out $(BAD_INPUTS)/exceptions_sdc
 	$(call expect_failure,own-exceptions,EXCEPTION_SDC_DIR=$(BAD_INPUTS)/exceptions_sdc,exception_reason,MISS: .*hpu_crossings.sdc:8 has no written reason)
 	$(call expect_failure,own-exceptions,EXCEPTION_SDC_DIR=$(BAD_INPUTS)/exceptions_sdc,exception_chain,MISS: .*hpu_shift.sdc:[0-9]+ \(shift\) removes hold at [0-9]+ SI pins? of (a )?scan cells?)
+	$(call expect_failure,own-exceptions,EXCEPTION_SDC_DIR=$(BAD_INPUTS)/exceptions_sdc,exception_capture_chain,MISS: .*hpu_capture.sdc:[0-9]+ \(capture\) removes hold at [0-9]+ SI pins? of (a )?scan cells?)
 	$(call expect_failure,own-exceptions,EXCEPTION_SDC_DIR=$(BAD_INPUTS)/exceptions_sdc,exception_unmatched,MISS: .*hpu_crossings.sdc:[0-9]+ \(func\) matches no endpoint)
 	@echo "PASS bad inputs: every own check failed on its bad input"

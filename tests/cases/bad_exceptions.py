@@ -4,10 +4,10 @@ import os
 import shutil
 import sys
 
-FILES = ("hpu_func.sdc", "hpu_shift.sdc", "hpu_mbist.sdc", "hpu_flow.sdc", "hpu_ports.sdc", "hpu_crossings.sdc")
+FILES = ("hpu_func.sdc", "hpu_shift.sdc", "hpu_capture.sdc", "hpu_mbist.sdc", "hpu_flow.sdc", "hpu_ports.sdc", "hpu_crossings.sdc")
 
 # Chain 31 runs on the register tree, so this takes hold off its SI pins and
-# off scan_out[31] in shift.
+# off scan_out[31] in shift and in capture.
 CHAIN_HOLD = """
 # Shift on the register tree is slow enough that its hold is not checked.
 set_false_path -hold -from [get_clocks tck_register] -to [get_clocks tck_register]
@@ -46,10 +46,11 @@ def main():
     print(f"{path}:{first} has no reason, and an exception on tdo from reg_clk at the end")
 
     # HOLD OFF A SCAN CHAIN
-    path = os.path.join(arguments.out, "hpu_shift.sdc")
-    with open(path, "a") as handle:
-        handle.write(CHAIN_HOLD)
-    print(f"{path} takes hold off the register tree's chain")
+    for name in ("hpu_shift.sdc", "hpu_capture.sdc"):
+        path = os.path.join(arguments.out, name)
+        with open(path, "a") as handle:
+            handle.write(CHAIN_HOLD)
+        print(f"{path} takes hold off the register tree's chain")
     return 0
 
 
