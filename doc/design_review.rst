@@ -294,8 +294,9 @@ Layout figures are at the slow corner unless a row says otherwise.
        source. Behind them 13 paths from the register tree to the core tree
        missed hold by up to 146.5 ps (top-18, FF).
      - high
-     - The false paths are removed, and the shift stage's hold repair pads
-       those paths (``runs/exceptions.rst``).
+     - The false paths are removed, and the top's test-mode hold repair
+       (the shift stage, since release 1.1 the test stage with the capture
+       constraints) pads those paths (``runs/exceptions.rst``).
      - ``make own-exceptions`` on top-21 and later, and sign-off's shift
        hold.
    * - C7

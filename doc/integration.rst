@@ -12,19 +12,25 @@ supply, clock, reset and test each copy. The meaning of every port and
 register is in the interface note (Villanelle-HPU interface) and is not
 repeated here.
 
-Both levels are signed off. The final layouts are part-10 for the partition
-``hpu_part`` and top-23 for the top, which holds four copies of part-10. The
-whole sign-off run of part-10 ended ``SIGNOFF PASS`` with 28 checks passed
-(run record Partition sign-off, section Run part-10), and that of top-23
-ended ``SIGNOFF PASS`` with 29 checks passed (run record Top sign-off,
-section Layout top-23: SIGNOFF PASS). Every figure below names the run or
-layout that made it.
+Neither level is signed off. The final layouts are part-11 for the
+partition ``hpu_part`` and top-25 for the top, which holds four copies of
+part-11. Both were built from the RTL of release 1.0 with a changed layout
+flow. Every check of the sign-off command itself passed on both, and only
+the project's own goals for this release stay open: the cell counts of both
+levels and the die's power (section Weaknesses). The whole sign-off run of
+part-11 ended ``SIGNOFF OPEN`` with 27 checks passed and its cell count open
+(run record Partition sign-off, section Run part-11). That of top-25 ended
+``SIGNOFF FAIL`` with 27 checks passed. Its goals check failed on the top's
+cell count and the die's power, and its levels check is open because the
+partition's run is open (run record Top sign-off, section Layout top-25).
+Release 1.0, with part-10 and top-23, was signed off with ``SIGNOFF PASS``
+at both levels. Every figure below names the run or layout that made it.
 
 Outline and pin map
 -------------------
 
 The tables below are written by ``scripts/pin_map.py`` from the final DEF of
-layout top-23 (``make integration-pins``). Pins are fixed at placement and do
+layout top-25 (``make integration-pins``). Pins are fixed at placement and do
 not move in the later stages. Positions are in um from the die origin at the
 southwest corner. Along the south edge a position is the x of the pin
 centre, and along the west and east edges it is the y.
@@ -36,8 +42,8 @@ M7, and M8 and M9 carry supply straps over about two thirds of their area
 (Floorplan and placement, section Top, Power grid), so the integrating level
 must route around the unit and not over it.
 
-- The top-23 die is 322.704 x 266.760 um, 86,085 um\ :sup:`2` against the
-  specification's goal of 87,500 um\ :sup:`2`. Each partition (part-10) is
+- The top-25 die is 322.704 x 266.760 um, 86,085 um\ :sup:`2` against the
+  specification's goal of 87,500 um\ :sup:`2`. Each partition (part-11) is
   153.360 x 95.850 um, 14,700 um\ :sup:`2`.
 - The key and result buses span the height of the spine on the west and
   east edges, on M4 and M6.
@@ -57,11 +63,11 @@ least one whole M9 strap of each net and feeds those of its own net.
 
 On the 266.760 um die this rule gives 7 columns and 6 rows, 42 bumps (the
 bump table above). ``scripts/bump_sources.py`` placed the array from the
-placed DEF of that die, whose M9 straps are those of top-23, and wrote the
-IR sources of ``signoff/hpu.toml`` from it. Sign-off therefore feeds each
-rail at 189 points on the M9 straps under the pads. The pads of the outer
-rows lie 0.38 um inside the south and north die edges, and the chip's bump
-plan must allow for that.
+placed DEF of that die, whose M9 straps are those of top-25 (the grid is
+unchanged since top-23), and wrote the IR sources of ``signoff/hpu.toml``
+from it. Sign-off therefore feeds each rail at 189 points on the M9 straps
+under the pads. The pads of the outer rows lie 0.38 um inside the south and
+north die edges, and the chip's bump plan must allow for that.
 
 Sign-off takes the bump pads as ideal sources. The unit's share of the drop
 (section IR-drop shares) starts at the bumps, so the integrating level must
@@ -83,10 +89,10 @@ The port budgets count from the mean clock arrival at the unit's port
 registers, not from the ``core_clk`` pin. To balance a copy against its
 neighbours, the integrating level must therefore deliver ``core_clk`` to the
 pin earlier than the neighbours' port registers by the mean arrival below.
-In the whole sign-off run of top-23 the port registers lie within 27.3 ps of
+In the whole sign-off run of top-25 the port registers lie within 28.8 ps of
 that mean at the SS corner, against the specification's 47.15 ps.
 
-.. list-table:: Mean arrival of ``core_clk`` at the port registers, top-23 whole sign-off
+.. list-table:: Mean arrival of ``core_clk`` at the port registers, top-25 whole sign-off
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -95,9 +101,9 @@ that mean at the SS corner, against the specification's 47.15 ps.
      - TT
      - FF
    * - Mean arrival
-     - 419.1 ps
-     - 321.3 ps
-     - 268.4 ps
+     - 441.0 ps
+     - 336.6 ps
+     - 279.6 ps
 
 Over the registers of the whole die the figures are as follows. The
 specification allows 600 ps of insertion at the slow corner and 100 ps of
@@ -111,42 +117,42 @@ skew.
      - Corner
      - Insertion
      - Skew
-   * - top-23 final stage, the flow's extraction
+   * - top-25 final stage, the flow's extraction
      - slow
-     - 463.6 ps
-     - 59.2 ps
-   * - top-23 final stage, the flow's extraction
+     - 482.4 ps
+     - 64.9 ps
+   * - top-25 final stage, the flow's extraction
      - fast
-     - 286.9 ps
-     - 46.3 ps
-   * - part-10 and top-23 flat, sign-off's parasitics
+     - 298.4 ps
+     - 43.4 ps
+   * - part-11 and top-25 flat, sign-off's parasitics
      - slow
-     - 463.6 ps
-     - 59.2 ps
-   * - part-10 and top-23 flat, sign-off's parasitics
+     - 482.4 ps
+     - 62.4 ps
+   * - part-11 and top-25 flat, sign-off's parasitics
      - fast
-     - 287.2 ps
-     - 46.6 ps
-   * - top-23 whole sign-off
+     - 299.3 ps
+     - 43.5 ps
+   * - top-25 whole sign-off
      - SS
      -
-     - 56.6 ps
+     - 59.5 ps
 
 The final-stage rows come from the clock report of the flow, which counts
 the die's registers with the register files. The flat rows come from the own
-check over the 30,352 core flops of part-10 and top-23, register files left
-out (run record Own checks, section Final layouts, runs part-10 and top-23).
-The two measures agree at the slow corner and nearly so at the fast one,
-because the top's report now places each partition's registers over
-the partition's own register span (run record Top clock tree: trunk, taps
-and balance, section Partition span and SLVT buffers). Sign-off's clock
-check of top-23 reads a mean arrival of 424.3 ps at SS over the registers
-it times, and 25.4 ps of clock slew.
+check over the 30,352 core flops of part-11 and top-25, register files left
+out (run record Own checks, section Final layouts, runs part-11 and top-25).
+The two measures give the same insertion at the slow corner and agree
+within 2.5 ps otherwise, because the top's report places each partition's
+registers over the partition's own register span (run record Top clock
+tree: trunk, taps and balance, section Partition span and SLVT buffers).
+Sign-off's clock check of top-25 reads a mean arrival of 446.2 ps at SS over
+the registers it times, and 25.2 ps of clock slew.
 
-Inside part-10 the registers sit 179.0 to 212.4 ps behind the partition's
-clock pin at the slow corner (mean 194.1 ps) and 108.0 to 136.4 ps at the
+Inside part-11 the registers sit 179.7 to 226.7 ps behind the partition's
+clock pin at the slow corner (mean 195.8 ps) and 107.9 to 149.6 ps at the
 fast corner. The partition's own sign-off run gives a mean arrival of
-219.4 ps at SS and 32.3 ps of skew.
+215.8 ps at SS and 48.7 ps of skew.
 
 Top-20 read 606.3 ps of insertion at the slow corner while the top's trees
 were still RVT, and the SLVT trees of the later layouts removed that miss.
@@ -223,8 +229,9 @@ synchronizer within 943 ps of the pin, and ``reg_rst_n`` and ``trst_n``
 reach theirs within 4.0 ns. ``test_mode`` is static and has no budget.
 ``scan_en`` is held by case analysis in func, mbist and shift, and has the
 scan budget in capture. In the
-sign-off run of top-23 ``test_mode`` reaches the partitions with 247 ps of
-slew at SS, against the specification's 320 ps.
+sign-off run of top-25 no pin of the top has more than 249 ps of slew at SS
+(``output_buffer_512/A``), so ``test_mode`` reaches the partitions within
+that, against the specification's 320 ps.
 
 Every output port has a buffer at its pin. The result outputs, ``in_ready``,
 ``rp_rdata``, ``rp_ready`` and ``tdo`` each leave a flop, which
@@ -232,9 +239,8 @@ Every output port has a buffer at its pin. The result outputs, ``in_ready``,
 only the handshake flops and the load enables of the output and skid
 registers.
 
-The hand-off views of part-10 and top-23 leave the following worst slacks
-against the budgets (run record Hand-off views, section Layouts part-10 and
-top-23).
+The hand-off views of part-11 and top-25 leave the following worst slacks
+against the budgets (the check of ``make handoff`` on those layouts).
 
 .. list-table::
    :header-rows: 1
@@ -245,31 +251,32 @@ top-23).
      - Worst slack
    * - ``in_*``
      - input setup
-     - +86.6 ps
+     - +99.2 ps
    * - ``in_*``
      - input hold
-     - +22.3 ps
+     - +34.2 ps
    * - ``out_*``
      - output setup
-     - +140.7 ps
+     - +151.3 ps
    * - ``out_*``
      - output hold
-     - +53.1 ps
+     - +41.9 ps
    * - ``out_ready``
      - input hold
-     - +25.5 ps
+     - +34.2 ps
    * - ``rp_*``
      - input hold
-     - +16.8 ps
+     - +17.2 ps
    * - ``scan_*``
      - input hold
-     - +23.8 ps
+     - +23.4 ps
 
 The hand-off check applies the budgets without the constraints' derates and
 without common clock path credit, so it reads more slack than flat timing
-(same record, section Weaknesses). Sign-off's timing is the measure. It
-covers the ports in func, shift, capture and mbist at SS, TT and FF, and
-its worst slacks on top-23 are +40.3 ps of setup and +4.8 ps of hold.
+(run record Hand-off views, section Weaknesses). Sign-off's timing is the
+measure. It covers the ports in func, shift, capture and mbist at SS, TT and
+FF, and its worst slacks on top-25 are +25.3 ps of setup and +6.8 ps of
+hold.
 
 Resets
 ------
@@ -412,13 +419,19 @@ inverted at every other stage (Floorplan and placement, section Scan).
      - ``reg_clk``
      - 54
 
-The 32 chains of top-23 hold 30,404 scan flops, 11,064 in the top and
-4,835 in each partition (part-10). The scan own check on part-10 and top-23
-shifted a pattern through all 32 chains intact (run record Own checks,
-section Final layouts, runs part-10 and top-23). That check simulates cells
-without timing, so it proves the connections and the shift order. Hold on
-the shift paths, including hold between the trees that ``tck`` drives
-through the two clock multiplexers, is timed by sign-off in the shift mode.
+The 32 chains of top-25 hold 30,404 scan flops, 11,064 in the top and
+4,835 in each partition (part-11). Both levels stitch their chains again
+after the clock tree, in the order of the tree (Floorplan and placement,
+section Scan order). Ports and lengths are those of release 1.0, but the
+order of the flops along a chain is new. The scan own check on part-11 and
+top-25 shifted a pattern through all 32 chains intact (run record Own
+checks, section Final layouts, runs part-11 and top-25). That check
+simulates cells without timing, so it proves the connections and the shift
+order. Hold on the shift paths, including hold between the trees that
+``tck`` drives through the two clock multiplexers, is repaired in the flow
+with ``scan_en`` free, in the partition by its hold repair and in the top by
+the test stage, which repairs hold with the capture constraints. Sign-off
+times these paths in the shift and capture modes.
 One load through the longest chain takes 1,209 ``tck`` cycles, 24.2 us at
 20 ns.
 
@@ -479,12 +492,11 @@ same number of cycles in every copy, since they do not depend on the table's
 contents.
 
 
-On the final netlists of top-23 and part-10, ``make mbist-netlist`` passed
+On the final netlists of top-25 and part-11, ``make mbist-netlist`` passed
 all nine runs, clean, with a bank bit stuck and with a register file bit
 stuck, each without delays and with the SDF of the slow and of the fast
-corner, in 472 s (run record MBIST through the TAP on the final netlists,
-section Layouts part-10 and top-23). Every run read back the fail map it
-expected through the TAP.
+corner, in 656 s. Every run read back the fail map it expected through the
+TAP.
 
 Spare cells
 -----------
@@ -529,10 +541,10 @@ Power at the power virus
 Power is given at the power virus, the bench's ``+test=power_virus`` run.
 Every lane is active in every cycle with distinct keys whose bits toggle,
 and eight of the sixteen banks run at full duty, 8 bank reads a cycle in the
-bench figures of the top-23 sign-off run. The top's figure covers the whole
+bench figures of the top-25 sign-off run. The top's figure covers the whole
 die, the partitions included.
 
-.. list-table:: Power at the power virus, TT, top-23 whole sign-off
+.. list-table:: Power at the power virus, TT, top-25 whole sign-off
    :header-rows: 1
    :widths: 50 25 25
 
@@ -540,8 +552,8 @@ die, the partitions included.
      - Power
      - Source
    * - Four partitions
-     - 4 x 19.89 mW
-     - part-10 own sign-off run
+     - 4 x 19.84 mW
+     - part-11 own sign-off run
    * - Sixteen register files, macro power
      - 16 x 1.0 mW
      - specification
@@ -549,10 +561,10 @@ die, the partitions included.
      - 16 x 0.19 mW
      - leakage and pin switching
    * - Top cells
-     - 29.1 mW
-     - top-23
+     - 29.6 mW
+     - top-25
    * - Total
-     - 127.6 mW
+     - 127.9 mW
      -
 
 Each memory counts with the specification's macro power alone, 1.0 mW for a
@@ -563,8 +575,9 @@ section Power). The figures recorded earlier for top-18 (266.3 mW) and part-9
 specification's model, and no longer apply. The memory views are typical
 only, so every power figure of the unit is an estimate.
 
-The integrating level should budget sixteen times 127.6 mW, since every copy
-can run the power virus at once.
+The integrating level should budget sixteen times 127.9 mW, since every copy
+can run the power virus at once. This is above the project's own target for
+the die (section Weaknesses).
 
 IR-drop shares
 --------------
@@ -588,26 +601,26 @@ with the power.
    * - Top, bumps to the partition pins and spine cells
      - 2.5%
      - 2.0%
-     - 0.95% VDD (6.66 mV), 0.99% VSS (6.95 mV)
-     - 1.19% VDD, 1.24% VSS
-     - top-23 whole sign-off
+     - 0.93% VDD (6.54 mV), 0.95% VSS (6.63 mV)
+     - 1.17% VDD, 1.18% VSS
+     - top-25 whole sign-off
    * - Partition, supply pins to its cells
      - 0.5%
      - 0.4%
-     - 0.193% (1.35 mV)
-     - 0.241%
-     - part-10 whole sign-off
+     - 0.178% VDD (1.24 mV), 0.272% VSS (1.91 mV)
+     - 0.222% VDD, 0.340% VSS
+     - part-11 whole sign-off
    * - Unit
      - 3.0%
      - 2.4%
-     - 1.19%
-     - 1.48%
-     - top-23 and part-10
+     - 1.22% VSS
+     - 1.53% VSS
+     - top-25 and part-11
 
 The figures rest on the typical-only memory views, so they are estimates.
 ``make ir-maps`` draws the drop at 1.25 times the power from the sign-off
-runs (``runs/hpu_ir_vdd.png`` and ``runs/hpu_ir_vss.png`` for top-23,
-``runs/hpu_part_ir_vdd.png`` and ``runs/hpu_part_ir_vss.png`` for part-10).
+runs (``runs/hpu_ir_vdd.png`` and ``runs/hpu_ir_vss.png`` for top-25,
+``runs/hpu_part_ir_vdd.png`` and ``runs/hpu_part_ir_vss.png`` for part-11).
 On the top the drop is spread along the spine. The unit's shares use the
 whole 3% from the bumps down, which leaves nothing for the drop above the
 bumps.
@@ -615,14 +628,19 @@ bumps.
 Weaknesses
 ----------
 
-``signoff/pending`` is empty, and no sign-off item is open on either level.
-The following limits remain:
+The sign-off runs of part-11 and top-25 leave the project's own goals for
+this release open, each listed in ``signoff/pending`` with its best figure
+and cause. The following limits remain:
 
+- **Cell count.** The top places 63,689 cells, 1.5336 times its synthesized
+  count against the goal of 1.30, and each partition 23,126 cells, 1.1527
+  times against 1.15. The top-25 die holds 156,193 cells, 1.61 times the
+  97,000 of the plan.
+- **Power.** The die takes 127.88 mW at the power virus, against the
+  project's own target of 122 mW.
 - **Memory views.** The kit's memory views are typical only, so the timing,
   power and IR figures of the memories are estimates, and the bank SRAM and
   register files have no layout in the GDS.
-- **DRC.** Sign-off checks DRC on sampled windows, 179 of 891 on top-23.
+- **DRC.** Sign-off checks DRC on sampled windows, 179 of 891 on top-25.
 - **Current density.** Sign-off does not judge the current density of the
   grid, and it was not checked otherwise.
-- **Cell count.** The top-23 die holds 168,596 cells, 1.74 times the 97,000
-  of the plan.

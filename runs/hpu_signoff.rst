@@ -1,6 +1,55 @@
 Top sign-off
 ============
 
+Layout top-25
+-------------
+
+Top-25 is the top of release 1.1 on the part-11 partitions: the same RTL as
+top-23, tie cells shared within 10 um, the scan chains stitched again after
+the clock tree, 576 spare cells, and a test stage that repairs hold with the
+capture constraints (``runs/cell_recovery.rst``,
+``runs/scan_order_spares.rst``, ``runs/capture_mode.rst``). Its whole run
+took 62 minutes, most of it in the exception audits of the four modes::
+
+  signoff run signoff/hpu.toml -j 8 --record
+  SIGNOFF FAIL hpu (not signed off): 27 passed; failed: goals; open: levels
+
+Every check of the command passed. The goals hold the project's own
+targets for this release, and two of them miss: the die's power at the
+power virus, 127.88 mW against 122 mW, and the cell count, 1.5336 times
+synthesis against 1.30. Both are rows of ``signoff/pending`` with their
+causes, the cell count since this run and the power after it, so a later
+run reads the check as open. The levels check is open because the
+partition's own run (part-11) is open on its cell count.
+
+============  ==========  ==================================================
+check         result      figure
+============  ==========  ==================================================
+slack         pass        setup +25.3 ps (SS), hold +6.8 ps (FF) over func,
+                          shift, capture and mbist; worst setup from
+                          ``out_ready`` into the output clock gates
+clocks        pass        mean arrival 446 ps (SS), skew 59.5 ps, port skew
+                          30.3 ps, clock slew 25 ps
+electrical    pass        worst slew 249 ps at ``output_buffer_512/A`` (SS),
+                          limit 320 ps
+routing       pass        0 router markers, 807,149 um of wire, 993,058 vias
+drc           pass        0 judged markers in 179 of 891 windows
+lvs           pass        0 shorts and opens
+power         pass        127.88 mW at the power virus
+ir            pass        0.93% VDD, 0.95% VSS, share 2.0%
+mutants       pass        96.7% of all mutants, 90% of control mutants
+goals         fail        power 127.88 mW (at most 122), cells 1.5336 times
+                          synthesis (at most 1.30); die area 86,085 um2 and
+                          the bench figures pass
+============  ==========  ==================================================
+
+Against top-23 the setup slack fell from +40.3 to +25.3 ps, on the
+``out_ready`` path into the output clock gates, and hold rose from +4.8 to
++6.8 ps. The power rose by 0.27 mW. Switching power grew by 0.38 mW, with
+27 mm more wire (the flop-to-flop wires of the scan chains grew by about
+11 mm), while the cells removed were mostly hold and tie cells with little
+activity.
+
 Layout top-23: SIGNOFF PASS
 ---------------------------
 

@@ -165,6 +165,38 @@ driver query on ``out_valid`` behind an AND gate (``out_valid 1 logic
 (miss)``) and the exception check on a shift false path that covers 54
 ``SI`` pins.
 
+Final layouts, runs part-11 and top-25
+--------------------------------------
+
+``make own-checks`` on the final stages of release 1.1, with the SS and FF
+parasitics of the record runs of part-11 and top-25 for the flat sessions.
+All nine checks pass:
+
+======================  =======================  =======================================
+check                   target                   partition part-11, top top-25
+======================  =======================  =======================================
+scan shift, partition   pattern intact           PASS, 4 chains, longest 1,209 flops
+scan shift, top         pattern intact           PASS, 32 chains, longest 1,209 flops
+reset X, RTL            16 outputs known         PASS
+reset X, netlists       16 outputs known         PASS
+flat setup, slow        0 ps or more             +35.5 ps (TNS 0)
+flat hold, fast         0 ps or more             +7.2 ps
+core clock skew         100 ps, both corners     62.4 ps slow, 43.5 ps fast
+core clock insertion    600 ps, slow corner      482.4 ps
+partition utilization   54% within 4 points      52.0%
+plain channels          12 um                    11.66 um, both
+SLVT share              32%                      6.3% / 10.3% / 8.0%
+timing exceptions       reason, endpoint, proof  PASS, every exception of five modes
+port drivers            outputs leave flops      PASS, 533 of 533 bits
+======================  =======================  =======================================
+
+The scan chains were stitched again after the clock tree at both levels, and
+the shift check traced and shifted the new order. The flat hold of +7.2 ps
+sits above the partition's own +4.9 ps at SS and +5.9 ps at FF (part-11
+record run). The exception check now reads the capture constraints as a
+fifth session, and ``make own-checks-bad`` gained a bad input that takes
+hold off the register tree's chain in capture as well as in shift.
+
 Stage selection
 ---------------
 

@@ -49,3 +49,4 @@ part-11,hpu_part,final,4835,0.0,56.2,0.0,4.9,0,0,3783.2,23126,52.0,hpu_part_sign
 top-24,hpu,place,11064,0.0,46.2,0.0,-6.5,0,not routed,9013.7,57812,49.4,cell_recovery.rst
 top-24,hpu,route,11064,,,,,0,88662,,62912,,cell_recovery.rst
 top-25,hpu,place,11064,0.0,41.7,0.0,-6.4,0,not routed,9056.9,59146,49.6,cell_recovery.rst
+top-25,hpu,final,11064,0.0,25.3,0.0,6.8,0,0,9474.1,63689,,hpu_signoff.rst
