@@ -1,6 +1,17 @@
 MBIST through the TAP on the final netlists
 ===========================================
 
+Layouts part-11 and top-25
+--------------------------
+
+``make mbist-netlist`` on the final netlists of top-25 and part-11, with
+the top's SDF from sign-off's SS and FF parasitics of top-25 (its record
+run), ended ``mbist netlist: 9 passed, 0 failed, 656 s``. Every run read
+back the fail map that it expected (``00000000``, ``00000200``,
+``20000000``), and with delays all 157,325 cells were annotated and no
+timing check failed after 195.2 ns, when the resets are released, at either
+corner. The spare cells are in both netlists with their inputs tied.
+
 Layouts part-10 and top-23
 --------------------------
 
