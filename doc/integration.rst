@@ -23,8 +23,11 @@ part-11 ended ``SIGNOFF OPEN`` with 27 checks passed and its cell count open
 ``SIGNOFF FAIL`` with 27 checks passed. Its goals check failed on the top's
 cell count and the die's power, and its levels check is open because the
 partition's run is open (run record Top sign-off, section Layout top-25).
-Release 1.0, with part-10 and top-23, was signed off with ``SIGNOFF PASS``
-at both levels. Every figure below names the run or layout that made it.
+With the die's power listed as open too, the release run of
+release 1.1 rebuilt both layouts bit for bit and ended ``SIGNOFF OPEN`` at
+both levels with 28 checks passed each (run record Releases, section
+Release 1.1). Release 1.0, with part-10 and top-23, was signed off with
+``SIGNOFF PASS`` at both levels. Every figure below names the run or layout that made it.
 
 Outline and pin map
 -------------------

@@ -1,6 +1,32 @@
 Hand-off views
 ==============
 
+Layouts part-11 and top-25
+--------------------------
+
+``make handoff HANDOFF_PART_RUN=part-11 HANDOFF_TOP_RUN=top-25`` in the
+clean clone of release 1.1 (commit 3d4fcc5) after its ``make signoff``.
+The manifest lists 32 files, 813.1 MB, with the tree clean. The capture
+mode adds one SDC to each level (``hpu_capture.sdc``,
+``hpu_part_capture.sdc``), and the top's view check passes. The tightest
+budgeted arcs at the slow and fast views:
+
+==========  ============  ======  ===============================
+ports       arc           arcs    worst slack
+==========  ============  ======  ===============================
+``in_*``    input hold    522     +34.2 ps (``in_row[38]``)
+``in_*``    input setup   522     +99.2 ps (``in_valid``)
+``out_*``   output hold   466     +41.9 ps (``out_probe_row[31]``)
+``out_*``   output setup  466     +151.3 ps (``out_probe_row[124]``)
+``out_*``   input hold    1       +34.2 ps (``out_ready``)
+``rp_*``    input hold    13      +17.2 ps (``rp_wdata[0]``)
+``scan_*``  input hold    32      +23.4 ps (``scan_in[31]``)
+==========  ============  ======  ===============================
+
+The partition's views are written in the functional mode, so ``scan_en``
+has no arc in them, and the top times it in capture only to the partitions'
+pins.
+
 Layouts part-10 and top-23
 --------------------------
 

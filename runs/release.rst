@@ -1,7 +1,76 @@
-Release 1.0
-===========
+Releases
+========
 
-Release 1.0 is commit c9fe3df. We cloned it into an empty folder and ran,
+Release 1.1
+-----------
+
+Release 1.1 is commit 3d4fcc5 (tag v1.1). It has the RTL of release 1.0 and
+the layout flow of ``runs/cell_recovery.rst``, ``runs/scan_order_spares.rst``
+and ``runs/capture_mode.rst``. We cloned it into an empty folder beside the
+project, so that the lock check had the locked limits to compare, and ran
+with an empty home folder and nothing else in the environment but the tool
+paths::
+
+  make signoff
+  make handoff HANDOFF_PART_RUN=part-11 HANDOFF_TOP_RUN=top-25
+
+The release bars were left out, because they refuse any open item and three
+of the project's own goals are open (``signoff/pending``). ``make signoff``
+took 87 minutes and ended::
+
+  SIGNOFF OPEN hpu_part (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF OPEN hpu (not signed off): 28 passed; open: levels, goals; not applicable: frozen, antenna, rebuilt, faults
+  own checks: 9 passed, 0 failed
+
+Every check of the sign-off command passed at both levels, the lock and
+the record included (each run's figures within 2% of those that the record
+runs of part-11 and top-25 wrote into ``runs/signoff.csv``). The goals that
+stay open are:
+
+- ``hpu_part``: placed cells 1.1527 times synthesis, at most 1.15,
+- ``hpu``: placed cells 1.5336 times synthesis, at most 1.30, and the die's
+  power at the power virus, 127.88 mW, at most 122 mW,
+- and the top's levels check is open because the partition's run is.
+
+The rebuilt layouts are those of part-11 and top-25 bit for bit: the final
+DEF and GDS of the partition (64c9a80e, a30a62af) and of the top (f7a905ed,
+dd4dc13f) have the checksums of the layouts that the record runs judged.
+
+Figures of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+========================================  ==============  ==============
+figure                                    hpu_part        hpu
+========================================  ==============  ==============
+setup slack, every mode, SS               +56.2 ps        +25.3 ps
+hold slack, every mode                    +4.9 ps (SS)    +6.8 ps (FF)
+power at the power virus, TT              19.84 mW        127.88 mW
+static IR drop                            0.272%          0.95%
+die area                                  14,700 um2      86,085 um2
+placed cells, spares left out             23,126          63,689
+spare cells                               180             576
+router, DRC and LVS markers               0               0
+========================================  ==============  ==============
+
+Across the levels the own checks read flat setup at +35.5 ps and hold at
++7.2 ps, and 62.4 ps of core clock skew with 482.4 ps of insertion at the
+slow corner.
+
+The hand-off at the same commit wrote 32 files, 813.1 MB, with the
+manifest's tree clean. The two new files are the capture mode's SDC of each
+level, and the top's view check passed.
+
+Not covered by the release runs: the MBIST and TAP simulation on the final
+netlists (``make mbist-netlist``, run on the same layouts in
+``runs/mbist_netlist.rst``), the bad inputs of the own checks and of the
+spare check (run on the same layouts, ``runs/own_checks.rst`` and
+``runs/scan_order_spares.rst``), and the weaknesses listed in the README.
+
+
+Release 1.0
+-----------
+
+Release 1.0 is commit c9fe3df (tag v1.0). We cloned it into an empty folder and ran,
 with an empty home folder and nothing else in the environment but the tool
 paths::
 
@@ -28,8 +97,8 @@ judged. The lock check had nothing to compare in the clone's folder, whose
 parent holds no copy of the locked limits. The record runs in the project's
 own folder compared both limits files and passed (2 of 2).
 
-Figures
--------
+Figures of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
 
 ========================================  ==============  ==============
 figure                                    hpu_part        hpu

@@ -8,7 +8,7 @@ With the build flag set the same stream inserts keys. It is built in ASAP7 at
 1.06 GHz (943 ps) as one top level, `hpu`, and four identical hardened bank
 partitions, `hpu_part`, with 32 SRAMs in all.
 
-![Top level after routing, layout top-23](runs/hpu_route.png)
+![Top level after routing, layout top-25](runs/hpu_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review of the plan is
@@ -17,52 +17,66 @@ needs is in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Release 1.0 is commit c9fe3df.** One `make signoff` with the release
-bars (`SIGNOFF_FLAGS=--release`) from a clean checkout of that commit gave
-`SIGNOFF PASS hpu_part` (28 checks), `SIGNOFF PASS hpu` (29 checks) and
-`own checks: 9 passed, 0 failed`, and rebuilt the layouts part-10 and top-23
-bit for bit (`runs/release.rst`). After it the layout flow changed: the
-place stage of both levels repairs once on the legal placement and the top
-shares its tie cells (`runs/cell_recovery.rst`), the scan chains are
-stitched again after the clock tree and both levels carry spare cells
-(`runs/scan_order_spares.rst`), and a capture mode is timed
-(`runs/capture_mode.rst`). Those layouts are not signed off yet.
+**Release 1.1 is commit 3d4fcc5 (tag v1.1), and it is not signed off.**
+It is the RTL of release 1.0 with a changed layout flow:
 
-Both levels are signed off on the layouts part-10 and top-23, built from
-commit c9fe3df. The partition's whole sign-off run gives **SIGNOFF PASS**
-with 28 checks (`runs/hpu_part_signoff.rst`) and the top's **SIGNOFF PASS**
-with 29 checks (`runs/hpu_signoff.rst`). The project's own checks pass on the
-same pair, all nine of them (`runs/own_checks.rst`), and `signoff/pending`
-is empty. The RTL was frozen at 5413034, and the changes after the freeze
-and their reasons are in doc/plan.rst (RTL freeze).
+- a capture mode at both levels, with `scan_en` timed as an input of `tck`,
+  and a test stage at the top that repairs hold with the capture
+  constraints (`runs/capture_mode.rst`),
+- scan chains stitched again after the clock tree, in the order of the
+  tree's leaf nets, and spare cell groups at both levels
+  (`runs/scan_order_spares.rst`),
+- placement repair once on the legal placement in the partition, hold
+  padding on its global routes only where hold misses, shared tie cells at
+  the top (`runs/cell_recovery.rst`).
 
-| target | limit | measured | run |
+One `make signoff` from a clean checkout of that commit gave
+`SIGNOFF OPEN hpu_part` (28 passed; open: goals), `SIGNOFF OPEN hpu` (28
+passed; open: levels, goals) and `own checks: 9 passed, 0 failed`, and
+rebuilt the layouts part-11 and top-25 bit for bit
+(`runs/release.rst`). Every check of the sign-off command passes at both
+levels. What stays open are three of the project's own targets for this
+release, each in `signoff/pending` with its best figure and cause (section
+Open items). The release bars (`SIGNOFF_FLAGS=--release`) refuse any open
+item, so the release run was made without them.
+
+**Release 1.0 is commit c9fe3df** (tag v1.0), signed off with the release
+bars: `SIGNOFF PASS hpu_part` (28 checks), `SIGNOFF PASS hpu` (29 checks)
+and all nine own checks, on the layouts part-10 and top-23
+(`runs/release.rst`, section Release 1.0). It stays buildable from its tag.
+The RTL was frozen at 5413034, and the changes after the freeze and their
+reasons are in doc/plan.rst (RTL freeze).
+
+| target | limit | release 1.0 (part-10, top-23) | release 1.1 (part-11, top-25) |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 943 ps | partition +53.9 ps; top +40.3 ps | sign-off part-10; sign-off top-23 |
-| hold at FF, every mode | 0 ps or more | partition +6.6 ps; top +4.8 ps | sign-off part-10; sign-off top-23 |
-| flat timing across the levels | 0 ps or more | setup +27.7 ps, hold +8.0 ps | own check on part-10 and top-23 |
-| probes per cycle, uniform keys, half load | at least 5 | 5.75 | bench `+test=throughput`, sign-off top-23 |
-| latency, key to result | at most 20 cycles | 13 | bench `+test=latency`, sign-off top-23 |
-| each further chain hop | at most 10 cycles | 7 | bench `+test=latency`, sign-off top-23 |
-| partition outline | at most 15,000 um2 | 153.360 x 95.850 um, 14,700 um2 | sign-off part-10 |
-| die outline | at most 87,500 um2 | 322.704 x 266.760 um, 86,085 um2 | sign-off top-23 |
-| partition utilization | 54% within 4 points | 53.6% | own check on part-10 |
-| plain channels between partitions | at most 12 um | 11.66 um | own check on top-23 |
-| SLVT share | at most 32% | partition 7.3%, top 10.3%, die 8.5% | own check on part-10 and top-23 |
-| core clock skew | at most 100 ps | 59.2 ps flat over 30,352 registers | own check on part-10 and top-23 |
-| core clock insertion | at most 600 ps | 463.6 ps flat | own check on part-10 and top-23 |
-| IR drop, partition, at virus power | at most 0.4% | 0.193% | sign-off part-10 |
-| IR drop, top, at virus power | at most 2.0% | 0.95% VDD, 0.99% VSS | sign-off top-23 |
-| cells, partition | about 20,000 | 20,063 synthesized | sign-off part-10 |
-| cells, top | 34,000 (1.5 times allowed at synthesis) | 41,514 synthesized | sign-off top-23 |
-| cells, die placed | plan's estimate 97,000 | 168,596 (top 66,816, partitions 4 x 25,445) | own check on part-10 and top-23 |
+| core clock, setup at SS with OCV | 943 ps | partition +53.9 ps; top +40.3 ps | partition +56.2 ps; top +25.3 ps |
+| hold at FF, every mode | 0 ps or more | partition +6.6 ps; top +4.8 ps | partition +4.9 ps (SS), +5.9 ps (FF); top +6.8 ps (FF) |
+| capture mode timed | both levels | not timed | timed and met at both levels |
+| flat timing across the levels | 0 ps or more | setup +27.7 ps, hold +8.0 ps | setup +35.5 ps, hold +7.2 ps |
+| probes per cycle, uniform keys, half load | at least 5 | 5.75 | 5.75 |
+| latency, key to result | at most 20 cycles | 13 | 13 |
+| each further chain hop | at most 10 cycles | 7 | 7 |
+| partition outline | at most 15,000 um2 | 14,700 um2 | 14,700 um2 |
+| die outline | at most 87,500 um2 | 86,085 um2 | 86,085 um2 |
+| partition utilization | 54% within 4 points | 53.6% | 52.0% |
+| plain channels between partitions | at most 12 um | 11.66 um | 11.66 um |
+| SLVT share | at most 32% | die 8.5% | die 8.0% |
+| core clock skew | at most 100 ps | 59.2 ps | 62.4 ps |
+| core clock insertion | at most 600 ps | 463.6 ps | 482.4 ps |
+| IR drop, partition, at virus power | at most 0.4% | 0.193% | 0.272% |
+| IR drop, top, at virus power | at most 2.0% | 0.95% VDD, 0.99% VSS | 0.93% VDD, 0.95% VSS |
+| `test_mode` slew at the partitions | at most 320 ps | 247 ps | at most 249 ps, the worst slew of the run (`output_buffer_512/A`) |
+| top placed cells, spares left out (own target) | at most 1.30 times synthesis | 1.61 (66,816) | **1.534 (63,689), open** |
+| partition placed cells, spares left out (own target) | at most 1.15 times synthesis | 1.27 (25,445) | **1.153 (23,126), open** |
+| die power at the power virus (own target) | at most 122 mW, no level above 1.0 | 127.6 mW, partition 19.89 mW | **127.88 mW, open**; partition 19.84 mW |
+| spare cells | about 1% of each level | none | 180 a partition, 576 at the top |
 
-The power at the power virus is 127.6 mW for the die and 19.9 mW for a
-partition, with each memory at the specification's macro power
-(`runs/hpu_power_ir.rst`). The IR maps at 1.25 times that power are
-`runs/hpu_ir_vdd.png`, `runs/hpu_ir_vss.png` and the partition's
-`runs/hpu_part_ir_*.png` (`make ir-maps`); the two levels add to 1.48%
-there against 3%.
+The figures of release 1.1 come from the record runs of part-11 and top-25
+(`runs/hpu_part_signoff.rst`, `runs/hpu_signoff.rst`) and the own checks on
+the same pair (`runs/own_checks.rst`), and the release run rebuilt both
+layouts bit for bit. The synthesized counts are 20,063 cells in the
+partition in both releases, and 41,514 and 41,529 at the top, which is
+synthesized against the partition's slow view.
 
 The bank SRAM and the register files have typical-only views, so their
 timing, power and IR shares are estimates.
@@ -93,6 +107,7 @@ Other targets:
 | `make ir-maps` | the IR-drop maps at 1.25 times the power virus, from the latest whole sign-off runs |
 | `make signoff` | both levels from a clean checkout to GDS, a whole sign-off run of each (`SIGNOFF_FLAGS=--release` for a release), and the own checks |
 | `make own-checks-bad` | each own check once on an input made to fail it |
+| `make check-spares-bad` | the spare cell stage check once on each of three faults planted in the partition's tree-stage database |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and mode SDC of both levels with a manifest, and the top's view check (`HANDOFF_PART_RUN` and `HANDOFF_TOP_RUN` name the layouts) |
 | `make mbist-netlist` | MBIST and the TAP on the final netlists, clean and with planted faults, without delays and with slow and fast SDF (outside CI) |
 | `make integration-pins` | the pin tables of doc/integration.rst from the top's final DEF |
@@ -115,7 +130,7 @@ Other targets:
 | `rtl/` | SystemVerilog: `common/` wrappers, `part/` the partition, `top/` the top |
 | `tb/` | the self-checking testbench and the memory models |
 | `model/` | the Python reference and throughput models and the Murphi models |
-| `constraints/` | SDC by level and mode (`func`, `shift`, `mbist`) |
+| `constraints/` | SDC by level and mode (`func`, `shift`, `capture`, `mbist`) |
 | `flow/` | the layout stages of both levels |
 | `tools/` | tool-specific make includes, the synthesis script and hooks |
 | `signoff/`, `designs/` | sign-off configurations, the specification's limits and the pending list |
@@ -125,19 +140,32 @@ Other targets:
 
 ## Open items
 
-`signoff/pending` is empty. What the sign-off and the own checks do not
-cover is written down where it applies:
+`signoff/pending` lists three of the project's own targets for release 1.1
+with their best figures and causes. The two cell counts were missed after
+three attempts each, and the power without an attempt of its own:
+
+- the partition's placed cells, 1.153 times synthesis against 1.15,
+- the top's placed cells, 1.534 times against 1.30, since repair on the
+  legal placement left the top unroutable (`runs/cell_recovery.rst`),
+- the die's power at the power virus, 127.88 mW against 122 mW and 0.2%
+  above release 1.0, with no attempt aimed at power alone.
+
+What the sign-off and the own checks do not cover is written down where it
+applies:
 
 - The memories' views are typical only, so their timing, power and IR
   figures are estimates.
-- Sign-off's DRC runs on sampled windows (179 of 891 on top-23), and the
+- Sign-off's DRC runs on sampled windows (179 of 891 on top-25), and the
   current density of the grid is not judged.
-- No capture-mode timing is signed off. The modes are `func`, `shift` and
-  `mbist`, and hold between the test clock's trees is timed in shift.
-- The die holds 1.74 times the plan's cell count. Placement repair on local
-  nets and hold cells between scan neighbours are the largest causes, and
-  the copies of the BIST controls saved no buffers
-  (`runs/hpu_cell_growth.rst`).
+- The partition's timing views are written in the functional mode, so at
+  the top `scan_en` is timed in capture to the partitions' pins and each
+  partition times it from its pin.
+- The die holds 1.62 times the plan's cell count (157,489 placed cells with
+  1,296 spares). Design and setup repair on the long nets of the spine are
+  the largest remaining cause (`runs/hpu_cell_growth.rst`,
+  `runs/cell_recovery.rst`).
+- A spare used by a metal-only change must be renamed or taken out of its
+  group, because the stage check expects every group whole.
 - The partition's scan chains hold about 1,210 flops each against a plan of
   about 1,000, since the plan's four partition chains are kept at a queue
   depth of 8 (doc/floorplan.rst, Scan).
