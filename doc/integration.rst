@@ -15,19 +15,19 @@ repeated here.
 Neither level is signed off. The final layouts are part-11 for the
 partition ``hpu_part`` and top-25 for the top, which holds four copies of
 part-11. Both were built from the RTL of release 1.0 with a changed layout
-flow. Every check of the sign-off command itself passed on both, and only
-the project's own goals for this release stay open: the cell counts of both
-levels and the die's power (section Weaknesses). The whole sign-off run of
-part-11 ended ``SIGNOFF OPEN`` with 27 checks passed and its cell count open
-(run record Partition sign-off, section Run part-11). That of top-25 ended
-``SIGNOFF FAIL`` with 27 checks passed. Its goals check failed on the top's
-cell count and the die's power, and its levels check is open because the
-partition's run is open (run record Top sign-off, section Layout top-25).
-With the die's power listed as open too, the release run of
-release 1.1 rebuilt both layouts bit for bit and ended ``SIGNOFF OPEN`` at
-both levels with 28 checks passed each (run record Releases, section
-Release 1.1). Release 1.0, with part-10 and top-23, was signed off with
-``SIGNOFF PASS`` at both levels. Every figure below names the run or layout that made it.
+flow. Every check of the sign-off command passed on both but the goals,
+which hold the project's own targets for this release, and the top's levels
+check, which follows the partition's run. The open goals are the cell
+counts of both levels and the die's power (section Weaknesses). The record
+run of part-11 ended ``SIGNOFF OPEN`` with 27 checks passed and its cell
+count open (run record Partition sign-off, section Run part-11). That of
+top-25 ended ``SIGNOFF FAIL`` with 27 checks passed, because the die's power
+was not yet listed as open (run record Top sign-off, section Layout top-25).
+With it listed, the release run of release 1.1 rebuilt both layouts bit for
+bit and ended ``SIGNOFF OPEN`` at both levels with 28 checks passed each
+(run record Releases, section Release 1.1). Release 1.0, with part-10 and
+top-23, was signed off with ``SIGNOFF PASS`` at both levels. Every figure
+below names the run or layout that made it.
 
 Outline and pin map
 -------------------

@@ -34,10 +34,11 @@ One `make signoff` from a clean checkout of that commit gave
 `SIGNOFF OPEN hpu_part` (28 passed; open: goals), `SIGNOFF OPEN hpu` (28
 passed; open: levels, goals) and `own checks: 9 passed, 0 failed`, and
 rebuilt the layouts part-11 and top-25 bit for bit
-(`runs/release.rst`). Every check of the sign-off command passes at both
-levels. What stays open are three of the project's own targets for this
-release, each in `signoff/pending` with its best figure and cause (section
-Open items). The release bars (`SIGNOFF_FLAGS=--release`) refuse any open
+(`runs/release.rst`). Every other check passes at both levels. The goals
+check holds three of the project's own targets for this release that stay
+open, each in `signoff/pending` with its best figure and cause (section
+Open items), and the top's levels check is open because the partition's
+run is. The release bars (`SIGNOFF_FLAGS=--release`) refuse any open
 item, so the release run was made without them.
 
 **Release 1.0 is commit c9fe3df** (tag v1.0), signed off with the release
