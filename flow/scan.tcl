@@ -232,7 +232,7 @@ proc scan_next_stage {net} {
       foreach iterm [$current getITerms] {
         set inst [$iterm getInst]
         if {[[$iterm getMTerm] getName] eq "SI"} { return [list flop $iterm] }
-        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend further [$output getNet] }
           }
@@ -258,7 +258,7 @@ proc chain_tail {bterm} {
     if {$driver eq "NULL"} { break }
     set master [[$driver getMaster] getName]
     if {[string match SDFH* $master]} { return $load }
-    if {![regexp {^(BUF|INV|HB)} $master]} { break }
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} { break }
     if {[string match scan_out_inverter_* [$driver getName]] || [$driver isDoNotTouch]} {
       set load [$driver findITerm A]
     }
@@ -492,7 +492,7 @@ proc remove_unloaded_buffers {block net_names} {
         if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
       }
       if {$loads > 0 || $driver eq "NULL" || [$driver isDoNotTouch]} { continue }
-      if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} { continue }
+      if {![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} { continue }
       set input [[$driver findITerm A] getNet]
       odb::dbInst_destroy $driver
       odb::dbNet_destroy $net
@@ -532,7 +532,7 @@ proc hold_cell_figures {} {
         lappend on_scan {*}$path
         break
       }
-      if {![regexp {^(BUF|INV|HB)} $master]} { break }
+      if {![regexp {^(BUF|INV|CKINV|HB)} $master]} { break }
       if {[string match hold* [$driver getName]]} { lappend path [$driver getName] }
       set net [[$driver findITerm A] getNet]
     }

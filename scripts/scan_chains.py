@@ -11,7 +11,7 @@ import netlist  # noqa: E402
 SCAN_FLOP = re.compile(r"^SDF")
 SPARE = re.compile(r"^spare_")
 BUFFER = re.compile(r"^(BUF|HB)")
-INVERTER = re.compile(r"^INV")
+INVERTER = re.compile(r"^(INV|CKINV)")
 MAX_DEPTH = 64
 
 
