@@ -59,7 +59,8 @@ $(PART)/pdn/hpu_part.odb: $(PART_STAMP)/pdn.sha
 pdn-hpu_part: $(PART)/pdn/hpu_part.odb
 
 $(PART_STAMP)/place.sha: $(PART)/pdn/hpu_part.odb FORCE
-	$(call content_stamp,$@,$(PART_STAMP)/pdn.sha $(PART_SDC) flow/hpu_part/place.tcl flow/hpu_part/pins.tcl)
+	$(call content_stamp,$@,$(PART_STAMP)/pdn.sha $(PART_SDC) flow/hpu_part/place.tcl flow/hpu_part/pins.tcl \
+	  tools/hooks/repair.tcl tools/hooks/area_recovery.tcl)
 $(PART)/place/hpu_part.odb: $(PART_STAMP)/place.sha
 	@mkdir -p $(@D)
 	$(PART_ENV) $(call layout_stage,flow/hpu_part/place.tcl,$(@D)/place.log)

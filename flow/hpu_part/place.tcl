@@ -9,6 +9,10 @@ file mkdir $out_dir
 
 read_db $::env(BUILD_DIR)/pdn/hpu_part.odb
 read_constraints $::env(SDC)
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)/repair.tcl
+  source $::env(LAYOUT_HOOKS)/area_recovery.tcl
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # TAPS
