@@ -178,7 +178,7 @@ $(TOP)/pdn/hpu.odb: $(TOP_STAMP)/pdn.sha
 pdn-hpu: $(TOP)/pdn/hpu.odb
 
 $(TOP_STAMP)/place.sha: $(TOP)/pdn/hpu.odb FORCE
-	$(call content_stamp,$@,$(TOP_STAMP)/pdn.sha $(TOP_SDC) flow/hpu/place.tcl flow/hpu/pins.tcl)
+	$(call content_stamp,$@,$(TOP_STAMP)/pdn.sha $(TOP_SDC) flow/hpu/place.tcl flow/hpu/pins.tcl tools/hooks/repair.tcl)
 $(TOP)/place/hpu.odb: $(TOP_STAMP)/place.sha
 	@mkdir -p $(@D)
 	$(TOP_ENV) $(call layout_stage,flow/hpu/place.tcl,$(@D)/place.log)

@@ -430,7 +430,7 @@ estimate_parasitics -placement
 report_clock_figures $out_dir/clock.rpt $::env(PART_VIEWS)
 
 # REPAIR
-repair_design
+repair_design -slew_margin $place_slew_margin
 repair_timing -setup -setup_margin $setup_margin
 # Hold repair may use the delay cells, which the ban on fractional drives
 # would otherwise keep out. Each key input needs some 50 ps of hold delay,

@@ -97,33 +97,91 @@ if {$extracted} {
   puts "no extraction: $message"
   estimate_parasitics -placement
 }
-set setup_slack [worst_slack max]
-set hold_slack [worst_slack min]
-report_tns -digits 1
-
-# TEST MODE SLEW
+# ROUTED REPAIR
 # test_mode is a constant in the flow's constraints, and the design repair
-# passes over a net that a case holds. Its net runs from the port buffer to
-# every partition, so the slew is checked on the extracted wires with the
-# case lifted and repaired with 10% of the limit in hand: sign-off read
-# 358 ps against 320 ps on top-22, where placement had seen no miss.
+# passes over a net that a case holds, so the slew is checked on the
+# extracted wires with the case lifted. Only a setup miss, the hold ends
+# under the ECO's margin and a slew short of its margin are repaired, since
+# every reroute of the die costs a detailed route over all of it. The port
+# buffers are released for the design repair, which leaves the nets of held
+# cells alone. Moved and new cells lose their wires, and the router takes
+# them up again from what is left. A reroute can lengthen other wires, so
+# the check runs again on the new extraction.
 set test_slew_margin 10
-set slew_failing 0
-if {$extracted} {
-  unset_case_analysis [get_ports test_mode]
-  set headroom [sta::max_slew_check_slack_limit]
-  set_case_analysis 0 [get_ports test_mode]
-  puts [format "slew headroom with test_mode free %.1f%%" [expr {$headroom * 100}]]
-  set slew_failing [expr {$headroom * 100 < $test_slew_margin}]
+
+# DETOURS
+# Next to a crowded spot the detailed router can take a net far round (a
+# 2-pin net of 21 um got 254 um of wire on top-t7), which breaks slew on the
+# extracted wires. Such nets lose their wires and are routed once more on
+# their own before any repair.
+proc detoured_nets {block} {
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} { continue }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { continue }
+    set length [expr {[$wire getLength] / $dbu}]
+    if {$length < $::detour_min_length} { continue }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [$box xCenter]
+      lappend ys [$box yCenter]
+    }
+    if {[llength $xs] < 2} { continue }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+    if {$length > $::detour_ratio * $span + $::detour_allowance} { lappend nets $net }
+  }
+  return $nets
 }
 
-# ROUTED REPAIR
-# Only a setup miss, the hold ends under the ECO's margin and a slew short of
-# its margin are repaired, since every reroute of the die costs a detailed
-# route over all of it. The port buffers are released for the design repair,
-# which leaves the nets of held cells alone. Moved and new cells lose their wires, and the router
-# takes them up again from what is left.
-if {$eco_repair && $extracted && ($setup_slack < 0 || $hold_slack < $eco_hold_margin || $slew_failing)} {
+set rerouted {}
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  set detours {}
+  foreach net [detoured_nets $block] {
+    if {![dict exists $rerouted [$net getName]]} { lappend detours $net }
+  }
+  if {$eco_repair && [llength $detours] > 0} {
+    puts "eco round $round: [llength $detours] detoured nets routed again"
+    global_route -start_incremental
+    foreach net $detours {
+      dict set rerouted [$net getName] 1
+      odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $out_dir/drc.rpt -droute_time_limit $eco_time_limit -verbose 1
+    set extracted [expr {![catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules}]}]
+    if {$extracted} {
+      write_spef $out_dir/hpu.spef
+      foreach analysis_corner $analysis_corners { read_spef -corner $analysis_corner $out_dir/hpu.spef }
+    }
+    continue
+  }
+  set setup_slack [worst_slack max]
+  set hold_slack [worst_slack min]
+  report_tns -digits 1
+  set slew_failing 0
+  if {$extracted} {
+    unset_case_analysis [get_ports test_mode]
+    set headroom [sta::max_slew_check_slack_limit]
+    set_case_analysis 0 [get_ports test_mode]
+    puts [format "eco round %d: slew headroom with test_mode free %.1f%%" $round [expr {$headroom * 100}]]
+    set slew_failing [expr {$headroom * 100 < $test_slew_margin}]
+  }
+  if {!$eco_repair || !$extracted || ($setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin && !$slew_failing)} {
+    puts "eco round $round: no routed repair, setup $setup_slack ps, hold $hold_slack ps"
+    break
+  }
   global_route -start_incremental
   if {$slew_failing} {
     set port_buffers [get_cells -quiet {port_buffer_* output_buffer_*}]
@@ -133,23 +191,21 @@ if {$eco_repair && $extracted && ($setup_slack < 0 || $hold_slack < $eco_hold_ma
     set_case_analysis 0 [get_ports test_mode]
     set_dont_touch $port_buffers
   }
-  repair_timing -setup -setup_margin 0
+  repair_timing -setup -setup_margin $eco_setup_margin
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
   set_dont_use $hold_cells
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $out_dir/drc.rpt -droute_time_limit $eco_time_limit -verbose 1
-  if {![catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules}]} {
+  set extracted [expr {![catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules}]}]
+  if {$extracted} {
     write_spef $out_dir/hpu.spef
     foreach analysis_corner $analysis_corners { read_spef -corner $analysis_corner $out_dir/hpu.spef }
   }
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
-  report_tns -digits 1
-} else {
-  puts "no routed repair: setup $setup_slack ps, hold $hold_slack ps"
 }
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 check_spares
 

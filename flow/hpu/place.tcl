@@ -11,6 +11,7 @@ read_lef $::env(PART_VIEWS)/hpu_part.lef
 read_liberty $::env(PART_VIEWS)/hpu_part_$corner.lib
 read_db $::env(BUILD_DIR)/pdn/hpu.odb
 read_constraints $::env(SDC)
+if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS)/repair.tcl }
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # TAPS
@@ -165,7 +166,7 @@ source $flow_dir/spares.tcl
 estimate_parasitics -placement
 unset_dont_touch [get_cells $port_buffers]
 unset_case_analysis [get_ports test_mode]
-repair_design
+repair_design -slew_margin $place_slew_margin
 set_case_analysis 0 [get_ports test_mode]
 set_dont_touch [get_cells $port_buffers]
 repair_timing -setup -repair_tns 100

@@ -39,13 +39,15 @@ write_db $out_dir/hpu_global.odb
 if {$overflow > $route_overflow_limit} { stop_flow "global route leaves $overflow gcell edges in overflow" }
 
 # REPAIR ON GLOBAL ROUTES
-# Design repair is left to the placement and clock tree stages: on global
-# routes it rebuilt most of the top's long nets.
+# Design repair here mends only slew, with a margin for the detailed
+# routes. With the noise cures still on, it had rebuilt most of the top's
+# long nets on global routes.
 if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS)/repair.tcl }
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
+repair_design -slew_margin $route_slew_margin
 # Setup repair keeps the hold buffers, and hold repair pads only the ends
 # under its margin, since each round of both rebuilt thousands of the same
 # paths. The margin is the full one, because sign-off's FF parasitics read a

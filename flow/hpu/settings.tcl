@@ -41,7 +41,13 @@ set m9_cut_pitch      {0.114 0.114}
 set signal_layers     M2-M7
 set clock_layers      M4-M7
 set tap_distance      25
-set place_density     0.62
+# With the noise cures off, the placement holds some 11,800 cells fewer.
+# At a density of 0.62 these packed the east spine so tight that detailed
+# routing stalled at about 220 violations, and at 0.55 it routed clean.
+# Without the buffers that the cures put at block pins, routed slews ran
+# up to 383 ps against 320 ps, so design repair keeps a margin.
+set place_density     0.55
+set place_slew_margin 20            ;# percent, placement and clock tree stages
 set port_buffer       BUFx4_ASAP7_75t_R
 # The loads of the tie cells are nearly all register file pins (wmask_in, 64
 # on each 28 um pin edge). A 10 um square takes about a third of an edge, so
@@ -88,12 +94,21 @@ set test_hold_margin    5             ;# ps, for the routed wires to come on pat
 
 # ROUTE
 set route_iterations    100           ;# global route rounds against overflow
+set route_slew_margin   10            ;# percent, design repair on global routes
 # Gcells on a partition's edge have no capacity of their own, so each net
 # into a channel-side pin counts one track of overflow there; the detailed
 # router reaches those pins from the channel.
 set route_overflow_limit 10           ;# gcell edges
 set route_time_limit    3600          ;# s, detailed route
 set eco_repair          1
+set eco_rounds          4             ;# extraction, repair and detailed route
+set detour_ratio        3             ;# routed length over the net's span
+set detour_allowance    30.0          ;# um
+set detour_min_length   60.0          ;# um
+# Without the cures' buffers at the block pins, extraction read setup 23 ps
+# worse than the global routes, and the ECO's repair to 0 ps left sign-off
+# 9 ps short (top-t4). The ECO keeps a margin instead.
+set eco_setup_margin    12            ;# ps
 set eco_hold_margin     5             ;# ps, on the flow's extraction, which reads hold a few ps better than sign-off's
 set eco_time_limit      600           ;# s, each detailed route of the ECO
 set fill_cells          {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
