@@ -285,12 +285,13 @@ reason = "scan flops are swapped in and stitched into the top's 16 chains after 
 
 # RELEASE 1.1 TARGETS
 # The project's own targets for the cell and power recovery, not the
-# specification's. The cell count leaves out the 576 spare cells that the
-# place stage adds (its spare_cells figure). The die's power at the power
-# virus, partitions included, was 127.6 mW in release 1.0.
+# specification's. The cell count leaves out the 468 spare cells that the
+# place stage adds (its spare_cells figure, 1% of the placed cells). The
+# die's power at the power virus, partitions included, was 127.6 mW in
+# release 1.0.
 [[goal]]
 figure = "placed_cells_per_synthesized"
-value = "(placed_cells - 576) / synth_cells"
+value = "(placed_cells - 468) / synth_cells"
 max = 1.30
 
 [[goal]]
