@@ -524,12 +524,12 @@ cells of a group lie within 3 um and four rows of each other.
      - 18.5 um
      - the core
    * - ``hpu``
-     - 64
-     - 576
-     - 14.8 um
+     - 52
+     - 468
+     - 16.7 um
      - the spine between the partition rows
 
-The die holds 1,296 spare cells in 144 groups. Their names are
+The die holds 1,188 spare cells in 132 groups. Their names are
 ``spare_GROUP_KIND``, for example ``u_part2/spare_5_xor2`` in a partition.
 Every input is tied low through the group's tie net ``spare_GROUP_low`` and
 every output is open. The gates, tie cells and tie nets are held with

@@ -1,6 +1,41 @@
 Partition sign-off
 ==================
 
+Run part-12
+-----------
+
+Part-12 is the partition of release 1.1 as now stated: part-11's flow with
+the router's noise cures off from placement on and placement and setup
+repair giving slack beyond their target to area and power
+(``runs/power_recovery.rst``). Its whole run was part of the release run's
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout
+(``runs/release.rst``) and ended ``SIGNOFF PASS hpu_part: 28 passed``. The
+record comparison did not apply in that run, since it wrote the record.
+
+============  ==========  ==================================================
+check         result      figure
+============  ==========  ==================================================
+slack         pass        setup +48.8 ps (func, SS), hold +15.0 ps (SS) and
+                          +7.2 ps (FF) in each of the four modes
+clocks        pass        mean arrival 216 ps, port skew 19 ps, clock slew
+                          32 ps
+electrical    pass        worst slew 281 ps (a clock gate's SE pin, SS),
+                          limit 320 ps
+routing       pass        0 router markers, 277,698 um of wire, 314,749 vias
+drc           pass        0 judged markers; 27,481 in rules that stock
+                          blocks break too
+ir            pass        0.251% (1.76 mV), limit 0.4%
+power         pass        19.80 mW, of which 12.59 mW in the four banks
+mutants       pass        96.7% of mutants caught, control 100%
+goals         pass        cells 1.1494 times synthesis (at most 1.15);
+                          power 19.80 mW (at most 19.89); die area
+                          14,700 um2 (at most 15,000)
+============  ==========  ==================================================
+
+Against part-11, the cells fell by 66 to 23,060 and the wire by 9,186 um,
+hold at SS rose from +4.9 to +15.0 ps and at FF from +5.9 to +7.2 ps, and
+setup fell by 7.4 ps.
+
 Run part-11
 -----------
 
