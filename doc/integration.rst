@@ -12,28 +12,24 @@ supply, clock, reset and test each copy. The meaning of every port and
 register is in the interface note (Villanelle-HPU interface) and is not
 repeated here.
 
-Neither level is signed off. The final layouts are part-11 for the
-partition ``hpu_part`` and top-25 for the top, which holds four copies of
-part-11. Both were built from the RTL of release 1.0 with a changed layout
-flow. Every check of the sign-off command passed on both but the goals,
-which hold the project's own targets for this release, and the top's levels
-check, which follows the partition's run. The open goals are the cell
-counts of both levels and the die's power (section Weaknesses). The record
-run of part-11 ended ``SIGNOFF OPEN`` with 27 checks passed and its cell
-count open (run record Partition sign-off, section Run part-11). That of
-top-25 ended ``SIGNOFF FAIL`` with 27 checks passed, because the die's power
-was not yet listed as open (run record Top sign-off, section Layout top-25).
-With it listed, the release run of release 1.1 rebuilt both layouts bit for
-bit and ended ``SIGNOFF OPEN`` at both levels with 28 checks passed each
-(run record Releases, section Release 1.1). Release 1.0, with part-10 and
-top-23, was signed off with ``SIGNOFF PASS`` at both levels. Every figure
-below names the run or layout that made it.
+The final layouts are part-12 for the partition ``hpu_part`` and top-26
+for the top, which holds four copies of part-12. Both were built from the
+RTL of release 1.0 with a changed layout flow (run record Cell and power
+recovery, second round). The release run of that flow, a clean clone at
+commit 2c7c865 with ``make signoff SIGNOFF_FLAGS=--record``, rebuilt both
+layouts and signed them off. The partition ended ``SIGNOFF PASS`` with 28
+checks passed and its own goals met. The top ended ``SIGNOFF OPEN`` with 28
+checks passed and only the goals check open, because the die's power at the
+power virus is above the project's own target and stays listed as open
+(section Weaknesses). The nine own checks of the same run passed. Release
+1.0, with part-10 and top-23, was signed off with ``SIGNOFF PASS`` at both
+levels. Every figure below names the run or layout that made it.
 
 Outline and pin map
 -------------------
 
 The tables below are written by ``scripts/pin_map.py`` from the final DEF of
-layout top-25 (``make integration-pins``). Pins are fixed at placement and do
+layout top-26 (``make integration-pins``). Pins are fixed at placement and do
 not move in the later stages. Positions are in um from the die origin at the
 southwest corner. Along the south edge a position is the x of the pin
 centre, and along the west and east edges it is the y.
@@ -45,8 +41,8 @@ M7, and M8 and M9 carry supply straps over about two thirds of their area
 (Floorplan and placement, section Top, Power grid), so the integrating level
 must route around the unit and not over it.
 
-- The top-25 die is 322.704 x 266.760 um, 86,085 um\ :sup:`2` against the
-  specification's goal of 87,500 um\ :sup:`2`. Each partition (part-11) is
+- The top-26 die is 322.704 x 266.760 um, 86,085 um\ :sup:`2` against the
+  specification's goal of 87,500 um\ :sup:`2`. Each partition (part-12) is
   153.360 x 95.850 um, 14,700 um\ :sup:`2`.
 - The key and result buses span the height of the spine on the west and
   east edges, on M4 and M6.
@@ -66,7 +62,7 @@ least one whole M9 strap of each net and feeds those of its own net.
 
 On the 266.760 um die this rule gives 7 columns and 6 rows, 42 bumps (the
 bump table above). ``scripts/bump_sources.py`` placed the array from the
-placed DEF of that die, whose M9 straps are those of top-25 (the grid is
+placed DEF of that die, whose M9 straps are those of top-26 (the grid is
 unchanged since top-23), and wrote the IR sources of ``signoff/hpu.toml``
 from it. Sign-off therefore feeds each rail at 189 points on the M9 straps
 under the pads. The pads of the outer rows lie 0.38 um inside the south and
@@ -92,10 +88,10 @@ The port budgets count from the mean clock arrival at the unit's port
 registers, not from the ``core_clk`` pin. To balance a copy against its
 neighbours, the integrating level must therefore deliver ``core_clk`` to the
 pin earlier than the neighbours' port registers by the mean arrival below.
-In the whole sign-off run of top-25 the port registers lie within 28.8 ps of
+In the sign-off run of top-26 the port registers lie within 25.1 ps of
 that mean at the SS corner, against the specification's 47.15 ps.
 
-.. list-table:: Mean arrival of ``core_clk`` at the port registers, top-25 whole sign-off
+.. list-table:: Mean arrival of ``core_clk`` at the port registers, top-26 sign-off
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -104,9 +100,9 @@ that mean at the SS corner, against the specification's 47.15 ps.
      - TT
      - FF
    * - Mean arrival
-     - 441.0 ps
-     - 336.6 ps
-     - 279.6 ps
+     - 430.9 ps
+     - 329.7 ps
+     - 274.7 ps
 
 Over the registers of the whole die the figures are as follows. The
 specification allows 600 ps of insertion at the slow corner and 100 ps of
@@ -120,42 +116,41 @@ skew.
      - Corner
      - Insertion
      - Skew
-   * - top-25 final stage, the flow's extraction
+   * - top-26 final stage, the flow's extraction
      - slow
-     - 482.4 ps
-     - 64.9 ps
-   * - top-25 final stage, the flow's extraction
+     - 475.4 ps
+     - 61.5 ps
+   * - top-26 final stage, the flow's extraction
      - fast
-     - 298.4 ps
-     - 43.4 ps
-   * - part-11 and top-25 flat, sign-off's parasitics
+     - 287.4 ps
+     - 38.6 ps
+   * - part-12 and top-26 flat, sign-off's parasitics
      - slow
-     - 482.4 ps
-     - 62.4 ps
-   * - part-11 and top-25 flat, sign-off's parasitics
+     - 475.4 ps
+     - 59.5 ps
+   * - part-12 and top-26 flat, sign-off's parasitics
      - fast
-     - 299.3 ps
-     - 43.5 ps
-   * - top-25 whole sign-off
+     - 286.5 ps
+     - 37.7 ps
+   * - top-26 sign-off
      - SS
      -
-     - 59.5 ps
+     - 57.6 ps
 
 The final-stage rows come from the clock report of the flow, which counts
 the die's registers with the register files. The flat rows come from the own
-check over the 30,352 core flops of part-11 and top-25, register files left
-out (run record Own checks, section Final layouts, runs part-11 and top-25).
-The two measures give the same insertion at the slow corner and agree
-within 2.5 ps otherwise, because the top's report places each partition's
-registers over the partition's own register span (run record Top clock
-tree: trunk, taps and balance, section Partition span and SLVT buffers).
-Sign-off's clock check of top-25 reads a mean arrival of 446.2 ps at SS over
-the registers it times, and 25.2 ps of clock slew.
+check over the 30,352 core flops of part-12 and top-26 in the release run,
+register files left out. The two measures give the same insertion at the
+slow corner and agree within 2.0 ps otherwise, because the top's report
+places each partition's registers over the partition's own register span
+(run record Top clock tree: trunk, taps and balance, section Partition span
+and SLVT buffers). Sign-off's clock check of top-26 reads a mean arrival of
+436.2 ps at SS over the registers it times, and 24.1 ps of clock slew.
 
-Inside part-11 the registers sit 179.7 to 226.7 ps behind the partition's
-clock pin at the slow corner (mean 195.8 ps) and 107.9 to 149.6 ps at the
+Inside part-12 the registers sit 179.3 to 211.8 ps behind the partition's
+clock pin at the slow corner (mean 193.2 ps) and 107.1 to 135.9 ps at the
 fast corner. The partition's own sign-off run gives a mean arrival of
-215.8 ps at SS and 48.7 ps of skew.
+215.9 ps at SS and 33.0 ps of skew.
 
 Top-20 read 606.3 ps of insertion at the slow corner while the top's trees
 were still RVT, and the SLVT trees of the later layouts removed that miss.
@@ -232,9 +227,9 @@ synchronizer within 943 ps of the pin, and ``reg_rst_n`` and ``trst_n``
 reach theirs within 4.0 ns. ``test_mode`` is static and has no budget.
 ``scan_en`` is held by case analysis in func, mbist and shift, and has the
 scan budget in capture. In the
-sign-off run of top-25 no pin of the top has more than 249 ps of slew at SS
-(``output_buffer_512/A``), so ``test_mode`` reaches the partitions within
-that, against the specification's 320 ps.
+sign-off run of top-26 no pin of the top has more than 263.5 ps of slew at
+SS (``u_part2/bc_bucket[36]``), so ``test_mode`` reaches the partitions
+within that, against the specification's 320 ps.
 
 Every output port has a buffer at its pin. The result outputs, ``in_ready``,
 ``rp_rdata``, ``rp_ready`` and ``tdo`` each leave a flop, which
@@ -243,7 +238,10 @@ only the handshake flops and the load enables of the output and skid
 registers.
 
 The hand-off views of part-11 and top-25 leave the following worst slacks
-against the budgets (the check of ``make handoff`` on those layouts).
+against the budgets (the check of ``make handoff`` on those layouts). The
+hand-off has not yet been run on part-12 and top-26, so these figures are of
+the earlier layouts and will be brought to the new ones with the next
+hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -278,7 +276,7 @@ The hand-off check applies the budgets without the constraints' derates and
 without common clock path credit, so it reads more slack than flat timing
 (run record Hand-off views, section Weaknesses). Sign-off's timing is the
 measure. It covers the ports in func, shift, capture and mbist at SS, TT and
-FF, and its worst slacks on top-25 are +25.3 ps of setup and +6.8 ps of
+FF, and its worst slacks on top-26 are +28.5 ps of setup and +2.5 ps of
 hold.
 
 Resets
@@ -422,14 +420,13 @@ inverted at every other stage (Floorplan and placement, section Scan).
      - ``reg_clk``
      - 54
 
-The 32 chains of top-25 hold 30,404 scan flops, 11,064 in the top and
-4,835 in each partition (part-11). Both levels stitch their chains again
+The 32 chains of top-26 hold 30,404 scan flops, 11,064 in the top and
+4,835 in each partition (part-12). Both levels stitch their chains again
 after the clock tree, in the order of the tree (Floorplan and placement,
 section Scan order). Ports and lengths are those of release 1.0, but the
-order of the flops along a chain is new. The scan own check on part-11 and
-top-25 shifted a pattern through all 32 chains intact (run record Own
-checks, section Final layouts, runs part-11 and top-25). That check
-simulates cells without timing, so it proves the connections and the shift
+order of the flops along a chain is new. The scan own check of the release
+run on part-12 and top-26 shifted a pattern through all 32 chains intact.
+That check simulates cells without timing, so it proves the connections and the shift
 order. Hold on the shift paths, including hold between the trees that
 ``tck`` drives through the two clock multiplexers, is repaired in the flow
 with ``scan_en`` free, in the partition by its hold repair and in the top by
@@ -499,7 +496,8 @@ On the final netlists of top-25 and part-11, ``make mbist-netlist`` passed
 all nine runs, clean, with a bank bit stuck and with a register file bit
 stuck, each without delays and with the SDF of the slow and of the fast
 corner, in 656 s. Every run read back the fail map it expected through the
-TAP.
+TAP. These runs have not yet been repeated on the netlists of part-12 and
+top-26 and will be with the next hand-off.
 
 Spare cells
 -----------
@@ -544,10 +542,10 @@ Power at the power virus
 Power is given at the power virus, the bench's ``+test=power_virus`` run.
 Every lane is active in every cycle with distinct keys whose bits toggle,
 and eight of the sixteen banks run at full duty, 8 bank reads a cycle in the
-bench figures of the top-25 sign-off run. The top's figure covers the whole
+bench figures of the top-26 sign-off run. The top's figure covers the whole
 die, the partitions included.
 
-.. list-table:: Power at the power virus, TT, top-25 whole sign-off
+.. list-table:: Power at the power virus, TT, top-26 sign-off
    :header-rows: 1
    :widths: 50 25 25
 
@@ -555,19 +553,19 @@ die, the partitions included.
      - Power
      - Source
    * - Four partitions
-     - 4 x 19.84 mW
-     - part-11 own sign-off run
+     - 4 x 19.80 mW
+     - part-12 own sign-off run
    * - Sixteen register files, macro power
      - 16 x 1.0 mW
      - specification
    * - Sixteen register files, views
-     - 16 x 0.19 mW
+     - 16 x 0.23 mW
      - leakage and pin switching
    * - Top cells
-     - 29.6 mW
-     - top-25
+     - 26.7 mW
+     - top-26
    * - Total
-     - 127.9 mW
+     - 125.6 mW
      -
 
 Each memory counts with the specification's macro power alone, 1.0 mW for a
@@ -578,7 +576,7 @@ section Power). The figures recorded earlier for top-18 (266.3 mW) and part-9
 specification's model, and no longer apply. The memory views are typical
 only, so every power figure of the unit is an estimate.
 
-The integrating level should budget sixteen times 127.9 mW, since every copy
+The integrating level should budget sixteen times 125.6 mW, since every copy
 can run the power virus at once. This is above the project's own target for
 the die (section Weaknesses).
 
@@ -604,26 +602,26 @@ with the power.
    * - Top, bumps to the partition pins and spine cells
      - 2.5%
      - 2.0%
-     - 0.93% VDD (6.54 mV), 0.95% VSS (6.63 mV)
+     - 0.94% VDD (6.55 mV), 0.95% VSS (6.63 mV)
      - 1.17% VDD, 1.18% VSS
-     - top-25 whole sign-off
+     - top-26 sign-off
    * - Partition, supply pins to its cells
      - 0.5%
      - 0.4%
-     - 0.178% VDD (1.24 mV), 0.272% VSS (1.91 mV)
-     - 0.222% VDD, 0.340% VSS
-     - part-11 whole sign-off
+     - 0.182% VDD (1.27 mV), 0.251% VSS (1.76 mV)
+     - 0.227% VDD, 0.314% VSS
+     - part-12 sign-off
    * - Unit
      - 3.0%
      - 2.4%
-     - 1.22% VSS
-     - 1.53% VSS
-     - top-25 and part-11
+     - 1.20% VSS
+     - 1.50% VSS
+     - top-26 and part-12
 
 The figures rest on the typical-only memory views, so they are estimates.
 ``make ir-maps`` draws the drop at 1.25 times the power from the sign-off
-runs (``runs/hpu_ir_vdd.png`` and ``runs/hpu_ir_vss.png`` for top-25,
-``runs/hpu_part_ir_vdd.png`` and ``runs/hpu_part_ir_vss.png`` for part-11).
+runs (``runs/hpu_ir_vdd.png`` and ``runs/hpu_ir_vss.png`` for top-26,
+``runs/hpu_part_ir_vdd.png`` and ``runs/hpu_part_ir_vss.png`` for part-12).
 On the top the drop is spread along the spine. The unit's shares use the
 whole 3% from the bumps down, which leaves nothing for the drop above the
 bumps.
@@ -631,19 +629,19 @@ bumps.
 Weaknesses
 ----------
 
-The sign-off runs of part-11 and top-25 leave the project's own goals for
-this release open, each listed in ``signoff/pending`` with its best figure
-and cause. The following limits remain:
+The sign-off runs of part-12 and top-26 meet the project's own goals for
+this release but the die's power, which stays listed in ``signoff/pending``
+with its best figure and cause. The cell targets are met at both levels.
+The top places 51,724 cells, 1.246 times its synthesized count against the
+goal of 1.30, and each partition 23,060 cells, 1.149 times against 1.15.
+The top-26 die holds 143,964 cells, 1.48 times the 97,000 of the plan. The
+following limits remain:
 
-- **Cell count.** The top places 63,689 cells, 1.5336 times its synthesized
-  count against the goal of 1.30, and each partition 23,126 cells, 1.1527
-  times against 1.15. The top-25 die holds 156,193 cells, 1.61 times the
-  97,000 of the plan.
-- **Power.** The die takes 127.88 mW at the power virus, against the
-  project's own target of 122 mW.
+- **Power.** The die takes 125.62 mW at the power virus (top-26
+  sign-off), against the project's own target of 122 mW.
 - **Memory views.** The kit's memory views are typical only, so the timing,
   power and IR figures of the memories are estimates, and the bank SRAM and
   register files have no layout in the GDS.
-- **DRC.** Sign-off checks DRC on sampled windows, 179 of 891 on top-25.
+- **DRC.** Sign-off checks DRC on sampled windows, 179 of 891 on top-26.
 - **Current density.** Sign-off does not judge the current density of the
   grid, and it was not checked otherwise.
