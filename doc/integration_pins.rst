@@ -1,4 +1,4 @@
-.. Written by scripts/pin_map.py from /var/cache/rel12/hpu/final/hpu.def (layout top-26, sha256 7d0626bc1142).
+.. Written by scripts/pin_map.py from build/hpu/final/hpu.def (layout top-26, sha256 7d0626bc1142).
    Run make integration-pins to write it again; do not edit by hand.
 
 .. table:: Die outline

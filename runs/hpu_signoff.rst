@@ -1,6 +1,52 @@
 Top sign-off
 ============
 
+Layout top-26
+-------------
+
+Top-26 is the top of release 1.1 as now stated, on the part-12 partitions:
+top-25's flow with the router's noise cures off from placement on, a
+placement density of 0.55, slew margins in design repair, and an ECO in up
+to four rounds that routes detoured nets again and keeps 12 ps of setup
+(``runs/power_recovery.rst``, where it was built first as top-t9). It is
+bit for bit that layout. Its whole run was part of the release run's
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout
+(``runs/release.rst``)::
+
+  SIGNOFF OPEN hpu (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every check of the command passed, the levels check too, since part-12
+passed. The goals check is open on the die's power at the power virus,
+125.62 mW against 122 mW, which ``signoff/pending`` lists with its
+attempts. The cell count passes at 1.2456 times synthesis.
+
+============  ==========  ==================================================
+check         result      figure
+============  ==========  ==================================================
+slack         pass        setup +28.5 ps (SS), hold +2.5 ps (FF) over func,
+                          shift, capture and mbist; worst setup from a lane
+                          into a reorder queue's write data, worst hold from
+                          the input row into a key queue's write data
+clocks        pass        mean arrival 431 ps (SS), skew 57.6 ps, port skew
+                          31.4 ps, clock slew 24 ps
+electrical    pass        worst slew 264 ps at ``u_part2/bc_bucket[36]``
+                          (SS), limit 311 ps there
+routing       pass        0 router markers, 802,010 um of wire, 922,821 vias
+drc           pass        0 judged markers in 179 of 891 windows
+lvs           pass        0 shorts and opens
+power         pass        125.62 mW at the power virus
+ir            pass        0.94% VDD, 0.95% VSS, share 2.0%
+mutants       pass        96.7% of all mutants, 90% of control mutants
+goals         open        power 125.62 mW (at most 122); cells 1.2456 times
+                          synthesis (at most 1.30), die area 86,085 um2 and
+                          the bench figures pass
+============  ==========  ==================================================
+
+Against top-25 the placed cells fell from 64,265 to 52,192 (spares
+included), setup rose from +25.3 to +28.5 ps and hold fell from +6.8 to
++2.5 ps. The top's own cells and register files draw 46.4 mW against
+48.5 mW, and the die 2.26 mW less.
+
 Layout top-25
 -------------
 
