@@ -237,11 +237,9 @@ Every output port has a buffer at its pin. The result outputs, ``in_ready``,
 only the handshake flops and the load enables of the output and skid
 registers.
 
-The hand-off views of part-11 and top-25 leave the following worst slacks
-against the budgets (the check of ``make handoff`` on those layouts). The
-hand-off has not yet been run on part-12 and top-26, so these figures are of
-the earlier layouts and will be brought to the new ones with the next
-hand-off.
+The hand-off views of part-12 and top-26 leave the following worst slacks
+against the budgets (the check of ``make handoff`` on those layouts, run
+record Hand-off views, section Layouts part-12 and top-26).
 
 .. list-table::
    :header-rows: 1
@@ -252,25 +250,25 @@ hand-off.
      - Worst slack
    * - ``in_*``
      - input setup
-     - +99.2 ps
+     - +131.4 ps
    * - ``in_*``
      - input hold
-     - +34.2 ps
+     - +28.5 ps
    * - ``out_*``
      - output setup
-     - +151.3 ps
+     - +114.6 ps
    * - ``out_*``
      - output hold
-     - +41.9 ps
+     - +48.4 ps
    * - ``out_ready``
      - input hold
-     - +34.2 ps
+     - +33.7 ps
    * - ``rp_*``
      - input hold
-     - +17.2 ps
+     - +19.1 ps
    * - ``scan_*``
      - input hold
-     - +23.4 ps
+     - +24.5 ps
 
 The hand-off check applies the budgets without the constraints' derates and
 without common clock path credit, so it reads more slack than flat timing

@@ -1,6 +1,27 @@
 Hand-off views
 ==============
 
+Layouts part-12 and top-26
+--------------------------
+
+``make handoff HANDOFF_PART_RUN=part-12 HANDOFF_TOP_RUN=top-26`` on the
+release run's build, at commit 49d9da7, which differs from the release
+commit 2c7c865 in records and documents only. The manifest lists 32 files,
+796.4 MB, with the tree clean, and the top's view check passes. The
+tightest budgeted arcs at the slow and fast views:
+
+==========  ============  ======  ===============================
+ports       arc           arcs    worst slack
+==========  ============  ======  ===============================
+``in_*``    input hold    522     +28.5 ps (``in_key[19]``)
+``in_*``    input setup   522     +131.4 ps (``in_valid``)
+``out_*``   output hold   466     +48.4 ps (``out_build_row[142]``)
+``out_*``   output setup  466     +114.6 ps (``out_probe_row[69]``)
+``out_*``   input hold    1       +33.7 ps (``out_ready``)
+``rp_*``    input hold    13      +19.1 ps (``rp_addr[3]``)
+``scan_*``  input hold    32      +24.5 ps (``scan_in[31]``)
+==========  ============  ======  ===============================
+
 Layouts part-11 and top-25
 --------------------------
 

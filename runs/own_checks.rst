@@ -165,6 +165,39 @@ driver query on ``out_valid`` behind an AND gate (``out_valid 1 logic
 (miss)``) and the exception check on a shift false path that covers 54
 ``SI`` pins.
 
+Final layouts, runs part-12 and top-26
+--------------------------------------
+
+``make own-checks`` as the last step of the release run's ``make signoff``
+on a clean checkout of release 1.1 (``runs/release.rst``), with the SS and
+FF parasitics of its whole sign-off runs for the flat sessions. All nine
+checks pass:
+
+======================  =======================  =======================================
+check                   target                   partition part-12, top top-26
+======================  =======================  =======================================
+scan shift, partition   pattern intact           PASS, 4 chains, longest 1,209 flops
+scan shift, top         pattern intact           PASS, 32 chains, longest 1,209 flops
+reset X, RTL            16 outputs known         PASS
+reset X, netlists       16 outputs known         PASS
+flat setup, slow        0 ps or more             +10.0 ps (TNS 0)
+flat hold, fast         0 ps or more             +5.0 ps
+core clock skew         100 ps, both corners     59.5 ps slow, 37.7 ps fast
+core clock insertion    600 ps, slow corner      475.4 ps
+partition utilization   54% within 4 points      51.6%
+plain channels          12 um                    11.66 um, both
+SLVT share              32%                      15.9% / 9.9% / 13.7%
+timing exceptions       reason, endpoint, proof  PASS, every exception of five modes
+port drivers            outputs leave flops      PASS, 533 of 533 bits
+======================  =======================  =======================================
+
+Flat setup fell from +35.5 to +10.0 ps and the SLVT share of the die rose
+from 8.0% to 13.7%, most of it in the partition, whose placement and setup
+repair now spend slack beyond their target on area and power. Flat hold is
++5.0 ps, against +7.2 ps on the partition's own run (FF) and +2.5 ps at the
+top's. ``make own-checks-bad`` was not run again on this pair; its last run
+is that of part-11 and top-25.
+
 Final layouts, runs part-11 and top-25
 --------------------------------------
 

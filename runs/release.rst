@@ -4,9 +4,67 @@ Releases
 Release 1.1
 -----------
 
-Release 1.1 is commit 3d4fcc5 (tag v1.1). It has the RTL of release 1.0 and
-the layout flow of ``runs/cell_recovery.rst``, ``runs/scan_order_spares.rst``
-and ``runs/capture_mode.rst``. We cloned it into an empty folder beside the
+Release 1.1 is commit 2c7c865 (tag v1.1). It has the RTL of release 1.0 and
+the layout flow of ``runs/cell_recovery.rst``, ``runs/scan_order_spares.rst``,
+``runs/capture_mode.rst`` and ``runs/power_recovery.rst``. The first build of
+this release, at commit 3d4fcc5 (section Release 1.1, first build), missed
+three of the project's own targets. This one meets both cell targets. We
+cloned the commit into an empty folder beside the project, so that the lock
+check had the locked limits to compare, and ran with an empty home folder
+and nothing else in the environment but the tool paths::
+
+  make signoff SIGNOFF_FLAGS=--record
+
+The release bars were left out, because they refuse any open item and the
+die's power target is open (``signoff/pending``). The run wrote the record
+itself (``runs/signoff.csv``), so its record check did not apply. It took 81
+minutes and ended::
+
+  SIGNOFF PASS hpu_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF OPEN hpu (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+  own checks: 9 passed, 0 failed
+
+Every check of the sign-off command passed at both levels, the lock and the
+top's levels check included. The one open item is the die's power at the
+power virus, 125.62 mW against the project's own 122 mW. The partition met
+its goals (1.1494 times synthesis, 19.80 mW) and the top its cell goal
+(1.2456 times).
+
+The layouts are part-12 and top-26. The release run's partition is bit for
+bit the part-12 of the trials, and its top the layout called top-t9 there
+(final DEF 32bfed68).
+
+Figures of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+========================================  ==============  ==============
+figure                                    hpu_part        hpu
+========================================  ==============  ==============
+setup slack, every mode, SS               +48.8 ps        +28.5 ps
+hold slack, every mode                    +7.2 ps (FF)    +2.5 ps (FF)
+power at the power virus, TT              19.80 mW        125.62 mW
+static IR drop                            0.251%          0.95%
+die area                                  14,700 um2      86,085 um2
+placed cells, spares left out             23,060          51,724
+spare cells                               180             468
+router, DRC and LVS markers               0               0
+========================================  ==============  ==============
+
+Across the levels the own checks read flat setup at +10.0 ps and hold at
++5.0 ps, 59.5 ps of core clock skew and 475.4 ps of insertion at the slow
+corner, a partition utilization of 51.6% and an SLVT share of 13.7% over the
+die.
+
+The hand-off of part-12 and top-26 (``make handoff``, run record Hand-off
+views, section Layouts part-12 and top-26) wrote 32 files, 796.4 MB, with
+the manifest's tree clean, and the top's view check passes.
+
+Release 1.1, first build
+------------------------
+
+The first build of release 1.1 is commit 3d4fcc5. It has the RTL of
+release 1.0 and the layout flow of ``runs/cell_recovery.rst``,
+``runs/scan_order_spares.rst`` and ``runs/capture_mode.rst``. We cloned it into an empty folder beside the
 project, so that the lock check had the locked limits to compare, and ran
 with an empty home folder and nothing else in the environment but the tool
 paths::
@@ -36,8 +94,8 @@ The rebuilt layouts are those of part-11 and top-25 bit for bit: the final
 DEF and GDS of the partition (64c9a80e, a30a62af) and of the top (f7a905ed,
 dd4dc13f) have the checksums of the layouts that the record runs judged.
 
-Figures of release 1.1
-~~~~~~~~~~~~~~~~~~~~~~
+Figures of the first build
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ========================================  ==============  ==============
 figure                                    hpu_part        hpu

@@ -50,3 +50,10 @@ top-24,hpu,place,11064,0.0,46.2,0.0,-6.5,0,not routed,9013.7,57812,49.4,cell_rec
 top-24,hpu,route,11064,,,,,0,88662,,62912,,cell_recovery.rst
 top-25,hpu,place,11064,0.0,41.7,0.0,-6.4,0,not routed,9056.9,59146,49.6,cell_recovery.rst
 top-25,hpu,final,11064,0.0,25.3,0.0,6.8,0,0,9474.1,63689,,hpu_signoff.rst
+part-12,hpu_part,final,4835,0.0,48.8,0.0,7.2,0,0,3751.3,23060,51.6,hpu_part_signoff.rst
+top-t1,hpu,place,11064,0.0,48.5,0.0,-6.4,0,not routed,7849.3,47253,43.0,power_recovery.rst
+top-t1,hpu,route,11064,,,,,0,222,,,,power_recovery.rst
+top-t2,hpu,place,11064,0.0,58.6,0.0,-6.4,0,not routed,7809.3,46976,42.8,power_recovery.rst
+top-t4,hpu,final,11064,-1.9,-1.9,,5.0,0,0,,51727,,power_recovery.rst
+top-26,hpu,place,11064,0.0,49.7,0.0,-6.5,0,not routed,7858.3,47344,43.0,power_recovery.rst
+top-26,hpu,final,11064,0.0,28.5,0.0,2.5,0,0,8331.2,51724,,hpu_signoff.rst
