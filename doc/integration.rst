@@ -490,12 +490,12 @@ same number of cycles in every copy, since they do not depend on the table's
 contents.
 
 
-On the final netlists of top-25 and part-11, ``make mbist-netlist`` passed
+On the final netlists of top-26 and part-12, ``make mbist-netlist`` passed
 all nine runs, clean, with a bank bit stuck and with a register file bit
 stuck, each without delays and with the SDF of the slow and of the fast
-corner, in 656 s. Every run read back the fail map it expected through the
-TAP. These runs have not yet been repeated on the netlists of part-12 and
-top-26 and will be with the next hand-off.
+corner, in 443 s. Every run read back the fail map it expected through the
+TAP (run record MBIST through the TAP on the final netlists, section
+Layouts part-12 and top-26).
 
 Spare cells
 -----------

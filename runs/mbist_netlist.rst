@@ -1,6 +1,17 @@
 MBIST through the TAP on the final netlists
 ===========================================
 
+Layouts part-12 and top-26
+--------------------------
+
+``make mbist-netlist`` on the final netlists of top-26 and part-12, with
+the top's SDF from the SS and FF parasitics of the release run's top-26
+sign-off, ended ``mbist netlist: 9 passed, 0 failed, 443 s``. Every run read
+back the fail map that it expected (``00000000``, ``00000200``,
+``20000000``), and with delays all 145,001 cells were annotated and no
+timing check failed after 195.2 ns, when the resets are released, at either
+corner.
+
 Layouts part-11 and top-25
 --------------------------
 

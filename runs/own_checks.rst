@@ -195,8 +195,9 @@ Flat setup fell from +35.5 to +10.0 ps and the SLVT share of the die rose
 from 8.0% to 13.7%, most of it in the partition, whose placement and setup
 repair now spend slack beyond their target on area and power. Flat hold is
 +5.0 ps, against +7.2 ps on the partition's own run (FF) and +2.5 ps at the
-top's. ``make own-checks-bad`` was not run again on this pair; its last run
-is that of part-11 and top-25.
+top's. ``make own-checks-bad`` on the same pair ended ``PASS bad inputs:
+every own check failed on its bad input``, with the twelve bad inputs of
+part-11 and top-25.
 
 Final layouts, runs part-11 and top-25
 --------------------------------------

@@ -57,7 +57,12 @@ die.
 
 The hand-off of part-12 and top-26 (``make handoff``, run record Hand-off
 views, section Layouts part-12 and top-26) wrote 32 files, 796.4 MB, with
-the manifest's tree clean, and the top's view check passes.
+the manifest's tree clean, and the top's view check passes. On the same
+build, ``make mbist-netlist`` passed its nine runs
+(``runs/mbist_netlist.rst``) and ``make own-checks-bad`` saw every own
+check fail on its bad input (``runs/own_checks.rst``). The spare check
+stopped with its own message on each of its three planted faults in
+part-12's tree-stage database (``make check-spares-bad``).
 
 Release 1.1, first build
 ------------------------
