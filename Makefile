@@ -260,6 +260,21 @@ ir-maps:
 	$(IR_MAP) --csv build/signoff/hpu_part/ir/VDD.voltage.csv --net VDD --full-scale 0.5 --def $(PART)/final/hpu_part.def --out runs/hpu_part_ir_vdd.png
 	$(IR_MAP) --csv build/signoff/hpu_part/ir/VSS.voltage.csv --net VSS --full-scale 0.5 --def $(PART)/final/hpu_part.def --out runs/hpu_part_ir_vss.png
 
+# Power at the power virus by cause, from the latest whole sign-off run of each
+# level: the run's own inputs give a second power analysis with the flops' data
+# pins held still, which leaves their clock pins' share.
+POWER_SPLIT = build/power_split
+.PHONY: power-breakdown
+power-breakdown:
+	@for level in hpu_part hpu; do \
+	  mkdir -p $(POWER_SPLIT)/$$level; \
+	  SIGNOFF_RUN=build/signoff/$$level OUT_DIR=$(POWER_SPLIT)/$$level taskset -c $(PNR_CPUS) \
+	    $(OPENROAD) -exit -threads $(NUM_THREADS) scripts/power_split.tcl > $(POWER_SPLIT)/$$level/split.log 2>&1 \
+	    || { tail -n 20 $(POWER_SPLIT)/$$level/split.log; exit 1; }; \
+	  grep -q "POWER SPLIT DONE" $(POWER_SPLIT)/$$level/split.log || { echo "power split of $$level did not finish"; exit 1; }; \
+	  python3 scripts/power_breakdown.py $$level $(POWER_SPLIT)/$$level --csv $(POWER_SPLIT)/$$level/breakdown.csv; \
+	done
+
 # MEMORY VIEWS FOR SIGN-OFF
 # The kit's memory views without their internal power, so that sign-off
 # counts each memory with the specification's macro power alone.
