@@ -328,8 +328,78 @@ Layout figures are at the slow corner unless a row says otherwise.
        bench runs and the four-state reset check pass on the new RTL (record
        Output stage from flops). Flat timing on part-10 and top-23 passes
        at +27.7 ps, with no result output among its worst paths.
+   * - P1
+     - Release 1.2 gives each partition its own request valid, which now
+       decodes the request bucket. A NEXT taken straight from a response
+       slot into a refill could reach the new valid flops late, because the
+       bypass and refill multiplexers and the CRC lie ahead of the decode.
+     - medium
+     - The bucket from a response slot is registered in ``issue_bucket``
+       before the request multiplexer, so only the CRC path ends at the
+       valid flops. Its slack is read on the layout.
+     - Sign-off setup of top-27 at the slow corner, and the flow's setup
+       report of the valid flops (``runs/power_breakdown.rst``).
+   * - P2
+     - A chain hop whose next bucket lies in another partition must leave
+       the old partition without a valid and give the new one the request.
+     - none
+     - No change. The valid bit comes from the request's own bucket in the
+       cycle it is registered.
+     - ``+test=chains`` and ``+test=functional`` (hops across all four
+       partitions) and the partition's assertion of one answer a lane.
+   * - P3
+     - Response slots at the top are now clocked only when their partition
+       answers, so a slot holds an old answer. A reader that is not
+       qualified by the slot's valid bit would take the old answer as new
+       (a held NEXT would issue a false refill).
+     - medium
+     - Every reader is qualified: the merge, the refill request of each
+       slot and the bypass slot, which is picked among valid slots. The
+       refill bucket reads a slot without a valid one only when no refill
+       issues, and then only ``issue_bucket`` takes it.
+     - Every bench run passes with slots that hold real old answers between
+       answers, with throughput, latency and hop unchanged (5.75, 13, 7).
+       The four-state reset check passes on the RTL and the final netlists.
+   * - P4
+     - Held response slots and the new valid flops after a core reset, in
+       mid-traffic and in the first cycle after it.
+     - none
+     - The valid flops reset to 0. Slots are read only with their valid
+       bits, which reset.
+     - ``+test=core_reset`` and ``+test=reg_reset``, and the four-state
+       reset check on the RTL and the final netlists.
+   * - P5
+     - The partition's own bucket check can no longer fail in the unit, so
+       no top-level run covers it, and a mutant that forces the match
+       survives.
+     - low
+     - The check stays, since the partition's specification includes it. A
+       partition bench sends requests of other partitions.
+     - ``hpu_part_foreign_tb`` (``+test=foreign``) in the partition's
+       sign-off bench, seen to fail against a copy of the partition with
+       the match forced true.
+   * - P6
+     - Scan shift and capture and MBIST with the new clock gates and flops.
+     - none
+     - The gates take ``scan_en`` as test enable, the new flops are scan
+       flops in the chains, and MBIST reaches the banks on its own ports
+       with the lanes drained.
+     - Own scan check through every chain, ``+test=mbist`` and
+       ``+test=mbist_fault``, and ``make mbist-netlist`` on the final
+       netlists.
+   * - P7
+     - The memories' hold margin covers only inputs captured by a memory,
+       and only the fast corner's rise of a flop's hold time.
+     - low
+     - Paths launched by a memory start about 200 ps after its clock and
+       take the 0.90 early derate. The slow corner's rise (13.6 ps) is
+       covered by the memory inputs' slow-corner hold slack.
+     - Sign-off hold at both corners of part-13 and top-27, and the memory
+       input slacks in ``runs/release.rst``.
 
-Every row is covered by a run that passed. C1 to C7 and T1 come from the review of the landed
+Every row is covered by a run that passed. P1 to P7 come from the review of
+the release 1.2 power changes, made from the requirements and the change's
+plan alone. C1 to C7 and T1 come from the review of the landed
 layouts part-9 and top-18. The rows up to S5 name the runs that first
 covered them; the final runs of both levels are in
 ``runs/hpu_part_signoff.rst`` and ``runs/hpu_signoff.rst``.

@@ -662,6 +662,13 @@ A partition takes lane ``l`` when ``bc_valid[l]`` is 1 and
 request per lane per cycle, and a lane has at most 8 requests outstanding,
 with distinct entry numbers. Every request taken is answered exactly once.
 
+In the unit, the top raises ``bc_valid[l]`` only at the partition whose
+quarter holds the request's bucket, and drives that partition's other
+``bc_`` fields of lane ``l`` to 0 in every cycle in which its ``bc_valid[l]``
+is 0. A partition therefore sees no request of another partition, though it
+would ignore one. Between answers ``rsp_entry``, ``rsp_status`` and
+``rsp_data`` of a lane are 0.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 14 76

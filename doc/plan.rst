@@ -203,9 +203,14 @@ transfer.
   predecessor's, and every later vector, issues in no lane until every earlier
   vector has all its active lanes written to the reorder queues.
 - **Broadcast.** The request carries key, bucket, operation, entry number and,
-  for an insert, the build row, and goes to all four partitions. A refill has
-  its bucket already and skips the hash.
+  for an insert, the build row. A refill has its bucket already and skips the
+  hash. The lane registers the request once and a valid bit for each
+  partition, set only for the partition that holds the bucket. Each
+  partition's copy of the fields passes an AND gate with its valid bit, so a
+  partition's pins switch only for its own requests and stay at 0 otherwise.
 - **Merge.** A lane takes up to one response from each partition per cycle.
+  Each partition's response slot is clocked only when that partition
+  answers, and every reader of a slot is qualified by its valid bit.
   A final answer stays in its entry, and a write picker drains one answer or
   merged lane per lane per cycle into the lane's reorder queue (64x64
   two-port, {hit, probe row, build row}), whose single write port is the
@@ -227,7 +232,10 @@ Partition
 
 A partition takes the lanes whose bucket bits [11:10] equal ``part_id``. Every
 ``bc_`` input is captured in a flop at the port and every ``rsp_`` output is
-driven by a flop.
+driven by a flop. The top raises a partition's ``bc_valid[l]`` only for a
+request in its quarter, so the capture clock gate of a lane opens only for the
+partition's own requests. The partition still checks the bucket, and its RTL
+is that of release 1.1.
 
 - **Cycle 1: select, arbitrate, launch.** Each bank has a request queue of
   ``BANK_QUEUE_DEPTH`` entries that takes up to two requests a cycle with
@@ -276,6 +284,18 @@ used, because the register file's model has other ports than its macro and
 the RAM's model ORs its writes, so the project keeps its own model of each
 macro for simulation. Both Liberty views are typical only, so sign-off derates
 them by 10%, and every timing figure that rests on them is an estimate.
+
+A typical view also gives the memories' hold times at the typical corner
+only. The kit's flops show how much a hold time grows from the typical view
+to the fast one. Over the four plain flops (``DFFHQNx1`` to ``x3`` and
+``DFFHQx4``), with data slews up to 160 ps and clock slews up to 80 ps, the
+rise is at most 6.8 ps, and it reaches 12.6 ps only at data slews of 320 ps.
+The memories' clock pins therefore take 7 ps of hold uncertainty on top of
+the clocks' 8 ps in every mode, so the flow's hold repair and sign-off keep
+7 ps at every memory input. At the slow corner the rise is up to 13.6 ps,
+which the memory inputs' slow-corner hold slack covers many times over
+(``runs/release.rst``, Release 1.2). Paths launched by a memory take the
+memory's early derate of 0.90 and start about 200 ps after the clock.
 
 Budgets
 -------
@@ -889,3 +909,39 @@ Two more RTL changes came after the freeze, each with its reason from a report:
   some 230 buffers across the spine (``runs/hpu_cell_growth.rst``).
 
 The partition's RTL is unchanged by both.
+
+Changes for power in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 drew 125.62 mW at the power virus against the project's own
+target of 122 mW. The breakdown by cause (``runs/power_breakdown.rst``) put
+the largest shares of the cells where registers are clocked or wires switch
+for requests that a partition does not take. Three changes to the top's RTL
+follow from it, each with its row:
+
+- **A request valid for each partition.** Each lane registers four valid
+  bits in place of one, and only the bit of the partition that holds the
+  bucket is set. Row: a partition's lane capture registers, 1.69 mW a copy,
+  of which three quarters served other partitions' lanes. The capture
+  registers now open their clock gate only for their own lanes.
+- **Broadcast isolation.** Each partition's copy of a lane's request fields
+  passes an AND gate with that partition's valid bit, so the pins of the
+  three other partitions stay at 0. Row: the broadcast registers' output
+  nets and buffers at the top, 4.90 mW. The isolation gate sits behind the
+  registers, on the side of the 600 ps port budget, so the chain hop's loop
+  through the CRC and the request multiplexer keeps its timing.
+- **Response slots behind clock gates.** Each lane's slot for a partition
+  (entry, status and data, 30 flops) is clocked only when that partition
+  answers the lane. Row: the top's response registers, whose clock pins drew
+  1.04 mW while 24 of the 32 slots never answer in the power virus.
+
+The latency (13 cycles) and the chain hop (7 cycles) are unchanged, since no
+register is added. The function at the unit's ports is unchanged, and the
+partition's RTL is that of release 1.1. Its layout changes only through the
+memories' hold margin (section Memories) and a lower setup target of its
+repair on global routes. Gating the partition's answer registers in the same
+way was tried and not kept. The answer ports then leave registers behind a
+clock gate, whose clock comes later, and the answer outputs became the
+partition's worst setup ends on its 343 ps output budget. Repair added about
+650 cells for an estimated 0.19 mW a copy, three quarters of the answer
+registers' clock pins (``runs/power_breakdown.rst``).

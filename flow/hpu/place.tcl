@@ -188,19 +188,44 @@ source $flow_dir/report_place.tcl
 
 # BROADCAST NETS
 # The registers that drive the partitions' broadcast pins are found back
-# through buffers and inverters. The buffers on their trees and the paths
-# from the lanes into them are reported.
+# through buffers and inverters, and through the isolation gate that joins a
+# field register with the partition's valid register. The buffers on their
+# trees and the paths from the lanes into them are reported.
+proc driver_through_buffers {net} {
+  set driver [$net getFirstOutput]
+  while {$driver ne "NULL" && [regexp {^(BUF|INV|CKINV|HB)} [[[$driver getInst] getMaster] getName]]} {
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  return $driver
+}
+
+proc is_register {driver} {
+  expr {$driver ne "NULL" && [[[$driver getInst] getMaster] findMTerm CLK] ne "NULL"}
+}
+
 set broadcast_registers {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "hpu_part"} { continue }
   foreach iterm [$inst getITerms] {
     if {![string match $broadcast_pins [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} { continue }
-    set driver [[$iterm getNet] getFirstOutput]
-    while {$driver ne "NULL" && [regexp {^(BUF|INV|CKINV|HB)} [[[$driver getInst] getMaster] getName]]} {
-      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    set driver [driver_through_buffers [$iterm getNet]]
+    if {$driver ne "NULL" && ![is_register $driver]} {
+      set sources {}
+      foreach input [[$driver getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend sources [driver_through_buffers [$input getNet]]
+        }
+      }
+      set field "NULL"
+      set valid 0
+      foreach source $sources {
+        if {![is_register $source]} { set field "NULL"; set valid 0; break }
+        if {[string match *bc_valid* [[$source getInst] getName]]} { incr valid } else { set field $source }
+      }
+      if {[llength $sources] == 2 && $valid == 1} { set driver $field } else { set driver "NULL" }
     }
-    if {$driver eq "NULL" || [[[$driver getInst] getMaster] findMTerm CLK] eq "NULL"} {
-      stop_flow "[$inst getName]/[[$iterm getMTerm] getName] is not driven by a register"
+    if {![is_register $driver]} {
+      stop_flow "[$inst getName]/[[$iterm getMTerm] getName] is not driven by a register or an isolation gate of two"
     }
     dict set broadcast_registers [[$driver getInst] getName] [$driver getInst]
   }

@@ -117,12 +117,17 @@ module hpu (
   logic [511:0] reorder_read_data;
 
   // BROADCAST AND RESPONSES
-  logic [7:0]   bc_valid;
+  logic [7:0]   bc_valid [4];              // per partition, set only for its own lanes
   logic [15:0]  bc_op;
   logic [23:0]  bc_entry;
   logic [95:0]  bc_bucket;
   logic [255:0] bc_key;
   logic [191:0] bc_row;
+  logic [15:0]  part_op     [4];             // broadcast fields as each partition sees them
+  logic [23:0]  part_entry  [4];
+  logic [95:0]  part_bucket [4];
+  logic [255:0] part_key    [4];
+  logic [191:0] part_row    [4];
   logic [7:0]   rsp_valid  [4];
   logic [23:0]  rsp_entry  [4];
   logic [23:0]  rsp_status [4];
@@ -318,6 +323,7 @@ module hpu (
     logic [11:0] lane_rsp_entry;
     logic [11:0] lane_rsp_status;
     logic [95:0] lane_rsp_data;
+    logic [3:0]  lane_bc_valid;
 
     for (genvar v = 0; v < 64; v++) begin : g_vector
       assign lane_active[v] = vector_active[v][l];
@@ -329,6 +335,7 @@ module hpu (
       assign lane_rsp_entry[3*p +: 3]   = rsp_entry[p][3*l +: 3];
       assign lane_rsp_status[3*p +: 3]  = rsp_status[p][3*l +: 3];
       assign lane_rsp_data[24*p +: 24]  = rsp_data[p][24*l +: 24];
+      assign bc_valid[p][l]             = lane_bc_valid[p];
     end
 
     hpu_lane u_lane (
@@ -348,7 +355,7 @@ module hpu (
       .reorder_write_enable (reorder_write_enable[l]),
       .reorder_write_addr   (reorder_write_addr[6*l +: 6]),
       .reorder_write_data   (reorder_write_data[64*l +: 64]),
-      .bc_valid             (bc_valid[l]),
+      .bc_valid             (lane_bc_valid),
       .bc_op                (bc_op[2*l +: 2]),
       .bc_entry             (bc_entry[3*l +: 3]),
       .bc_bucket            (bc_bucket[12*l +: 12]),
@@ -367,7 +374,7 @@ module hpu (
   always_comb begin
     event_requests = 4'd0;
     for (int l = 0; l < 8; l++) begin
-      event_requests = event_requests + {3'd0, bc_valid[l]};
+      event_requests = event_requests + {3'd0, |{bc_valid[3][l], bc_valid[2][l], bc_valid[1][l], bc_valid[0][l]}};
     end
   end
 
@@ -420,18 +427,31 @@ module hpu (
     .event_vector        (event_vector)
   );
 
+  // BROADCAST ISOLATION
+  // A partition's request fields are held at 0 unless it has the request, so
+  // the wires to the three other partitions stay still.
+  for (genvar p = 0; p < 4; p++) begin : g_isolate
+    for (genvar l = 0; l < 8; l++) begin : g_lane
+      assign part_op[p][2*l +: 2]       = bc_op[2*l +: 2] & {2{bc_valid[p][l]}};
+      assign part_entry[p][3*l +: 3]    = bc_entry[3*l +: 3] & {3{bc_valid[p][l]}};
+      assign part_bucket[p][12*l +: 12] = bc_bucket[12*l +: 12] & {12{bc_valid[p][l]}};
+      assign part_key[p][32*l +: 32]    = bc_key[32*l +: 32] & {32{bc_valid[p][l]}};
+      assign part_row[p][24*l +: 24]    = bc_row[24*l +: 24] & {24{bc_valid[p][l]}};
+    end
+  end
+
   // PARTITIONS
   // u_part0 NW, u_part1 NE, u_part2 SW, u_part3 SE
   hpu_part u_part0 (
     .core_clk    (core_clk_root),
     .core_rst_n  (part_rst_n),
     .part_id     (2'd0),
-    .bc_valid    (bc_valid),
-    .bc_op       (bc_op),
-    .bc_entry    (bc_entry),
-    .bc_bucket   (bc_bucket),
-    .bc_key      (bc_key),
-    .bc_row      (bc_row),
+    .bc_valid    (bc_valid[0]),
+    .bc_op       (part_op[0]),
+    .bc_entry    (part_entry[0]),
+    .bc_bucket   (part_bucket[0]),
+    .bc_key      (part_key[0]),
+    .bc_row      (part_row[0]),
     .rsp_valid   (rsp_valid[0]),
     .rsp_entry   (rsp_entry[0]),
     .rsp_status  (rsp_status[0]),
@@ -454,12 +474,12 @@ module hpu (
     .core_clk    (core_clk_root),
     .core_rst_n  (part_rst_n),
     .part_id     (2'd1),
-    .bc_valid    (bc_valid),
-    .bc_op       (bc_op),
-    .bc_entry    (bc_entry),
-    .bc_bucket   (bc_bucket),
-    .bc_key      (bc_key),
-    .bc_row      (bc_row),
+    .bc_valid    (bc_valid[1]),
+    .bc_op       (part_op[1]),
+    .bc_entry    (part_entry[1]),
+    .bc_bucket   (part_bucket[1]),
+    .bc_key      (part_key[1]),
+    .bc_row      (part_row[1]),
     .rsp_valid   (rsp_valid[1]),
     .rsp_entry   (rsp_entry[1]),
     .rsp_status  (rsp_status[1]),
@@ -482,12 +502,12 @@ module hpu (
     .core_clk    (core_clk_root),
     .core_rst_n  (part_rst_n),
     .part_id     (2'd2),
-    .bc_valid    (bc_valid),
-    .bc_op       (bc_op),
-    .bc_entry    (bc_entry),
-    .bc_bucket   (bc_bucket),
-    .bc_key      (bc_key),
-    .bc_row      (bc_row),
+    .bc_valid    (bc_valid[2]),
+    .bc_op       (part_op[2]),
+    .bc_entry    (part_entry[2]),
+    .bc_bucket   (part_bucket[2]),
+    .bc_key      (part_key[2]),
+    .bc_row      (part_row[2]),
     .rsp_valid   (rsp_valid[2]),
     .rsp_entry   (rsp_entry[2]),
     .rsp_status  (rsp_status[2]),
@@ -510,12 +530,12 @@ module hpu (
     .core_clk    (core_clk_root),
     .core_rst_n  (part_rst_n),
     .part_id     (2'd3),
-    .bc_valid    (bc_valid),
-    .bc_op       (bc_op),
-    .bc_entry    (bc_entry),
-    .bc_bucket   (bc_bucket),
-    .bc_key      (bc_key),
-    .bc_row      (bc_row),
+    .bc_valid    (bc_valid[3]),
+    .bc_op       (part_op[3]),
+    .bc_entry    (part_entry[3]),
+    .bc_bucket   (part_bucket[3]),
+    .bc_key      (part_key[3]),
+    .bc_row      (part_row[3]),
     .rsp_valid   (rsp_valid[3]),
     .rsp_entry   (rsp_entry[3]),
     .rsp_status  (rsp_status[3]),

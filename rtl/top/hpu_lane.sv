@@ -24,7 +24,7 @@ module hpu_lane (
   output logic [63:0]  reorder_write_data,
 
   // BROADCAST
-  output logic         bc_valid,
+  output logic [3:0]   bc_valid,           // one bit for each partition
   output logic [1:0]   bc_op,
   output logic [2:0]   bc_entry,
   output logic [11:0]  bc_bucket,
@@ -128,6 +128,7 @@ module hpu_lane (
   logic [9:0]  scaled_row;
   logic [11:0] home_bucket;
   logic        request_valid;
+  logic [11:0] request_bucket;
   logic        broadcast_clk;
 
   // WRITE PICKER
@@ -145,8 +146,19 @@ module hpu_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 4; p++) begin
+  // Each slot is clocked only when its partition answers. The merge and the
+  // refill scheduler read a slot only while its valid bit is set.
+  for (genvar p = 0; p < 4; p++) begin : g_response_slot
+    logic slot_clk;
+
+    hpu_clock_gate u_response_gate (
+      .clk         (clk),
+      .enable      (rsp_valid[p]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
       response_entry[p]  <= rsp_entry[3*p +: 3];
       response_status[p] <= rsp_status[3*p +: 3];
       response_data[p]   <= rsp_data[24*p +: 24];
@@ -310,13 +322,18 @@ module hpu_lane (
   assign scaled_row  = {2'd0, crc[7:0]} + {1'b0, crc[7:0], 1'b0};
   assign home_bucket = {crc[11:8], scaled_row[9:2]};
 
-  assign request_valid = issue_valid && !issue_merged;
+  assign request_valid  = issue_valid && !issue_merged;
+  assign request_bucket = issue_is_refill ? issue_bucket : home_bucket;
 
+  // Only the partition that holds the bucket sees the request valid, so the
+  // other three leave their capture registers unclocked.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bc_valid <= 1'b0;
+      bc_valid <= 4'd0;
+    end else if (request_valid) begin
+      bc_valid <= 4'(1) << request_bucket[11:10];
     end else begin
-      bc_valid <= request_valid;
+      bc_valid <= 4'd0;
     end
   end
 
@@ -330,7 +347,7 @@ module hpu_lane (
   always_ff @(posedge broadcast_clk) begin
     bc_op     <= issue_build ? OP_INSERT : OP_PROBE;
     bc_entry  <= issue_entry;
-    bc_bucket <= issue_is_refill ? issue_bucket : home_bucket;
+    bc_bucket <= request_bucket;
     bc_key    <= key_read_data[63:32];
     bc_row    <= key_read_data[23:0];
   end
