@@ -14,6 +14,11 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
+# Their hold times are typical too, so their clock pins take 7 ps of hold uncertainty beyond the
+# clocks' 8 ps, the largest rise of a flop's hold time from the kit's typical view to its fast
+# one at the slews of these pins (doc/plan.rst, Memories).
+set_clock_uncertainty -hold 15 [get_pins -of_objects [get_cells * -filter "ref_name == fakeram_256x128"] -filter "lib_pin_name =~ *clk"]
+
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival $port_clock]
 
