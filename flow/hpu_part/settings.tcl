@@ -64,6 +64,11 @@ set hold_margin            10           ;# ps, flat timing at the top reads a fe
 # wires, and sign-off read part-10's hold 2 ps better than the flow, which
 # leaves the 4 to 6 ps that flat timing takes off.
 set route_hold_margin      6            ;# ps
+# Extraction reads setup better than the global routes (part-12: +33.3 ps on
+# global routes, +37.3 ps after the ECO, +48.8 ps at sign-off), and the ECO
+# keeps 5 ps on extracted wires. Aiming 10 ps on global routes took 163 to 308
+# buffers for two or three endpoints a few ps short.
+set route_setup_margin     0            ;# ps
 set hold_cells             {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # ROUTE
