@@ -97,6 +97,12 @@ top = "hpu_part_tb"
 files = ["tb/cells/ICGx1_ASAP7_75t_R.v", "tb/hpu_part_tb.sv"]
 plusargs = ["+test=blocked"]
 
+# Requests in another partition's quarter are never answered.
+[[extra_bench]]
+top = "hpu_part_foreign_tb"
+files = ["tb/cells/ICGx1_ASAP7_75t_R.v", "tb/hpu_part_foreign_tb.sv"]
+plusargs = ["+test=foreign"]
+
 # POWER
 [power]
 workload = "test=power_virus"
