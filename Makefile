@@ -275,6 +275,19 @@ power-breakdown:
 	  python3 scripts/power_breakdown.py $$level $(POWER_SPLIT)/$$level --csv $(POWER_SPLIT)/$$level/breakdown.csv; \
 	done
 
+# Cell growth by cause on the current layouts of both levels, stage by stage
+# from the floorplan (which holds the synthesized cells) to the final layout.
+GROWTH = build/growth
+GROWTH_STAGES_hpu_part = floorplan place cts route eco final
+GROWTH_STAGES_hpu      = floorplan place cts test route eco final
+.PHONY: cell-growth
+cell-growth:
+	@$(foreach level,hpu_part hpu,mkdir -p $(GROWTH)/$(level); previous=; for stage in $(GROWTH_STAGES_$(level)); do \
+	  GROWTH_DB=build/$(level)/$$stage/$(level).odb GROWTH_STAGE=$$stage GROWTH_OUT=$(GROWTH)/$(level) GROWTH_PREVIOUS=$$previous \
+	  $(call layout_stage,scripts/cell_growth.tcl,$(GROWTH)/$(level)/$$stage.log); \
+	  previous=$(GROWTH)/$(level)/$$stage.cells; \
+	done;)
+
 # MEMORY VIEWS FOR SIGN-OFF
 # The kit's memory views without their internal power, so that sign-off
 # counts each memory with the specification's macro power alone.

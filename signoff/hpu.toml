@@ -283,17 +283,24 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into the top's 16 chains after the floorplan"
 
-# RELEASE 1.1 TARGETS
-# The project's own targets for the cell and power recovery, not the
-# specification's. The cell count leaves out the 468 spare cells that the
-# place stage adds (its spare_cells figure, 1% of the placed cells). The
-# die's power at the power virus, partitions included, was 127.6 mW in
-# release 1.0.
+# RELEASE 1.2 TARGETS
+# The project's own targets, not the specification's. The cell count leaves
+# out the 504 spare cells that the place stage adds (its spare_cells figure,
+# 1% of the placed cells), and counts against the synthesized netlist of
+# release 1.2's RTL, whose per-partition valid bits and broadcast isolation
+# add about 1,860 cells. The die's power at the power virus counts the four
+# partitions at their own run's figure. The top's cells (power_mw less
+# macro_power_mw) drew 26.74 mW in release 1.1 and may not draw more.
 [[goal]]
 figure = "placed_cells_per_synthesized"
-value = "(placed_cells - 468) / synth_cells"
+value = "(placed_cells - 504) / synth_cells"
 max = 1.30
 
 [[goal]]
 figure = "power_mw"
 max = 122.0
+
+[[goal]]
+figure = "top_cells_power_mw"
+value = "power_mw - macro_power_mw"
+max = 26.74

@@ -120,11 +120,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into four chains after the floorplan"
 
-# RELEASE 1.1 TARGETS
-# The project's own targets for the cell and power recovery, not the
-# specification's. The cell count leaves out the 180 spare cells that the
-# place stage adds (its spare_cells figure), and the power may not rise above
-# release 1.0's 19.89 mW.
+# RELEASE 1.2 TARGETS
+# The project's own targets, not the specification's. The cell count leaves
+# out the 180 spare cells that the place stage adds (its spare_cells figure).
+# The partition's RTL is that of release 1.1, so its synthesized count is
+# unchanged. Its power at the power virus may not rise above release 1.1's
+# 19.80 mW.
 [[goal]]
 figure = "placed_cells_per_synthesized"
 value = "(placed_cells - 180) / synth_cells"
@@ -132,4 +133,4 @@ max = 1.15
 
 [[goal]]
 figure = "power_mw"
-max = 19.89
+max = 19.80
