@@ -117,17 +117,17 @@ module hpu (
   logic [511:0] reorder_read_data;
 
   // BROADCAST AND RESPONSES
-  logic [7:0]   bc_valid [4];              // per partition, set only for its own lanes
+  logic [3:0][7:0]   bc_valid;             // per partition, set only for its own lanes
   logic [15:0]  bc_op;
   logic [23:0]  bc_entry;
   logic [95:0]  bc_bucket;
   logic [255:0] bc_key;
   logic [191:0] bc_row;
-  logic [15:0]  part_op     [4];             // broadcast fields as each partition sees them
-  logic [23:0]  part_entry  [4];
-  logic [95:0]  part_bucket [4];
-  logic [255:0] part_key    [4];
-  logic [191:0] part_row    [4];
+  logic [3:0][15:0]  part_op;              // broadcast fields as each partition sees them
+  logic [3:0][23:0]  part_entry;
+  logic [3:0][95:0]  part_bucket;
+  logic [3:0][255:0] part_key;
+  logic [3:0][191:0] part_row;
   logic [7:0]   rsp_valid  [4];
   logic [23:0]  rsp_entry  [4];
   logic [23:0]  rsp_status [4];

@@ -58,9 +58,9 @@ module hpu_lane (
 
   // RESPONSE CAPTURE
   logic [3:0]  response_valid;
-  logic [2:0]  response_entry  [4];
-  logic [2:0]  response_status [4];
-  logic [23:0] response_data   [4];
+  logic [3:0][2:0]  response_entry;      // packed, since each slot has a clock of its own
+  logic [3:0][2:0]  response_status;
+  logic [3:0][23:0] response_data;
 
   // ENTRIES
   logic [1:0]  entry_state     [8];
