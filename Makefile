@@ -224,7 +224,7 @@ final-hpu: $(TOP)/final/hpu.def
 # The partition's GDS is placed four times under the top; the register
 # files and banks have no layout in the kit and stay as their abstracts.
 PART_GDS = $(PART)/final/hpu_part.gds
-$(TOP)/final/hpu.gds: $(TOP)/final/hpu.def $(wildcard $(PART_GDS)) scripts/merge_gds.py
+$(TOP)/final/hpu.gds: $(TOP)/final/hpu.def $(PART_GDS) scripts/merge_gds.py
 	MERGE_DEF=$< MERGE_GDS=$@ MERGE_LEFS="$(PART)/views/hpu_part.lef" MERGE_CELLS="$(PART_GDS)" \
 	  $(KLAYOUT) -zz -r scripts/merge_gds.py > $(TOP)/final/gds.log 2>&1 || { tail -n 20 $(TOP)/final/gds.log; exit 1; }
 gds-hpu: $(TOP)/final/hpu.gds
