@@ -1,4 +1,4 @@
-.. Written by scripts/pin_map.py from build/hpu/final/hpu.def (layout top-26, sha256 7d0626bc1142).
+.. Written by scripts/pin_map.py from build/hpu/final/hpu.def (layout top-28, sha256 eec6c57f602a).
    Run make integration-pins to write it again; do not edit by hand.
 
 .. table:: Die outline
@@ -16,12 +16,12 @@
    =====  =====  ====  ==================  =============  =================
    edge   layer  pins  span                closest pitch  pin shape, x by y
    =====  =====  ====  ==================  =============  =================
-   west   M4     309   105.036 to 167.052  0.096          0.084 x 0.024
-   west   M6     214   104.976 to 166.928  0.128          0.069 x 0.032
-   south  M3     73    156.393 to 166.257  0.108          0.018 x 0.500
-   south  M5     74    156.444 to 166.332  0.096          0.024 x 0.500
-   east   M4     273   105.036 to 167.340  0.096          0.084 x 0.024
-   east   M6     194   104.976 to 167.312  0.128          0.069 x 0.032
+   west   M4     311   105.036 to 167.052  0.096          0.084 x 0.024
+   west   M6     212   104.976 to 166.928  0.128          0.069 x 0.032
+   south  M3     74    156.393 to 166.257  0.108          0.018 x 0.500
+   south  M5     73    156.444 to 166.332  0.096          0.024 x 0.500
+   east   M4     268   105.036 to 167.340  0.096          0.084 x 0.024
+   east   M6     199   104.976 to 167.312  0.128          0.069 x 0.032
    =====  =====  ====  ==================  =============  =================
 
 .. table:: Port groups
@@ -29,38 +29,38 @@
    =================  ===  =====  ====  ==  ===  ==  ===  ==================
    group              dir  edge   pins  M3  M4   M5  M6   span
    =================  ===  =====  ====  ==  ===  ==  ===  ==================
-   ``in_row``         in   west   256   -   144  -   112  104.976 to 167.052
-   ``in_key``         in   west   256   -   162  -   94   105.036 to 162.636
-   ``in_ready``       out  west   1     -   -    -   1    119.696
-   ``in_valid``       in   west   1     -   -    -   1    119.952
-   ``in_mask``        in   west   8     -   3    -   5    127.888 to 129.168
-   ``in_build``       in   west   1     -   -    -   1    128.400
+   ``in_row``         in   west   256   -   152  -   104  104.976 to 167.052
+   ``in_key``         in   west   256   -   151  -   105  105.232 to 163.088
+   ``in_ready``       out  west   1     -   -    -   1    121.360
+   ``in_valid``       in   west   1     -   1    -   -    121.740
+   ``in_mask``        in   west   8     -   6    -   2    128.172 to 129.516
+   ``in_build``       in   west   1     -   1    -   -    137.580
    ``core_clk``       in   south  1     -   -    1   -    2.988
    ``tck``            in   south  1     -   -    1   -    3.996
-   ``scan_in``        in   south  32    17  -    15  -    156.393 to 165.756
-   ``scan_out``       out  south  32    18  -    14  -    156.933 to 166.332
-   ``rp_wdata``       in   south  32    14  -    18  -    157.473 to 163.740
-   ``reg_clk``        in   south  1     1   -    -   -    158.949
-   ``rp_rdata``       out  south  32    13  -    19  -    159.036 to 161.580
-   ``test_mode``      in   south  1     1   -    -   -    160.173
-   ``reg_rst_n``      in   south  1     1   -    -   -    160.713
-   ``rp_addr``        in   south  8     4   -    4   -    161.109 to 164.412
-   ``rp_write``       in   south  1     1   -    -   -    161.253
-   ``tdi``            in   south  1     1   -    -   -    161.649
-   ``trst_n``         in   south  1     -   -    1   -    161.724
-   ``rp_valid``       in   south  1     -   -    1   -    162.540
-   ``rp_ready``       out  south  1     1   -    -   -    162.873
-   ``tms``            in   south  1     1   -    -   -    163.557
-   ``tdo``            out  south  1     1   -    -   -    164.493
-   ``core_rst_n``     in   south  1     -   -    1   -    164.988
-   ``scan_en``        in   south  1     -   -    1   -    165.228
-   ``out_probe_row``  out  east   256   -   147  -   109  104.976 to 167.340
-   ``out_mask``       out  east   8     -   6    -   2    109.200 to 165.612
-   ``out_build_row``  out  east   192   -   113  -   79   110.796 to 149.868
-   ``out_hit``        out  east   8     -   5    -   3    115.020 to 144.492
-   ``out_valid``      out  east   1     -   -    -   1    118.416
-   ``out_ready``      in   east   1     -   1    -   -    118.668
-   ``out_build``      out  east   1     -   1    -   -    136.428
+   ``scan_in``        in   south  32    16  -    16  -    156.393 to 166.332
+   ``scan_out``       out  south  32    14  -    18  -    156.933 to 165.756
+   ``scan_en``        in   south  1     1   -    -   -    157.473
+   ``rp_wdata``       in   south  32    18  -    14  -    157.548 to 164.172
+   ``core_rst_n``     in   south  1     1   -    -   -    158.697
+   ``test_mode``      in   south  1     -   -    1   -    158.748
+   ``rp_addr``        in   south  8     3   -    5   -    158.805 to 159.420
+   ``reg_rst_n``      in   south  1     1   -    -   -    158.949
+   ``rp_write``       in   south  1     -   -    1   -    159.564
+   ``rp_valid``       in   south  1     1   -    -   -    159.777
+   ``rp_ready``       out  south  1     1   -    -   -    159.885
+   ``reg_clk``        in   south  1     -   -    1   -    159.948
+   ``rp_rdata``       out  south  32    17  -    15  -    160.029 to 163.161
+   ``trst_n``         in   south  1     -   -    1   -    160.620
+   ``tms``            in   south  1     -   -    1   -    161.052
+   ``tdo``            out  south  1     1   -    -   -    161.649
+   ``tdi``            in   south  1     -   -    1   -    163.500
+   ``out_probe_row``  out  east   256   -   145  -   111  104.976 to 167.340
+   ``out_mask``       out  east   8     -   3    -   5    111.852 to 151.696
+   ``out_valid``      out  east   1     -   1    -   -    113.484
+   ``out_ready``      in   east   1     -   -    -   1    113.552
+   ``out_build_row``  out  east   192   -   115  -   77   114.348 to 150.156
+   ``out_hit``        out  east   8     -   4    -   4    118.032 to 145.164
+   ``out_build``      out  east   1     -   -    -   1    147.344
    =================  ===  =====  ====  ==  ===  ==  ===  ==================
 
 .. table:: Clock pins (pin centre)
@@ -69,7 +69,7 @@
    pin           edge   layer  x        y      from the nearest corner
    ============  =====  =====  =======  =====  =======================
    ``core_clk``  south  M5     2.988    0.250  2.988, southwest
-   ``reg_clk``   south  M3     158.949  0.250  158.949, southwest
+   ``reg_clk``   south  M5     159.948  0.250  159.948, southwest
    ``tck``       south  M5     3.996    0.250  3.996, southwest
    ============  =====  =====  =======  =====  =======================
 
