@@ -1,6 +1,32 @@
 Hand-off views
 ==============
 
+Layouts part-13 and top-28
+--------------------------
+
+``make handoff HANDOFF_PART_RUN=part-13 HANDOFF_TOP_RUN=top-28`` in a clean
+clone of commit 3697c27, on the build of its ``make signoff``, whose final
+DEF of both levels is that of the release 1.2 run bit for bit
+(``runs/release.rst``, Release 1.2). The views took 4 min 9 s on two
+shared cores. The manifest lists 32 files, 781.4 MB, with the tree clean,
+and the top's view check passes. The tightest budgeted arcs at the slow and
+fast views:
+
+==========  ============  ======  ===============================
+ports       arc           arcs    worst slack
+==========  ============  ======  ===============================
+``in_*``    input hold    522     +21.2 ps (``in_row[80]``)
+``in_*``    input setup   522     +133.3 ps (``in_valid``)
+``out_*``   output hold   466     +46.9 ps (``out_hit[0]``)
+``out_*``   output setup  466     +127.4 ps (``out_probe_row[126]``)
+``out_*``   input hold    1       +39.9 ps (``out_ready``)
+``rp_*``    input hold    13      +17.7 ps (``rp_addr[1]``)
+``scan_*``  input hold    32      +22.5 ps (``scan_in[31]``)
+==========  ============  ======  ===============================
+
+The top's views put the mean arrival of ``core_clk`` at 444.0 ps (slow) and
+268.3 ps (fast).
+
 Layouts part-12 and top-26
 --------------------------
 

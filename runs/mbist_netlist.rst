@@ -1,6 +1,18 @@
 MBIST through the TAP on the final netlists
 ===========================================
 
+Layouts part-13 and top-28
+--------------------------
+
+``make mbist-netlist`` on the final netlists of top-28 and part-13, in a
+clean clone of commit 3697c27 after its ``make signoff``, with the top's
+SDF from the SS and FF parasitics of that build's top-28 sign-off run,
+ended ``mbist netlist: 9 passed, 0 failed, 945 s`` on a loaded machine.
+Every run read back the fail map that it expected (``00000000``,
+``00000200``, ``20000000``), and with delays all 146,652 cells were
+annotated and no timing check failed after 195.2 ns, when the resets are
+released, at either corner.
+
 Layouts part-12 and top-26
 --------------------------
 

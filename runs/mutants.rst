@@ -9,6 +9,53 @@ Each survivor got a better test where one could reach it (runs
 top caught 28 of 30 and 18 of 20, and the partition 29 of 30 and 19 of 20
 (the partition's whole sign-off run part-9 and the CI run agree).
 
+Release 1.2
+-----------
+
+The RTL of release 1.2 changes the top only. The whole sign-off runs of
+part-13 and top-28 (``runs/release.rst``, Release 1.2) gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Level
+     - All modules
+     - Control logic
+     - Survivors
+   * - ``hpu_part``
+     - 29 of 30
+     - 17 of 20
+     - ``hpu_bank.sv:156`` constant, ``hpu_part.sv:134`` twice,
+       ``hpu_bank.sv:257``
+   * - ``hpu``
+     - 29 of 30
+     - 18 of 20, one more proved equivalent
+     - ``hpu_mode_ctrl.sv:83``, ``hpu_bank.sv:156`` ``!blocked``,
+       ``hpu_lane_pick.sv:41``
+
+Both are above the bars (85% and 70%). The partition's own bench, which
+runs through the top, catches two control mutants fewer than in release 1.1
+(19 of 20). Its three control survivors are caught by the partition's extra
+benches, which do not count at a release:
+
+- ``hpu_part.sv:134``, ``part_select`` stuck at 1 in the logic of
+  ``bank_request`` (drawn twice). Since release 1.2 the top sets a lane's
+  valid bit only at the partition that holds its bucket, so the bench
+  through the top never shows a partition a request of another quarter,
+  and the partition's own check of the quarter cannot be seen at the top's
+  ports. The bench ``+test=foreign`` (``tb/hpu_part_foreign_tb.sv``) drives
+  such requests at the partition's ports and fails on the mutant, because
+  the partition then answers them.
+- ``hpu_bank.sv:257``, ``compare_read`` stuck at 1 in the retry answer. The
+  partition bench ``+test=blocked`` catches it, as in the last round below.
+
+The partition's survivor over all modules, the constant in
+``queue_room >= 1`` at ``hpu_bank.sv:156``, is the equivalent one discussed
+below.
+
+The top's three survivors are those of the last round, discussed below.
+
 Last round
 ----------
 

@@ -165,6 +165,37 @@ driver query on ``out_valid`` behind an AND gate (``out_valid 1 logic
 (miss)``) and the exception check on a shift false path that covers 54
 ``SI`` pins.
 
+Final layouts, runs part-13 and top-28
+--------------------------------------
+
+``make own-checks`` as the last step of ``make signoff`` on a clean clone
+of commit 3697c27, whose layouts are those of release 1.2 bit for bit
+(``runs/release.rst``, Release 1.2), with the SS and FF parasitics of its
+whole sign-off runs for the flat sessions. All nine checks pass:
+
+======================  =======================  =======================================
+check                   target                   partition part-13, top top-28
+======================  =======================  =======================================
+scan shift, partition   pattern intact           PASS, 4 chains, longest 1,209 flops
+scan shift, top         pattern intact           PASS, 32 chains, 30,428 flops
+reset X, RTL            16 outputs known         PASS
+reset X, netlists       16 outputs known         PASS
+flat setup, slow        0 ps or more             +22.5 ps (TNS 0)
+flat hold, fast         0 ps or more             +7.2 ps
+core clock skew         100 ps, both corners     53.0 ps slow, 33.8 ps fast
+core clock insertion    600 ps, slow corner      471.7 ps
+partition utilization   54% within 4 points      51.5%
+plain channels          12 um                    11.66 um, both
+SLVT share              32%                      12.3% / 8.8% / 11.0%
+timing exceptions       reason, endpoint, proof  PASS, every exception of five modes
+port drivers            outputs leave flops      PASS, 533 of 533 bits
+======================  =======================  =======================================
+
+Flat setup rose from +10.0 to +22.5 ps and flat hold from +5.0 to +7.2 ps.
+The top's chains hold 24 flops more than in top-26, the per-partition valid
+bits of the lanes. No own check changed in release 1.2, so
+``make own-checks-bad`` was not run again on this pair.
+
 Final layouts, runs part-12 and top-26
 --------------------------------------
 

@@ -35,6 +35,11 @@ Release 1.1
 
 The runs are the whole sign-off runs of part-12 and top-26 of the release
 run of release 1.1 (``runs/release.rst``). Rows under 0.03 mW are left out.
+In these two tables a register group's flops are counted in each of the
+group's rows (clock pins, the rest of the flop and its output nets), since
+the script then counted a flop in every row that held a share of it. It now
+counts each cell once, in the row of its clock pins, and the tables of
+release 1.2 are counted that way. The milliwatts are not affected.
 
 .. list-table:: Partition, part-12, one copy
    :header-rows: 1
@@ -189,3 +194,264 @@ that clock brings it data that it uses:
 What the changes of release 1.2 took from these rows is in the section
 below, and the changes themselves are described in ``doc/plan.rst`` (Changes
 for power in release 1.2).
+
+Release 1.2
+-----------
+
+Trials
+~~~~~~
+
+The changes of release 1.2 were tried one level at a time. The partition's
+power depends on the top's RTL as well, because its power virus is the
+locked testbench's, which runs through the top, so a partition with the
+per-partition valid bits of the top draws less with no change of its own.
+Cell counts leave out the spare cells (180 in a partition, 504 at the top).
+Flow setup and hold are the final stage's figures on the flow's own
+extraction, at the slow corner and at the fast one, and a dash marks a
+figure that was not kept. Power is sign-off's at the power virus. For the
+top it is the top's own figure, which counts the register files at the
+specification's figure and no partition.
+
+=========  ================================================  =======  =====  ==============  ==========
+run        change                                            cells    times  flow setup,     power
+                                                                             hold SS/FF
+=========  ================================================  =======  =====  ==============  ==========
+part-12    release 1.1                                       23,060   1.149  +37.3, 6.2/8.7  19.803 mW
+part-t7    answer registers behind clock gates, 12 ps        23,907   1.192  answer outputs  not run
+           memory margin                                                     worst setup
+                                                                             ends
+part-t8    12 ps memory margin                               23,254   1.159  --              18.73 mW
+part-t9    7 ps memory margin                                23,238   1.158  --              not run
+part-t10   and setup repair on global routes without         23,218   1.157  --              not run
+           buffering
+part-13    part-t9 with the setup target on global routes    22,997   1.146  +34.6, 5.7/8.4  18.700 mW
+           at 0 ps (10 ps)
+part-t11   part-13 with leaf clusters of 60 registers        23,364   1.165  --              not run
+           within 70 um
+=========  ================================================  =======  =====  ==============  ==========
+
+Part-13 is taken. Its power is read on the RTL of release 1.2, so the
+1.10 mW that it saves against part-12 come from the per-partition valid
+bits of the top, which keep a partition's lane capture registers quiet
+in the cycles of other partitions' lanes. The memory margin cost 178 cells
+(part-t9 against part-12), and the lower setup target on global routes took
+241 off again: at 10 ps the repair added 163 to 308 buffers for two or
+three ends a few picoseconds short, which extraction reads better anyway.
+Part-t7 gated the partition's answer registers. The answer ports then
+leave registers behind a clock gate, whose clock comes later, and repair
+on the 343 ps output budget added about 650 cells for an estimated 0.19 mW
+a copy. Larger leaf clusters in the partition (part-t11) added 367 cells.
+
+=========  ================================================  =======  =====  ==============  ==========
+run        change                                            cells    times  flow setup,     own power
+                                                                             hold SS/FF
+=========  ================================================  =======  =====  ==============  ==========
+top-26     release 1.1                                       51,724   1.246  sign-off +28.5  46.42 mW
+top-t10    valid bits per partition, response slots behind   --       --     -4.2, slews     not run
+           clock gates, part-t8 views                                        over the limit
+top-t11    and broadcast isolation                           --       --     +15.6, 7.9      not run
+top-t12    top-t11 on part-13's views, 7 ps memory margin    54,822   1.264  --              44.60 mW
+top-27     and leaf clusters of 40 registers within 50 um    53,921   1.243  +14.9, 9.3      44.14 mW
+           (24 within 30 um)
+top-28     top-27 with the response slots declared packed    53,594   1.236  +22.5, 9.5      44.27 mW
+=========  ================================================  =======  =====  ==============  ==========
+
+Top-28 is taken. Without isolation (top-t10) the partition pins' broadcast
+nets kept switching, and the flow missed setup by 4.2 ps with slews over the
+limit. The larger leaf clusters of top-27 built 901 cells fewer and saved
+0.46 mW, with an insertion delay of 464.9 ps and a skew of 54.4 ps in the
+flow. Top-28 differs from top-27 only in the RTL's declaration of the
+lanes' response slots, which a sign-off RTL check had read as a memory with
+four write clocks. Its netlist has the same 43,385 cells and gives another
+layout.
+
+Breakdown of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make power-breakdown`` on the whole sign-off runs of part-13 and top-28
+from a clean clone of commit 3697c27, whose layouts are those of the
+release 1.2 run bit for bit (``runs/release.rst``, Release 1.2). Rows
+group the script's rows as the tables of release 1.1 did, and rows under
+0.03 mW in both releases are left out. The partition's cells draw
+6.700 mW against 7.803 mW, and the top's 28.271 mW against 30.411 mW.
+Sign-off's ``clock_power_mw`` of the top's clock network fell from 7.407 to
+6.665 mW.
+
+.. list-table:: Partition, one copy, part-12 (release 1.1) and part-13
+   :header-rows: 1
+   :widths: 58 14 14 14
+
+   * - Row
+     - 1.1, mW
+     - 1.2, cells
+     - 1.2, mW
+   * - Lane capture registers: output nets into the banks' request logic
+     - 0.846
+     - 453
+     - 0.429
+   * - Lane capture registers: internal and leakage
+     - 0.430
+     - (592)
+     - 0.217
+   * - Lane capture registers: clock pins
+     - 0.409
+     - 592
+     - 0.209
+   * - Clock tree, ungated
+     - 0.948
+     - 77
+     - 0.949
+   * - Clock tree behind clock gates
+     - 0.864
+     - 460
+     - 0.681
+   * - Clock gates
+     - 0.091
+     - 182
+     - 0.084
+   * - Bank request queues: logic
+     - 0.934
+     - 5,648
+     - 0.913
+   * - Bank request queues: flops and output nets
+     - --
+     - 2,412
+     - 0.081
+   * - Bank compare and write stage: logic, output nets, flops
+     - 1.335
+     - 4,619
+     - 1.326
+   * - Bank result queues
+     - 0.331
+     - 2,238
+     - 0.330
+   * - Bank SRAM wrapper
+     - 0.264
+     - 1,883
+     - 0.262
+   * - Answer registers (``rsp_*``): clock pins
+     - 0.259
+     - 248
+     - 0.259
+   * - Answer registers: internal, leakage, output nets and logic
+     - 0.094
+     - 868
+     - 0.094
+   * - Response steering
+     - 0.126
+     - 1,148
+     - 0.120
+   * - Hold buffers
+     - 0.108
+     - 692
+     - 0.061
+   * - Bank arbiters, clear, MBIST and port registers
+     - --
+     - 1,087
+     - 0.077
+   * - Bank view's clock power, replaced at sign-off
+     - 0.592
+     - 4
+     - 0.594
+
+.. list-table:: Top, top-26 (release 1.1) and top-28
+   :header-rows: 1
+   :widths: 58 14 14 14
+
+   * - Row
+     - 1.1, mW
+     - 1.2, cells
+     - 1.2, mW
+   * - Broadcast registers: output nets to the partitions' pins, with their buffers
+     - 4.900
+     - 1,549
+     - 3.683
+   * - Isolation gates and other logic into the partitions' pins
+     - --
+     - 2,383
+     - 0.364
+   * - Broadcast registers: clock pins, internal and leakage
+     - 0.847
+     - 639
+     - 0.876
+   * - Clock tree, ungated
+     - 4.841
+     - 449
+     - 4.241
+   * - Clock tree behind clock gates
+     - 2.372
+     - 1,093
+     - 2.202
+   * - Clock gates
+     - 0.195
+     - 310
+     - 0.222
+   * - Response registers (merge flops): clock pins
+     - 1.039
+     - 992
+     - 0.200
+   * - Response registers: internal, leakage and output nets
+     - 0.282
+     - 1,154
+     - 0.084
+   * - Merge nets from the partitions: buffers
+     - 0.035
+     - 1,252
+     - 0.034
+   * - Lane entries and scheduler: flops, logic and output nets
+     - 2.898
+     - 19,467
+     - 2.916
+   * - CRC and home bucket
+     - 0.521
+     - 2,231
+     - 0.524
+   * - Reorder queues: write data logic, flops and buffers
+     - 2.688
+     - 4,023
+     - 2.709
+   * - Key queues: logic, flops and buffers
+     - 0.969
+     - 3,365
+     - 1.042
+   * - Input stage
+     - 1.655
+     - 4,209
+     - 1.804
+   * - Output stage
+     - 2.389
+     - 6,823
+     - 2.432
+   * - Hold buffers
+     - 0.754
+     - 1,951
+     - 0.790
+   * - Registers, TAP, MBIST and resets
+     - 0.329
+     - 1,828
+     - 0.329
+   * - Register files' views, replaced at sign-off
+     - 3.671
+     - 16
+     - 3.810
+
+The three changes took what their rows predicted, and little else moved:
+
+- The partition's lane capture registers fell from 1.685 to 0.855 mW, since
+  their clock gate now opens only for the two lanes that the virus sends to
+  the partition, and their outputs into the request logic switch half as
+  often. The gated clock tree behind them fell by 0.183 mW.
+- At the top the broadcast nets fell from 4.900 to 3.683 mW and the
+  isolation gates cost 0.364 mW, 0.853 mW net. The registers themselves
+  still switch at every request, and each isolated field is driven along
+  the spine to the gates in front of each partition's pins.
+- The response registers' clock pins fell from 1.039 to 0.200 mW.
+- The top's ungated clock tree fell from 4.841 to 4.241 mW with the larger
+  leaf clusters of top-27, and the gated one from 2.372 to 2.202 mW.
+
+The input stage and the key queues rose by 0.149 and 0.073 mW, which no
+change of release 1.2 aimed at. We did not trace the rise further.
+
+In the partition's clock pin rows a flop's internal and leakage row shows
+its cells in parentheses, because the cells are counted in the clock pin
+row.

@@ -57,3 +57,16 @@ top-t2,hpu,place,11064,0.0,58.6,0.0,-6.4,0,not routed,7809.3,46976,42.8,power_re
 top-t4,hpu,final,11064,-1.9,-1.9,,5.0,0,0,,51727,,power_recovery.rst
 top-26,hpu,place,11064,0.0,49.7,0.0,-6.5,0,not routed,7858.3,47344,43.0,power_recovery.rst
 top-26,hpu,final,11064,0.0,28.5,0.0,2.5,0,0,8331.2,51724,,hpu_signoff.rst
+part-t7,hpu_part,final,4835,,,,,0,,,23907,,power_breakdown.rst
+part-t8,hpu_part,final,4835,,,,,0,,,23254,,power_breakdown.rst
+part-t9,hpu_part,final,4835,,,,,0,,,23238,,power_breakdown.rst
+part-t10,hpu_part,final,4835,,,,,0,,,23218,,power_breakdown.rst
+part-13,hpu_part,place,4835,0.0,38.8,0.0,24.0,0,not routed,3655.6,21696,50.2,power_breakdown.rst
+part-13,hpu_part,final,4835,0.0,36.1,0.0,7.9,0,0,3750.0,22997,51.5,hpu_part_signoff.rst
+part-t11,hpu_part,final,4835,,,,,0,,,23364,,power_breakdown.rst
+top-t10,hpu,final,11088,-4.2,-4.2,,,0,,,,,power_breakdown.rst
+top-t11,hpu,final,11088,0.0,15.6,0.0,7.9,0,,,,,power_breakdown.rst
+top-t12,hpu,final,11088,,,,,0,,,54822,,power_breakdown.rst
+top-27,hpu,final,11088,0.0,14.9,0.0,9.3,0,,,53921,,power_breakdown.rst
+top-28,hpu,place,11088,0.0,43.0,0.0,-6.4,0,not routed,8185.5,50248,44.8,power_breakdown.rst
+top-28,hpu,final,11088,0.0,32.4,0.0,5.4,0,0,8591.4,53594,,hpu_signoff.rst
