@@ -396,10 +396,23 @@ Layout figures are at the slow corner unless a row says otherwise.
        covered by the memory inputs' slow-corner hold slack.
      - Sign-off hold at both corners of part-13 and top-27, and the memory
        input slacks in ``runs/release.rst``.
+   * - P8
+     - The broadcast isolation holds a partition's request fields at 0 in
+       every cycle without its valid bit. A partition that captured fields
+       in such a cycle would see bucket 0 and key 0.
+     - none
+     - A partition captures a lane's fields only through the clock gate
+       that its ``bc_valid[l]`` opens, and the same valid flop drives the
+       isolation gate, so fields and valid change together.
+     - Every bench run with the four partitions in place, and the partition
+       bench ``+test=foreign``, which drives random fields without a valid.
 
 Every row is covered by a run that passed. P1 to P7 come from the review of
 the release 1.2 power changes, made from the requirements and the change's
-plan alone. C1 to C7 and T1 come from the review of the landed
+plan alone. That plan still gated the partition's answer registers, which
+were left out afterwards (``doc/plan.rst``, Changes for power in release
+1.2), and did not yet hold the broadcast isolation, so P8 was not part of
+that review. C1 to C7 and T1 come from the review of the landed
 layouts part-9 and top-18. The rows up to S5 name the runs that first
 covered them; the final runs of both levels are in
 ``runs/hpu_part_signoff.rst`` and ``runs/hpu_signoff.rst``.

@@ -292,10 +292,20 @@ to the fast one. Over the four plain flops (``DFFHQNx1`` to ``x3`` and
 rise is at most 6.8 ps, and it reaches 12.6 ps only at data slews of 320 ps.
 The memories' clock pins therefore take 7 ps of hold uncertainty on top of
 the clocks' 8 ps in every mode, so the flow's hold repair and sign-off keep
-7 ps at every memory input. At the slow corner the rise is up to 13.6 ps,
-which the memory inputs' slow-corner hold slack covers many times over
-(``runs/release.rst``, Release 1.2). Paths launched by a memory take the
-memory's early derate of 0.90 and start about 200 ps after the clock.
+7 ps at every memory input. The margin cost the partition 178 cells
+(part-12 against part-t9, ``runs/power_breakdown.rst``). At the top the
+hold cells on paths into the register files' pins number 817 in top-28
+(``runs/hpu_cell_growth.rst``), and the margin's share of them was not
+measured apart from the other changes of release 1.2.
+
+In the release 1.2 runs the worst memory input at the fast corner holds
++10.5 ps at the top (``u_key_queue[2]``, ``wdata_in[48]``) and +16.8 ps in
+the partition (``wd_in[19]`` of bank 0), with the 15 ps uncertainty. That
+is 17.5 and 23.8 ps beyond the clocks' own 8 ps, more than the 12.6 ps rise
+at 320 ps, the slew limit, so the slower data edges are covered as well. At
+the slow corner, where the rise is up to 13.6 ps, every memory input holds
+at least 94 ps (``runs/release.rst``, Release 1.2). Paths launched by a memory take the memory's early derate of 0.90 and start
+about 200 ps after the clock.
 
 Budgets
 -------
