@@ -337,8 +337,9 @@ Layout figures are at the slow corner unless a row says otherwise.
      - The bucket from a response slot is registered in ``issue_bucket``
        before the request multiplexer, so only the CRC path ends at the
        valid flops. Its slack is read on the layout.
-     - Sign-off setup of top-27 at the slow corner, and the flow's setup
-       report of the valid flops (``runs/power_breakdown.rst``).
+     - Sign-off setup of top-28 at the slow corner: the valid flops hold
+       +100.3 ps, on a path from a key queue's read data through the CRC
+       (``runs/hpu_signoff.rst``).
    * - P2
      - A chain hop whose next bucket lies in another partition must leave
        the old partition without a valid and give the new one the request.
@@ -394,8 +395,9 @@ Layout figures are at the slow corner unless a row says otherwise.
      - Paths launched by a memory start about 200 ps after its clock and
        take the 0.90 early derate. The slow corner's rise (13.6 ps) is
        covered by the memory inputs' slow-corner hold slack.
-     - Sign-off hold at both corners of part-13 and top-27, and the memory
-       input slacks in ``runs/release.rst``.
+     - Sign-off hold at both corners of part-13 and top-28, and the memory
+       input slacks in ``runs/hpu_signoff.rst`` and
+       ``runs/hpu_part_signoff.rst``.
    * - P8
      - The broadcast isolation holds a partition's request fields at 0 in
        every cycle without its valid bit. A partition that captured fields

@@ -304,7 +304,7 @@ the partition (``wd_in[19]`` of bank 0), with the 15 ps uncertainty. That
 is 17.5 and 23.8 ps beyond the clocks' own 8 ps, more than the 12.6 ps rise
 at 320 ps, the slew limit, so the slower data edges are covered as well. At
 the slow corner, where the rise is up to 13.6 ps, every memory input holds
-at least 94 ps (``runs/release.rst``, Release 1.2). Paths launched by a memory take the memory's early derate of 0.90 and start
+at least 94 ps (``runs/hpu_signoff.rst``, ``runs/hpu_part_signoff.rst``). Paths launched by a memory take the memory's early derate of 0.90 and start
 about 200 ps after the clock.
 
 Budgets
