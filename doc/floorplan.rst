@@ -512,7 +512,7 @@ the count.
 level         groups  spare cells  pitch
 ============  ======  ===========  =======================================
 ``hpu_part``  20      180          18.5 um over the core, 1% of 20,080 cells
-``hpu``       52      468          16.7 um over the spine, 1% of 47,430 cells
+``hpu``       56      504          14.6 um over the spine, 1% of 49,919 cells (top-28)
 ============  ======  ===========  =======================================
 
 ``flow/spares.tcl`` makes them after the timing-driven global placement,

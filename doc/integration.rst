@@ -12,24 +12,31 @@ supply, clock, reset and test each copy. The meaning of every port and
 register is in the interface note (Villanelle-HPU interface) and is not
 repeated here.
 
-The final layouts are part-12 for the partition ``hpu_part`` and top-26
-for the top, which holds four copies of part-12. Both were built from the
-RTL of release 1.0 with a changed layout flow (run record Cell and power
-recovery, second round). The release run of that flow, a clean clone at
-commit 2c7c865 with ``make signoff SIGNOFF_FLAGS=--record``, rebuilt both
-layouts and signed them off. The partition ended ``SIGNOFF PASS`` with 28
-checks passed and its own goals met. The top ended ``SIGNOFF OPEN`` with 28
-checks passed and only the goals check open, because the die's power at the
-power virus is above the project's own target and stays listed as open
-(section Weaknesses). The nine own checks of the same run passed. Release
-1.0, with part-10 and top-23, was signed off with ``SIGNOFF PASS`` at both
-levels. Every figure below names the run or layout that made it.
+The final layouts are part-13 for the partition ``hpu_part`` and top-28
+for the top, which holds four copies of part-13. The partition's RTL is that
+of release 1.1. The top's RTL of release 1.2 makes three changes for power
+at the power virus and leaves the function at the unit's ports unchanged
+(Villanelle-HPU plan, section Changes for power in release 1.2). Each lane
+registers four request valid bits, one per partition, and sets only the bit
+of the partition that holds the bucket. Each partition's copy of a lane's
+request fields passes an AND gate with that partition's valid bit, so the
+pins of the three other partitions stay at 0. A lane's response slot for a
+partition is clocked only when that partition answers. At both levels the
+memories' clock pins take 7 ps of hold uncertainty beyond the clocks' 8 ps
+in every mode (Villanelle-HPU plan, section Memories). The release 1.2 run, a
+clean clone with ``make signoff SIGNOFF_FLAGS=--release``, rebuilt both
+layouts (run record Releases, section Release 1.2), and the nine own checks
+of the same run passed. Release 1.1, with part-12 and top-26, ended
+``SIGNOFF PASS`` for the partition and ``SIGNOFF OPEN`` for the top on the
+die's power, and release 1.0, with part-10 and top-23, ended
+``SIGNOFF PASS`` at both levels. Every figure below names the run or layout
+that made it.
 
 Outline and pin map
 -------------------
 
 The tables below are written by ``scripts/pin_map.py`` from the final DEF of
-layout top-26 (``make integration-pins``). Pins are fixed at placement and do
+layout top-28 (``make integration-pins``). Pins are fixed at placement and do
 not move in the later stages. Positions are in um from the die origin at the
 southwest corner. Along the south edge a position is the x of the pin
 centre, and along the west and east edges it is the y.
@@ -41,8 +48,8 @@ M7, and M8 and M9 carry supply straps over about two thirds of their area
 (Floorplan and placement, section Top, Power grid), so the integrating level
 must route around the unit and not over it.
 
-- The top-26 die is 322.704 x 266.760 um, 86,085 um\ :sup:`2` against the
-  specification's goal of 87,500 um\ :sup:`2`. Each partition (part-12) is
+- The top-28 die is 322.704 x 266.760 um, 86,085 um\ :sup:`2` against the
+  specification's goal of 87,500 um\ :sup:`2`. Each partition (part-13) is
   153.360 x 95.850 um, 14,700 um\ :sup:`2`.
 - The key and result buses span the height of the spine on the west and
   east edges, on M4 and M6.
@@ -62,7 +69,7 @@ least one whole M9 strap of each net and feeds those of its own net.
 
 On the 266.760 um die this rule gives 7 columns and 6 rows, 42 bumps (the
 bump table above). ``scripts/bump_sources.py`` placed the array from the
-placed DEF of that die, whose M9 straps are those of top-26 (the grid is
+placed DEF of that die, whose M9 straps are those of top-28 (the grid is
 unchanged since top-23), and wrote the IR sources of ``signoff/hpu.toml``
 from it. Sign-off therefore feeds each rail at 189 points on the M9 straps
 under the pads. The pads of the outer rows lie 0.38 um inside the south and
@@ -88,10 +95,10 @@ The port budgets count from the mean clock arrival at the unit's port
 registers, not from the ``core_clk`` pin. To balance a copy against its
 neighbours, the integrating level must therefore deliver ``core_clk`` to the
 pin earlier than the neighbours' port registers by the mean arrival below.
-In the sign-off run of top-26 the port registers lie within 25.1 ps of
+In the sign-off run of top-28 the port registers lie within 25.1 ps of
 that mean at the SS corner, against the specification's 47.15 ps.
 
-.. list-table:: Mean arrival of ``core_clk`` at the port registers, top-26 sign-off
+.. list-table:: Mean arrival of ``core_clk`` at the port registers, top-28 sign-off
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -100,9 +107,9 @@ that mean at the SS corner, against the specification's 47.15 ps.
      - TT
      - FF
    * - Mean arrival
-     - 430.9 ps
-     - 329.7 ps
-     - 274.7 ps
+     - 435.0 ps
+     - 331.6 ps
+     - 275.5 ps
 
 Over the registers of the whole die the figures are as follows. The
 specification allows 600 ps of insertion at the slow corner and 100 ps of
@@ -116,41 +123,42 @@ skew.
      - Corner
      - Insertion
      - Skew
-   * - top-26 final stage, the flow's extraction
+   * - top-28 final stage, the flow's extraction
      - slow
-     - 475.4 ps
-     - 61.5 ps
-   * - top-26 final stage, the flow's extraction
+     - 471.7 ps
+     - 55.1 ps
+   * - top-28 final stage, the flow's extraction
      - fast
-     - 287.4 ps
-     - 38.6 ps
-   * - part-12 and top-26 flat, sign-off's parasitics
+     - 287.5 ps
+     - 33.8 ps
+   * - part-13 and top-28 flat, sign-off's parasitics
      - slow
-     - 475.4 ps
-     - 59.5 ps
-   * - part-12 and top-26 flat, sign-off's parasitics
+     - 471.7 ps
+     - 53.0 ps
+   * - part-13 and top-28 flat, sign-off's parasitics
      - fast
-     - 286.5 ps
-     - 37.7 ps
-   * - top-26 sign-off
+     - 287.5 ps
+     - 33.8 ps
+   * - top-28 sign-off
      - SS
      -
-     - 57.6 ps
+     - 53.2 ps
 
 The final-stage rows come from the clock report of the flow, which counts
 the die's registers with the register files. The flat rows come from the own
-check over the 30,352 core flops of part-12 and top-26 in the release run,
-register files left out. The two measures give the same insertion at the
-slow corner and agree within 2.0 ps otherwise, because the top's report
-places each partition's registers over the partition's own register span
-(run record Top clock tree: trunk, taps and balance, section Partition span
-and SLVT buffers). Sign-off's clock check of top-26 reads a mean arrival of
-436.2 ps at SS over the registers it times, and 24.1 ps of clock slew.
+check over the 30,376 core flops of part-13 and top-28 in the release 1.2
+run, register files left out. The two measures give the same insertion at
+both corners and the same skew at the fast corner, and differ by 2.1 ps of
+skew at the slow corner, because the top's report places each partition's
+registers over the partition's own register span (run record Top clock
+tree: trunk, taps and balance, section Partition span and SLVT buffers).
+Sign-off's clock check of top-28 reads a mean arrival of 440.6 ps at SS over
+the registers it times, and 29.6 ps of clock slew.
 
-Inside part-12 the registers sit 179.3 to 211.8 ps behind the partition's
-clock pin at the slow corner (mean 193.2 ps) and 107.1 to 135.9 ps at the
+Inside part-13 the registers sit 177.9 to 210.2 ps behind the partition's
+clock pin at the slow corner (mean 193.1 ps) and 106.8 to 133.5 ps at the
 fast corner. The partition's own sign-off run gives a mean arrival of
-215.9 ps at SS and 33.0 ps of skew.
+215.9 ps at SS and 33.2 ps of skew.
 
 Top-20 read 606.3 ps of insertion at the slow corner while the top's trees
 were still RVT, and the SLVT trees of the later layouts removed that miss.
@@ -227,9 +235,9 @@ synchronizer within 943 ps of the pin, and ``reg_rst_n`` and ``trst_n``
 reach theirs within 4.0 ns. ``test_mode`` is static and has no budget.
 ``scan_en`` is held by case analysis in func, mbist and shift, and has the
 scan budget in capture. In the
-sign-off run of top-26 no pin of the top has more than 263.5 ps of slew at
-SS (``u_part2/bc_bucket[36]``), so ``test_mode`` reaches the partitions
-within that, against the specification's 320 ps.
+sign-off run of top-28 no pin of the top has more than 275.9 ps of slew at
+SS (``_055639_/A``), so ``test_mode`` reaches the partitions within that,
+against the specification's 320 ps.
 
 Every output port has a buffer at its pin. The result outputs, ``in_ready``,
 ``rp_rdata``, ``rp_ready`` and ``tdo`` each leave a flop, which
@@ -237,9 +245,9 @@ Every output port has a buffer at its pin. The result outputs, ``in_ready``,
 only the handshake flops and the load enables of the output and skid
 registers.
 
-The hand-off views of part-12 and top-26 leave the following worst slacks
+The hand-off views of part-13 and top-28 leave the following worst slacks
 against the budgets (the check of ``make handoff`` on those layouts, run
-record Hand-off views, section Layouts part-12 and top-26).
+record Hand-off views, section Layouts part-13 and top-28).
 
 .. list-table::
    :header-rows: 1
@@ -250,31 +258,31 @@ record Hand-off views, section Layouts part-12 and top-26).
      - Worst slack
    * - ``in_*``
      - input setup
-     - +131.4 ps
+     - +133.3 ps
    * - ``in_*``
      - input hold
-     - +28.5 ps
+     - +21.2 ps
    * - ``out_*``
      - output setup
-     - +114.6 ps
+     - +127.4 ps
    * - ``out_*``
      - output hold
-     - +48.4 ps
+     - +46.9 ps
    * - ``out_ready``
      - input hold
-     - +33.7 ps
+     - +39.9 ps
    * - ``rp_*``
      - input hold
-     - +19.1 ps
+     - +17.7 ps
    * - ``scan_*``
      - input hold
-     - +24.5 ps
+     - +22.5 ps
 
 The hand-off check applies the budgets without the constraints' derates and
 without common clock path credit, so it reads more slack than flat timing
 (run record Hand-off views, section Weaknesses). Sign-off's timing is the
 measure. It covers the ports in func, shift, capture and mbist at SS, TT and
-FF, and its worst slacks on top-26 are +28.5 ps of setup and +2.5 ps of
+FF, and its worst slacks on top-28 are +32.4 ps of setup and +5.4 ps of
 hold.
 
 Resets
@@ -412,18 +420,21 @@ inverted at every other stage (Floorplan and placement, section Scan).
    * - 16 to 30
      - the top's own
      - ``core_clk``
-     - 734
+     - 735 or 736
    * - 31
      - the top's own
      - ``reg_clk``
      - 54
 
-The 32 chains of top-26 hold 30,404 scan flops, 11,064 in the top and
-4,835 in each partition (part-12). Both levels stitch their chains again
+The 32 chains of top-28 hold 30,428 scan flops, 11,088 in the top and
+4,835 in each partition (part-13). Both levels stitch their chains again
 after the clock tree, in the order of the tree (Floorplan and placement,
-section Scan order). Ports and lengths are those of release 1.0, but the
-order of the flops along a chain is new. The scan own check of the release
-run on part-12 and top-26 shifted a pattern through all 32 chains intact.
+section Scan order). The ports and the partitions' chains are those of
+release 1.0. The top's chains hold 24 flops more than in release 1.1, one
+or two a chain, because every lane now registers four request valid bits in
+place of one. The order of the flops along a chain is new. The scan own
+check of the release 1.2 run on part-13 and top-28 shifted a pattern
+through all 32 chains intact.
 That check simulates cells without timing, so it proves the connections and the shift
 order. Hold on the shift paths, including hold between the trees that
 ``tck`` drives through the two clock multiplexers, is repaired in the flow
@@ -490,12 +501,12 @@ same number of cycles in every copy, since they do not depend on the table's
 contents.
 
 
-On the final netlists of top-26 and part-12, ``make mbist-netlist`` passed
+On the final netlists of top-28 and part-13, ``make mbist-netlist`` passed
 all nine runs, clean, with a bank bit stuck and with a register file bit
 stuck, each without delays and with the SDF of the slow and of the fast
-corner, in 443 s. Every run read back the fail map it expected through the
+corner, in 945 s. Every run read back the fail map it expected through the
 TAP (run record MBIST through the TAP on the final netlists, section
-Layouts part-12 and top-26).
+Layouts part-13 and top-28).
 
 Spare cells
 -----------
@@ -503,8 +514,9 @@ Spare cells
 Both levels carry spare gates for metal-only changes, in groups of one
 ``INVx2``, ``BUFx2``, ``NAND2xp5``, ``NOR2xp33``, ``AOI22xp5``,
 ``OAI22xp5``, ``XOR2xp5`` and ``SDFHx1`` with a ``TIELOx1`` of their own
-(Floorplan and placement, section Spare cells). After legalization the
-cells of a group lie within 3 um and four rows of each other.
+(Floorplan and placement, section Spare cells). The groups are placed
+evenly over the rows, and the spread of a group's cells after legalization
+was not measured on part-13 and top-28.
 
 .. list-table::
    :header-rows: 1
@@ -520,12 +532,12 @@ cells of a group lie within 3 um and four rows of each other.
      - 18.5 um
      - the core
    * - ``hpu``
-     - 52
-     - 468
-     - 16.7 um
+     - 56
+     - 504
+     - 14.6 um
      - the spine between the partition rows
 
-The die holds 1,188 spare cells in 132 groups. Their names are
+The die holds 1,224 spare cells in 136 groups. Their names are
 ``spare_GROUP_KIND``, for example ``u_part2/spare_5_xor2`` in a partition.
 Every input is tied low through the group's tie net ``spare_GROUP_low`` and
 every output is open. The gates, tie cells and tie nets are held with
@@ -540,10 +552,10 @@ Power at the power virus
 Power is given at the power virus, the bench's ``+test=power_virus`` run.
 Every lane is active in every cycle with distinct keys whose bits toggle,
 and eight of the sixteen banks run at full duty, 8 bank reads a cycle in the
-bench figures of the top-26 sign-off run. The top's figure covers the whole
+bench figures of the top-28 sign-off run. The top's figure covers the whole
 die, the partitions included.
 
-.. list-table:: Power at the power virus, TT, top-26 sign-off
+.. list-table:: Power at the power virus, TT, top-28 sign-off
    :header-rows: 1
    :widths: 50 25 25
 
@@ -551,20 +563,25 @@ die, the partitions included.
      - Power
      - Source
    * - Four partitions
-     - 4 x 19.80 mW
-     - part-12 own sign-off run
+     - 4 x 18.70 mW
+     - part-13 own sign-off run
    * - Sixteen register files, macro power
      - 16 x 1.0 mW
      - specification
    * - Sixteen register files, views
-     - 16 x 0.23 mW
+     - 16 x 0.24 mW
      - leakage and pin switching
    * - Top cells
-     - 26.7 mW
-     - top-26
+     - 24.5 mW
+     - top-28
    * - Total
-     - 125.6 mW
+     - 119.1 mW
      -
+
+Part-13 draws 1.10 mW less than part-12 with the same RTL, because the
+per-partition valid bits of the top now clock a partition's lane capture
+registers only for requests in its own quarter (run record Power by cause
+at the power virus, section Release 1.2).
 
 Each memory counts with the specification's macro power alone, 1.0 mW for a
 64x64 register file and 3.0 mW for a bank, which models a memory accessed
@@ -574,9 +591,9 @@ section Power). The figures recorded earlier for top-18 (266.3 mW) and part-9
 specification's model, and no longer apply. The memory views are typical
 only, so every power figure of the unit is an estimate.
 
-The integrating level should budget sixteen times 125.6 mW, since every copy
-can run the power virus at once. This is above the project's own target for
-the die (section Weaknesses).
+The integrating level should budget sixteen times 119.1 mW, since every copy
+can run the power virus at once. This meets the project's own target of
+122 mW for the die.
 
 IR-drop shares
 --------------
@@ -600,26 +617,26 @@ with the power.
    * - Top, bumps to the partition pins and spine cells
      - 2.5%
      - 2.0%
-     - 0.94% VDD (6.55 mV), 0.95% VSS (6.63 mV)
-     - 1.17% VDD, 1.18% VSS
-     - top-26 sign-off
+     - 0.87% VDD (6.10 mV), 0.95% VSS (6.64 mV)
+     - 1.09% VDD, 1.19% VSS
+     - top-28 sign-off
    * - Partition, supply pins to its cells
      - 0.5%
      - 0.4%
-     - 0.182% VDD (1.27 mV), 0.251% VSS (1.76 mV)
-     - 0.227% VDD, 0.314% VSS
-     - part-12 sign-off
+     - 0.182% VDD (1.27 mV), 0.249% VSS (1.74 mV)
+     - 0.227% VDD, 0.311% VSS
+     - part-13 sign-off
    * - Unit
      - 3.0%
      - 2.4%
      - 1.20% VSS
      - 1.50% VSS
-     - top-26 and part-12
+     - top-28 and part-13
 
 The figures rest on the typical-only memory views, so they are estimates.
 ``make ir-maps`` draws the drop at 1.25 times the power from the sign-off
-runs (``runs/hpu_ir_vdd.png`` and ``runs/hpu_ir_vss.png`` for top-26,
-``runs/hpu_part_ir_vdd.png`` and ``runs/hpu_part_ir_vss.png`` for part-12).
+runs (``runs/hpu_ir_vdd.png`` and ``runs/hpu_ir_vss.png`` for top-28,
+``runs/hpu_part_ir_vdd.png`` and ``runs/hpu_part_ir_vss.png`` for part-13).
 On the top the drop is spread along the spine. The unit's shares use the
 whole 3% from the bumps down, which leaves nothing for the drop above the
 bumps.
@@ -627,19 +644,19 @@ bumps.
 Weaknesses
 ----------
 
-The sign-off runs of part-12 and top-26 meet the project's own goals for
-this release but the die's power, which stays listed in ``signoff/pending``
-with its best figure and cause. The cell targets are met at both levels.
-The top places 51,724 cells, 1.246 times its synthesized count against the
-goal of 1.30, and each partition 23,060 cells, 1.149 times against 1.15.
-The top-26 die holds 143,964 cells, 1.48 times the 97,000 of the plan. The
-following limits remain:
+The sign-off runs of part-13 and top-28 meet the project's own goals for
+this release, the die's power included, and ``signoff/pending`` is empty.
+The top places 53,594 cells, 1.236 times its synthesized count against the
+goal of 1.30, and each partition 22,997 cells, 1.146 times against 1.15.
+The top-28 die holds 145,582 cells, 1.50 times the 97,000 of the plan, and
+146,806 with the spare cells (run record Top cell growth by cause, section
+Die total against the plan). The following limits remain:
 
-- **Power.** The die takes 125.62 mW at the power virus (top-26
-  sign-off), against the project's own target of 122 mW.
 - **Memory views.** The kit's memory views are typical only, so the timing,
   power and IR figures of the memories are estimates, and the bank SRAM and
-  register files have no layout in the GDS.
-- **DRC.** Sign-off checks DRC on sampled windows, 179 of 891 on top-26.
+  register files have no layout in the GDS. The 7 ps of extra hold
+  uncertainty at the memories' clock pins stands in for the rise of their
+  hold times at the fast corner, which the views do not give.
+- **DRC.** Sign-off checks DRC on sampled windows, 179 of 891 on top-28.
 - **Current density.** Sign-off does not judge the current density of the
   grid, and it was not checked otherwise.
