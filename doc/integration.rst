@@ -23,10 +23,12 @@ request fields passes an AND gate with that partition's valid bit, so the
 pins of the three other partitions stay at 0. A lane's response slot for a
 partition is clocked only when that partition answers. At both levels the
 memories' clock pins take 7 ps of hold uncertainty beyond the clocks' 8 ps
-in every mode (Villanelle-HPU plan, section Memories). The release 1.2 run, a
-clean clone with ``make signoff SIGNOFF_FLAGS=--release``, rebuilt both
-layouts (run record Releases, section Release 1.2), and the nine own checks
-of the same run passed. Release 1.1, with part-12 and top-26, ended
+in every mode (Villanelle-HPU plan, section Memories). The release run of
+the 1.2 candidate, a clean clone with ``make signoff
+SIGNOFF_FLAGS=--release``, rebuilt both layouts and passed every check but
+the record comparison, whose record still held release 1.1's figures (run
+record Releases, section Release 1.2 candidate), and the nine own checks of
+the same run passed. Release 1.1, with part-12 and top-26, ended
 ``SIGNOFF PASS`` for the partition and ``SIGNOFF OPEN`` for the top on the
 die's power, and release 1.0, with part-10 and top-23, ended
 ``SIGNOFF PASS`` at both levels. Every figure below names the run or layout
@@ -146,8 +148,8 @@ skew.
 
 The final-stage rows come from the clock report of the flow, which counts
 the die's registers with the register files. The flat rows come from the own
-check over the 30,376 core flops of part-13 and top-28 in the release 1.2
-run, register files left out. The two measures give the same insertion at
+check over the 30,376 core flops of part-13 and top-28 in the release run
+of the 1.2 candidate, register files left out. The two measures give the same insertion at
 both corners and the same skew at the fast corner, and differ by 2.1 ps of
 skew at the slow corner, because the top's report places each partition's
 registers over the partition's own register span (run record Top clock
@@ -433,7 +435,7 @@ section Scan order). The ports and the partitions' chains are those of
 release 1.0. The top's chains hold 24 flops more than in release 1.1, one
 or two a chain, because every lane now registers four request valid bits in
 place of one. The order of the flops along a chain is new. The scan own
-check of the release 1.2 run on part-13 and top-28 shifted a pattern
+check of the 1.2 candidate's release run on part-13 and top-28 shifted a pattern
 through all 32 chains intact.
 That check simulates cells without timing, so it proves the connections and the shift
 order. Hold on the shift paths, including hold between the trees that

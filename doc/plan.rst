@@ -298,7 +298,7 @@ hold cells on paths into the register files' pins number 817 in top-28
 (``runs/hpu_cell_growth.rst``), and the margin's share of them was not
 measured apart from the other changes of release 1.2.
 
-In the release 1.2 runs the worst memory input at the fast corner holds
+In the sign-off runs of part-13 and top-28 the worst memory input at the fast corner holds
 +10.5 ps at the top (``u_key_queue[2]``, ``wdata_in[48]``) and +16.8 ps in
 the partition (``wd_in[19]`` of bank 0), with the 15 ps uncertainty. That
 is 17.5 and 23.8 ps beyond the clocks' own 8 ps, more than the 12.6 ps rise

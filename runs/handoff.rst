@@ -5,9 +5,9 @@ Layouts part-13 and top-28
 --------------------------
 
 ``make handoff HANDOFF_PART_RUN=part-13 HANDOFF_TOP_RUN=top-28`` in a clean
-clone of commit 3697c27, on the build of its ``make signoff``, whose final
-DEF of both levels is that of the release 1.2 run bit for bit
-(``runs/release.rst``, Release 1.2). The views took 4 min 9 s on two
+clone of commit 3697c27, on the build of its ``make signoff``, the release
+run of the 1.2 candidate (``runs/release.rst``, Release 1.2 candidate).
+The views took 4 min 9 s on two
 shared cores. The manifest lists 32 files, 781.4 MB, with the tree clean,
 and the top's view check passes. The tightest budgeted arcs at the slow and
 fast views:

@@ -1,6 +1,52 @@
 Partition sign-off
 ==================
 
+Run part-13
+-----------
+
+Part-13 is the partition of release 1.2. Its RTL is that of release 1.1,
+and its flow is part-12's with 7 ps of hold uncertainty at the banks'
+clock pins and the setup target of the repair on global routes at 0 ps
+(``runs/power_breakdown.rst``, Release 1.2). Its power at the power virus
+is read with the top's RTL of release 1.2, whose per-partition valid bits
+keep the lane capture registers of the other partitions still. Its whole
+run was part of the release run's ``make signoff SIGNOFF_FLAGS=--release``
+on a clean checkout of commit 3697c27 (``runs/release.rst``, Release 1.2
+candidate)::
+
+  SIGNOFF FAIL hpu_part (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check failed on the power alone (18.70 mW against release
+1.1's recorded 19.80 mW), and every other check passed.
+
+============  ==========  ==================================================
+check         result      figure
+============  ==========  ==================================================
+slack         pass        setup +36.1 ps (func, SS, ``scan_in[3]`` into a
+                          queue entry), hold +14.6 ps (SS) and +7.9 ps (FF)
+                          in each of the four modes; at the banks' inputs
+                          hold +16.8 ps (FF, ``wd_in[19]``) and +120.4 ps
+                          (SS) with the 7 ps margin
+clocks        pass        mean arrival 216 ps, port skew 17 ps, clock slew
+                          33 ps
+electrical    pass        worst slew 279 ps (a clock gate's SE pin, SS),
+                          limit 320 ps
+routing       pass        0 router markers, 278,117 um of wire, 317,446 vias
+drc           pass        0 judged markers in 36 of 160 windows; 28,033 in
+                          rules that stock blocks break too
+ir            pass        0.249% (1.74 mV), limit 0.4%
+power         pass        18.70 mW, of which 12.59 mW in the macros
+mutants       pass        29 of 30 mutants caught, control 17 of 20
+goals         pass        cells 1.1462 times synthesis (at most 1.15);
+                          power 18.70 mW (at most 19.80); die area
+                          14,700 um2 (at most 15,000)
+============  ==========  ==================================================
+
+The banks' input slacks are read from the slack check's own table of
+endpoints. Against part-12 the cells fell by 63 to
+22,997, the power by 1.10 mW, setup by 12.7 ps, and hold at FF rose from
++7.2 to +7.9 ps.
+
 Run part-12
 -----------
 

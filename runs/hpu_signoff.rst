@@ -1,6 +1,59 @@
 Top sign-off
 ============
 
+Layout top-28
+-------------
+
+Top-28 is the top of release 1.2 on the part-13 partitions: the RTL with a
+request valid bit for each partition, broadcast isolation and response
+slots behind clock gates (``doc/plan.rst``, Changes for power in release
+1.2), 7 ps of hold uncertainty at the register files' clock pins, and leaf
+clock clusters of 40 registers within 50 um (``runs/power_breakdown.rst``,
+Release 1.2). Its whole run was part of the release run's
+``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit
+3697c27 (``runs/release.rst``, Release 1.2 candidate)::
+
+  SIGNOFF FAIL hpu (not signed off): 28 passed; failed: levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+The record check failed on figures that release 1.2 moved (power, cell
+area, synthesized cells, excepted endpoints) and on the new goal figure,
+which the record did not hold yet. The levels check failed because the
+partition's run did. Every other check passed.
+
+============  ==========  ==================================================
+check         result      figure
+============  ==========  ==================================================
+slack         pass        setup +32.4 ps (SS, ``out_ready`` into the output
+                          skid gate), hold +28.0 ps (SS) and +5.4 ps (FF)
+                          over func, shift, capture and mbist, the worst
+                          hold on a lane's scan path; at the register
+                          files' inputs hold +10.5 ps (FF, ``wdata_in[48]``
+                          of ``u_key_queue[2]``) and +94.3 ps (SS) with the
+                          7 ps margin
+clocks        pass        mean arrival 441 ps (SS), skew 53.2 ps, port skew
+                          25.1 ps, clock slew 30 ps
+electrical    pass        worst slew 276 ps at a spine cell's input (SS),
+                          limit 320 ps
+routing       pass        0 router markers, 794,813 um of wire, 858,826 vias
+drc           pass        0 judged markers in 179 of 891 windows
+power         pass        119.07 mW at the power virus, the top's cells
+                          24.46 mW
+ir            pass        0.87% VDD, 0.95% VSS, share 2.0%
+mutants       pass        29 of 30 mutants, 18 of 20 control mutants
+goals         pass        power 119.07 mW (at most 122); the top's cells
+                          24.46 mW (at most 26.74); cells 1.2359 times
+                          synthesis (at most 1.30); die area 86,085 um2 and
+                          the bench figures
+============  ==========  ==================================================
+
+The register files' input slacks are read from the slack check's own table
+of endpoints, as is the setup of the per-partition valid flops, +100.3 ps
+on a path from a key queue's read data through the CRC (``bc_valid`` of
+lane 1). Against top-26 the placed cells rose from 52,192 to 54,098
+(spares included), with 1,841 more cells from synthesis, setup rose from
++28.5 to +32.4 ps and hold from +2.5 to +5.4 ps. The die draws 6.55 mW
+less, 4.40 mW of it in the four partitions and 2.15 mW in the top.
+
 Layout top-26
 -------------
 

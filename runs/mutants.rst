@@ -13,7 +13,8 @@ Release 1.2
 -----------
 
 The RTL of release 1.2 changes the top only. The whole sign-off runs of
-part-13 and top-28 (``runs/release.rst``, Release 1.2) gave:
+part-13 and top-28 in the release run of the 1.2 candidate
+(``runs/release.rst``, Release 1.2 candidate) gave:
 
 .. list-table::
    :header-rows: 1

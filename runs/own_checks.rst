@@ -169,8 +169,8 @@ Final layouts, runs part-13 and top-28
 --------------------------------------
 
 ``make own-checks`` as the last step of ``make signoff`` on a clean clone
-of commit 3697c27, whose layouts are those of release 1.2 bit for bit
-(``runs/release.rst``, Release 1.2), with the SS and FF parasitics of its
+of commit 3697c27, the release run of the 1.2 candidate
+(``runs/release.rst``, Release 1.2 candidate), with the SS and FF parasitics of its
 whole sign-off runs for the flat sessions. All nine checks pass:
 
 ======================  =======================  =======================================

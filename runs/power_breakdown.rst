@@ -269,8 +269,8 @@ Breakdown of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make power-breakdown`` on the whole sign-off runs of part-13 and top-28
-from a clean clone of commit 3697c27, whose layouts are those of the
-release 1.2 run bit for bit (``runs/release.rst``, Release 1.2). Rows
+from the release run of the 1.2 candidate, a clean clone of commit
+3697c27 (``runs/release.rst``, Release 1.2 candidate). Rows
 group the script's rows as the tables of release 1.1 did, and rows under
 0.03 mW in both releases are left out. The partition's cells draw
 6.700 mW against 7.803 mW, and the top's 28.271 mW against 30.411 mW.
