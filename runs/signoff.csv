@@ -5,7 +5,7 @@ hpu,bench_probes_per_cycle,5.752
 hpu,bench_virus_end_ns,4206.1
 hpu,bench_virus_reads_per_cycle,8
 hpu,bench_virus_start_ns,1660
-hpu,cell_area_um2,8331.19
+hpu,cell_area_um2,8591.43
 hpu,core_area_um2,83613.4
 hpu,die_area_um2,86084.5
 hpu,excepted_endpoints,2752
@@ -13,11 +13,12 @@ hpu,exceptions,21
 hpu,hold_slack_ns,0.002517
 hpu,max_delays_ns,4.943
 hpu,period_ns,0.943
-hpu,placed_cells_per_synthesized,1.24564
+hpu,placed_cells_per_synthesized,1.23588
 hpu,power_mw,125.623
 hpu,setup_slack_ns,0.028516
-hpu,synth_cells,41524
+hpu,synth_cells,43365
 hpu,timed_endpoints,117910
+hpu,top_cells_power_mw,24.4611
 hpu,wire_length_um,802010
 hpu_part,bench_hop_cycles,7
 hpu_part,bench_latency_cycles,13
@@ -25,16 +26,16 @@ hpu_part,bench_probes_per_cycle,5.752
 hpu_part,bench_virus_end_ns,4206.1
 hpu_part,bench_virus_reads_per_cycle,8
 hpu_part,bench_virus_start_ns,1660
-hpu_part,cell_area_um2,3751.27
+hpu_part,cell_area_um2,3749.96
 hpu_part,core_area_um2,14431.6
 hpu_part,die_area_um2,14699.6
 hpu_part,excepted_endpoints,0
 hpu_part,exceptions,7
-hpu_part,hold_slack_ns,0.00721
+hpu_part,hold_slack_ns,0.007858
 hpu_part,period_ns,0.943
-hpu_part,placed_cells_per_synthesized,1.14938
-hpu_part,power_mw,19.8029
-hpu_part,setup_slack_ns,0.048791
+hpu_part,placed_cells_per_synthesized,1.14624
+hpu_part,power_mw,18.7001
+hpu_part,setup_slack_ns,0.036126
 hpu_part,synth_cells,20063
 hpu_part,timed_endpoints,47661
-hpu_part,wire_length_um,277698
+hpu_part,wire_length_um,278117
