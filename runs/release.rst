@@ -1,10 +1,111 @@
 Releases
 ========
 
+Each release is named by its commit. The delivered repository holds no
+tags, and a clone tags the releases with::
+
+  git tag v1.0 c9fe3df
+  git tag v1.1 2c7c865
+
+Release 1.2 candidate
+---------------------
+
+Release 1.2 changes the top's RTL for power at the power virus
+(``doc/plan.rst``, Changes for power in release 1.2), keeps a hold margin
+of 7 ps at every memory input at both levels (``doc/plan.rst``, section
+Memories), builds the top's leaf clock trees from larger clusters and aims
+the partition's setup repair on global routes at 0 ps
+(``runs/power_breakdown.rst``, Release 1.2). Its layouts are part-13 and
+top-28. It is not yet released: its one release run failed the record
+comparison, as below, and the run against the new record is still to be
+made.
+
+We cloned commit 3697c27 into an empty folder beside the project and ran,
+with an empty home folder and nothing else in the environment but the tool
+paths::
+
+  make signoff SIGNOFF_FLAGS=--release
+
+It ended::
+
+  SIGNOFF FAIL hpu_part (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF FAIL hpu (not signed off): 28 passed; failed: levels, record; not applicable: frozen, antenna, rebuilt, faults
+  own checks: 9 passed, 0 failed
+
+Every other check of the sign-off command passed at both levels, the goals
+included. The record check compares a run's figures with
+``runs/signoff.csv`` within 2%, and that file still held release 1.1's
+figures (the first line is the partition's, the others are the top's)::
+
+  fail power_mw: 18.7, recorded as 19.803 (within 0.396)
+  fail cell_area_um2: 8591.4, recorded as 8331.2 (within 167)
+  fail excepted_endpoints: 2848, recorded as 2752 (within 0.02)
+  fail power_mw: 119.07, recorded as 125.62 (within 2.51)
+  fail synth_cells: 43365, recorded as 41524 (within 830)
+
+The top's file also lacked the new goal figure ``top_cells_power_mw``, and
+the top's levels check failed only because the partition's run did. The
+release bars refuse to write the record in a release run (a run with
+``--release --record`` stops with ``SIGNOFF ERROR: CI and releases compare
+figures with the record; write it in a run of your own``), so the record
+is renewed by runs of the same layouts in the working tree, each limited to
+the checks that give the recorded figures::
+
+  signoff run signoff/hpu_part.toml --only bench,size,placement,routing,power,slack,goals --record
+  signoff run signoff/hpu.toml --only size,placement,power,goals --record
+
+Commit 5cd674b holds the result. The partition's figures are all renewed
+(its endpoint and exception counts equal release 1.1's), and so are the
+top's cells, synthesized cells, cell ratio and ``top_cells_power_mw``. The
+top's ``power_mw`` is still release 1.1's 125.62 mW. After the
+partition's limited run the top's power check counted no partition and gave
+44.27 mW, against 119.07 mW after the whole partition run of the release
+run, so that figure was not committed. The top's run of the exception audits for
+``excepted_endpoints`` was stopped unfinished. Commits after 3697c27 change
+documents and records only.
+
+What is left for release 1.2 is a record run of both levels on a clean
+checkout (``make signoff SIGNOFF_FLAGS=--record``), its record committed,
+and then one clean ``make signoff SIGNOFF_FLAGS=--release`` at that
+commit, which names the release.
+
+Figures of the release 1.2 candidate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+========================================  ==============  ==============
+figure                                    hpu_part        hpu
+========================================  ==============  ==============
+setup slack, every mode, SS               +36.1 ps        +32.4 ps
+hold slack, every mode                    +7.9 ps (FF)    +5.4 ps (FF)
+hold slack at the memories' inputs, FF    +16.8 ps        +10.5 ps
+power at the power virus, TT              18.70 mW        119.07 mW
+the top's own cells at the power virus    --              24.46 mW
+static IR drop                            0.249%          0.95%
+die area                                  14,700 um2      86,085 um2
+placed cells, spares left out             22,997          53,594
+placed cells per synthesized cell         1.1462          1.2359
+spare cells                               180             504
+router, DRC and LVS markers               0               0
+========================================  ==============  ==============
+
+Across the levels the own checks read flat setup at +22.5 ps and hold at
++7.2 ps, 53.0 ps of core clock skew and 471.7 ps of insertion at the slow
+corner, a partition utilization of 51.5% and an SLVT share of 11.0% over
+the die (``runs/own_checks.rst``). The memory input slacks hold the 7 ps
+margin, since the memories' clock pins carry 15 ps of hold uncertainty.
+
+The hand-off, ``make mbist-netlist`` (nine runs passed), ``make
+power-breakdown`` and ``make ir-maps`` were run on the build of that
+release run
+(``runs/handoff.rst``, ``runs/mbist_netlist.rst``,
+``runs/power_breakdown.rst``). ``make own-checks-bad`` and ``make
+check-spares-bad`` were not run again, since no own check and no spare
+stage changed.
+
 Release 1.1
 -----------
 
-Release 1.1 is commit 2c7c865 (tag v1.1). It has the RTL of release 1.0 and
+Release 1.1 is commit 2c7c865. It has the RTL of release 1.0 and
 the layout flow of ``runs/cell_recovery.rst``, ``runs/scan_order_spares.rst``,
 ``runs/capture_mode.rst`` and ``runs/power_recovery.rst``. The first build of
 this release, at commit 3d4fcc5 (section Release 1.1, first build), missed
@@ -133,7 +234,7 @@ spare check (run on the same layouts, ``runs/own_checks.rst`` and
 Release 1.0
 -----------
 
-Release 1.0 is commit c9fe3df (tag v1.0). We cloned it into an empty folder and ran,
+Release 1.0 is commit c9fe3df. We cloned it into an empty folder and ran,
 with an empty home folder and nothing else in the environment but the tool
 paths::
 

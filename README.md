@@ -8,7 +8,7 @@ With the build flag set the same stream inserts keys. It is built in ASAP7 at
 1.06 GHz (943 ps) as one top level, `hpu`, and four identical hardened bank
 partitions, `hpu_part`, with 32 SRAMs in all.
 
-![Top level after routing, layout top-26](runs/hpu_route.png)
+![Top level after routing, layout top-28](runs/hpu_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review of the plan is
@@ -17,71 +17,98 @@ needs is in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Release 1.1 is commit 2c7c865 (tag v1.1).** It is the RTL of release 1.0
-with a changed layout flow:
+**Release 1.2 is built and checked, and its release run is still to be
+made.** It changes the top's RTL for power at
+the power virus and adds a hold margin at the memories (`doc/plan.rst`,
+sections Changes for power in release 1.2 and Memories):
 
-- a capture mode at both levels, with `scan_en` timed as an input of `tck`,
-  and a test stage at the top that repairs hold with the capture
-  constraints (`runs/capture_mode.rst`),
-- scan chains stitched again after the clock tree, in the order of the
-  tree's leaf nets, and spare cell groups at both levels
-  (`runs/scan_order_spares.rst`),
-- placement repair once on the legal placement in the partition, hold
-  padding on its global routes only where hold misses, shared tie cells at
-  the top (`runs/cell_recovery.rst`),
-- the router's noise cures off from placement on at both levels, slack
-  spent on area and power in the partition, a lower placement density and
-  slew margins at the top, and a top ECO in rounds that routes detoured
-  nets again (`runs/power_recovery.rst`).
+- each lane registers a request valid bit for each partition, and only the
+  bit of the partition that holds the bucket is set, so a partition's lane
+  capture registers are clocked only for its own lanes,
+- each partition's copy of the broadcast request fields passes an AND gate
+  with that partition's valid bit, so the other partitions' pins stay at 0,
+- each lane's response slot for a partition is clocked only when that
+  partition answers,
+- the memories' clock pins take 7 ps of hold uncertainty beyond the clocks'
+  own 8 ps in every mode at both levels, since their views are typical only,
+- the top's leaf clock clusters are larger (40 registers within 50 um), and
+  the partition's setup repair on global routes aims at 0 ps.
 
-One `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of that
-commit gave `SIGNOFF PASS hpu_part` (28 passed), `SIGNOFF OPEN hpu` (28
-passed; open: goals) and `own checks: 9 passed, 0 failed`
-(`runs/release.rst`). Every check of the sign-off command passes at both
-levels. The one open item is the project's own target for the die's power
-at the power virus, 125.62 mW against 122 mW, listed in `signoff/pending`
-with its attempts (section Open items). The release bars
-(`SIGNOFF_FLAGS=--release`) refuse any open item, so the release run was
-made without them, and it wrote the record itself. A first build of 1.1 at
-commit 3d4fcc5 (layouts part-11 and top-25) missed both cell targets as
-well (`runs/release.rst`, section Release 1.1, first build).
+The function at the ports, the latency (13 cycles) and the chain hop (7
+cycles) are those of 1.0 and 1.1, and the partition's RTL is unchanged. The
+breakdown of the power by cause, before and after, and the trials that were
+not kept are in `runs/power_breakdown.rst`.
 
-**Release 1.0 is commit c9fe3df** (tag v1.0), signed off with the release
-bars: `SIGNOFF PASS hpu_part` (28 checks), `SIGNOFF PASS hpu` (29 checks)
-and all nine own checks, on the layouts part-10 and top-23
-(`runs/release.rst`, section Release 1.0). It stays buildable from its tag.
-The RTL was frozen at 5413034, and the changes after the freeze and their
-reasons are in doc/plan.rst (RTL freeze).
+One `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
+3697c27, whose code and layouts (part-13, top-28) are those of the current
+commit, gave `SIGNOFF FAIL` at both levels with 28 checks passed at each
+and all nine own checks passed. The only failed checks were the record
+comparison, because `runs/signoff.csv` still held release 1.1's figures
+(the die's power, for one, fell from 125.62 to 119.07 mW), and the top's
+levels check, which fails while the partition's run does. The record is
+renewed for the partition and for the top's cell and goal figures
+(commit 5cd674b), but the top's power and excepted endpoints are still
+release 1.1's. Release 1.2 is therefore not signed off. What is left is a
+record run of both levels (`make signoff SIGNOFF_FLAGS=--record`) and then
+a clean `make signoff SIGNOFF_FLAGS=--release` against that record, after
+which release 1.2 is stated by its commit (`runs/release.rst`, section
+Release 1.2 candidate).
 
-| target | limit | release 1.0 (part-10, top-23) | release 1.1 (part-12, top-26) |
-|---|---|---|---|
-| core clock, setup at SS with OCV | 943 ps | partition +53.9 ps; top +40.3 ps | partition +48.8 ps; top +28.5 ps |
-| hold at FF, every mode | 0 ps or more | partition +6.6 ps; top +4.8 ps | partition +15.0 ps (SS), +7.2 ps (FF); top +2.5 ps (FF) |
-| capture mode timed | both levels | not timed | timed and met at both levels |
-| flat timing across the levels | 0 ps or more | setup +27.7 ps, hold +8.0 ps | setup +10.0 ps, hold +5.0 ps |
-| probes per cycle, uniform keys, half load | at least 5 | 5.75 | 5.75 |
-| latency, key to result | at most 20 cycles | 13 | 13 |
-| each further chain hop | at most 10 cycles | 7 | 7 |
-| partition outline | at most 15,000 um2 | 14,700 um2 | 14,700 um2 |
-| die outline | at most 87,500 um2 | 86,085 um2 | 86,085 um2 |
-| partition utilization | 54% within 4 points | 53.6% | 51.6% |
-| plain channels between partitions | at most 12 um | 11.66 um | 11.66 um |
-| SLVT share | at most 32% | die 8.5% | die 13.7% |
-| core clock skew | at most 100 ps | 59.2 ps | 59.5 ps |
-| core clock insertion | at most 600 ps | 463.6 ps | 475.4 ps |
-| IR drop, partition, at virus power | at most 0.4% | 0.193% | 0.251% |
-| IR drop, top, at virus power | at most 2.0% | 0.95% VDD, 0.99% VSS | 0.94% VDD, 0.95% VSS |
-| `test_mode` slew at the partitions | at most 320 ps | 247 ps | at most 264 ps, the worst slew of the run (`u_part2/bc_bucket[36]`) |
-| top placed cells, spares left out (own target) | at most 1.30 times synthesis | 1.61 (66,816) | 1.246 (51,724) |
-| partition placed cells, spares left out (own target) | at most 1.15 times synthesis | 1.27 (25,445) | 1.149 (23,060) |
-| die power at the power virus (own target) | at most 122 mW, no level above 1.0 | 127.6 mW, partition 19.89 mW | **125.62 mW, open**; partition 19.80 mW |
-| spare cells | about 1% of each level | none | 180 a partition, 468 at the top |
+**Release 1.1 is commit 2c7c865.** It has the RTL of release 1.0 and a
+changed layout flow (capture mode, scan order, spare cells, cell and power
+recovery). One `make signoff SIGNOFF_FLAGS=--record` from a clean checkout
+gave `SIGNOFF PASS hpu_part`, `SIGNOFF OPEN hpu` with only the project's own
+power target open (125.62 mW against 122 mW), and all nine own checks
+(`runs/release.rst`, section Release 1.1).
 
-The figures of release 1.1 come from the release run's whole sign-off runs
-of part-12 and top-26 (`runs/hpu_part_signoff.rst`, `runs/hpu_signoff.rst`)
-and its own checks (`runs/own_checks.rst`). The synthesized counts are
-20,063 cells in the partition in both releases, and 41,514 and 41,524 at
-the top, which is synthesized against the partition's slow view.
+**Release 1.0 is commit c9fe3df**, signed off with the release bars:
+`SIGNOFF PASS hpu_part` (28 checks), `SIGNOFF PASS hpu` (29 checks) and all
+nine own checks, on the layouts part-10 and top-23 (`runs/release.rst`,
+section Release 1.0). The RTL was frozen at 5413034, and the changes after
+the freeze and their reasons are in doc/plan.rst (RTL freeze).
+
+Each release stays buildable from its commit. The delivered repository
+holds no tags. A release is tagged in a clone with
+
+```
+git tag v1.0 c9fe3df
+git tag v1.1 2c7c865
+```
+
+| target | limit | release 1.0 (part-10, top-23) | release 1.1 (part-12, top-26) | 1.2 candidate (part-13, top-28) |
+|---|---|---|---|---|
+| core clock, setup at SS with OCV | 943 ps | partition +53.9 ps; top +40.3 ps | partition +48.8 ps; top +28.5 ps | partition +36.1 ps; top +32.4 ps |
+| hold at FF, every mode | 0 ps or more | partition +6.6 ps; top +4.8 ps | partition +15.0 ps (SS), +7.2 ps (FF); top +2.5 ps (FF) | partition +14.6 ps (SS), +7.9 ps (FF); top +28.0 ps (SS), +5.4 ps (FF) |
+| hold margin at the memories' inputs (own target) | 7 ps beyond the clocks' 8 ps, both levels | none | none | met at both levels; worst at FF +10.5 ps at the top, +16.8 ps in the partition, with the margin |
+| capture mode timed | both levels | not timed | timed and met at both levels | timed and met at both levels |
+| flat timing across the levels | 0 ps or more | setup +27.7 ps, hold +8.0 ps | setup +10.0 ps, hold +5.0 ps | setup +22.5 ps, hold +7.2 ps |
+| probes per cycle, uniform keys, half load | at least 5 | 5.75 | 5.75 | 5.75 |
+| latency, key to result | at most 20 cycles | 13 | 13 | 13 |
+| each further chain hop | at most 10 cycles | 7 | 7 | 7 |
+| partition outline | at most 15,000 um2 | 14,700 um2 | 14,700 um2 | 14,700 um2 |
+| die outline | at most 87,500 um2 | 86,085 um2 | 86,085 um2 | 86,085 um2 |
+| partition utilization | 54% within 4 points | 53.6% | 51.6% | 51.5% |
+| plain channels between partitions | at most 12 um | 11.66 um | 11.66 um | 11.66 um |
+| SLVT share | at most 32% | die 8.5% | die 13.7% | die 11.0% |
+| core clock skew | at most 100 ps | 59.2 ps | 59.5 ps | 53.0 ps |
+| core clock insertion | at most 600 ps | 463.6 ps | 475.4 ps | 471.7 ps |
+| IR drop, partition, at virus power | at most 0.4% | 0.193% | 0.251% | 0.249% |
+| IR drop, top, at virus power | at most 2.0% | 0.95% VDD, 0.99% VSS | 0.94% VDD, 0.95% VSS | 0.87% VDD, 0.95% VSS |
+| `test_mode` slew at the partitions | at most 320 ps | 247 ps | at most 264 ps, the worst slew of the run (`u_part2/bc_bucket[36]`) | at most 276 ps, the worst slew of the run (a top cell's input) |
+| top placed cells, spares left out (own target) | at most 1.30 times synthesis | 1.61 (66,816) | 1.246 (51,724) | 1.236 (53,594) |
+| partition placed cells, spares left out (own target) | at most 1.15 times synthesis | 1.27 (25,445) | 1.149 (23,060) | 1.146 (22,997) |
+| die power at the power virus (own target) | at most 122 mW, each level at most its 1.1 figure | 127.6 mW, partition 19.89 mW | 125.62 mW, open; partition 19.80 mW, top 46.42 mW | **119.07 mW**; partition 18.70 mW, top 44.27 mW |
+| spare cells | about 1% of each level | none | 180 a partition, 468 at the top | 180 a partition, 504 at the top |
+
+The figures of the 1.2 candidate come from the whole sign-off runs of
+part-13 and top-28 in the release run at commit 3697c27 (`runs/hpu_part_signoff.rst`, `runs/hpu_signoff.rst`)
+and its own checks (`runs/own_checks.rst`). The top's own power is the
+die's less four partitions at their own run's figure, and it counts the
+register files at the specification's figure. The synthesized counts are
+20,063 cells in the partition in all three releases, and 41,514, 41,524
+and 43,365 at the top, which is synthesized against the partition's slow
+view. Release 1.2's per-partition valid bits and isolation gates add about
+1,840 cells there.
 
 The bank SRAM and the register files have typical-only views, so their
 timing, power and IR shares are estimates.
@@ -145,33 +172,37 @@ Other targets:
 
 ## Open items
 
-`signoff/pending` lists one of the project's own targets for release 1.1:
-the die's power at the power virus, 125.62 mW against 122 mW. It is 2.26 mW
-below the first build of 1.1 and 2.0 mW below release 1.0, and no level is
-above its 1.0 figure. The banks and register files take 70.0 mW of it at the
-specification's figures. The two attempts that were kept (the router's
-noise cures off, slack spent on area and power in the partition) took
-2.26 mW off the cells, and the others (LVT clock buffers, power priced in
-sizing, power recovery on slack) did not pay (`runs/power_recovery.rst`).
+`signoff/pending` is empty. The die's power at the power virus, the one
+open item of release 1.1, is 119.07 mW against the project's own 122 mW.
+The release run of 1.2 with the release bars against the new record has
+not been made yet (section Status).
 
 What the sign-off and the own checks do not cover is written down where it
 applies:
 
 - The memories' views are typical only, so their timing, power and IR
-  figures are estimates.
-- Sign-off's DRC runs on sampled windows (179 of 891 on top-26), and the
-  current density of the grid is not judged.
+  figures are estimates. The memories' hold margin rests on the spread of
+  the kit's flops between their typical and fast views (`doc/plan.rst`,
+  section Memories), not on a fast view of the memories.
+- Sign-off's DRC runs on sampled windows (179 of 891 on top-28, 36 of 160
+  on part-13), and the current density of the grid is not judged.
 - The partition's timing views are written in the functional mode, so at
   the top `scan_en` is timed in capture to the partitions' pins and each
   partition times it from its pin.
-- The die holds 1.50 times the plan's cell count (145,152 placed cells with
-  1,188 spares). The growth records by cause (`runs/hpu_cell_growth.rst`,
-  `runs/hpu_part_cell_growth.rst`) are of earlier layouts and were not run
-  again on part-12 and top-26.
+- The die holds 1.51 times the plan's cell count (146,806 placed cells with
+  1,224 spares). The growth records by cause are those of part-13 and
+  top-28 (`runs/hpu_cell_growth.rst`, `runs/hpu_part_cell_growth.rst`).
 - A spare used by a metal-only change must be renamed or taken out of its
   group, because the stage check expects every group whole.
 - The partition's scan chains hold about 1,210 flops each against a plan of
   about 1,000, since the plan's four partition chains are kept at a queue
   depth of 8 (doc/floorplan.rst, Scan).
-- One partition mutant and three top mutants survive, each discussed in
-  runs/mutants.rst, and the bars pass.
+- The partition's own bench runs through the top, and since release 1.2 the
+  top shows a partition only its own requests. Two mutants of the
+  partition's quarter check and one of its retry answer survive that bench
+  and are caught only by the partition's extra benches, which do not count
+  at a release. One more partition mutant and three top mutants survive as
+  before. Each is discussed in runs/mutants.rst, and the bars pass.
+- The input stage and the key queues at the top drew 0.22 mW more at the
+  power virus than in release 1.1, which no change aimed at and which was
+  not traced (`runs/power_breakdown.rst`).
