@@ -8,18 +8,18 @@ hpu,bench_virus_start_ns,1660
 hpu,cell_area_um2,8591.43
 hpu,core_area_um2,83613.4
 hpu,die_area_um2,86084.5
-hpu,excepted_endpoints,2752
+hpu,excepted_endpoints,2848
 hpu,exceptions,21
-hpu,hold_slack_ns,0.002517
+hpu,hold_slack_ns,0.005408
 hpu,max_delays_ns,4.943
 hpu,period_ns,0.943
 hpu,placed_cells_per_synthesized,1.23588
-hpu,power_mw,125.623
-hpu,setup_slack_ns,0.028516
+hpu,power_mw,119.072
+hpu,setup_slack_ns,0.032402
 hpu,synth_cells,43365
-hpu,timed_endpoints,117910
+hpu,timed_endpoints,118286
 hpu,top_cells_power_mw,24.4611
-hpu,wire_length_um,802010
+hpu,wire_length_um,794813
 hpu_part,bench_hop_cycles,7
 hpu_part,bench_latency_cycles,13
 hpu_part,bench_probes_per_cycle,5.752
