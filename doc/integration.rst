@@ -24,11 +24,10 @@ pins of the three other partitions stay at 0. A lane's response slot for a
 partition is clocked only when that partition answers. At both levels the
 memories' clock pins take 7 ps of hold uncertainty beyond the clocks' 8 ps
 in every mode (Villanelle-HPU plan, section Memories). The release run of
-the 1.2 candidate, a clean clone with ``make signoff
-SIGNOFF_FLAGS=--release``, rebuilt both layouts and passed every check but
-the record comparison, whose record still held release 1.1's figures (run
-record Releases, section Release 1.2 candidate), and the nine own checks of
-the same run passed. Release 1.1, with part-12 and top-26, ended
+release 1.2, a clean clone of its commit with ``make signoff
+SIGNOFF_FLAGS=--release``, rebuilt both layouts and ended ``SIGNOFF PASS``
+at both levels, and the nine own checks of the same run passed (run record
+Releases, section Release 1.2). Release 1.1, with part-12 and top-26, ended
 ``SIGNOFF PASS`` for the partition and ``SIGNOFF OPEN`` for the top on the
 die's power, and release 1.0, with part-10 and top-23, ended
 ``SIGNOFF PASS`` at both levels. Every figure below names the run or layout

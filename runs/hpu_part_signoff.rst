@@ -19,6 +19,14 @@ candidate)::
 The record check failed on the power alone (18.70 mW against release
 1.1's recorded 19.80 mW), and every other check passed.
 
+The release run of release 1.2, a clean checkout of commit 8023134 against
+the renewed record (``runs/release.rst``, Release 1.2), rebuilt the same
+final DEF bit for bit and ended::
+
+  SIGNOFF PASS hpu_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal those below.
+
 ============  ==========  ==================================================
 check         result      figure
 ============  ==========  ==================================================

@@ -20,6 +20,14 @@ area, synthesized cells, excepted endpoints) and on the new goal figure,
 which the record did not hold yet. The levels check failed because the
 partition's run did. Every other check passed.
 
+The release run of release 1.2, a clean checkout of commit 8023134 against
+the renewed record (``runs/release.rst``, Release 1.2), rebuilt the same
+final DEF bit for bit and ended::
+
+  SIGNOFF PASS hpu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures equal those below.
+
 ============  ==========  ==================================================
 check         result      figure
 ============  ==========  ==================================================

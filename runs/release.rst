@@ -6,6 +6,55 @@ tags, and a clone tags the releases with::
 
   git tag v1.0 c9fe3df
   git tag v1.1 2c7c865
+  git tag v1.2 8023134
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 8023134, signed off with the release bars. Its code
+and layouts (part-13, top-28) are those of the release 1.2 candidate below,
+and its sign-off record is new. We cloned the commit into an empty folder
+beside the project and ran, with an empty home folder and nothing else in
+the environment but the tool paths::
+
+  make signoff SIGNOFF_FLAGS=--release
+
+It rebuilt both layouts and took 130 minutes (the partition's sign-off run
+40, the top's 80, with the top's layout built beside the partition's
+sign-off). It ended::
+
+  SIGNOFF PASS hpu_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS hpu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  own checks: 9 passed, 0 failed
+
+Every check of the sign-off command passed at both levels, the record
+comparison (each figure within 2% of ``runs/signoff.csv``), the goals and
+the top's levels check included, and so did the nine own checks.
+The rebuilt final DEFs are those of the candidate's run bit for bit
+(partition fe118ff2, top eec6c57f), and every figure of both reports equals
+the record run's but two: the simulation times, and the partition's share
+of control mutants caught, 85% (17 of 20) by the design's own bench, which
+is what counts at a release, against 100% in the record run, where the
+extra benches count too (``runs/mutants.rst``). The figures of release 1.2
+are therefore those of the table below.
+
+The record that this run compared with was written by a record run of both
+levels, ``make signoff SIGNOFF_FLAGS=--record``, at commit 93c58ba, whose
+code is that of 3697c27. It ran in the clone of the candidate's release run
+below, brought to 93c58ba, so the layout stages were up to date by their
+content stamps and were not run again; the sign-off runs and the own checks
+were whole. It took 155 minutes and ended::
+
+  SIGNOFF PASS hpu_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS hpu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  own checks: 9 passed, 0 failed
+
+Its partition figures equalled those already recorded. At the top it
+renewed the die's power at the power virus (119.072 mW, recorded as
+125.623), the excepted endpoints (2,848, recorded as 2,752), the setup and
+hold slacks (+32.4 and +5.4 ps, recorded as +28.5 and +2.5), the timed
+endpoints (118,286, recorded as 117,910) and the wire length (794,813 um,
+recorded as 802,010). Commit 8023134 holds that record and nothing else.
 
 Release 1.2 candidate
 ---------------------
@@ -16,9 +65,8 @@ of 7 ps at every memory input at both levels (``doc/plan.rst``, section
 Memories), builds the top's leaf clock trees from larger clusters and aims
 the partition's setup repair on global routes at 0 ps
 (``runs/power_breakdown.rst``, Release 1.2). Its layouts are part-13 and
-top-28. It is not yet released: its one release run failed the record
-comparison, as below, and the run against the new record is still to be
-made.
+top-28. Its first release run failed the record comparison, as below, and
+the release run against the new record passed (section Release 1.2).
 
 We cloned commit 3697c27 into an empty folder beside the project and ran,
 with an empty home folder and nothing else in the environment but the tool
@@ -64,10 +112,8 @@ run, so that figure was not committed. The top's run of the exception audits for
 ``excepted_endpoints`` was stopped unfinished. Commits after 3697c27 change
 documents and records only.
 
-What is left for release 1.2 is a record run of both levels on a clean
-checkout (``make signoff SIGNOFF_FLAGS=--record``), its record committed,
-and then one clean ``make signoff SIGNOFF_FLAGS=--release`` at that
-commit, which names the release.
+The record run of both levels and the release run at its commit that
+followed are in section Release 1.2.
 
 Figures of the release 1.2 candidate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -17,8 +17,8 @@ needs is in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Release 1.2 is built and checked, and its release run is still to be
-made.** It changes the top's RTL for power at
+**Release 1.2 is commit 8023134**, signed off with the release bars. It
+changes the top's RTL for power at
 the power virus and adds a hold margin at the memories (`doc/plan.rst`,
 sections Changes for power in release 1.2 and Memories):
 
@@ -40,19 +40,17 @@ breakdown of the power by cause, before and after, and the trials that were
 not kept are in `runs/power_breakdown.rst`.
 
 One `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
-3697c27, whose code and layouts (part-13, top-28) are those of the current
-commit, gave `SIGNOFF FAIL` at both levels with 28 checks passed at each
-and all nine own checks passed. The only failed checks were the record
-comparison, because `runs/signoff.csv` still held release 1.1's figures
-(the die's power, for one, fell from 125.62 to 119.07 mW), and the top's
-levels check, which fails while the partition's run does. The record is
-renewed for the partition and for the top's cell and goal figures
-(commit 5cd674b), but the top's power and excepted endpoints are still
-release 1.1's. Release 1.2 is therefore not signed off. What is left is a
-record run of both levels (`make signoff SIGNOFF_FLAGS=--record`) and then
-a clean `make signoff SIGNOFF_FLAGS=--release` against that record, after
-which release 1.2 is stated by its commit (`runs/release.rst`, section
-Release 1.2 candidate).
+8023134 rebuilt both layouts (part-13, top-28) and gave `SIGNOFF PASS
+hpu_part` (29 checks), `SIGNOFF PASS hpu` (30 checks, the record
+comparison and the levels check included) and all nine own checks
+(`runs/release.rst`, section Release 1.2). The die draws 119.07 mW at the
+power virus against the project's own 122 mW. The record that the run
+compared with was written by a record run of both levels at commit
+93c58ba, which has the same code. An earlier release run of the same code
+and layouts, at commit 3697c27, had failed only the record comparison,
+because the record still held release 1.1's figures, and the top's levels
+check that follows the partition's verdict (same file, section Release 1.2
+candidate).
 
 **Release 1.1 is commit 2c7c865.** It has the RTL of release 1.0 and a
 changed layout flow (capture mode, scan order, spare cells, cell and power
@@ -73,9 +71,10 @@ holds no tags. A release is tagged in a clone with
 ```
 git tag v1.0 c9fe3df
 git tag v1.1 2c7c865
+git tag v1.2 8023134
 ```
 
-| target | limit | release 1.0 (part-10, top-23) | release 1.1 (part-12, top-26) | 1.2 candidate (part-13, top-28) |
+| target | limit | release 1.0 (part-10, top-23) | release 1.1 (part-12, top-26) | release 1.2 (part-13, top-28) |
 |---|---|---|---|---|
 | core clock, setup at SS with OCV | 943 ps | partition +53.9 ps; top +40.3 ps | partition +48.8 ps; top +28.5 ps | partition +36.1 ps; top +32.4 ps |
 | hold at FF, every mode | 0 ps or more | partition +6.6 ps; top +4.8 ps | partition +15.0 ps (SS), +7.2 ps (FF); top +2.5 ps (FF) | partition +14.6 ps (SS), +7.9 ps (FF); top +28.0 ps (SS), +5.4 ps (FF) |
@@ -100,9 +99,12 @@ git tag v1.1 2c7c865
 | die power at the power virus (own target) | at most 122 mW, each level at most its 1.1 figure | 127.6 mW, partition 19.89 mW | 125.62 mW, open; partition 19.80 mW, top 46.42 mW | **119.07 mW**; partition 18.70 mW, top 44.27 mW |
 | spare cells | about 1% of each level | none | 180 a partition, 468 at the top | 180 a partition, 504 at the top |
 
-The figures of the 1.2 candidate come from the whole sign-off runs of
-part-13 and top-28 in the release run at commit 3697c27 (`runs/hpu_part_signoff.rst`, `runs/hpu_signoff.rst`)
-and its own checks (`runs/own_checks.rst`). The top's own power is the
+The figures of release 1.2 come from the whole sign-off runs of part-13
+and top-28 in the release run at commit 3697c27 (`runs/hpu_part_signoff.rst`,
+`runs/hpu_signoff.rst`) and its own checks (`runs/own_checks.rst`). The
+release run at commit 8023134 rebuilt the same final DEFs bit for bit and
+gave the same figures (`runs/release.rst`, section Release 1.2). The top's
+own power is the
 die's less four partitions at their own run's figure, and it counts the
 register files at the specification's figure. The synthesized counts are
 20,063 cells in the partition in all three releases, and 41,514, 41,524
@@ -173,9 +175,8 @@ Other targets:
 ## Open items
 
 `signoff/pending` is empty. The die's power at the power virus, the one
-open item of release 1.1, is 119.07 mW against the project's own 122 mW.
-The release run of 1.2 with the release bars against the new record has
-not been made yet (section Status).
+open item of release 1.1, is 119.07 mW against the project's own 122 mW,
+and release 1.2 is signed off with the release bars (section Status).
 
 What the sign-off and the own checks do not cover is written down where it
 applies:
