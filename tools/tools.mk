@@ -39,3 +39,17 @@ endef
 define equivalence
 	TOOL_THREADS=$(TOOL_THREADS) $(PINNED) tclsh tools/equiv.tcl $(1) $(2) build/$(1)/synth/sources.f build/$(1)/equiv > build/$(1)/equiv.log 2>&1
 endef
+
+# $(call synthesize_design,DESIGN_FILE,LEVEL,SDC,OUTDIR) synthesizes the sources of a design file into
+# OUTDIR/../synth.v, with its reports, stages and hints under OUTDIR.
+define synthesize_design
+	mkdir -p $(4)
+	$(SOURCE_LIST) $(1) > $(4)/sources.f
+	TOOL_THREADS=$(TOOL_THREADS) $(PINNED) $(GATESYN) tools/synth.tcl $(2) $(4)/sources.f $(3) $(4) > $(4)/synth.log 2>&1
+endef
+
+# $(call equivalence_in,LEVEL,NETLIST,SOURCES,WORKDIR) is the equivalence check against other sources, with
+# its log beside WORKDIR.
+define equivalence_in
+	TOOL_THREADS=$(TOOL_THREADS) $(PINNED) tclsh tools/equiv.tcl $(1) $(2) $(3) $(4) > $(4).log 2>&1
+endef
