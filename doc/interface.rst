@@ -285,7 +285,11 @@ is the 24-bit build row held with it in the table.
      - 0
      - 0
      - 0
-   * - Merged duplicate
+   * - Merged duplicate, insert whose source stored the key
+     - 1
+     - source lane's (its ``in_row[23:0]``)
+     - own ``in_row``
+   * - Merged duplicate, any other case
      - source lane's
      - source lane's
      - own ``in_row``
@@ -294,6 +298,39 @@ A lane is a merged duplicate when its key equals the key of a lower active
 lane of the same vector. Its source is the lowest active lane with that key.
 Only the source looks the key up, so a merged duplicate adds nothing to the
 ``PROBES`` and ``FAILED_INSERTS`` counters.
+
+The first merged duplicate row applies from release 1.3 on. By the time the
+duplicate is considered its key is in the table, so it reports as "Insert, key
+already present". Releases 1.0 to 1.2 report the source's ``out_hit`` = 0 there,
+with the same build row. The other merged duplicate cases are the same in
+every release: a duplicate of a source that found its key present reports 1 and
+the stored row, one of a failed source reports 0 and 0, and one in a probe
+vector reports the source's hit and build row.
+
+.. list-table:: Merged duplicate of an insert, by release
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Source lane's result
+     - Release
+     - Duplicate's ``out_hit``
+     - Duplicate's ``out_build_row``
+   * - Key stored
+     - 1.0 to 1.2
+     - 0
+     - source's ``in_row[23:0]``
+   * - Key stored
+     - 1.3
+     - 1
+     - source's ``in_row[23:0]``
+   * - Key already present
+     - all
+     - 1
+     - stored row
+   * - Insert failed
+     - all
+     - 0
+     - 0
 
 At the ports, a failed insert with ``in_row[23:0]`` = 0 looks like a stored
 one. The testbench tells them apart by ``STATUS`` and ``FAILED_INSERTS``.
@@ -738,17 +775,23 @@ One bucket hit by two requests
 
 One key twice in a vector
    The lanes are merged onto the lowest active lane with that key, which
-   alone looks it up. Every lane reports the source's hit and build row with
-   its own probe row. In a build vector only the source's row can be stored,
-   so all the lanes report ``out_hit`` = 0 with the source's ``in_row[23:0]``
-   when the key was new. Inactive lanes take no part.
+   alone looks it up. Every lane reports the source's build row with its own
+   probe row, and in a probe vector the source's hit. In a build vector only
+   the source's row can be stored. When the key was new, the source reports
+   ``out_hit`` = 0 with its ``in_row[23:0]``, and from release 1.3 on each
+   duplicate reports ``out_hit`` = 1 with that row, because the key is in the
+   table by then. When the source's insert fails, every lane reports 0 and
+   0, and ``FAILED_INSERTS`` counts the source alone. Inactive lanes take no
+   part.
 
 One key in two vectors
    In a probe phase both vectors get the same result. In one build phase the
    table stores exactly one of the rows, and which one is free, also when
-   both vectors use the same lane. The lane whose row was stored (with its
-   merged duplicates) reports ``out_hit`` = 0 and its own row. Every other
-   insert of the key reports ``out_hit`` = 1 and the stored row.
+   both vectors use the same lane. The lane whose row was stored reports
+   ``out_hit`` = 0 and its own row, and so do its merged duplicates up to
+   release 1.2. Every other insert of the key, and from release 1.3 on each
+   merged duplicate of the stored lane, reports ``out_hit`` = 1 and the
+   stored row.
 
 Build/probe switch
    A vector whose ``in_build`` differs from the previous accepted vector's

@@ -35,7 +35,8 @@ that a bank performs:
 
 A lane ends a probe as a miss, and an insert as a failure, when the answer to its 16th bucket is
 NEXT. At the vector level the model merges a duplicate active lane onto the lowest equal active
-lane, which reports its source's hit and build row with its own probe row. Inactive lanes report
+lane, which reports its source's hit and build row with its own probe row (release 1.3 changes the
+hit of a duplicate whose source stored the key, see doc/interface.rst). Inactive lanes report
 zeros. A failed insert reports hit 0 and build row 0 and sets the sticky insert error. A cut sets
 the chain-cut flag, and a cut insert also counts as a failed insert.
 
