@@ -418,3 +418,116 @@ that review. C1 to C7 and T1 come from the review of the landed
 layouts part-9 and top-18. The rows up to S5 name the runs that first
 covered them; the final runs of both levels are in
 ``runs/hpu_part_signoff.rst`` and ``runs/hpu_signoff.rst``.
+
+Review of the release 1.3 ECO
+-----------------------------
+
+The metal-only ECO of release 1.3 (``doc/plan.rst``, Metal-only ECO of
+release 1.3) was reviewed from the requirements' Function section,
+``doc/interface.rst`` and that section alone. A first version, which built
+the duplicate hit on the write side, was reviewed too, and its write-side
+timing fault (setup short at the queues) led to the version below. The
+patched testbench is the one of ``eco/``, and the runs named are those of
+the ECO's sign-off configuration ``hpu-eco`` and its own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - A source stores a new key with ``in_row[23:0]`` = 0, and later lanes
+       carry the key. Its word has bit 56 = 0 and bit 57 = 0, so the
+       duplicate hit is 1 and the duplicates report 1 and row 0.
+     - none
+     - Bit 57 tells this case from a failed source, which the row can't.
+     - ``+test=review`` (merged duplicate cases)
+   * - E2
+     - A source fails by a chain cut, or because its bank has no overflow row
+       left. The tapped flag is the one that ``FAILED_INSERTS`` counts, so
+       bit 57 = 1 and the duplicates report 0 and 0.
+     - none
+     - Both causes set ``entry_fail``.
+     - ``+test=review``, with ``FAILED_INSERTS`` and ``STATUS`` read after
+       each case; the equivalence check
+   * - E3
+     - A source finds its key present, two duplicates share one source, and
+       two sources with opposite outcomes meet in one vector.
+     - none
+     - Bit 56 forces the duplicate hit to 1, and each source lane has its
+       own INV and OAI22.
+     - ``+test=review``, ``+test=functional``; the equivalence check
+   * - E4
+     - Duplicates in a probe vector. ``read_build`` = 0, so the duplicate
+       hit is bit 56.
+     - none
+     - ``read_build`` belongs to the word being read, which the equivalence
+       check binds.
+     - ``+test=review``, ``+test=functional``
+   * - E5
+     - A table clear or a core reset between an insert and its result. The
+       clear drains every result first, and after a reset no word written
+       before it is read.
+     - none
+     - No stale bit 57 reaches a port.
+     - ``+test=review``, ``+test=core_reset``
+   * - E6
+     - MBIST writes and reads bit 57 of every queue word. The flag's AOI22 is
+       0 while the test enable is set, and the XOR2 passes the gated pattern.
+     - none
+     - The two XOR2 inputs are never 1 together.
+     - ``+test=mbist``, ``+test=mbist_fault``, ``make mbist-netlist`` on the
+       ECO netlist; the equivalence check
+   * - E7
+     - Scan capture: the hit registers of lanes 1 to 7 now also capture
+       from bit 57 and ``read_build``, and the new gates drive memory data
+       pins that scan does not observe. Release 1.2's capture patterns
+       would mismatch where the queue outputs are controlled.
+     - low
+     - Capture patterns are regenerated on the ECO netlist. The new gates
+       are covered by the functional tests, not by scan, which the
+       integration notes say.
+     - Own scan shift check on the ECO netlist; capture mode timing in
+       sign-off
+   * - E8
+     - Read path at the slow corner: an INV and an OAI22 (low drive, up to
+       nine fan-back pins) join a path with 327 to 516 ps of slack.
+     - none
+     - The slack covers the gates and wire.
+     - Sign-off setup, slew and load of ``hpu-eco``, and the changed paths
+       in ``runs/eco_hpu.rst``
+   * - E9
+     - Write path at the slow corner: the failure flag crosses the spine
+       through an AOI22, repeaters and an XOR2 to ``wdata_in[57]``, where
+       release 1.2 left 62 to 132 ps on the write data, and the test
+       enable copies gain loads.
+     - medium
+     - Repeaters at most 50 um apart, and the XOR2 next to the queue. The
+       setup of every ``wdata_in[57]`` and of the write data is read from
+       the ECO's runs.
+     - Sign-off setup of ``hpu-eco``, and the changed paths in
+       ``runs/eco_hpu.rst``
+   * - E10
+     - Hold at the eight ``wdata_in[57]`` pins, whose driver is new, with
+       the 7 ps memory margin.
+     - none
+     - Every new path is longer than the old pattern path.
+     - Sign-off hold of ``hpu-eco`` at both corners
+   * - E11
+     - The interface note said that a new key's duplicates report 0 "with
+       their source", and that a lane with the key of a lower active lane is
+       a duplicate even when inactive.
+     - low
+     - Reworded: duplicates of a stored source report 1 from release 1.3
+       on, and only active lanes are duplicates.
+     - ``doc/interface.rst``, Lane results and keys that meet
+   * - E12
+     - The plan said the change is routed on M2 to M5, while a changed net
+       that lost or gained a pin may change on M6 or M7.
+     - low
+     - Reworded, and the changed masks are listed from an XOR of the GDS.
+     - ``make eco-masks``, ``runs/eco_hpu.rst``

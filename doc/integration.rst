@@ -547,6 +547,45 @@ clock pin is tied as well, so it is on no clock tree and no scan chain: a
 change that uses it must bring it a clock and, for shift, a place in a
 chain. The spares are left out of the cell counts of this note.
 
+Release 1.3 ECO
+---------------
+
+Release 1.3 is a metal-only ECO of top-28, named top-28-eco1, with part-13
+unchanged (``doc/plan.rst``, Metal-only ECO of release 1.3). Its hand-off
+views are written as those of release 1.2 (``make handoff`` with
+``HANDOFF_TOP_FINAL=build/hpu_eco/final``). The LEF, the pins and the
+outline are release 1.2's, and the timing views differ only in the paths
+through the changed logic.
+
+An XOR of the two GDS files (``make eco-masks``) gives the layers that
+change against release 1.2. Every base layer up to V0 and M8, M9 and V7 to
+V9 are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Masks
+     - Against release 1.2
+   * - well to V0 (base layers)
+     - unchanged, with every cell, fill and tap in place
+   * - M1
+     - drawn shapes unchanged; new VIA12 land on cell pins
+   * - V1 to V4, M2 to M5
+     - changed: the wiring of the 125 changed nets
+   * - V5, M6, V6, M7
+     - changed on 11 changed nets (bits 56 and 57 of the reorder queues'
+       read data, the test pattern of bit 57 and two copies of the queue
+       test enable)
+   * - V7, M8, V8, M9, V9
+     - unchanged, and with them the power grid above M7
+
+55 spares are in use (``runs/eco_hpu.rst``, Gates and spares). They keep
+their names, so a later change must take the list of spares in use
+(``build/hpu_eco/eco/spares_used.tsv``) into account. The new gates drive
+memory data pins and a merged lane's hit, which scan does not observe, so
+they are covered by the functional tests alone.
+
 Power at the power virus
 ------------------------
 

@@ -294,8 +294,8 @@ is the 24-bit build row held with it in the table.
      - source lane's
      - own ``in_row``
 
-A lane is a merged duplicate when its key equals the key of a lower active
-lane of the same vector. Its source is the lowest active lane with that key.
+An active lane is a merged duplicate when its key equals the key of a lower
+active lane of the same vector. Its source is the lowest active lane with that key.
 Only the source looks the key up, so a merged duplicate adds nothing to the
 ``PROBES`` and ``FAILED_INSERTS`` counters.
 
@@ -777,7 +777,7 @@ One key twice in a vector
    The lanes are merged onto the lowest active lane with that key, which
    alone looks it up. Every lane reports the source's build row with its own
    probe row, and in a probe vector the source's hit. In a build vector only
-   the source's row can be stored. When the key was new, the source reports
+   the source's row can be stored. When the source stored the key, it reports
    ``out_hit`` = 0 with its ``in_row[23:0]``, and from release 1.3 on each
    duplicate reports ``out_hit`` = 1 with that row, because the key is in the
    table by then. When the source's insert fails, every lane reports 0 and

@@ -288,12 +288,13 @@ reason = "scan flops are swapped in and stitched into the top's 16 chains after 
 # The ECO starts from top-28's final layout and changes metal only: no cell
 # is added, removed, moved or resized, fill included, and the ports, pins,
 # outline and clock tree stay. The layers listed keep release 1.2's shapes.
-# M6, M7, V5 and V6 change on the changed nets that had wires there
-# (runs/eco_hpu.rst, Layers).
+# M1 to M7 change: M1 only by the new vias into the cells' pins, and M6, M7,
+# V5 and V6 on the changed nets that had wires there (runs/eco_hpu.rst,
+# Layers).
 [frozen]
 start = "build/hpu/final/hpu.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
-layers = ["M1", "M8", "M9", "V7", "V8", "V9"]
+layers = ["M8", "M9", "V7", "V8", "V9"]
 
 # RELEASE 1.3 TARGETS
 # The project's own targets for the ECO, not the specification's. Cells are
