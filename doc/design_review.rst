@@ -494,10 +494,12 @@ the ECO's sign-off configuration ``hpu-eco`` and its own checks.
      - Own scan shift check on the ECO netlist; capture mode timing in
        sign-off
    * - E8
-     - Read path at the slow corner: an INV and an OAI22 (low drive, up to
-       nine fan-back pins) join a path with 327 to 516 ps of slack.
+     - Read path at the slow corner: a NOR2, an OAI22 and a buffer join a
+       path with 327 to 516 ps of slack, and the seven OAI22 load the read
+       build flag.
      - none
-     - The slack covers the gates and wire.
+     - The three gates of a lane share one group, and a buffer drives the
+       read build flag. The flow's extraction reads +24.9 ps.
      - Sign-off setup, slew and load of ``hpu-eco``, and the changed paths
        in ``runs/eco_hpu.rst``
    * - E9
@@ -505,10 +507,11 @@ the ECO's sign-off configuration ``hpu-eco`` and its own checks.
        through an AOI22, repeaters and an XOR2 to ``wdata_in[57]``, where
        release 1.2 left 62 to 132 ps on the write data, and the test
        enable copies gain loads.
-     - medium
-     - Repeaters at most 50 um apart, and the XOR2 next to the queue. The
-       setup of every ``wdata_in[57]`` and of the write data is read from
-       the ECO's runs.
+     - high
+     - Not fixed. With repeaters at most 40 um apart and the XOR2 next to
+       the queue, sign-off reads every ``wdata_in[57]`` short, by up to
+       404 ps, since the flag comes from the write selection and spare
+       gates are slow. The miss stands in ``signoff/pending``.
      - Sign-off setup of ``hpu-eco``, and the changed paths in
        ``runs/eco_hpu.rst``
    * - E10

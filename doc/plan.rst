@@ -1008,15 +1008,21 @@ Nets tapped and gates used
    * - ``eco_laneI_hit_n``
      - NOR2
      - bit 56 of source lane I's read data, inverted (both inputs on it)
-   * - ``eco_laneI_duplicate_hit``
+   * - ``eco_laneI_duplicate_hit_0``
      - OAI22
-     - ``bit56 | (read_build & !bit57)``, to the moved fan-back pins
+     - ``bit56 | (read_build & !bit57)``
+   * - ``eco_laneI_duplicate_hit``
+     - BUF
+     - the duplicate hit, to the moved fan-back pins
+   * - ``eco_read_build_n``
+     - BUF
+     - the inverted ``read_build`` to the seven OAI22
    * - ``eco_laneL_fail``
      - AOI22
      - selected entry's failure flag, 0 while the queue test enable is set
    * - ``eco_laneL_fail_N``
      - BUF
-     - repeaters at most 50 um apart on the way to the queue
+     - repeaters at most 40 um apart on the way to the queue
    * - ``eco_laneL_bit57``
      - XOR2
      - bit 57 to ``wdata_in[57]``: the flag, or the test pattern
@@ -1037,10 +1043,14 @@ the test pattern gated by the same enable. The two are never 1 together, so
 the XOR2 acts as an OR and MBIST still writes and reads bit 57. The equivalence
 check proves both sides against the patched RTL.
 
-Each gate takes the nearest free spare of its kind, one from each group at
-most, so that the pins of the spares in use and the tie net of the rest do
-not crowd one spot. The XOR2 of each lane is placed next to its queue first, and the
-flag's repeaters follow the line from the AOI22 to it. The spares used are
+Each gate takes the nearest free spare of its kind, and a group gives three
+gates at most, so that the pins of the spares in use and the tie net of the
+rest do not crowd one spot. The spare inverters, which sit beside their
+group's tie cell, are not used, and a few groups whose pins the router could
+not reach are left out (``flow/hpu_eco/settings.tcl``). The XOR2 of each lane
+is placed next to its queue first. The three read-side gates of a source lane
+come from one group between its memory pin and the moved pins, and the
+flag's repeaters follow the line from the AOI22 to the XOR2. The spares used are
 listed in ``runs/eco_hpu.rst``. They keep their names, since a renamed cell
 would count as removed.
 
@@ -1061,7 +1071,8 @@ Timing
 ~~~~~~
 
 The read path from the queue's read data to the output register gains a
-NOR2 used as an inverter and an OAI22 on the source side, against 327 to 516 ps of setup slack
+NOR2 used as an inverter, an OAI22 and a buffer on the source side, against
+327 to 516 ps of setup slack
 at the slow corner in release 1.2. The write side adds an AOI22, repeaters
 and the XOR2 after the failure flag's entry select, and the XOR2 also sits
 between the gated test pattern and the memory pin. Release 1.2 left 62 to

@@ -1,6 +1,33 @@
 Hand-off views
 ==============
 
+Layouts part-13 and top-28-eco1
+-------------------------------
+
+``make handoff HANDOFF=build/handoff_eco HANDOFF_TOP_FINAL=build/hpu_eco/final
+HANDOFF_PART_RUN=part-13 HANDOFF_TOP_RUN=top-28-eco1`` on the ECO of release
+1.3 (``runs/eco_hpu.rst``), with the tree at commit 782e7ba and three
+documents changed. The views took 2 min 51 s on two shared cores. The
+manifest lists 32 files, 785.2 MB, and the top's view check passes: the LEF
+matches the ECO's DEF, whose pins, their order and the outline sign-off's
+frozen check finds equal to top-28's. The budgeted port arcs are those of
+top-28 within 1 ps, for example:
+
+==========  ============  ======  ===============================
+ports       arc           arcs    worst slack
+==========  ============  ======  ===============================
+``in_*``    input hold    522     +21.3 ps (``in_row[80]``)
+``in_*``    input setup   522     +134.1 ps (``in_valid``)
+``out_*``   output hold   466     +46.9 ps (``out_hit[0]``)
+``out_*``   output setup  466     +127.2 ps (``out_probe_row[126]``)
+``out_*``   input hold    1       +39.8 ps (``out_ready``)
+``rp_*``    input hold    13      +17.7 ps (``rp_addr[1]``)
+``scan_*``  input hold    32      +22.5 ps (``scan_in[31]``)
+==========  ============  ======  ===============================
+
+The top's timing views carry the changed paths to the reorder queues, which
+are internal and miss setup at the slow corner (``signoff/pending``).
+
 Layouts part-13 and top-28
 --------------------------
 

@@ -1,6 +1,27 @@
 MBIST through the TAP on the final netlists
 ===========================================
 
+Layouts part-13 and top-28-eco1
+-------------------------------
+
+``make mbist-netlist-eco`` on the ECO netlist of release 1.3 and part-13,
+with the top's SDF from the SS and FF parasitics of the ECO's sign-off run
+(``build/signoff/hpu-eco/parasitics``), ended ``mbist netlist: 6 passed, 3
+failed, 671 s``. Every run read back the fail map that it expected,
+without delays and with the SDF of both corners. The three runs with the
+slow SDF each failed the timing check on one violation after the resets,
+at the same place::
+
+  97911575  mbist_tap_tb.dut.u_reorder_queue[1].u_macro  fakeregfile_64x64  $hold  97911390  97911575  500  315
+
+An input of reorder queue 1 changes 185 ps after its clock edge, inside
+the model's 500 ps window. The check does not name the pin, and we did not
+trace it. The queue's only new driver is the XOR2 of bit 57, whose path
+from the failure flag and the test enable is longer than the cycle at the
+slow corner (``runs/eco_hpu.rst``), so we take the violation to be that
+path. Release 1.2's netlist passed the same runs. The runs with the fast
+SDF passed their timing checks.
+
 Layouts part-13 and top-28
 --------------------------
 
