@@ -70,3 +70,4 @@ top-t12,hpu,final,11088,,,,,0,,,54822,,power_breakdown.rst
 top-27,hpu,final,11088,0.0,14.9,0.0,9.3,0,,,53921,,power_breakdown.rst
 top-28,hpu,place,11088,0.0,43.0,0.0,-6.4,0,not routed,8185.5,50248,44.8,power_breakdown.rst
 top-28,hpu,final,11088,0.0,32.4,0.0,5.4,0,0,8591.4,53594,,hpu_signoff.rst
+top-28-eco1,hpu,final,11088,-403.7,-403.7,-1944.0,5.6,0,0,8591.4,53594,,eco_hpu.rst

@@ -20,6 +20,27 @@ hpu,synth_cells,43365
 hpu,timed_endpoints,118286
 hpu,top_cells_power_mw,24.4611
 hpu,wire_length_um,794813
+hpu-eco,bench_hop_cycles,7
+hpu-eco,bench_latency_cycles,13
+hpu-eco,bench_probes_per_cycle,5.752
+hpu-eco,bench_virus_end_ns,4206.1
+hpu-eco,bench_virus_reads_per_cycle,8
+hpu-eco,bench_virus_start_ns,1660
+hpu-eco,cell_area_um2,8591.43
+hpu-eco,core_area_um2,83613.4
+hpu-eco,die_area_um2,86084.5
+hpu-eco,excepted_endpoints,2848
+hpu-eco,exceptions,21
+hpu-eco,hold_slack_ns,0.005623
+hpu-eco,max_delays_ns,4.943
+hpu-eco,period_ns,0.943
+hpu-eco,placed_cells_per_synthesized,1.2398
+hpu-eco,power_mw,119.084
+hpu-eco,setup_slack_ns,-0.40367
+hpu-eco,synth_cells,43228
+hpu-eco,timed_endpoints,118286
+hpu-eco,top_cells_power_mw,24.4729
+hpu-eco,wire_length_um,798716
 hpu_part,bench_hop_cycles,7
 hpu_part,bench_latency_cycles,13
 hpu_part,bench_probes_per_cycle,5.752
