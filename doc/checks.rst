@@ -254,6 +254,25 @@ port drivers            outputs leave flops      PASS, 533 bits
 ``make own-checks-bad`` on the same pair saw every check fail on its bad
 input.
 
+The ECO of release 1.3
+----------------------
+
+``make own-checks-eco`` runs the same checks on the ECO's top
+(``build/hpu_eco/final``) with part-13, on the patched RTL for the reset
+check, into ``build/checks_eco/``. Two more checks belong to the ECO:
+
+- ``make eco-masks`` (``scripts/eco_mask_diff.py``) takes an XOR of every
+  drawn layer of release 1.2's GDS and the ECO's, and fails where a base
+  layer, V5 to V9 or M6 to M9 changed. On top-28-eco1 it fails on V5, M6,
+  V6 and M7 (``runs/eco_hpu.rst``, Layers), the miss that
+  ``signoff/pending`` lists as ``eco_masks``.
+- The ECO's spare check (``flow/hpu_eco/spares.tcl``) runs in the ECO's
+  stages. It takes the list of spares in use, which must be driven and
+  drive a load, and holds every other spare to its tie net with its output
+  open and its group whole. It failed once, on 350 faults, when the spliced
+  DEF came back without dont_touch, which DEF does not carry. The final
+  stage now sets it again on the spares not in use.
+
 Misses
 ------
 
