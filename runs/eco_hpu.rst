@@ -213,6 +213,11 @@ the new VIA12 into the spares' pins on M1, so M1 left the list. ``signoff run si
 items (ports, pins, their order, outline, clock tree, placement, base layers
 and the layers M8, M9 and V7 to V9).
 
+With the misses listed in ``signoff/pending``, ``signoff run
+signoff/hpu_eco.toml --only slack,electrical`` on the same layout ended
+``SIGNOFF PARTIAL hpu-eco (not signed off): 0 passed; open: slack,
+electrical``.
+
 The ten slew misses are the inverted read build flag at the seven OAI22
 inputs, which one spare BUFx2 drives across the east spare groups (332 to
 377 ps), and two AOI22 outputs and two repeater inputs on the write side

@@ -49,7 +49,10 @@ the bench, coverage and mutants on the patched RTL, power (119.08 mW at the
 power virus), IR drop, DRC, LVS, the goals (no cell added, removed, moved
 or resized) and the levels check passed. The clean
 `make signoff SIGNOFF_FLAGS=--release` of release 1.3 has not been run. The
-run record is `runs/eco_hpu.rst`, and the misses stand in `signoff/pending`.
+run record is `runs/eco_hpu.rst`, and the misses stand in `signoff/pending`:
+with them listed, `signoff run signoff/hpu_eco.toml --only slack,electrical`
+reads both checks as open (`SIGNOFF PARTIAL hpu-eco: 0 passed; open: slack,
+electrical`).
 
 **Release 1.2 is commit 8023134**, signed off with the release bars. It
 changes the top's RTL for power at
