@@ -349,6 +349,10 @@ runs/hpu_place.png: $(TOP)/place/hpu.odb
 runs/hpu_route.png: $(TOP)/final/hpu.def
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_ROUTES=1 IMAGE_LEFS=$(PART)/views/hpu_part.lef \
 	  $(OPENROAD) -exit scripts/layout_image.tcl > $(TOP)/final/image.log 2>&1
+# The ECO's new nets over the spine and the reorder queues of top-28-eco1.
+runs/hpu_eco_region.png: $(ECO)/final/hpu.def
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_LEFS=$(PART)/views/hpu_part.lef IMAGE_AREA="55 104 322 168" \
+	  $(OPENROAD) -exit scripts/eco_image.tcl > $(ECO)/final/image.log 2>&1
 images: runs/hpu_part_place.png runs/hpu_part_route.png runs/hpu_place.png runs/hpu_route.png
 
 # IR maps at 1.25 times the power virus, from the latest whole sign-off run of

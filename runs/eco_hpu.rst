@@ -50,6 +50,14 @@ The router left no violation among the changed nets in its first call::
   splice: 125 changed nets take the wiring of the routed DEF
   spare check: 55 spares in use, every group whole, the others tied with outputs open
 
+.. image:: hpu_eco_region.png
+   :width: 100%
+
+The new nets of top-28-eco1 (``eco_*``) between the lanes in the spine and
+the reorder queues at the east end, x 55 to 322 um and y 104 to 168 um,
+drawn by ``make runs/hpu_eco_region.png`` (``scripts/eco_image.tcl``). The
+long wires are the failure flags' repeater chains.
+
 Changed paths
 -------------
 
