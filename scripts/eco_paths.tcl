@@ -1,5 +1,3 @@
-# Worst setup and hold slack of the paths that the ECO changes, on one
-# layout of the top with its extraction, at the slow and fast corners.
 set root [file dirname [file dirname [file normalize [info script]]]]
 set analysis_corners {slow fast}
 source $root/flow/platform.tcl

@@ -1,17 +1,12 @@
 #!/usr/bin/env python3
-"""Hold or splice the wiring of a DEF around the nets that an ECO changes.
-
-hold:   every net outside the list moves to SPECIALNETS with its wiring as
-        special wires, which the router keeps as they are.
-splice: the listed nets take their wiring from the routed DEF, and the held
-        nets keep the wiring of the base DEF.
-"""
+"""Hold or splice the wiring of a DEF around the nets that an ECO changes."""
 import argparse
 import re
 import sys
 
 parser = argparse.ArgumentParser()
-parser.add_argument("mode", choices=["hold", "splice"])
+parser.add_argument("mode", choices=["hold", "splice"],
+                    help="hold: every other net becomes special wiring; splice: the changed nets take the routed wiring")
 parser.add_argument("--def", dest="def_file", required=True, help="the edited DEF")
 parser.add_argument("--nets", required=True, help="the changed nets, one a line")
 parser.add_argument("--routed", help="splice: the DEF whose changed nets are routed")
