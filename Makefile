@@ -4,7 +4,6 @@ include tools/layout.mk
 include doc/integration.mk
 include flow/handoff.mk
 include tests/mbist_netlist.mk
-include tests/eco_bench.mk
 
 SHELL        := /bin/bash
 NUM_THREADS  ?= 8
@@ -234,108 +233,6 @@ check-floorplan-hpu: $(TOP)/place/hpu.odb
 	LEVEL=hpu $(TOP_ENV) $(call layout_stage,scripts/check_floorplan.tcl,$(TOP)/place/check_floorplan.log)
 	@tail -n 20 $(TOP)/place/check_floorplan.log
 
-# ECO OF RELEASE 1.3
-# A metal-only change on the final database of the top, whose stages above
-# stay as they are. The patches in eco/ go into a copy of rtl/, tb/ and
-# model/, which synthesis, simulation and the ECO's sign-off read. The new
-# logic is built from spare gates already placed. Every net that the ECO
-# leaves alone is held as special wiring while the changed nets are routed,
-# and the held nets then take their own wiring back.
-ECO         = build/hpu_eco
-ECO_STAMP   = $(ECO)/stamps
-ECO_PATCHES = eco/rtl.patch eco/tb.patch eco/model.patch
-ECO_FROZEN  = $(TOP_RTL) $(sort $(wildcard tb/*.sv tb/cells/*.v tb/macros/*.v model/*.py model/murphi/*))
-ECO_ENV     = BUILD_DIR=$(ECO) START_DB=$(TOP)/final/hpu.odb PART_VIEWS=$(PART)/views SDC=constraints/hpu_func.sdc
-ECO_FLOW    = flow/hpu/settings.tcl flow/hpu_eco/settings.tcl flow/platform.tcl flow/checks.tcl flow/hpu_eco/spares.tcl \
-              tools/hooks/eco_layers.tcl tools/layout.mk
-ECO_HOLD    = python3 scripts/eco_route_def.py
-
-.PHONY: eco-sources synth-hpu_eco eco-hpu_eco route-hpu_eco final-hpu_eco gds-hpu_eco signoff-hpu_eco equiv-hpu_eco
-
-$(ECO_STAMP)/src.sha: FORCE
-	$(call content_stamp,$@,$(ECO_PATCHES) $(ECO_FROZEN) scripts/eco_sources.py)
-$(ECO)/src/designs/hpu.json: $(ECO_STAMP)/src.sha
-	python3 scripts/eco_sources.py --design designs/hpu.json --out $(ECO)/src $(addprefix --patch ,$(ECO_PATCHES))
-eco-sources: $(ECO)/src/designs/hpu.json
-
-# The patched RTL, synthesized as the top is, is the ECO's reference netlist.
-$(ECO_STAMP)/synth.sha: $(ECO)/src/designs/hpu.json $(TOP_SYNTH_VIEWS) FORCE
-	$(call content_stamp,$@,$(ECO_STAMP)/src.sha $(TOP_SDC) tools/synth.tcl tools/libraries.tcl $(wildcard $(PART)/views/hpu_part_slow.lib))
-$(ECO)/synth.v: $(ECO_STAMP)/synth.sha
-	$(call synthesize_design,$(ECO)/src/designs/hpu.json,hpu,constraints/hpu_func.sdc,$(ECO)/synth)
-synth-hpu_eco: $(ECO)/synth.v
-
-$(ECO_STAMP)/eco.sha: $(TOP)/final/hpu.def FORCE
-	$(call content_stamp,$@,$(TOP_STAMP)/final.sha $(ECO_FLOW) flow/hpu_eco/eco.tcl)
-$(ECO)/eco/hpu.def: $(ECO_STAMP)/eco.sha
-	@mkdir -p $(@D)
-	$(ECO_ENV) $(call layout_stage,flow/hpu_eco/eco.tcl,$(@D)/eco.log)
-eco-hpu_eco: $(ECO)/eco/hpu.def
-
-# The edited netlist is proved against the patched RTL before routing.
-equiv-hpu_eco: $(ECO)/eco/hpu.def $(ECO)/synth.v
-	$(call equivalence_in,hpu,$(ECO)/eco/hpu.v,$(ECO)/synth/sources.f,$(ECO)/equiv_edited)
-	@tail -n 3 $(ECO)/equiv_edited.log
-
-$(ECO_STAMP)/route.sha: $(ECO)/eco/hpu.def FORCE
-	$(call content_stamp,$@,$(ECO_STAMP)/eco.sha $(ECO_FLOW) flow/hpu_eco/route.tcl scripts/eco_route_def.py)
-$(ECO)/route/spliced.def: $(ECO_STAMP)/route.sha
-	@mkdir -p $(@D)
-	$(ECO_HOLD) hold --def $(ECO)/eco/hpu.def --nets $(ECO)/eco/changed_nets.txt \
-	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --out $(@D)/held.def > $(@D)/hold.log
-	@cat $(@D)/hold.log
-	$(ECO_ENV) $(call layout_stage,flow/hpu_eco/route.tcl,$(@D)/route.log)
-	$(ECO_HOLD) splice --def $(ECO)/eco/hpu.def --routed $(@D)/routed.def --nets $(ECO)/eco/changed_nets.txt \
-	  --out $@ > $(@D)/splice.log
-	@cat $(@D)/splice.log
-route-hpu_eco: $(ECO)/route/spliced.def
-
-$(ECO_STAMP)/final.sha: $(ECO)/route/spliced.def FORCE
-	$(call content_stamp,$@,$(ECO_STAMP)/route.sha $(ECO_FLOW) flow/hpu_eco/final.tcl flow/clock_figures.tcl)
-$(ECO)/final/hpu.def: $(ECO_STAMP)/final.sha
-	@mkdir -p $(@D)
-	$(ECO_ENV) $(call layout_stage,flow/hpu_eco/final.tcl,$(@D)/final.log)
-final-hpu_eco: $(ECO)/final/hpu.def
-
-$(ECO)/final/hpu.gds: $(ECO)/final/hpu.def $(PART_GDS) scripts/merge_gds.py
-	MERGE_DEF=$< MERGE_GDS=$@ MERGE_LEFS="$(PART)/views/hpu_part.lef" MERGE_CELLS="$(PART_GDS)" \
-	  $(KLAYOUT) -zz -r scripts/merge_gds.py > $(ECO)/final/gds.log 2>&1 || { tail -n 20 $(ECO)/final/gds.log; exit 1; }
-gds-hpu_eco: $(ECO)/final/hpu.gds
-
-# The ECO's own checks: the project's checks of the top, on the ECO's
-# netlist, layout and extraction with part-13, in a folder of their own.
-ECO_OWN = OWN_DIR=build/checks_eco PART_CHECK_STAGE=final TOP_CHECK_STAGE=final \
-          TOP_CHECK_NETLIST=$(ECO)/final/hpu.v TOP_CHECK_DEF=$(ECO)/final/hpu.def CHECK_SPEF_hpu=$(ECO)/final/hpu.spef \
-          RESET_X_DESIGN=$(ECO)/src/designs/hpu.json
-
-.PHONY: own-checks-eco eco-masks eco-paths
-own-checks-eco: $(ECO)/src/designs/hpu.json
-	@$(MAKE) --no-print-directory own-checks $(ECO_OWN)
-
-# MBIST and the TAP on the ECO's netlist with part-13, as make mbist-netlist
-# runs them on the frozen levels, with the ECO's sign-off extraction.
-.PHONY: mbist-netlist-eco
-mbist-netlist-eco:
-	@$(MAKE) --no-print-directory mbist-netlist MBIST_DIR=build/mbist_eco MBIST_TOP_NETLIST=$(ECO)/final/hpu.v \
-	  MBIST_TOP_SPEF=build/signoff/hpu-eco/parasitics/SS.spef MBIST_DESIGN=$(ECO)/src/designs/hpu.json
-
-# Slack of the paths that the ECO changes, before and after, each layout with
-# its own extraction.
-eco-paths: $(ECO)/final/hpu.def
-	@for layout in release:$(TOP) eco:$(ECO); do \
-	  name=$${layout%%:*}; folder=$${layout#*:}; \
-	  ( DATABASE=$$folder/final/hpu.odb SPEF=$$folder/final/hpu.spef SDC=constraints/hpu_func.sdc PART_VIEWS=$(PART)/views \
-	    REPORT=$(ECO)/final/paths_$$name.tsv $(call layout_stage,scripts/eco_paths.tcl,$(ECO)/final/paths_$$name.log) ) || exit 1; \
-	  echo "$$name:"; cat $(ECO)/final/paths_$$name.tsv; \
-	done
-
-# Masks that the ECO changes, by XOR of the two GDS files, layer by layer.
-# The base layers and M6 to M9 with their vias must not change.
-ECO_FROZEN_MASKS = well,fin,Gate,Dummy,GCut,Active,Nselect,Pselect,LIG,LISD,V0,V5,M6,V6,M7,V7,M8,V8,M9,V9
-eco-masks: $(ECO)/final/hpu.gds $(TOP)/final/hpu.gds
-	$(KLAYOUT_PYTHON) scripts/eco_mask_diff.py --before $(TOP)/final/hpu.gds --after $(ECO)/final/hpu.gds --top hpu \
-	  --frozen $(ECO_FROZEN_MASKS) --report $(ECO)/final/masks.tsv
-
 # PICTURES
 runs/hpu_part_place.png: $(PART)/place/hpu_part.odb
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PART)/place/hpu_part.def IMAGE_PNG=$@ \
@@ -349,10 +246,6 @@ runs/hpu_place.png: $(TOP)/place/hpu.odb
 runs/hpu_route.png: $(TOP)/final/hpu.def
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_ROUTES=1 IMAGE_LEFS=$(PART)/views/hpu_part.lef \
 	  $(OPENROAD) -exit scripts/layout_image.tcl > $(TOP)/final/image.log 2>&1
-# The ECO's new nets over the spine and the reorder queues of top-28-eco1.
-runs/hpu_eco_region.png: $(ECO)/final/hpu.def
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_LEFS=$(PART)/views/hpu_part.lef IMAGE_AREA="55 104 322 168" \
-	  $(OPENROAD) -exit scripts/eco_image.tcl > $(ECO)/final/image.log 2>&1
 images: runs/hpu_part_place.png runs/hpu_part_route.png runs/hpu_place.png runs/hpu_route.png
 
 # IR maps at 1.25 times the power virus, from the latest whole sign-off run of
@@ -408,22 +301,17 @@ macro-views: $(MACRO_VIEWS)
 # Rebuilds both levels to GDS, ECO stages included, runs the sign-off command
 # on each and then the project's own checks. Every part runs even when an
 # earlier one fails, and the target fails if any of them did.
-.PHONY: signoff signoff-hpu_part signoff-hpu signoff-hpu_eco macro-views
+.PHONY: signoff signoff-hpu_part signoff-hpu macro-views
 # The partition's sign-off run goes alongside the top's layout flow, and the
 # top's run starts only after it, since it counts each partition with the
 # power of the partition's own run. SIGNOFF_FLAGS passes --release or
 # --record to both runs.
 SIGNOFF_FLAGS ?=
-# The ECO of release 1.3 is laid out alongside the partition's run too, and
-# its sign-off run and own checks follow those of the frozen levels.
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory -j 3 -k signoff-hpu_part gds-hpu_eco synth-hpu_eco || status=1; \
+	$(MAKE) --no-print-directory -j 2 -k signoff-hpu_part gds-hpu || status=1; \
 	$(MAKE) --no-print-directory signoff-hpu || status=1; \
-	$(MAKE) --no-print-directory signoff-hpu_eco || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory own-checks-eco || status=1; \
-	$(MAKE) --no-print-directory eco-masks || status=1; \
 	exit $$status
 
 signoff-hpu_part: gds-hpu_part views-hpu_part $(MACRO_VIEWS)
@@ -432,9 +320,6 @@ signoff-hpu_part: gds-hpu_part views-hpu_part $(MACRO_VIEWS)
 signoff-hpu: gds-hpu $(MACRO_VIEWS)
 	$(SIGNOFF) run signoff/hpu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff-hpu_eco: gds-hpu_eco synth-hpu_eco $(MACRO_VIEWS)
-	$(SIGNOFF) run signoff/hpu_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-
 # CI
 # Each step is a target of its own, so scripts/ci.sh can run the rest after
 # a failure and count them. Sign-off runs get their own output folders.
@@ -442,7 +327,7 @@ SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 8
 CI_ONLY      ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-flow ci-model ci-function-hpu_part ci-function-hpu ci-eco ci-equiv-hpu_part ci-early-hpu_part ci-early-hpu
+.PHONY: ci ci-flow ci-model ci-function-hpu_part ci-function-hpu ci-equiv-hpu_part ci-early-hpu_part ci-early-hpu
 
 ci-flow: place-hpu_part check-floorplan-hpu_part
 
@@ -466,11 +351,7 @@ ci-early-hpu: $(MACRO_VIEWS)
 	$(MAKE) --no-print-directory synth-hpu TOP_SYNTH_VIEWS=
 	$(SIGNOFF) run signoff/hpu.toml -j $(SIGNOFF_JOBS) --early $(TOP)/synth.v --out build/signoff/ci_hpu.early
 
-# The ECO's sources are patched and its bench runs on them.
-ci-eco: $(MACRO_VIEWS) eco-sources
-	$(SIGNOFF) run signoff/hpu_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ci_hpu_eco
-
-CI_STEPS ?= ci-model ci-function-hpu_part ci-function-hpu ci-eco ci-flow ci-equiv-hpu_part ci-early-hpu_part ci-early-hpu
+CI_STEPS ?= ci-model ci-function-hpu_part ci-function-hpu ci-flow ci-equiv-hpu_part ci-early-hpu_part ci-early-hpu
 ci:
 	scripts/ci.sh $(CI_STEPS)
 

@@ -153,6 +153,7 @@ class Hpu:
         hit = [0] * LANES
         probe_row = [0] * LANES
         build_row = [0] * LANES
+        stored = [False] * LANES
 
         for lane in range(LANES):
             if not (mask >> lane) & 1:
@@ -164,8 +165,9 @@ class Hpu:
                 if (mask >> other) & 1 and keys[other] == keys[lane]:
                     source = other
                     break
+            # From release 1.3 on, a duplicate of a stored insert finds its key in the table.
             if source != lane:
-                hit[lane] = hit[source]
+                hit[lane] = 1 if stored[source] else hit[source]
                 build_row[lane] = build_row[source]
                 continue
 
@@ -178,6 +180,7 @@ class Hpu:
                 build_row[lane] = data
             elif status == INSERTED:
                 build_row[lane] = data
+                stored[lane] = True
             elif status == FULL:
                 self.insert_fail = True
                 self.failed_inserts += 1

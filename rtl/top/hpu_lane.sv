@@ -477,7 +477,7 @@ module hpu_lane (
 
   assign reorder_write_enable = write_found;
   assign reorder_write_addr   = entry_vector[write_index];
-  assign reorder_write_data   = {7'd0, entry_hit[write_index], entry_build_row[write_index],
+  assign reorder_write_data   = {6'd0, entry_fail[write_index], entry_hit[write_index], entry_build_row[write_index],
                                  entry_row[write_index]};
 
   always_ff @(posedge clk) begin
