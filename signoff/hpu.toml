@@ -151,7 +151,7 @@ reason = "register acknowledge, held until the request falls"
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.acknowledge_data"]
-reason = "held stable while the acknowledge is up and taken only behind the synchronized acknowledge"
+reason = "loaded only before the acknowledge rises and never reset, so held stable while the acknowledge is up, through a core reset too, and taken only behind the synchronized acknowledge"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -64,12 +64,17 @@ module hpu_bank #(
   logic       first_valid;
   logic       second_valid;
   logic [7:0] first_row;
+  logic       bypass;                          // the first winner goes straight to the SRAM
+  logic       first_enqueue;
+  logic       second_enqueue;
 
   hpu_bank_arbiter u_arbiter (
     .clk          (clk),
     .reset        (reset),
     .request      (request),
     .lane_row     (lane_bucket_row),
+    .first_taken  (bypass || first_enqueue),
+    .second_taken (second_enqueue),
     .first_grant  (first_grant),
     .second_grant (second_grant),
     .second_valid (second_valid),
@@ -105,8 +110,6 @@ module hpu_bank #(
   request_t                    queue_head;
   logic [QUEUE_COUNT_BITS-1:0] queue_count;
   logic                        queue_empty;
-  logic                        first_enqueue;
-  logic                        second_enqueue;
 
   hpu_bank_queue #(
     .DEPTH (QUEUE_DEPTH),
@@ -133,7 +136,6 @@ module hpu_bank #(
   logic [RESULT_DEPTH-1:0] result_occupied;
   logic                    result_room;
   logic                    read_ready;
-  logic                    bypass;
   logic                    launch;
   logic                    launch_read;
 

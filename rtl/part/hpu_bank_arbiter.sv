@@ -4,6 +4,8 @@ module hpu_bank_arbiter (
   input  logic            reset,
   input  logic [7:0]      request,
   input  logic [7:0][7:0] lane_row,
+  input  logic            first_taken,         // the first winner entered the queue or bypassed it
+  input  logic            second_taken,        // the second winner entered the queue
   output logic [7:0]      first_grant,
   output logic [7:0]      second_grant,
   output logic            second_valid,        // two or more requests, so a second winner
@@ -91,8 +93,9 @@ module hpu_bank_arbiter (
   end
 
   // ROTATION
-  // The request count is taken beside the grants, and with a second winner
-  // that one comes last.
+  // The request count is taken beside the grants. The rotation point moves
+  // only to a winner that the bank took, the second if it was taken, so a
+  // winner answered retry keeps its place at the head of the order.
   always_comb begin
     second_valid = 1'b0;
     for (int j = 0; j < 8; j++) begin
@@ -105,8 +108,10 @@ module hpu_bank_arbiter (
   always_ff @(posedge clk) begin
     if (reset) begin
       last_grant <= '0;
-    end else if (|request) begin
-      last_grant <= second_valid ? second_grant : first_grant;
+    end else if (second_taken) begin
+      last_grant <= second_grant;
+    end else if (first_taken) begin
+      last_grant <= first_grant;
     end
   end
 
@@ -130,5 +135,16 @@ module hpu_bank_arbiter (
   assert property (first_row_matches_p) else $error("row tree and grant disagree");
   assert property (last_grant_one_hot_p) else $error("more than one last winner");
   assert property (second_valid_p) else $error("request count and second grant disagree");
+
+  property second_after_first_p;
+    @(posedge clk) disable iff (reset !== 1'b0) second_taken |-> first_taken && second_valid;
+  endproperty
+
+  property taken_has_winner_p;
+    @(posedge clk) disable iff (reset !== 1'b0) first_taken |-> |first_grant;
+  endproperty
+
+  assert property (second_after_first_p) else $error("second winner taken without the first");
+  assert property (taken_has_winner_p) else $error("winner taken without a request");
 
 endmodule

@@ -44,7 +44,10 @@ module hpu_mode_ctrl #(
       mbist_start <= 1'b0;
 
       // REQUESTS
-      if (clear_request) begin
+      // A clear is taken only while the unit runs or drains. One asked for
+      // during a clear or an MBIST run is met by the clear in progress or by
+      // the clear that ends the run, so it is dropped.
+      if (clear_request && (state == RUN || state == DRAIN)) begin
         clear_pending <= 1'b1;
       end
       if (mbist_request) begin
@@ -59,7 +62,7 @@ module hpu_mode_ctrl #(
         end
         CLEAR_WAIT_LOW: begin
           if (!clear_busy) begin
-            if (clear_pending || mbist_pending || clear_request || mbist_request) begin
+            if (mbist_pending || mbist_request) begin
               settle_count <= 4'(DRAIN_SETTLE);
               state        <= DRAIN;
             end else begin
@@ -86,11 +89,11 @@ module hpu_mode_ctrl #(
             if (mbist_pending) begin
               mbist_start   <= 1'b1;
               mbist_pending <= mbist_request;
-              clear_pending <= clear_request;
+              clear_pending <= 1'b0;
               state         <= MBIST_RUN;
             end else begin
               clear_start   <= 1'b1;
-              clear_pending <= clear_request;
+              clear_pending <= 1'b0;
               state         <= CLEAR_WAIT_HIGH;
             end
           end

@@ -119,11 +119,12 @@ module hpu_regs (
   end
 
   // The low half of a counter is read one cycle before its high half, so
-  // the pair always holds the count of one cycle.
+  // the pair always holds the count of one cycle. The word has no reset: it
+  // changes only before the acknowledge rises and is read only behind it, so
+  // a core reset leaves it stable while the register port may still see the
+  // acknowledge of the access that it answers.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      acknowledge_data <= 32'd0;
-    end else if (taken) begin
+    if (taken) begin
       acknowledge_data <= access_write ? 32'd0 : read_value;
     end else if (read_done && !access_write && counter_address) begin
       acknowledge_data[31:16] <= read_high;
