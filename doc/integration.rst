@@ -306,12 +306,14 @@ leaves the others running, and the releases may come in any order.
      - ``core_clk``
      - 8 rising edges
      - Table clear, then ``in_ready`` rises, within 320 cycles (262 in the
-       bench on the RTL). Register accesses are served from the 8th
-       ``reg_clk`` cycle.
+       bench on the RTL). An MBIST start during the clear runs after it, and
+       ``in_ready`` then rises at the end of the run. Register accesses are
+       served from the 8th ``reg_clk`` cycle.
    * - ``reg_rst_n``
      - ``reg_clk``
      - 8 rising edges
-     - An access offered in the first cycle completes within 16 cycles.
+     - An access offered in the first cycle completes within 16 cycles,
+       with 32'hDEAD_0000 if the core is in reset.
    * - ``trst_n``
      - none
      - no ``tck`` edge needed
@@ -347,12 +349,14 @@ and resets). The protocol at the ports is in the interface note
      - 16 cycles
    * - Any access while the core is in reset
      -
-     - 2 cycles, reads 32'hDEAD_0000
+     - 2 cycles (16 if offered in the first cycle after ``reg_rst_n``
+       rises), reads 32'hDEAD_0000
 
 We timed 157 accesses with a monitor on the ports in the bench's
 ``functional``, ``mbist``, ``tap`` and ``review`` runs on the RTL (seed 1),
 with ``core_clk`` at 943 ps. Part of the latency is counted in ``core_clk``
-cycles, so a slower core clock lengthens it.
+cycles, so a slower core clock lengthens it. ``core_clk`` must be at least as
+fast as ``reg_clk`` (Villanelle-HPU interface, section Clocks and resets).
 
 Test
 ----
@@ -470,10 +474,15 @@ section MBIST). The procedure from the TAP is:
 2. The unit lowers ``in_ready``, raises ``STATUS.BUSY`` and waits until every
    accepted vector has left the output, however long ``out_ready`` holds
    them.
-3. The March runs, followed by a table clear.
+3. The March runs. At its end done rises and busy falls in
+   ``MBIST_STATUS``.
 4. Poll ``MBIST_STATUS`` until busy is 0 and done is 1, then read the fail
    map. The same result stands in ``STATUS`` and ``MBIST_FAIL_MAP`` of the
    register port.
+
+The table clear follows the March and keeps ``STATUS.BUSY`` at 1 and
+``in_ready`` low for about 260 more cycles, so ``BUSY`` can still read 1 after
+done has been read.
 
 .. list-table::
    :header-rows: 1

@@ -33,12 +33,14 @@ Clocks and resets
      - 20 ns
      - Test access port, and every register in scan shift
 
-The three clocks are mutually asynchronous. Every reset input is active low,
-asserts asynchronously and is released through a two-stage synchronizer on
-its own clock. A reset must be held low for at least 8 rising edges of its
-clock, except ``trst_n``, which takes effect without ``tck`` edges. All
-three are asserted at power-up. The testbench changes a reset input away from
-the edges of its clock.
+The three clocks are mutually asynchronous and may take any phase.
+``core_clk`` must be at least as fast as ``reg_clk``, and a bound counted in
+``reg_clk`` or ``tck`` cycles holds at the periods of the table. Every reset
+input is active low, asserts asynchronously and is released through a
+two-stage synchronizer on its own clock. A reset must be held low for at
+least 8 rising edges of its clock, except ``trst_n``, which takes effect
+without ``tck`` edges. All three are asserted at power-up. The testbench
+changes a reset input away from the edges of its clock.
 
 In functional and MBIST operation ``test_mode`` and ``scan_en`` are 0.
 ``test_mode`` = 1 moves every register onto ``tck`` and passes every reset
@@ -233,9 +235,10 @@ ready are both 1.
   ``out_ready`` in the same cycle.
 - The source may raise or drop ``in_valid`` in any cycle. ``in_build``,
   ``in_mask``, ``in_key`` and ``in_row`` are used only at a transfer.
-- ``in_ready`` can be low in any cycle, because the unit holds at most 64
-  vectors between acceptance and delivery, and during the table clear and
-  MBIST. The source must not expect a pattern.
+- ``in_ready`` is 0 only in a core reset, during a table clear or MBIST, and
+  while 64 accepted vectors have not yet reached the output stage, which
+  holds three more. At most 67 vectors are therefore held between acceptance
+  and delivery. In every other cycle ``in_ready`` is 1.
 - Once ``out_valid`` is 1, it stays 1 and every ``out_`` field stays
   unchanged until the transfer. A core reset is the only exception.
 - ``out_ready`` may change in any cycle.
@@ -354,8 +357,9 @@ lookup are these:
   insert needs another. Every failed insert sets ``STATUS.INSERT_FAIL`` and
   adds 1 to ``FAILED_INSERTS``.
 - A cut insert at a full 16th bucket with no link still takes an overflow
-  row for a 17th bucket, which no lookup reads. The testbench's table model
-  counts this row.
+  row, if one is left, for a 17th bucket that no lookup reads. The
+  testbench's table model counts this row. If none is left, the insert fails
+  for want of a row and sets ``INSERT_FAIL`` but not ``CHAIN_CUT``.
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -371,7 +375,7 @@ its result, with ``out_ready`` held at 1 and no other traffic.
    * - Figure
      - Limit
      - Run
-   * - Latency, one-lane probe found in its home bucket
+   * - Latency, any vector without bank contention
      - 20
      - ``+test=latency``
    * - Added latency for each further bucket of the chain
@@ -385,7 +389,8 @@ The throughput run first builds 4,096 uniform random keys (half the 8,192
 slots) and then offers probe vectors with all 8 lanes active in every cycle,
 half of the keys present and half absent, with ``out_ready`` held at 1. Probes
 per cycle are the active probe lanes delivered in the measured window divided
-by its length in ``core_clk`` cycles.
+by its length in ``core_clk`` cycles. The figure holds for any mix of present
+and absent keys.
 
 Register port
 -------------
@@ -403,7 +408,8 @@ may be offered in the following cycle.
   the cycle in which ``rp_valid`` rises. The exact count is free.
 - While the core is in reset, every access, ID and unmapped addresses
   included, is answered within 2 cycles with ``rp_rdata`` = 32'hDEAD_0000, and
-  writes are dropped.
+  writes are dropped. An access offered in the first ``reg_clk`` cycle after
+  ``reg_rst_n`` rises is the exception given under Register port reset alone.
 
 Addresses are byte addresses of 32-bit words. An address with ``rp_addr[1:0]``
 not 0, or not listed, reads 0 and ignores writes.
@@ -459,7 +465,7 @@ not 0, or not listed, reads 0 and ignores writes.
      - ``BUSY``
      - RO
      - A drain, table clear or MBIST run holds ``in_ready`` low, the
-       post-reset clear included
+       post-reset clear included. A full window alone leaves it 0.
    * - 1
      - ``INSERT_FAIL``
      - W1C
@@ -520,16 +526,18 @@ It runs at core speed with functional clocks:
 1. The drain of the table clear sequence (steps 1 and 2), so MBIST waits as
    long as ``out_ready`` holds a result back.
 2. March C- on all 32 memories in parallel (the 16 banks at 256 words and the
-   16 queues at 64 words), with a solid and a checkerboard background.
+   16 queues at 64 words), with a solid and a checkerboard background. At its
+   end ``MBIST_DONE`` = 1, ``MBIST_FAIL`` and ``MBIST_FAIL_MAP`` are set, and
+   the run is over.
 3. The table clear (step 3 above).
-4. ``MBIST_DONE`` = 1, ``MBIST_FAIL`` and ``MBIST_FAIL_MAP`` set, ``BUSY``
-   falls and ``in_ready`` may rise again.
+4. ``BUSY`` falls and ``in_ready`` may rise again.
 
 Steps 2 and 3 take at most 12,000 ``core_clk`` cycles. Results delivered
 before and after a run are the regular results of their vectors. With the
 behavioural memory models and no injected fault every run ends with
-``MBIST_FAIL`` = 0 and a map of 0. A start that arrives during a table clear runs after it. A start while a
-run is in progress is dropped.
+``MBIST_FAIL`` = 0 and a map of 0. A start that arrives during a table clear,
+the run's own included, runs after it. A start while a run is in progress is
+dropped.
 
 Test access port
 ----------------
@@ -569,7 +577,7 @@ significant bit first. ``tdo`` is 0 outside Shift-IR and Shift-DR.
      - ``BYPASS``
 
 ``MBIST_STATUS`` busy reads 1 from the Update-DR that starts a run until the
-run ends. Entering Test-Logic-Reset, by ``tms`` or by ``trst_n``, cancels a
+March ends. Entering Test-Logic-Reset, by ``tms`` or by ``trst_n``, cancels a
 start that the core has not yet taken. Done and the fail map repeat
 ``MBIST_DONE`` and ``MBIST_FAIL_MAP``. The map is captured only while the done
 flag seen in the ``tck`` domain is 1, and reads 0 otherwise.
@@ -736,7 +744,8 @@ Statuses 6 and 7 are not used.
 
 - A partition answers a lane at most once per cycle. Responses of one lane
   can leave in any order, and four partitions can answer one lane in one
-  cycle.
+  cycle. A bank reads no further bucket while its answers wait for their
+  lanes, so its queue can stay full.
 - Each bank has a request queue of ``BANK_QUEUE_DEPTH`` entries (2 to 8,
   default 8) that takes up to two requests a cycle with rotating lane
   priority. A request that finds no room is answered ``RETRY``.
@@ -749,7 +758,9 @@ Statuses 6 and 7 are not used.
   until all 256 rows of the four banks are 0 and the fill counters are 0.
   ``clear_busy`` is also 1 from core reset until the clear that follows it is
   done. Every request that arrives or waits during a clear is answered
-  ``RETRY``.
+  ``RETRY``. A request that arrives in the last cycle in which ``clear_busy``
+  is 1 is answered ``RETRY`` or served on the empty table, and which one is
+  free.
 - While ``mbist_en`` is 1 the top sends no request and no ``clear_start``.
   ``mbist_read`` and ``mbist_write`` are never 1 together, and a cycle with
   neither is idle. ``mbist_fail`` shows a compared read within 6 cycles of
@@ -837,11 +848,12 @@ Core reset alone
 
    After ``core_rst_n`` rises, a vector offered from the first ``core_clk``
    cycle on is taken once ``in_ready`` rises, within 320 cycles, and its
-   result is that of an empty table. A register access offered in the first
-   ``reg_clk`` cycle after ``core_rst_n`` rises is answered with
-   32'hDEAD_0000. From the 8th ``reg_clk`` cycle on, accesses are served
-   normally. An Update-DR of ``MBIST_CTRL`` from the 6th ``tck`` cycle on
-   starts a run again.
+   result is that of an empty table. An MBIST start during the post-reset
+   clear runs after it, and ``in_ready`` then rises at the end of the run. A
+   register access offered in the first ``reg_clk`` cycle after
+   ``core_rst_n`` rises is answered with 32'hDEAD_0000. From the 8th
+   ``reg_clk`` cycle on, accesses are served normally. An Update-DR of
+   ``MBIST_CTRL`` from the 6th ``tck`` cycle on starts a run again.
 
 Register port reset alone
    Let E1 be the first rising ``reg_clk`` edge after ``reg_rst_n`` falls. An
@@ -851,7 +863,8 @@ Register port reset alone
    register and the TAP are not affected. The core side drops its half of
    the handshake once it sees the request low. An access offered in the
    first ``reg_clk`` cycle after ``reg_rst_n`` rises waits and completes
-   normally within 16 cycles of that rise.
+   normally within 16 cycles of that rise, with 32'hDEAD_0000 if the core is
+   then in reset.
 
 TAP reset alone
    ``trst_n`` resets the TAP state machine to Test-Logic-Reset, loads

@@ -329,7 +329,8 @@ Decisions
 - A bank queue of depth D holds D waiting requests besides the one whose address is launched, and
   the room check is made after this cycle's launch.
 - RETRY answers leave through the response flops two cycles after arbitration, in the same slot as
-  read answers, and a lane's answers from one partition are steered one per cycle, oldest first.
+  read answers, and a lane's answers from one partition are steered one per cycle, rotating over
+  the four banks and the lane's retries.
 - A refill issues in the cycle its response reaches the lane, which makes a hop 7 cycles.
 - The SRAM has one port. A write-back uses it in the cycle after compare, and no address is
   launched in that cycle.

@@ -721,9 +721,10 @@ The three clocks are asynchronous, and every crossing is one of these:
 A reset of one domain alone leaves the others running. After its own reset,
 each side of a handshake starts a request only once it has seen the other
 side's acknowledge low, and answers one only once it has seen the request
-low. ``in_ready`` stays low after a core reset until the table clear is done.
-What each single reset does to traffic, table, registers and handshakes is
-given in the interface note.
+low. ``in_ready`` stays low after a core reset until the table clear is done,
+or until the end of an MBIST run started during that clear. What each single
+reset does to traffic, table, registers and handshakes is given in the
+interface note.
 
 Verification
 ------------
