@@ -43,22 +43,67 @@ foreach bpin [$bterm getBPins] {
 # ROUTE CLEANUP
 # The nets of the violations that the router left lose their wires and get
 # new global routes, and the router then goes on from the rest as it stands.
-# Going on from the old wires alone had put the same wiring back. Each round
-# starts from the violations of the one before.
+# Going on from the old wires alone had put the same wiring back, and so did
+# rerouting only the net that a marker names where its neighbours fill the
+# tracks (a clock leg on M7 in top-29), so every net with wire on the
+# marker's layer or the ones next to it, within a reach of the marker, goes
+# too. Each round starts from the violations of the one before.
 proc violations {report_file} {
-  if {![file exists $report_file]} { return [list 0 {}] }
+  if {![file exists $report_file]} { return [list 0 {} {}] }
   set channel [open $report_file]
   set report [read $channel]
   close $channel
   set nets {}
   foreach {match name} [regexp -all -inline {net:(\S+)} $report] { lappend nets $name }
-  return [list [regexp -all -line {^\s*violation type} $report] [lsort -unique $nets]]
+  set boxes {}
+  set number {(-?[0-9.]+)}
+  foreach {match x_min y_min x_max y_max layer} [regexp -all -inline \
+    "bbox = \\($number, $number\\) - \\($number, $number\\) on Layer (\\S+)" $report] {
+    lappend boxes [list $x_min $y_min $x_max $y_max $layer]
+  }
+  return [list [regexp -all -line {^\s*violation type} $report] [lsort -unique $nets] $boxes]
 }
+
+proc nets_near {block boxes reach} {
+  set dbu [$block getDbUnitsPerMicron]
+  set tech [[$block getDb] getTech]
+  set windows {}
+  foreach box $boxes {
+    lassign $box x_min y_min x_max y_max layer_name
+    set level [[$tech findLayer $layer_name] getRoutingLevel]
+    lappend windows [list [expr {round(($x_min - $reach) * $dbu)}] [expr {round(($y_min - $reach) * $dbu)}] \
+      [expr {round(($x_max + $reach) * $dbu)}] [expr {round(($y_max + $reach) * $dbu)}] $level]
+  }
+  set found {}
+  set shape [odb::dbShape]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} { continue }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { continue }
+    set bounds [$wire getBBox]
+    foreach window $windows {
+      lassign $window x0 y0 x1 y1 level
+      if {[$bounds xMax] < $x0 || [$bounds xMin] > $x1 || [$bounds yMax] < $y0 || [$bounds yMin] > $y1} { continue }
+      set shapes [odb::dbWireShapeItr]
+      $shapes begin $wire
+      while {[$shapes next $shape]} {
+        set layer [$shape getTechLayer]
+        if {$layer eq "NULL" || abs([$layer getRoutingLevel] - $level) > 1} { continue }
+        if {[$shape xMax] < $x0 || [$shape xMin] > $x1 || [$shape yMax] < $y0 || [$shape yMin] > $y1} { continue }
+        lappend found [$net getName]
+        break
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+set cleanup_reach 1.0
 set cleanup_rounds 3
 set report_file $::env(BUILD_DIR)/route/drc.rpt
 for {set round 1} {$round <= $cleanup_rounds} {incr round} {
-  lassign [violations $report_file] markers dirty
+  lassign [violations $report_file] markers dirty boxes
   if {$markers == 0} { break }
+  set dirty [lsort -unique [concat $dirty [nets_near $block $boxes $cleanup_reach]]]
   set cleared 0
   global_route -start_incremental
   foreach name $dirty {
@@ -75,7 +120,7 @@ for {set round 1} {$round <= $cleanup_rounds} {incr round} {
   set report_file $out_dir/drc_cleanup_$round.rpt
   detailed_route -output_drc $report_file -droute_time_limit $eco_time_limit -verbose 1
 }
-lassign [violations $report_file] markers dirty
+lassign [violations $report_file] markers dirty boxes
 puts "route cleanup leaves $markers violations"
 
 # EXTRACTED TIMING
