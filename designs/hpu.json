@@ -82,7 +82,7 @@
       "+test=power_virus",
       "+test=functional",
       "+test=chains",
-      "+test=core_reset",
+      "+test=core_reset,clear_busy,reg_core_reset",
       "+test=reg_reset",
       "+test=tap",
       "+test=mbist",

@@ -741,11 +741,14 @@ Verification
   with them.
 - **Testbench.** One self-checking testbench of ``hpu`` tests the partitions
   in place. Its runs are ``+test=throughput``, ``latency``, ``power_virus``,
-  ``functional``, ``chains``, ``core_reset``, ``reg_reset``, ``tap``,
-  ``mbist``, ``build_probe``, ``review`` and ``mbist_fault``. Each ends with
-  ``BENCH PASS`` or prints ``BENCH FAIL``. The memory models take a stuck-at
-  bit from ``+fault_ram=ADDR:BIT`` and ``+fault_rf=ADDR:BIT``, in every
-  instance, and only the ``mbist_fault`` run gives them one.
+  ``functional``, ``chains``, ``core_reset,clear_busy,reg_core_reset`` (three
+  tests in one run), ``reg_reset``, ``tap``, ``mbist``, ``build_probe``,
+  ``review`` and ``mbist_fault``. Each ends with ``BENCH PASS`` or prints
+  ``BENCH FAIL``. The memory models take a stuck-at bit from
+  ``+fault_ram=ADDR:BIT`` and ``+fault_rf=ADDR:BIT``, in every instance, and
+  only the ``mbist_fault`` run gives them one. Two benches of the partition
+  alone drive its ports: ``hpu_part_tb`` (``+test=blocked`` and
+  ``+test=rotation``) and ``hpu_part_foreign_tb`` (``+test=foreign``).
 
 What has run:
 

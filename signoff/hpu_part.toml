@@ -95,7 +95,7 @@ output_ns = [0.0, 6.0]
 [[extra_bench]]
 top = "hpu_part_tb"
 files = ["tb/cells/ICGx1_ASAP7_75t_R.v", "tb/hpu_part_tb.sv"]
-plusargs = ["+test=blocked"]
+plusargs = ["+test=blocked", "+test=rotation"]
 
 # Requests in another partition's quarter are never answered.
 [[extra_bench]]

@@ -167,6 +167,14 @@ module hpu_part_tb;
   bit clear_seen = 1'b0;
   longint clear_start_cycle = 0;
 
+  // PLACES PER LANE
+  bit window_open = 1'b0;
+  bit counted [LANES][ENTRIES];               // sent while every competing lane had requests left
+  int places [LANES];
+  int retry_run [LANES];
+  int longest_retry_run [LANES];
+  string rotation_faults [$];
+
   function automatic int free_entry(input int lane);
     for (int e = 0; e < ENTRIES; e++)
       if (!busy_entry[lane][e])
@@ -184,6 +192,7 @@ module hpu_part_tb;
     just_sent[lane][entry] = 1'b1;
     must_retry[lane][entry] = 1'b0;
     sent_cycle[lane][entry] = core_cycle;
+    counted[lane][entry] = window_open;
     outstanding[lane][entry] = request;
     requests_open++;
     bc_valid[lane] = 1'b1;
@@ -192,6 +201,17 @@ module hpu_part_tb;
     bc_bucket[12*lane +: 12] = request.bucket;
     bc_key[32*lane +: 32] = request.key;
     bc_row[24*lane +: 24] = request.row;
+  endfunction
+
+  function automatic void count_place(input int lane, input bit retry);
+    if (retry) begin
+      retry_run[lane]++;
+      if (retry_run[lane] > longest_retry_run[lane])
+        longest_retry_run[lane] = retry_run[lane];
+    end else begin
+      places[lane]++;
+      retry_run[lane] = 0;
+    end
   endfunction
 
   // ANSWER CHECK
@@ -222,6 +242,8 @@ module hpu_part_tb;
       busy_entry[l][entry] = 1'b0;
       requests_open--;
       answers++;
+      if (counted[l][entry])
+        count_place(l, status == STATUS_RETRY);
 
       if (status == STATUS_RETRY) begin
         if (data !== '0)
@@ -422,6 +444,78 @@ module hpu_part_tb;
       fail("no request was answered RETRY");
   endtask
 
+  // Every lane of the set sends probes of absent keys to one bank in every
+  // cycle, and a lane sends again at once what came back RETRY. The queue
+  // fills within a few cycles, after which the bank frees about one place
+  // a cycle. Places are counted for requests sent before the first lane of
+  // the set runs out of probes, so that every lane competes for all of them.
+  task automatic run_rotation_set(input logic [LANES-1:0] set, input int bank, input int probes);
+    int competing = $countones(set);
+    int total = 0;
+    bit running;
+
+    for (int l = 0; l < LANES; l++) begin
+      places[l] = 0;
+      retry_run[l] = 0;
+      longest_retry_run[l] = 0;
+      if (set[l])
+        for (int i = 0; i < probes; i++)
+          to_send[l].push_back(make_request(1'b0, bank, (37 * l + 11 * i) % 256, random32()));
+    end
+
+    window_open = 1'b1;
+    do begin
+      @(posedge core_clk);
+      running = 1'b1;
+      for (int l = 0; l < LANES; l++)
+        if (set[l] && to_send[l].size() == 0 && to_resend[l].size() == 0)
+          running = 1'b0;
+    end while (running && !failed);
+    window_open = 1'b0;
+    wait_quiet($sformatf("after the probes of lanes %b", set));
+
+    for (int l = 0; l < LANES; l++)
+      total += places[l];
+    for (int l = 0; l < LANES; l++)
+      if (set[l])
+        $display("hpu_part_tb: lanes %b in bank %0d, lane %0d took %0d of %0d places, at most %0d RETRY answers in a row",
+                 set, bank, l, places[l], total, longest_retry_run[l]);
+
+    // A lane in turn waits once for each other lane of the set, and a cycle
+    // with no free place answers every lane RETRY. Twice the set bounds the
+    // RETRY answers in a row.
+    if (total < competing * probes / 2)
+      rotation_faults.push_back($sformatf("lanes %b took %0d places before the first ran out, expected at least %0d",
+                                          set, total, competing * probes / 2));
+    for (int l = 0; l < LANES; l++)
+      if (set[l]) begin
+        if (longest_retry_run[l] > 2 * competing)
+          rotation_faults.push_back($sformatf("lane %0d of lanes %b was answered RETRY %0d times in a row, more than %0d",
+                                              l, set, longest_retry_run[l], 2 * competing));
+        if (2 * competing * places[l] < total)
+          rotation_faults.push_back($sformatf("lane %0d of lanes %b took %0d of %0d places, less than half of its share",
+                                              l, set, places[l], total));
+      end
+  endtask
+
+  // Six lanes, then two lanes far apart and two side by side. Every set runs
+  // before the verdict, so that one log shows all of them.
+  task automatic run_rotation();
+    string message;
+
+    run_rotation_set(8'b1011_1110, 1, 120);
+    run_rotation_set(8'b0100_0001, 3, 120);
+    run_rotation_set(8'b0000_0110, 0, 120);
+    if (retries == 0)
+      rotation_faults.push_back("no request was answered RETRY");
+    if (rotation_faults.size() > 0) begin
+      message = rotation_faults[0];
+      for (int i = 1; i < rotation_faults.size(); i++)
+        message = {message, "\n  ", rotation_faults[i]};
+      fail(message);
+    end
+  endtask
+
   // MAIN
   initial begin : assertions_after_reset
     $assertoff;
@@ -451,8 +545,9 @@ module hpu_part_tb;
     wait_quiet("after reset");
 
     case (test_name)
-      "blocked": run_blocked();
-      default:   fail($sformatf("unknown test %s", test_name));
+      "blocked":  run_blocked();
+      "rotation": run_rotation();
+      default:    fail($sformatf("unknown test %s", test_name));
     endcase
 
     $display("hpu_part_tb: %0d answers, %0d of them RETRY, %0d core cycles", answers, retries, core_cycle);

@@ -508,6 +508,8 @@ module hpu_tb;
   // TIMING AND REGISTER CONSTANTS
   localparam int CLEAR_MIN_CYCLES = 256;      // one write per bucket of a bank
   localparam int RELEASE_MAX_CYCLES = 320;
+  localparam int CLEAR_MAX_CYCLES = 300;      // step 3 of the table clear
+  localparam int CLEAR_DRAIN_CYCLES = 20;     // empty drain, as RELEASE_MAX_CYCLES allows
   localparam int MARCH_MIN_CYCLES = 2560;     // ten March C- operations on 256 words
   localparam int MBIST_MAX_CYCLES = 12000;
   localparam int LATENCY_LIMIT = 20;
@@ -941,6 +943,19 @@ module hpu_tb;
   always @(negedge core_view)
     if (!failed)
       core_side();
+
+  // in_ready edges, seen at the falling edge
+  longint ready_fall_cycle = 0;
+  longint ready_rise_cycle = 0;
+  logic ready_before = 1'b0;
+
+  always @(negedge core_view) begin
+    if (in_ready === 1'b0 && ready_before === 1'b1)
+      ready_fall_cycle = core_cycle;
+    if (in_ready === 1'b1 && ready_before === 1'b0)
+      ready_rise_cycle = core_cycle;
+    ready_before = in_ready;
+  end
 
   // REGISTER PORT
   longint reg_cycle = 0;
@@ -2170,6 +2185,176 @@ module hpu_tb;
       check_counters("after the held clear");
     endtask
 
+    // CLEAR WRITE DURING A CLEAR
+    // A second CLEAR write while BUSY is 1 must leave a single clear, so
+    // in_ready rises as it would for the first write alone. The unit is idle
+    // at the first write, so the drain ends as in_ready falls. A write that
+    // completes while in_ready is still low was taken during the sequence.
+    task run_clear_busy();
+      logic [31:0] keys [$];
+      logic [31:0] status;
+      int offsets [6] = '{20, 60, 100, 140, 170, 190};
+      int release_offsets [5] = '{50, 90, 130, 170, 200};
+      int limit = CLEAR_MAX_CYCLES + CLEAR_DRAIN_CYCLES;
+      int late = 0;
+      longint offered;
+      longint written;
+      longint fall;
+      longint delay;
+      vector_t vector;
+
+      for (int i = 0; i < 64; i++)
+        keys.push_back(model.fresh_key());
+
+      // Second write after a CLEAR write
+      foreach (offsets[i]) begin
+        insert_keys(keys);
+        wait_idle("before the first CLEAR write");
+        if (in_ready !== 1'b1)
+          fail("in_ready is 0 in an idle unit");
+        set_clear_expected();
+        offered = core_cycle;
+        reg_write(ADDR_CONTROL, 32'h1);
+        clear_deadline = 1'b1;
+        written = core_cycle;
+        fall = ready_fall_cycle;
+        if (in_ready !== 1'b0 || fall <= offered)
+          fail("in_ready did not fall for the CLEAR write");
+
+        // A read takes about 50 cycles, so the shortest offset goes without.
+        if (offsets[i] >= 60) begin
+          reg_read(ADDR_STATUS, status);
+          if (status[0] !== 1'b1)
+            fail("STATUS.BUSY is 0 during the clear");
+        end
+        while (core_cycle < written + offsets[i])
+          @(posedge core_view);
+        delay = core_cycle - written;
+        reg_write(ADDR_CONTROL, 32'h1);
+        if (in_ready !== 1'b0 || ready_rise_cycle > fall)
+          fail($sformatf("in_ready rose before the second CLEAR write completed, %0d cycles after the first", delay));
+
+        wait_in_ready("after two CLEAR writes");
+        @(posedge core_view);
+        @(negedge core_view);
+        $display("hpu_tb: second CLEAR write %0d cycles after the first, in_ready low for %0d cycles",
+                 delay, ready_rise_cycle - fall);
+        if (ready_rise_cycle - fall > limit)
+          late++;
+        confirm_clear("after two CLEAR writes");
+        probe_keys(keys);
+        wait_idle("after probes of the cleared table");
+      end
+      if (late > 0)
+        fail($sformatf("in_ready stayed low more than %0d cycles, the bound of one clear, in %0d of %0d clears with a second CLEAR write",
+                       limit, late, $size(offsets)));
+
+      // Write during the clear after a core reset. It comes from the 8th
+      // reg_clk cycle after the release on, when accesses are served, and
+      // the bench's release check holds in_ready to 320 cycles.
+      foreach (release_offsets[i]) begin
+        insert_keys(keys);
+        wait_idle("before the core reset");
+        assert_core_reset();
+        core_cycles(10);
+        vector = model.blank_vector(1'b0, 8'hFF);
+        for (int l = 0; l < LANES; l++)
+          vector = model.with_lane(vector, l, keys[l], model.random32());
+        send(vector);
+        release_core_reset();
+        @(negedge core_view);
+        while (core_release_edges < release_offsets[i])
+          @(negedge core_view);
+        delay = core_release_edges;
+        set_clear_expected();
+        reg_write(ADDR_CONTROL, 32'h1);
+        clear_deadline = 1'b1;
+        if (in_ready !== 1'b0 || ready_seen)
+          fail($sformatf("in_ready rose before the CLEAR write %0d cycles after core reset completed", delay));
+
+        wait_in_ready("after a CLEAR write during the post-reset clear");
+        @(posedge core_view);
+        @(negedge core_view);
+        $display("hpu_tb: CLEAR write %0d cycles after core reset, in_ready rose %0d cycles after the release",
+                 delay, release_ready_edges);
+        wait_idle("after the vector held across core reset");
+        if (clear_pending)
+          fail("the post-reset clear was not seen at the input");
+        probe_keys(keys);
+        wait_idle("after probes of the cleared table");
+      end
+    endtask
+
+    // READ CUT BY A CORE RESET
+    // Moves a time to the middle of its half cycle of core_clk when it lies
+    // within 150 ps of an edge.
+    function realtime away_from_core_edges(input realtime when);
+      realtime half = core_period_ns / 2.0;
+      realtime phase = when - CORE_PHASE_NS - half * $floor((when - CORE_PHASE_NS) / half);
+      if (phase < 0.15)
+        return when - phase + half / 2.0;
+      if (phase > half - 0.15)
+        return when - phase + 1.5 * half;
+      return when;
+    endfunction
+
+    // A read of ID is offered, and core_rst_n falls 0 to 19.8 ns later while
+    // the read crosses to the core and back. Every answer must be the ID or
+    // 32'hDEAD_0000.
+    task run_reg_core_reset();
+      logic [31:0] answer;
+      bit lost;
+      realtime offer;
+      realtime fall;
+      int held;
+      int pending = 0;
+      int refused = 0;
+      int wrong = 0;
+      string first_wrong = "";
+
+      for (int step = 0; step < 100; step++) begin
+        held = 8 + step % 4;
+        fork
+          reg_access(1'b0, ADDR_ID, '0, answer, lost);
+          begin
+            @(posedge rp_valid);
+            @(posedge reg_clk);
+            offer = $realtime;
+            fall = away_from_core_edges(offer + 0.2 * step);
+            #(fall - offer);
+            core_reset_level = 1'b0;
+            repeat (held - 1)
+              @(posedge core_clk);
+            release_core_reset();
+          end
+        join
+        if (lost)
+          fail("read of ID was lost without a register port reset");
+        if (reg_complete_time + 2.5 > fall) begin
+          pending++;
+          if (answer === RESET_ANSWER)
+            refused++;
+          if (reg_complete_time + 2.5 > fall + 6.0 * 5.0 + 0.01)
+            fail($sformatf("read of ID pending at core reset completed %0.1f ns after the reset fell",
+                           reg_complete_time + 2.5 - fall));
+        end
+        if (answer !== ID_VALUE && (answer !== RESET_ANSWER || reg_complete_time + 2.5 < fall)) begin
+          wrong++;
+          if (first_wrong == "")
+            first_wrong = $sformatf("core_rst_n fell %0.2f ns after the offer, held for %0d edges: ID read %h",
+                                    fall - offer, held, answer);
+        end
+        repeat (8)
+          @(posedge reg_clk);
+      end
+      $display("hpu_tb: %0d reads of ID pending at core reset, %0d answered DEAD_0000, %0d with another value",
+               pending, refused, wrong);
+      if (wrong > 0)
+        fail($sformatf("%0d of %0d reads of ID cut by core reset returned neither the ID nor DEAD_0000, first: %s",
+                       wrong, pending, first_wrong));
+      wait_in_ready("after the last core reset");
+    endtask
+
     // REGISTER PORT RESET RUN
     task run_reg_reset();
       logic [31:0] keys [$];
@@ -3032,6 +3217,8 @@ module hpu_tb;
 
   initial begin : main
     realtime limit_ns;
+    string tests [$];
+    int start = 0;
     limit_ns = 400000.0;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -3053,21 +3240,36 @@ module hpu_tb;
     steps.check_counters("after power-up");
     steps.expect_register(ADDR_ID, ID_VALUE, "ID");
 
-    case (test_name)
-      "throughput":  steps.run_throughput();
-      "latency":     steps.run_latency();
-      "power_virus": steps.run_power_virus();
-      "functional":  steps.run_functional();
-      "chains":      steps.run_chains();
-      "core_reset":  steps.run_core_reset();
-      "reg_reset":   steps.run_reg_reset();
-      "tap":         steps.run_tap();
-      "mbist":       steps.run_mbist();
-      "build_probe": steps.run_build_probe();
-      "review":      steps.run_review();
-      "mbist_fault": steps.run_mbist_fault();
-      default:       fail($sformatf("unknown test %s", test_name));
-    endcase
+    // A run may name several tests, separated by commas, one after another.
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+
+    foreach (tests[t]) begin
+      if (t > 0) begin
+        steps.wait_idle($sformatf("before test %s", tests[t]));
+        steps.check_counters($sformatf("before test %s", tests[t]));
+      end
+      case (tests[t])
+        "throughput":     steps.run_throughput();
+        "latency":        steps.run_latency();
+        "power_virus":    steps.run_power_virus();
+        "functional":     steps.run_functional();
+        "chains":         steps.run_chains();
+        "core_reset":     steps.run_core_reset();
+        "reg_reset":      steps.run_reg_reset();
+        "tap":            steps.run_tap();
+        "mbist":          steps.run_mbist();
+        "build_probe":    steps.run_build_probe();
+        "review":         steps.run_review();
+        "mbist_fault":    steps.run_mbist_fault();
+        "clear_busy":     steps.run_clear_busy();
+        "reg_core_reset": steps.run_reg_core_reset();
+        default:          fail($sformatf("unknown test %s", tests[t]));
+      endcase
+    end
 
     steps.wait_idle("at the end");
     steps.check_counters("at the end");
