@@ -4,6 +4,7 @@ include tools/layout.mk
 include doc/integration.mk
 include flow/handoff.mk
 include tests/mbist_netlist.mk
+include tests/bank_stop.mk
 
 SHELL        := /bin/bash
 NUM_THREADS  ?= 8

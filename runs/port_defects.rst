@@ -197,8 +197,8 @@ Limits and what was not run
 ---------------------------
 
 - The partition bench keeps the default ``BANK_QUEUE_DEPTH`` of 8, as the
-  unit does, because one instance serves both of its runs. A lane that takes every place then runs out of its 8
-  entries, since a taken request waits about 12 cycles. Before the mends the
+  unit does, because one instance serves both of its runs. A lane that
+  takes every place then runs out of its 8 entries, since a taken request waits about 12 cycles. Before the mends the
   two-lane sets therefore fail only by 5 ``RETRY`` answers in a row against a
   bound of 4, while the six-lane set fails by far.
 - A register access takes about 50 cycles in this bench, and the second
@@ -207,4 +207,69 @@ Limits and what was not run
 - A ``CLEAR`` write during an MBIST run, which had the same cause, has no
   test.
 - Coverage, mutants and the netlist runs of the sign-off were not run with
-  the new tests.
+  the new tests in these runs. The sign-off runs of part-14 and top-29 ran
+  them (runs/release.rst).
+
+Stops at the top under one-bank contention
+------------------------------------------
+
+A fair rotation changes how the top's results stop when many lanes probe
+one bank. ``make bank-stops`` (``tests/bank_stop_tb.sv``) sends 400 probe
+vectors of absent keys with the given lanes all on bank 0, ``out_ready`` held
+at 1, and prints the longest gap between results. Every result is checked
+(a copy with a wrong expected row on lane 3 ended ``RESULT FAIL 400``). The
+interface bounds no latency under bank contention, and nothing was lost or
+late beyond the window in any run.
+
+.. list-table:: Longest stop of the result stream, cycles (seed 1, bank 0)
+   :header-rows: 1
+
+   * - Lanes
+     - Before the mends
+     - After the mends
+   * - 2 (03)
+     - 2
+     - 2
+   * - 3 (07)
+     - 124
+     - 37
+   * - 4 (0F)
+     - 34
+     - 16
+   * - 5 (1F)
+     - 80
+     - 279
+   * - 6 (3F)
+     - 32
+     - 336
+   * - 7 (7F)
+     - 396
+     - 395
+   * - 8 (FF)
+     - 261
+     - 29
+
+We traced the six-lane case. With the queue full the bank takes one request
+a cycle, and the fair rotation gives each lane a place every 6 cycles. A
+refused request comes back to the bank exactly 6 cycles later (retry flag,
+answer, response register, reissue at once, arbitration). A new lookup
+issued in the lane's slot after a place arrives at the lane's next place,
+so the lane's places go to new lookups and its retried entries always
+arrive out of turn. The oldest vector's entry of lane 3 was refused 63
+times, and its result left only when the lane had issued every other vector
+of the 64-vector window, 336 cycles after the previous one. Seven lanes lock
+the same way with a 7-cycle loop. With eight lanes the loop never reaches 8
+cycles, so the phase drifts. Before the mends the unfair rotation broke the
+lock at six lanes and starved lanes at seven and eight instead. Lanes that
+are active only in some vectors wait about 400 cycles in the same way.
+
+No other rotation in the RTL moves past a requester that it did not serve:
+the lane's refill and write picks and the partition's answer and retry picks
+advance only on a grant that is used. A change was tried in simulation and
+not built: a lane starts no new lookup while the entry of its oldest vector
+waits for a retry, and the arbiter keeps a refused lane's turn until the
+bank takes it. It cut the stops to 40 to 65 cycles for three to eight lanes,
+but lengthened them at four and eight lanes (42 and 56), lowered the
+throughput run from 5.752 to 5.731 probes per cycle (mean of 12 seeds 5.793
+to 5.730), and left the partition's synthesis estimate 2 ps from its clock.
+The stops stand as a listed weakness.
