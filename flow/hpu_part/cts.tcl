@@ -105,6 +105,37 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 estimate_parasitics -placement
+
+# BANK CLOCK LEAD
+# The bank's write data leave registers behind its write clock gate, whose
+# branch can come out earlier than the level that the bank buffer hangs on.
+# With the bank clocked after them, hold repair padded 360 bank pins
+# (part-14's first tree). Each bank buffer moves up the tree, one level at a
+# time, until the bank is clocked at least the lead before the earliest of
+# its write data registers at the fast corner.
+foreach inst $banks {
+  set index [lsearch $banks $inst]
+  set bank_name [$inst getName]
+  set prefix [string range $bank_name 0 [expr {[string first .u_ram $bank_name] - 1}]]
+  set buffer [$block findInst bank_clock_buffer_$index]
+  set data_clock 1e9
+  foreach register [$block getInsts] {
+    if {[string first $prefix.write_word [$register getName]] != 0} { continue }
+    set data_clock [expr {min($data_clock, [pin_clock_arrival [$register getName]/CLK core_clk $scan_order_corner])}]
+  }
+  if {$data_clock == 1e9} { stop_flow "no write data registers found for $bank_name" }
+  for {set level 0} {$level < 4} {incr level} {
+    set bank_clock [pin_clock_arrival $bank_name/clk core_clk $scan_order_corner]
+    set input_net [[$buffer findITerm A] getNet]
+    set upper_net [driver_input_net $input_net]
+    if {$data_clock - $bank_clock >= $bank_clock_lead || $upper_net eq $input_net} { break }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $upper_net
+    estimate_parasitics -placement
+  }
+  puts [format "bank %s: clock %.1f ps, write data registers from %.1f ps, buffer on %s" \
+    $bank_name $bank_clock $data_clock [[[$buffer findITerm A] getNet] getName]]
+}
 report_clock_latency -digits 1
 report_clock_skew -digits 1
 

@@ -47,6 +47,7 @@ set clock_wire_layer       M5
 set clock_ndr              root_only    ;# double spacing on the root nets alone, which frees tracks by the clock pin
 set bank_clock_buffer      BUFx12f_ASAP7_75t_SL
 set bank_clock_levels_up   3
+set bank_clock_lead        10           ;# ps before the write data registers, at the fast corner
 
 # SCAN ORDER
 # A chain may step to a leaf net clocked up to one tier later. Tiers of
@@ -67,8 +68,10 @@ set route_hold_margin      6            ;# ps
 # Extraction reads setup better than the global routes (part-12: +33.3 ps on
 # global routes, +37.3 ps after the ECO, +48.8 ps at sign-off), and the ECO
 # keeps 5 ps on extracted wires. Aiming 10 ps on global routes took 163 to 308
-# buffers for two or three endpoints a few ps short.
-set route_setup_margin     0            ;# ps
+# buffers for two or three endpoints a few ps short, and aiming 0 ps took 204
+# to 418 for four clock gate enables a few ps short (part-14's trials), where
+# sizing alone reached -5 ps.
+set route_setup_margin     -5           ;# ps
 set hold_cells             {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # ROUTE
