@@ -43,11 +43,13 @@ foreach bpin [$bterm getBPins] {
 # ROUTE CLEANUP
 # The nets of the violations that the router left lose their wires and get
 # new global routes, and the router then goes on from the rest as it stands.
-# Going on from the old wires alone had put the same wiring back, and so did
-# rerouting only the net that a marker names where its neighbours fill the
-# tracks (a clock leg on M7 in top-29), so every net with wire on the
-# marker's layer or the ones next to it, within a reach of the marker, goes
-# too. Each round starts from the violations of the one before.
+# Going on from the old wires alone had put the same wiring back. Where the
+# first round leaves markers, the later rounds also reroute every net with
+# wire on a marker's layer or the ones next to it, within a reach of the
+# marker: a clock leg on M7 among full tracks kept its marker through three
+# rounds of its own net alone (top-29's first route), while rerouting the
+# neighbours at once turned two Rect Only markers of the trunk into 23 over
+# three rounds (its second route), which its own net alone had cleared.
 proc violations {report_file} {
   if {![file exists $report_file]} { return [list 0 {} {}] }
   set channel [open $report_file]
@@ -103,7 +105,7 @@ set report_file $::env(BUILD_DIR)/route/drc.rpt
 for {set round 1} {$round <= $cleanup_rounds} {incr round} {
   lassign [violations $report_file] markers dirty boxes
   if {$markers == 0} { break }
-  set dirty [lsort -unique [concat $dirty [nets_near $block $boxes $cleanup_reach]]]
+  if {$round > 1} { set dirty [lsort -unique [concat $dirty [nets_near $block $boxes $cleanup_reach]]] }
   set cleared 0
   global_route -start_incremental
   foreach name $dirty {
