@@ -13,7 +13,10 @@ crash or a time-out is a failure, never a pass.
 ``make own-checks`` runs all of them, keeps going after a failure and ends
 with a count. ``make signoff`` runs them too, after the sign-off runs of both
 levels. They use two threads on cores 12 and 13 (``OWN_CPUS``) and
-write into ``build/checks/``.
+write into ``build/checks/``. The checks of the metal-only ECO of release 1.3
+(the same checks on its top, the XOR of its masks against release 1.2 and its
+spare check) are not part of the build and run with that ECO at commit
+bfc700a (Villanelle-HPU plan, section Release 1.3).
 
 Checks and targets
 ------------------
@@ -177,8 +180,7 @@ of clocks, each pair is taken alone. The lists go to
 - An endpoint whose two clocks come from one source (``tck_core`` and
   ``tck_register`` are generated from ``tck``) needs the scan-chain proof,
   which holds only in a mode with ``test_mode`` at 1 and ``scan_en`` at 1
-or free (shift and capture). The
-  endpoint must not be a scan cell (``SDF`` cells and every cell with an
+  or free (shift and capture). The endpoint must not be a scan cell (``SDF`` cells and every cell with an
   ``SI`` or ``SE`` pin, so clock gates count too), a scan output, a
   partition's scan input, or a cell whose output reaches an ``SI`` pin, a
   partition's scan input or a ``scan_out`` port through buffers, inverters
@@ -253,25 +255,6 @@ port drivers            outputs leave flops      PASS, 533 bits
 
 ``make own-checks-bad`` on the same pair saw every check fail on its bad
 input.
-
-The ECO of release 1.3
-----------------------
-
-``make own-checks-eco`` runs the same checks on the ECO's top
-(``build/hpu_eco/final``) with part-13, on the patched RTL for the reset
-check, into ``build/checks_eco/``. Two more checks belong to the ECO:
-
-- ``make eco-masks`` (``scripts/eco_mask_diff.py``) takes an XOR of every
-  drawn layer of release 1.2's GDS and the ECO's, and fails where a base
-  layer, V5 to V9 or M6 to M9 changed. On top-28-eco1 it fails on V5, M6,
-  V6 and M7 (``runs/eco_hpu.rst``, Layers), the miss that
-  ``signoff/pending`` lists as ``eco_masks``.
-- The ECO's spare check (``flow/hpu_eco/spares.tcl``) runs in the ECO's
-  stages. It takes the list of spares in use, which must be driven and
-  drive a load, and holds every other spare to its tie net with its output
-  open and its group whole. It failed once, on 350 faults, when the spliced
-  DEF came back without dont_touch, which DEF does not carry. The final
-  stage now sets it again on the spares not in use.
 
 Misses
 ------

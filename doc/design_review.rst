@@ -422,13 +422,20 @@ covered them; the final runs of both levels are in
 Review of the release 1.3 ECO
 -----------------------------
 
-The metal-only ECO of release 1.3 (``doc/plan.rst``, Metal-only ECO of
-release 1.3) was reviewed from the requirements' Function section,
-``doc/interface.rst`` and that section alone. A first version, which built
-the duplicate hit on the write side, was reviewed too, and its write-side
-timing fault (setup short at the queues) led to the version below. The
-patched testbench is the one of ``eco/``, and the runs named are those of
-the ECO's sign-off configuration ``hpu-eco`` and its own checks.
+Release 1.3 carries its change in a new layout of both levels, part-14 and
+top-29, with the logic in the RTL (Villanelle-HPU plan, section Release
+1.3). The rows below are the record of the review of the metal-only ECO that
+first built the change, and the gates and spares that they name are that
+ECO's. The runs that cover them are the project's own testbench runs
+(``+test=review``, whose merged duplicate cases check every case at the
+ports, and the other runs named), the equivalence check and the sign-off of
+both levels.
+
+The ECO was reviewed from the requirements' Function section, the interface
+note and the plan's section on the change alone. A first version, which
+built the duplicate hit on the write side, was reviewed too, and its
+write-side timing fault (setup short at the queues) led to the version
+below. The ECO's own runs are in ``runs/eco_hpu.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -481,17 +488,17 @@ the ECO's sign-off configuration ``hpu-eco`` and its own checks.
      - none
      - The two XOR2 inputs are never 1 together.
      - ``+test=mbist``, ``+test=mbist_fault``, ``make mbist-netlist`` on the
-       ECO netlist; the equivalence check
+       final netlists; the equivalence check
    * - E7
      - Scan capture: the hit registers of lanes 1 to 7 now also capture
        from bit 57 and ``read_build``, and the new gates drive memory data
        pins that scan does not observe. Release 1.2's capture patterns
        would mismatch where the queue outputs are controlled.
      - low
-     - Capture patterns are regenerated on the ECO netlist. The new gates
-       are covered by the functional tests, not by scan, which the
-       integration notes say.
-     - Own scan shift check on the ECO netlist; capture mode timing in
+     - Capture patterns are regenerated on the final netlist. The logic
+       into the memory data pins is covered by the functional tests, not
+       by scan.
+     - Own scan shift check of both levels; capture mode timing in
        sign-off
    * - E8
      - Read path at the slow corner: a NOR2, an OAI22 and a buffer join a
@@ -500,8 +507,7 @@ the ECO's sign-off configuration ``hpu-eco`` and its own checks.
      - none
      - The three gates of a lane share one group, and a buffer drives the
        read build flag. The flow's extraction reads +24.9 ps.
-     - Sign-off setup, slew and load of ``hpu-eco``, and the changed paths
-       in ``runs/eco_hpu.rst``
+     - Sign-off setup, slew and load of the top
    * - E9
      - Write path at the slow corner: the failure flag crosses the spine
        through an AOI22, repeaters and an XOR2 to ``wdata_in[57]``, where
@@ -511,15 +517,15 @@ the ECO's sign-off configuration ``hpu-eco`` and its own checks.
      - Not fixed. With repeaters at most 40 um apart and the XOR2 next to
        the queue, sign-off reads every ``wdata_in[57]`` short, by up to
        404 ps, since the flag comes from the write selection and spare
-       gates are slow. The miss stands in ``signoff/pending``.
-     - Sign-off setup of ``hpu-eco``, and the changed paths in
-       ``runs/eco_hpu.rst``
+       gates are slow, so the ECO was not signed off. In the RTL, bit 57 is
+       selected with the entry's other fields.
+     - Sign-off setup of the top
    * - E10
      - Hold at the eight ``wdata_in[57]`` pins, whose driver is new, with
        the 7 ps memory margin.
      - none
      - Every new path is longer than the old pattern path.
-     - Sign-off hold of ``hpu-eco`` at both corners
+     - Sign-off hold of the top at both corners
    * - E11
      - The interface note said that a new key's duplicates report 0 "with
        their source", and that a lane with the key of a lower active lane is
@@ -533,4 +539,4 @@ the ECO's sign-off configuration ``hpu-eco`` and its own checks.
        that lost or gained a pin may change on M6 or M7.
      - low
      - Reworded, and the changed masks are listed from an XOR of the GDS.
-     - ``make eco-masks``, ``runs/eco_hpu.rst``
+     - ``runs/eco_hpu.rst``, Layers. The new layout changes every mask.

@@ -157,6 +157,12 @@ clock budget leaves about 200 ps of insertion delay inside a partition.
   three levels above the leaf of the nearest flop that no clock gate
   drives. A bank pin loads 25 fF, and the bank must be clocked ahead of the
   flops that feed it, because its inputs need 50 ps of hold.
+- **Bank clock lead.** A bank's write data registers sit behind its write
+  clock gate, whose branch can come out earlier than the level that the
+  bank buffer hangs on. Once the tree is built, each bank buffer therefore
+  moves up the register tree one level at a time, at most four, until the
+  bank is clocked at least 10 ps (``bank_clock_lead``) before the earliest
+  of its write data registers at the fast corner.
 - **Repair.** The constraints are read again with the tree built, so that
   the port budgets count from the mean clock arrival. Setup (10 ps margin)
   and hold (10 ps margin) are repaired at the slow and fast corners
@@ -351,7 +357,8 @@ builder makes the leaf trees below them (``flow/hpu/cts.tcl``).
   non-default rule ``clock_trunk``, 0.16 um wide with 0.064 um spacing on M6
   and M7, and is held to M6 and M7, so horizontal legs run on M6 and vertical
   legs on M7. A double-width M7 wire (0.064 um) is not in the layer's width
-  table, while 0.16 um is. The trunk cells are fixed and kept as built.
+  table, while 0.16 um is. The trunk and H-tree cells are fixed and kept as
+  built.
 - **Taps.** The registers and clock gates of the root net are cut into eight
   groups of equal count from west to east. A ``BUFx12f`` tap stands at the
   centre of each group and is fed from the nearer leg.
@@ -553,7 +560,14 @@ Routing and final stages
   global routes, the changed nets are routed again, and the detailed route
   runs with a one-hour limit.
 - **ECO** (``flow/hpu/eco.tcl``). A route that the router left with
-  violations gets one more pass of at most ten minutes. Parasitics are then
+  violations is cleaned up in at most three rounds, each starting from the
+  markers of the one before. A round removes the wires of the nets that the
+  markers name, routes them again globally and runs a detailed route of at
+  most ten minutes. From the second round on it also takes every net with
+  wire on a marker's layer or a layer next to it within 1 um of the marker,
+  for a marker among full tracks. Taking those in the first round already
+  turned two Rect Only markers of the wide trunk wires into more, which
+  their own nets alone cleared. Parasitics are then
   extracted from the routed wires; the extractor refuses a layout with
   shorts, and the timing then falls back to placement estimates. Only a
   setup or hold miss on extracted wires is repaired, followed by an
@@ -569,10 +583,14 @@ Routing and final stages
   overflow. At the platform's 25% adjustment it overflowed on M6, the only
   horizontal layer over the banks, and no adjustment between 5% and 25%
   reached zero, while the detailed router closes the full-capacity route.
-  Signals are routed on M2 to M6. Each ECO round first routes the nets of
-  the router's markers again, and on a clean layout times the extracted
-  wires at both corners and repairs what misses. Final fills every row with
-  plain fillers. ``scripts/stream_gds.py`` merges the DEF with the cell
+  Signals are routed on M2 to M6. Before the detailed route, setup is
+  repaired on the global routes only where an end misses by more than 5 ps
+  (``route_setup_margin`` of -5 ps), and hold to a margin of 6 ps. The
+  extraction reads setup better than the global routes, and the ECO stage
+  repairs both to 5 ps on the extracted wires. Each ECO round first routes
+  the nets of the router's markers again, and on a clean layout times the
+  extracted wires at both corners and repairs what misses. Final fills every
+  row with plain fillers. ``scripts/stream_gds.py`` merges the DEF with the cell
   layouts; the bank SRAM has no layout in the kit and stays an empty cell.
   The LEF abstract and the three timing views are written from the final
   database with its extracted wires and built clock tree, one corner a

@@ -12,13 +12,15 @@ supply, clock, reset and test each copy. The meaning of every port and
 register is in the interface note (Villanelle-HPU interface) and is not
 repeated here.
 
-The final layouts are part-13 for the partition ``hpu_part`` and top-28
-for the top, which holds four copies of part-13. The partition's RTL is that
-of release 1.1. The top's RTL of release 1.2 makes three changes for power
-at the power virus and leaves the function at the unit's ports unchanged
-(Villanelle-HPU plan, section Changes for power in release 1.2). Each lane
-registers four request valid bits, one per partition, and sets only the bit
-of the partition that holds the bucket. Each partition's copy of a lane's
+Release 1.3 is a new layout of both levels, part-14 for the partition
+``hpu_part`` and top-29 for the top, which holds four copies of part-14
+(section Release 1.3). Part-14 and top-29 are not yet signed off, and the
+figures below are those of release 1.2's layouts, part-13 and top-28. The
+top's RTL of release 1.2 made three changes for power at the power virus and
+left the function at the unit's ports unchanged (Villanelle-HPU plan, section
+Changes for power in release 1.2). Each lane registers four request valid
+bits, one per partition, and sets only the bit of the partition that holds
+the bucket. Each partition's copy of a lane's
 request fields passes an AND gate with that partition's valid bit, so the
 pins of the three other partitions stay at 0. A lane's response slot for a
 partition is clocked only when that partition answers. At both levels the
@@ -556,44 +558,17 @@ clock pin is tied as well, so it is on no clock tree and no scan chain: a
 change that uses it must bring it a clock and, for shift, a place in a
 chain. The spares are left out of the cell counts of this note.
 
-Release 1.3 ECO
----------------
+Release 1.3
+-----------
 
-Release 1.3 is a metal-only ECO of top-28, named top-28-eco1, with part-13
-unchanged (``doc/plan.rst``, Metal-only ECO of release 1.3). Its hand-off
-views are written as those of release 1.2 (``make handoff`` with
-``HANDOFF_TOP_FINAL=build/hpu_eco/final``). The LEF, the pins and the
-outline are release 1.2's, and the timing views differ only in the paths
-through the changed logic.
-
-An XOR of the two GDS files (``make eco-masks``) gives the layers that
-change against release 1.2. Every base layer up to V0 and M8, M9 and V7 to
-V9 are unchanged.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Masks
-     - Against release 1.2
-   * - well to V0 (base layers)
-     - unchanged, with every cell, fill and tap in place
-   * - M1
-     - drawn shapes unchanged; new VIA12 land on cell pins
-   * - V1 to V4, M2 to M5
-     - changed: the wiring of the 125 changed nets
-   * - V5, M6, V6, M7
-     - changed on 11 changed nets (bits 56 and 57 of the reorder queues'
-       read data, the test pattern of bit 57 and two copies of the queue
-       test enable)
-   * - V7, M8, V8, M9, V9
-     - unchanged, and with them the power grid above M7
-
-55 spares are in use (``runs/eco_hpu.rst``, Gates and spares). They keep
-their names, so a later change must take the list of spares in use
-(``build/hpu_eco/eco/spares_used.tsv``) into account. The new gates drive
-memory data pins and a merged lane's hit, which scan does not observe, so
-they are covered by the functional tests alone.
+Release 1.3 changes one result at the ports and mends three port defects
+(Villanelle-HPU plan, section Release 1.3). It is a new layout of both
+levels, part-14 and top-29, so every mask changes against release 1.2, and
+the integrating level must take the new hand-off views of both levels whole
+(LEF, GDS, netlists and timing views) and keep none of release 1.2's. The
+floorplan and pin scripts of both levels and the constraints are those of
+release 1.2, so the outline, the pins and the port budgets stay as given
+above.
 
 Power at the power virus
 ------------------------
@@ -694,7 +669,7 @@ Weaknesses
 ----------
 
 The sign-off runs of part-13 and top-28 meet the project's own goals for
-this release, the die's power included, and ``signoff/pending`` is empty.
+release 1.2, the die's power included, and ``signoff/pending`` is empty.
 The top places 53,594 cells, 1.236 times its synthesized count against the
 goal of 1.30, and each partition 22,997 cells, 1.146 times against 1.15.
 The top-28 die holds 145,582 cells, 1.50 times the 97,000 of the plan, and

@@ -35,10 +35,11 @@ that a bank performs:
 
 A lane ends a probe as a miss, and an insert as a failure, when the answer to its 16th bucket is
 NEXT. At the vector level the model merges a duplicate active lane onto the lowest equal active
-lane, which reports its source's hit and build row with its own probe row (release 1.3 changes the
-hit of a duplicate whose source stored the key, see doc/interface.rst). Inactive lanes report
-zeros. A failed insert reports hit 0 and build row 0 and sets the sticky insert error. A cut sets
-the chain-cut flag, and a cut insert also counts as a failed insert.
+lane, which reports its source's hit and build row with its own probe row. As from release 1.3, a
+duplicate whose source stored the key reports hit 1 (Villanelle-HPU interface, section Lane
+results). Inactive lanes report zeros. A failed insert reports hit 0 and build row 0 and sets the
+sticky insert error. A cut sets the chain-cut flag, and a cut insert also counts as a failed
+insert.
 
 The model processes vectors in order and lanes in ascending order. That is one legal outcome.
 Within one phase the hardware may store the row of either of two inserts of one key, may place

@@ -234,8 +234,9 @@ A partition takes the lanes whose bucket bits [11:10] equal ``part_id``. Every
 ``bc_`` input is captured in a flop at the port and every ``rsp_`` output is
 driven by a flop. The top raises a partition's ``bc_valid[l]`` only for a
 request in its quarter, so the capture clock gate of a lane opens only for the
-partition's own requests. The partition still checks the bucket, and its RTL
-is that of release 1.1.
+partition's own requests. The partition still checks the bucket. Its RTL is
+that of release 1.1 but for the lane rotation of the bank arbiter, mended in
+release 1.3 (section Release 1.3).
 
 - **Cycle 1: select, arbitrate, launch.** Each bank has a request queue of
   ``BANK_QUEUE_DEPTH`` entries that takes up to two requests a cycle with
@@ -960,16 +961,25 @@ partition's worst setup ends on its 343 ps output budget. Repair added about
 650 cells for an estimated 0.19 mW a copy, three quarters of the answer
 registers' clock pins (``runs/power_breakdown.rst``).
 
-Metal-only ECO of release 1.3
------------------------------
+Release 1.3
+-----------
 
 Release 1.3 changes what a merged duplicate of an insert reports when its
-source stored the key (doc/interface.rst, Lane results): ``out_hit`` = 1 with
-the stored row, in place of the source's hit 0. Release 1.2 is frozen below
-the metal, so the change is built from the spare gates of top-28, and its
-new wires run on M2 to M5. The partition stays part-13, and the frozen RTL, testbench and
-scripts stay as they are. The RTL, testbench and model changes are patches
-in ``eco/``.
+source stored the key (Villanelle-HPU interface, section Lane results):
+``out_hit`` = 1 with the stored row, in place of the source's hit 0. It also
+mends three defects at the ports, each with a test of its own
+(``runs/port_defects.rst``):
+
+- A bank's lane priority rotates only past a winner that the bank took into
+  its queue or bypass, so a lane answered retry keeps its turn
+  (``+test=rotation`` of the partition's bench).
+- A CLEAR write while ``BUSY`` is 1 starts no second clear
+  (``+test=clear_busy``).
+- A register read that meets a core reset no longer returns 0, because the
+  acknowledge word has no reset (``+test=reg_core_reset``).
+
+The changes are in the RTL of both levels, and release 1.3 is a new layout of
+both, part-14 for the partition and top-29 for the top.
 
 The logic
 ~~~~~~~~~
@@ -978,12 +988,12 @@ A merged lane reads its source's hit from the source's word in the reorder
 queue. A stored source with ``in_row[23:0]`` = 0 reports the same hit and
 row as a failed one, so the failure must travel with the source's answer:
 
-- Write side, each lane: bit 57 of the word, which was written 0 and read
-  only by MBIST, takes the written entry's failure flag (``entry_fail``).
-- Read side, each source lane ``i`` (0 to 6): a duplicate hit, bit 56 or (a
-  build vector and bit 57 clear), replaces bit 56 at every input of the
-  fan-back logic that serves a later lane. A lane's own hit still reads its
-  bit 56.
+- Write side, each lane: bit 57 of the word, which release 1.2 wrote as 0,
+  takes the written entry's failure flag (``entry_fail``), selected with the
+  entry's other fields.
+- Read side, each source lane ``i`` (0 to 6): the duplicate hit, bit 56 or
+  (a build vector and bit 57 clear), is the hit of every later lane merged
+  onto lane ``i``. A lane's own hit still reads its bit 56.
 
 In a probe vector the duplicate hit is the source's hit. In a build vector
 it is 1 for a source that stored the key or found it present, and 0 for a
@@ -991,95 +1001,11 @@ failed one. No register is added. The reorder queue word keeps its 64 bits,
 of which bit 57 now carries data, and the latency and the counters are
 unchanged.
 
-A first version computed the duplicate hit on the write side, from the
-selected entry's build flag, and moved the fan-back pins to bit 57. Its
-eight-way build multiplexer and the wire to the queues left the write data
-up to 375 ps short of setup at the slow corner, where release 1.2 had 62 to
-132 ps, while the read path from the queue to the output register had 327 to
-516 ps. The logic therefore sits on the read side, and the write side only
-carries the flag that already exists.
-
-Nets tapped and gates used
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-   :widths: 32 12 56
-
-   * - Net
-     - Spare
-     - Function
-   * - ``eco_laneI_hit_n``
-     - NOR2
-     - bit 56 of source lane I's read data, inverted (both inputs on it)
-   * - ``eco_laneI_duplicate_hit_0``
-     - OAI22
-     - ``bit56 | (read_build & !bit57)``
-   * - ``eco_laneI_duplicate_hit``
-     - BUF
-     - the duplicate hit, to the moved fan-back pins
-   * - ``eco_read_build_n``
-     - BUF
-     - the inverted ``read_build`` to the seven OAI22
-   * - ``eco_laneL_fail``
-     - AOI22
-     - selected entry's failure flag, 0 while the queue test enable is set
-   * - ``eco_laneL_fail_N``
-     - BUF
-     - repeaters at most 40 um apart on the way to the queue
-   * - ``eco_laneL_bit57``
-     - XOR2
-     - bit 57 to ``wdata_in[57]``: the flag, or the test pattern
-
-The read side takes bits 56 and 57 of each read word and the inverted output
-of ``read_build``. The fan-back pins that move are found by tracing each load
-of bit 56 to the hit register that it reaches (37 pins for the 28 pairs of a
-source lane and a later lane, since some gates take a bit on two pins). A
-pin that reaches more than one lane, or a register that is not a hit, stops
-the ECO.
-
-The write side takes the AND pair of the AOI21 that feeds
-``event_insert_fail``, which is the selected entry's ``!fail`` (the flag's
-register takes failed, written and out of reset), and the lane's copy of the
-queue test enable, which is the input that the eight entry selects of its
-hit data share. The XOR2 joins the flag with the old data of bit 57, which is
-the test pattern gated by the same enable. The two are never 1 together, so
-the XOR2 acts as an OR and MBIST still writes and reads bit 57. The equivalence
-check proves both sides against the patched RTL.
-
-Each gate takes the nearest free spare of its kind, and a group gives three
-gates at most, so that the pins of the spares in use and the tie net of the
-rest do not crowd one spot. The spare inverters, which sit beside their
-group's tie cell, are not used, and a few groups whose pins the router could
-not reach are left out (``flow/hpu_eco/settings.tcl``). The XOR2 of each lane
-is placed next to its queue first. The three read-side gates of a source lane
-come from one group between its memory pin and the moved pins, and the
-flag's repeaters follow the line from the AOI22 to the XOR2. The spares used are
-listed in ``runs/eco_hpu.rst``. They keep their names, since a renamed cell
-would count as removed.
-
-Layers and routing
-~~~~~~~~~~~~~~~~~~
-
-The changed nets are the new ones, the nets whose pins change and the tie
-nets of the spares in use. Every other net is held as special wiring while
-they are routed, so that the router can't move it, and the held nets then
-take their own wiring back. Every regular net keeps to M2 to M5 (M1 in
-pins). A changed net whose own M6 or M7 wire led to a pin that it lost, or
-that the router joins to a new pin, can still change there, which would add
-those layers to the masks that change.
-``runs/eco_hpu.rst`` lists the layers that changed by an XOR of the two GDS
-files.
-
-Timing
-~~~~~~
-
-The read path from the queue's read data to the output register gains a
-NOR2 used as an inverter, an OAI22 and a buffer on the source side, against
-327 to 516 ps of setup slack
-at the slow corner in release 1.2. The write side adds an AOI22, repeaters
-and the XOR2 after the failure flag's entry select, and the XOR2 also sits
-between the gated test pattern and the memory pin. Release 1.2 left 62 to
-132 ps of setup on the write data, so the write side is the one to watch. The new memory inputs are the eight ``wdata_in[57]`` pins, which
-keep the 7 ps memory hold margin. The figures before and after are in
-``runs/eco_hpu.rst``.
+The change was first built as a metal-only ECO of release 1.2's top, layout
+top-28-eco1 with part-13, from 55 of top-28's spare gates. That ECO was not
+signed off. The failure flag reached ``wdata_in[57]`` up to 403.7 ps short
+of setup at the slow corner on eight paths, ten pins of the spare gates
+missed the slew limit, and the rerouted nets changed V5, M6, V6 and M7, above
+the M1 to M5 that the ECO was allowed (``runs/eco_hpu.rst``). Its patches,
+scripts and configuration are not part of the build, and they run at commit
+bfc700a (``make signoff-hpu_eco``).
