@@ -1,18 +1,21 @@
 Top cell growth by cause
 ========================
 
-The top of layout top-28 (partition views of part-13) grows from 43,365
-standard cells in the synthesized netlist to 53,594 in the final layout,
-1.236 times, leaving out its 504 spare cells. Top-28 keeps the flow
-settings of top-27. Its RTL declares the lanes' response slots and the
-per-partition broadcast fields as packed vectors, with the function
-unchanged, and synthesis gives 43,385 cells as before, the 16 register
-files and the four partitions included. We counted where the 11,090 cells
-that the flow added and still holds come from, stage by stage, and traced
-every inserted buffer to the register, port or gate at the root of its
-tree. Fill, tap and decap cells are left out of every count (5,706 taps and
-endcaps from placement on, 80,461 fill, tap and decap cells in the final
-layout), and so are the register files and the partitions.
+The top of layout top-29 (release 1.3, partition views of part-14) grows
+from 43,392 standard cells in the synthesized netlist to 53,413 in the final
+layout, 1.231 times, leaving out its 504 spare cells, within the project's
+own goal of 1.30. Top-29 keeps the flow settings of top-28, apart from the route
+cleanup of the ECO stage, which places no cells. Its RTL carries release
+1.3's change (bit 57 of each reorder queue word and the merged lanes'
+duplicate hit) and the mends of the mode sequencer's clear and the register
+acknowledge word, and synthesis gives 43,412 cells, the 16 register files
+and the four partitions included (43,385 for top-28). We counted where the
+12,027 cells that the flow added and still holds come from, stage by stage,
+traced every inserted buffer to the register, port or gate at the root of
+its tree, and compared the result with top-28 of release 1.2. Fill, tap and
+decap cells are left out of every count (5,706 taps and endcaps from
+placement on, 81,682 fill, tap and decap cells in the final layout), and so
+are the register files and the partitions.
 
 Method
 ------
@@ -26,16 +29,15 @@ levels, in order, and writes the top's tables to ``build/growth/hpu/``:
 ``STAGE_hold.tsv``. ``GROWTH_DB``, ``GROWTH_STAGE`` and ``GROWTH_OUT`` name
 the database, the stage and the output folder, and ``GROWTH_PREVIOUS`` the
 cell list of the stage before. For the top the stages are floorplan, place,
-cts, test, route, eco and final of top-28. The script stops with an error on
-a missing variable, database or cell list, and on a cell list line it
-cannot read. The run went through every stage, and the first and last
-report::
+cts, test, route, eco and final of top-29. The script stops with an error on
+a missing variable, database or cell list, and on a cell list line it cannot
+read. The run went through every stage, and the first and last report::
 
-  cell growth floorplan: 43365 cells, 20 blocks, 0 fill, 0 trees
-  cell growth final: 54098 cells, 20 blocks, 80461 fill, 5119 trees
+  cell growth floorplan: 43392 cells, 20 blocks, 0 fill, 0 trees
+  cell growth final: 53917 cells, 20 blocks, 81682 fill, 5002 trees
 
-The floorplan database holds the 43,365 cells of the synthesized netlist,
-so it stands for synthesis. The counts follow these rules:
+The floorplan database holds the 43,392 cells of the synthesized netlist, so
+it stands for synthesis. The counts follow these rules:
 
 - A new cell takes its step from its name, following the names that the
   flow gives. ``rebuffer*`` counts as placement repair at the place stage
@@ -63,13 +65,13 @@ The script does not leave out spare cells. The place stage adds 56 groups
 (``spare_*``, eight gates and a tie cell each), and the script counts their
 448 gates as "other" and their 56 tie cells as tie cells. We moved all 504
 to a row of their own. The script's table of present cells
-(``STAGE_present.tsv``) counts the 20 blocks with the synthesized cells,
-and we took them out again.
+(``STAGE_present.tsv``) counts the 20 blocks with the synthesized cells, and
+we took them out again.
 
 Growth by stage
 ---------------
 
-.. list-table:: Cells added by stage (top-28)
+.. list-table:: Cells added by stage (top-29)
    :header-rows: 1
 
    * - Step (tree kind)
@@ -79,74 +81,80 @@ Growth by stage
      - route
      - eco
    * - Placement repair (long net)
-     - 2,425
+     - 2,048
      -
      -
      -
      -
    * - Placement repair (fan-out)
-     - 1,904
+     - 1,497
      -
      -
      -
      -
    * - Placement repair (local net)
-     - 1,398
+     - 1,059
      -
      -
      -
      -
    * - Placement repair (``scan_en``)
-     - 600
+     - 545
      -
      -
      -
      -
    * - Design repair (all kinds)
-     - 295
-     - 36
+     - 130
+     - 37
      -
-     - 25
-     - 4
+     - 13
+     - 5
    * - Setup repair (long net)
      -
-     - 392
+     - 166
      -
-     -
+     - 212
      -
    * - Setup repair (local net)
      -
-     - 345
+     - 179
      -
-     -
+     - 222
      -
    * - Setup repair (fan-out)
      -
-     - 129
+     - 83
+     -
+     - 56
+     -
+   * - Setup repair (``scan_en``)
+     -
+     - 6
      -
      -
      -
    * - Hold repair
-     - 34
-     - 1,788
-     - 55
-     - 74
+     - 19
+     - 2,152
+     - 65
+     - 152
      -
    * - Clock tree
      -
-     - 1,539
+     - 1,549
      -
      -
      -
    * - Rebuilt logic
+     - 720
+     - 1,107
      -
-     -
-     -
-     - 449
+     - 16
      -
    * - Port buffers
      - 571
-     - 12
+     - 15
      -
      -
      -
@@ -157,7 +165,7 @@ Growth by stage
      -
      -
    * - Tie cells
-     - 47
+     - 44
      -
      -
      -
@@ -169,88 +177,99 @@ Growth by stage
      -
      -
    * - Removed
-     - 397 synthesized
-     - 844 placement repair, 141 design repair, 101 synthesized
+     - 1,048 synthesized
+     - 946 synthesized, 333 placement repair, 280 rebuilt logic, 17 design repair
      -
-     - 363 synthesized, 37 placement repair, 16 setup repair
+     - 12 synthesized, 9 hold repair, 7 rebuilt logic, 1 setup repair
      -
    * - Cells after the stage, spares included
-     - 50,752
-     - 53,907
-     - 53,962
-     - 54,094
-     - 54,098
+     - 49,487
+     - 53,205
+     - 53,270
+     - 53,912
+     - 53,917
 
-The final stage adds no cells. Placement adds 7,387 cells net, and the
-clock tree stage with its repairs adds another 3,155. The names do not tell
-apart the two steps behind the 6,327 ``rebuffer`` cells of the place stage,
-but its log does. Timing-driven global placement keeps the buffers of its
-design repair (+5.79% area by its log), and the setup repair that closes
-the stage inserted and removed no buffers (it resized 10,825 cells and
-swapped pins on 31). The synthesized cells that the place and cts stages
-remove are buffers and inverters, apart from one tie cell. Logic is rebuilt
-at the route stage alone, which removes 363 synthesized cells.
+The final stage adds no cells. Placement adds 6,095 cells net, and the clock
+tree stage with its repairs adds another 3,718. The names do not tell apart
+the two steps behind the 5,149 ``rebuffer`` cells of the place stage, and in
+top-29 its log does not either. Timing-driven global placement keeps the
+buffers of its design repair (+5.28% area by its log), and the setup repair
+that closes the stage started from -31.7 ps on 50 endpoints::
 
-.. list-table:: Cells of the final layout by cause (top-28)
+  [INFO RSZ-0059] Removed 1573 buffers.
+  [INFO RSZ-0040] Inserted 919 buffers.
+  [INFO RSZ-0051] Resized 13624 instances: 3200 up, 0 up match, 1416 down, 9008 VT
+  [INFO RSZ-0043] Swapped pins on 69 instances.
+  [INFO RSZ-9903] Rebuilt 489 cones of logic; ...
+
+In top-28 the same step inserted and removed no buffers. The rebuilt cones
+are the 720 ``remap`` cells of the place stage, and the stage removes 497
+synthesized gates, 549 synthesized buffers and inverters and 2 tie cells.
+The setup repair of the clock tree stage rebuilt 830 more cones (1,107
+cells, while 818 synthesized gates and 280 of the place stage's rebuilt
+cells went), and the route stage, where top-28 rebuilt all of its logic,
+rebuilt 16 cells and added 490 setup repair buffers on global routes.
+
+.. list-table:: Cells of the final layout by cause (top-29)
    :header-rows: 1
 
    * - Cause
      - Cells
      - Share of added
    * - Synthesized cells still present
-     - 42,504
+     - 41,386
      -
    * - Buffers on long nets (placement, design and setup repair)
-     - 2,551
-     - 23.0%
+     - 2,441
+     - 20.3%
    * - Hold repair
-     - 1,951
-     - 17.6%
-   * - Buffers on fan-out trees (same steps)
-     - 1,822
-     - 16.4%
+     - 2,379
+     - 19.8%
+   * - Rebuilt logic (place, cts and route stages, which removed 2,006 synthesized cells)
+     - 1,556
+     - 12.9%
    * - Clock tree
-     - 1,539
-     - 13.9%
+     - 1,549
+     - 12.9%
+   * - Buffers on fan-out trees (same steps)
+     - 1,516
+     - 12.6%
    * - Buffers on local nets (same steps)
-     - 1,535
-     - 13.8%
-   * - Scan (``scan_en`` tree 607, chain end inverters 6)
-     - 613
-     - 5.5%
-   * - Port buffers (533 output, 50 input)
-     - 583
-     - 5.3%
-   * - Rebuilt logic (route stage, which removed 363 synthesized cells)
-     - 449
-     - 4.0%
+     - 1,403
+     - 11.7%
+   * - Port buffers (533 output, 53 input)
+     - 586
+     - 4.9%
+   * - Scan (``scan_en`` tree 547, chain end inverters 6)
+     - 553
+     - 4.6%
    * - Tie cells
-     - 47
+     - 44
      - 0.4%
    * - Total without spares
-     - 53,594
+     - 53,413
      -
    * - Spare cells
      - 504
      -
    * - Total
-     - 54,098
+     - 53,917
      -
 
 The tree kind in this table is that of the tree each buffer sits in at the
-final stage, so its rows do not add up stage by stage to the table above.
-By step, placement repair leaves the most cells (5,446, 49% of the added),
+final stage, so its rows do not add up stage by stage to the table above. By
+step, placement repair leaves the most cells (4,816, 40% of the added),
 ahead of hold repair.
 
 Long nets
 ---------
 
 Long nets hold more repair buffers than any other tree kind. Their trees
-hold 2,678 inserted cells on 1,282 nets, hold cells included, and the
-lanes' broadcast fields, the partitions' responses and the key queue read
-data are most of it:
+hold 2,647 inserted cells on 1,267 nets, hold cells included, and the lanes'
+broadcast fields, the partitions' outputs, the reorder queues' write data
+and the key queue read data are most of it:
 
-.. list-table:: Long nets by signal (final layout, top-28)
+.. list-table:: Long nets by signal (final layout, top-29)
    :header-rows: 1
 
    * - Signal
@@ -258,54 +277,58 @@ data are most of it:
      - Buffers
      - Destinations
    * - ``g_lane[*].u_lane.bc_key[*]``
-     - 250
-     - 627
+     - 255
+     - 718
      - its own lane and one AND gate for each partition
    * - ``g_lane[*].u_lane.bc_row[*]``
-     - 177
-     - 488
+     - 187
+     - 535
      - same
    * - ``g_lane[*].u_lane.bc_bucket[*]``
-     - 77
-     - 175
+     - 61
+     - 92
      - same
    * - ``g_lane[*].u_lane.bc_entry[*]``, ``bc_op[*]``
-     - 22
-     - 25
+     - 20
+     - 37
      - same
-   * - Outputs of ``u_part0`` to ``u_part3`` (``rsp_*``, with ``mbist_fail``, ``clear_busy`` and ``scan_out``)
-     - 322
-     - 625
-     - lanes 303 loads, ``u_mbist`` 15, output ports 8, ``u_mode_ctrl`` 2
+   * - Outputs of ``u_part0`` to ``u_part3``
+     - 213
+     - 381
+     - lanes 194 loads, ``u_mbist`` 16, output ports 8, ``u_mode_ctrl`` 1
+   * - Reorder queue write data (gates of the lanes' ``row`` and ``build_row``, some with the MBIST controls)
+     - 213
+     - 298
+     - one reorder queue data pin each
    * - Key queue read data (``u_key_queue[*].u_macro``)
-     - 94
-     - 156
-     - lanes 777 loads, key queues 188
+     - 88
+     - 134
+     - lanes 798 loads, key queues 174
    * - ``scan_in[*]`` ports
      - 31
-     - 60
-     - first flop of each chain
+     - 64
+     - first flop of a top chain (15) or a partition's scan input (16)
    * - ``u_regport.rp_rdata[*]``
      - 32
      - 33
      - ``u_regport`` and its output ports
 
 Each broadcast bit ends at five loads in the spine, one in its lane and one
-AND gate for each partition. Of the 584 bits, 526 are long nets of 101 to
-221 um and the other 58 stay under 100 um. The AND gates sit in the spine
-as well, so the stretch from a gate to its partition pin carries 34 buffers
-on all the broadcast bits together. Each ``bc_valid`` register (8 lanes by
-4 partitions) drives 76 loads, 74 of them for its partition (the 73 AND
-gates of the lane's fields and the partition's ``bc_valid`` pin), and its
-fan-out tree holds 3 to 5 buffers (138 in all). The partitions' outputs
-hold 1,255 cells on 676 nets, long and local nets together, which makes
-them the largest group after the broadcast (1,401 on the data fields, 138
-on ``bc_valid``).
+AND gate for each partition. Of the 584 bits, 523 are long nets of 100 to
+247 um and the other 61 stay under 100 um. The AND gates sit in the spine as
+well, and the stretch from a gate to its partition pin carries 2 buffers on
+all the broadcast bits together. Each ``bc_valid`` register (8 lanes by 4
+partitions) drives 76 loads, 74 of them for its partition (the 73 AND gates
+of the lane's fields and the partition's ``bc_valid`` pin), and its fan-out
+tree holds 3 to 6 buffers (126 in all). The broadcast data fields hold 1,459
+cells, and the partitions' outputs 1,005 on 545 nets, long and local nets
+together. The reorder queues' write data, which top-28's table did not list,
+hold 298 cells, of which 142 come from setup repair and 76 from hold repair.
 
 Worst nets by buffer count
 --------------------------
 
-.. list-table:: Trees with the most inserted cells (final layout, top-28)
+.. list-table:: Trees with the most inserted cells (final layout, top-29)
    :header-rows: 1
 
    * - Buffers
@@ -314,89 +337,99 @@ Worst nets by buffer count
      - Span (um)
      - Destinations
      - Regions of the loads
-   * - 608
+   * - 548
      - port ``scan_en``
-     - 11,402
+     - 11,408
      - 528
-     - every scan flop: 950 in each lane, ``u_input`` 1,755, ``u_output`` 1,484, ``u_regs`` 165, queues 224
-     - middle 4,521, east 3,500, west 3,362
-   * - 427
+     - every scan flop: 950 in each lane, ``u_input`` 1,755, ``u_output`` 1,484, ``u_regs`` 171, queues 224
+     - middle 4,757, east 3,343, west 3,287
+   * - 422
      - ``u_clock_mux_core.u_mux`` (core clock tree)
-     - 1,863
+     - 1,837
      - 474
      - clock pins of registers and clock gates, ``u_output`` 538, lanes 93 each, queues 256
-     - east 830, middle 747, west 282
-   * - 95
+     - east 867, middle 659, west 307
+   * - 77
      - register ``u_output.skid_select``
-     - 1,327
-     - 116
+     - 1,318
+     - 119
      - ``u_output``
      - east
-   * - 49
+   * - 41
      - register ``u_mbist.rf_bist_en[0]``
-     - 385
-     - 259
-     - key queues 384
-     - west 326, middle 59
-   * - 32
-     - AND2 of ``rf_bist_en[1]``, ``rf_bist_data[3:2]``
-     - 256
-     - 305
-     - reorder queues
-     - middle 115, west 82, east 59
-   * - 30
-     - NAND2 of ``rf_bist_en[0]``, ``rf_bist_data[1:0]``
-     - 258
-     - 102
-     - key queues
-     - west
-   * - 29
+     - 378
+     - 264
+     - key queues 377
+     - west 334, middle 42, east 2
+   * - 36
      - ``u_core_reset_sync.u_sync_bypass.u_mux`` (from ``u_core_reset_sync.delayed``)
-     - 639
-     - 206
-     - ``u_regs`` 127, lanes 49 to 56 each, ``u_mbist`` 29, ``u_input`` 21, ``u_output`` 20
-     - middle 426, east 128, west 85
-   * - 19
+     - 640
+     - 228
+     - ``u_regs`` 124, lanes 51 to 56 each, ``u_mbist`` 28, ``u_input`` 19, ``u_output`` 19, ``u_mode_ctrl`` 17
+     - middle 371, east 153, west 116
+   * - 25
      - clock gate ``u_input.u_input_gate``
      - 521
-     - 105
+     - 281
      - ``u_input`` registers
-     - west
-   * - 18
+     - west 520, east 1
+   * - 21
      - clock gate ``u_output.u_output_gate``
      - 465
-     - 123
+     - 125
      - ``u_output`` registers
      - east
+   * - 20
+     - NAND2 of ``rf_bist_en[0]``, ``rf_bist_data[1:0]``
+     - 257
+     - 120
+     - key queues
+     - west
+   * - 19
+     - register ``u_mbist.rf_bist_en[1]``
+     - 162
+     - 272
+     - reorder queues 161
+     - east 93, middle 48, west 21
    * - 18
+     - NAND2 of ``rf_bist_en[0]``, ``rf_bist_data[0]``
+     - 260
+     - 103
+     - key queues
+     - west
+   * - 17
      - clock gate ``u_output.u_skid_gate``
      - 465
-     - 117
+     - 121
      - ``u_output`` registers
      - east
-   * - 15
-     - register ``u_mbist.rf_bist_en[1]``
-     - 155
-     - 262
-     - reorder queues 154
-     - east 93, middle 46, west 16
-   * - 14
-     - OR2 of ``rf_bist_en[1]``, ``rf_bist_data[2]``
+   * - 16
+     - AND2 of ``rf_bist_en[1]``, ``rf_bist_data[2]``
      - 256
-     - 311
+     - 321
      - reorder queues
-     - middle 120, west 86, east 50
+     - middle 131, west 80, east 45
+   * - 14
+     - AND2 of ``rf_bist_en[1]``, ``rf_bist_data[3:2]``
+     - 193
+     - 321
+     - reorder queues
+     - middle 91, west 80, east 22
+
+The tree of ``u_input.u_input_gate`` spans 281 um, against 105 um in top-28,
+because one of its 521 registers, ``u_input.input_build``, is placed in the
+east third of the spine (at x = 221 um).
 
 Registers behind wide trees
 ---------------------------
 
 These registers drive 100 loads or more through a buffer tree, either
-directly or through a gate of at most eight register inputs. The TAP's
-state and instruction registers (106 loads, all in ``u_tap``, 2 buffers)
-are left out, and so are the three clock gates of ``u_input`` and
-``u_output``, whose trees are in the table above.
+directly or through a gate of at most eight register inputs. The TAP's state
+and instruction registers (106 loads, all in ``u_tap``, 2 buffers) are left
+out, and so are the three clock gates of ``u_input`` and ``u_output``, whose
+trees are in the table above.
 
-.. list-table:: Registers with wide trees (top-28)
+.. list-table:: Registers with wide trees (top-29)
    :header-rows: 1
 
    * - Register (module, signal)
@@ -405,106 +438,121 @@ are left out, and so are the three clock gates of ``u_input`` and
      - Loads by group
      - Loads by region
    * - ``hpu_mbist`` ``rf_bist_en[0]``
-     - 901
-     - 93, 86
-     - key queues 900
-     - west 842, middle 59
+     - 895
+     - 77, 79
+     - key queues 894
+     - west 851, middle 42, east 2
    * - ``hpu_mbist`` ``rf_bist_en[1]``
-     - 667
-     - 68, 61
-     - reorder queues 666
-     - middle 281, east 202, west 184
+     - 611
+     - 44, 49
+     - reorder queues 610
+     - middle 270, west 181, east 160
    * - ``hpu_mbist`` ``rf_bist_data[0]``
-     - 516
-     - 46, 37
-     - key queues 516
+     - 517
+     - 38, 38
+     - key queues 517
      - west
    * - ``hpu_mbist`` ``rf_bist_data[1]``
-     - 258
-     - 26, 30
-     - key queues 258
+     - 257
+     - 20, 20
+     - key queues 257
      - west
    * - ``hpu_mbist`` ``rf_bist_data[2]``
-     - 512
-     - 50, 46
-     - reorder queues 512
-     - middle 235, west 168, east 109
+     - 449
+     - 29, 30
+     - reorder queues 449
+     - middle 222, west 160, east 67
    * - ``hpu_mbist`` ``rf_bist_data[3]``
-     - 256
-     - 32, 32
-     - reorder queues 256
-     - middle 115, west 82, east 59
+     - 193
+     - 14, 14
+     - reorder queues 193
+     - middle 91, west 80, east 22
    * - ``hpu_output`` ``skid_select``
-     - 1,327
-     - 95, 95
-     - ``u_output`` 1,326
+     - 1,318
+     - 77, 77
+     - ``u_output`` 1,318
      - east
    * - ``hpu_core_reset_sync`` ``delayed`` (through the bypass multiplexer)
-     - 639
-     - 27, 29
-     - ``u_regs`` 127, lanes 424, other modules 88
-     - middle 426, east 128, west 85
+     - 640
+     - 32, 36
+     - ``u_regs`` 124, lanes 432, other modules 84
+     - middle 371, east 153, west 116
 
 The MBIST controls have one copy for each queue row. Their loads overlap,
-since they meet in the same gates, and the six trees under them hold 1,568
-loads and 147 buffers, 86 on the key queue row and 61 on the reorder queue
+since they meet in the same gates, and the six trees under them hold 1,506
+loads and 128 buffers, 79 on the key queue row and 49 on the reorder queue
 row. Every one of these registers holds under 1% of the added cells.
 
 Hold cells
 ----------
 
 The hold repair logs give the number of endpoints and the worst one for each
-pass, not the clock arrival of each path. We therefore sorted the 1,951
-hold cells of the final layout by the kind of their root and of the pins at
-the end of their chain.
+pass, not the clock arrival of each path. We therefore sorted the 2,379 hold
+cells of the final layout by the kind of their root and of the pins at the
+end of their chain.
 
-.. list-table:: Hold cells by path (final layout, top-28)
+.. list-table:: Hold cells by path (final layout, top-29)
    :header-rows: 1
 
    * - Path
      - Cells
-   * - Input port to register data (``in_row`` 427, ``in_key`` 415, ``in_mask`` 10, ``in_build`` 1)
-     - 853
+   * - Input port to register data (``in_key`` 556, ``in_row`` 539, ``in_mask`` 20)
+     - 1,115
    * - Gate to register file pin
-     - 817
-   * - Register to scan input
-     - 148
+     - 779
    * - Register to gate
-     - 52
+     - 235
+   * - Register to scan input
+     - 121
    * - Register to register data
-     - 52
+     - 60
    * - Gate to gate
-     - 18
+     - 43
    * - Gate to register data
-     - 7
-   * - Partition output to register data
-     - 3
+     - 24
    * - Input port to scan input
-     - 1
+     - 2
    * - Total
-     - 1,951
+     - 2,379
 
-Hold repair placed 1,788 of them in the clock tree stage, 74 in the route
-stage, 55 in the test stage and 34 at placement, and 1,665 sit on trees
-whose loads all lie in the west third of the spine. Every one of the 512
-``in_key`` and ``in_row`` bits is padded, with one to three cells a bit,
-before its capture register in ``u_input`` 3 to 56 um away. These
-ports have a minimum input delay of 0 ps at the mean clock arrival
-(``constraints/hpu_ports.sdc``), and the flow keeps a 10 ps hold margin
-(``flow/hpu/settings.tcl``). The 817 cells at register file pins sit on the
-queues' write data, mostly the gates of ``u_input.input_row`` and
-``input_key`` with the MBIST controls before the key queues (725), and the
-lanes' ``build_row`` and ``row`` before the reorder queues. The register
-files' clock pins carry 15 ps of hold uncertainty against the 8 ps of the
-other registers, because their views are typical only. The scan chains are
+Hold repair placed 2,152 of them in the clock tree stage, 152 in the route
+stage (which removed 9), 65 in the test stage and 19 at placement, and 1,966
+sit on trees whose loads all lie in the west third of the spine. Every one
+of the 512 ``in_key`` and ``in_row`` bits is padded, with two to four cells
+a bit (two on 446 of them), before its capture register in ``u_input`` 3 to
+51 um away. These ports have a minimum input delay of 0 ps at the mean clock
+arrival (``constraints/hpu_ports.sdc``), and the flow keeps a 10 ps hold
+margin (``flow/hpu/settings.tcl``). The clock tree stage's hold report shows
+such a path at the fast corner, whose capture register is clocked 57 ps
+after the port's reference, behind two long stages of the ``u_input_gate``
+tree::
+
+  Startpoint: in_key[210] (input port clocked by core_clk)
+  Endpoint: u_input.input_key[6][18]$_DFF_P_
+     0.0  234.0 ^ input external delay
+  ...
+    45.1  237.0 ^ clkbuf_1_0_0__013386_/Y (BUFx24_ASAP7_75t_SL)
+    34.1  271.2 ^ clkbuf_2_3__f__013386_/Y (BUFx12f_ASAP7_75t_SL)
+    18.9  290.1 ^ clkbuf_leaf_18__013386_/Y (BUFx12f_ASAP7_75t_SL)
+     1.2  291.3 ^ u_input.input_key[6][18]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+
+Of the 846 hold cells behind gates, 579 sit on the gates of
+``u_input.input_row``, ``input_key`` and ``input_mask`` with the MBIST
+controls before the key queues, and 176 on the lanes' ``build_row`` (101)
+and ``row`` (75) before the reorder queues. Most of these are the 779 cells
+that end at register file pins. The register files' clock pins carry 15 ps
+of hold uncertainty against the 8 ps of the other registers, because their
+views are typical only. The 416 cells behind registers start mostly at the
+lanes' entry vectors (97), ``u_input``'s ``input_row`` and ``input_key``
+(138) and ``u_regport``'s request registers (50). The scan chains are
 stitched in the order of the tree's leaf nets
-(``runs/scan_order_spares.rst``), and only 148 hold cells remain between
+(``runs/scan_order_spares.rst``), and only 121 hold cells remain between
 chain neighbours.
 
 Die total against the plan
 --------------------------
 
-.. list-table:: Standard cells of the die without spares (top-28 with part-13)
+.. list-table:: Standard cells of the die without spares (top-29 with part-14)
    :header-rows: 1
 
    * - Level
@@ -513,22 +561,91 @@ Die total against the plan
      - Placed
    * - Top
      - 17,000
-     - 43,365
-     - 53,594
+     - 43,392
+     - 53,413
    * - Four partitions
      - 80,000
-     - 80,252
-     - 91,988
+     - 79,892
+     - 92,464
    * - Die
      - 97,000
-     - 123,617
-     - 145,582
+     - 123,284
+     - 145,877
 
-The partition figures are 20,063 synthesized and 22,997 placed cells of
-part-13 (``runs/hpu_part_cell_growth.rst``). The die holds 1.50 times the
-plan's cell count. The partitions are close to their estimate in synthesis,
-and the top accounts for most of the excess, first in synthesis (2.6 times)
-and then in the 10,229 cells that its layout adds net.
+The partition figures are 19,973 synthesized and 23,116 placed cells of
+part-14 (``runs/hpu_part_cell_growth.rst``). The die holds 1.50 times the
+plan's cell count, and 147,101 cells with the spares. The partitions are
+close to their estimate in synthesis, and the top accounts for most of the
+excess, first in synthesis (2.6 times) and then in the 10,021 cells that its
+layout adds net.
+
+Against top-28
+--------------
+
+Top-29 holds 181 cells fewer than top-28 from 27 more synthesized cells. The
+totals are close, but the causes moved:
+
+.. list-table:: Main causes, top-28 against top-29 (final layouts)
+   :header-rows: 1
+
+   * - Cause
+     - top-28
+     - top-29
+     - Change
+   * - Synthesized netlist
+     - 43,365
+     - 43,392
+     - +27
+   * - Synthesized cells still present
+     - 42,504
+     - 41,386
+     - -1,118
+   * - Rebuilt logic
+     - 449
+     - 1,556
+     - +1,107
+   * - Buffers on long nets
+     - 2,551
+     - 2,441
+     - -110
+   * - Buffers on fan-out trees
+     - 1,822
+     - 1,516
+     - -306
+   * - Buffers on local nets
+     - 1,535
+     - 1,403
+     - -132
+   * - Hold repair
+     - 1,951
+     - 2,379
+     - +428
+   * - Clock tree
+     - 1,539
+     - 1,549
+     - +10
+   * - Scan, port buffers and tie cells
+     - 1,243
+     - 1,183
+     - -60
+   * - Total without spares
+     - 53,594
+     - 53,413
+     - -181
+   * - Placed per synthesized cell
+     - 1.236
+     - 1.231
+     -
+
+The setup repair of the place and clock tree stages rebuilt logic in top-29,
+which top-28 did at the route stage alone, and 1,118 more synthesized cells
+gave way to 1,107 more rebuilt cells. The repair buffers on the three tree
+kinds fell by 548, placement repair alone from 5,446 to 4,816. Between the
+broadcast AND gates and the partition pins there are 2 buffers against 34,
+and the partitions' outputs hold 1,005 cells on 545 nets against 1,255 on
+676. Hold repair rose by 428. The key inputs take 262 more cells (two to
+four a bit against one to three) and the chains from registers to gates 183
+more (235 against 52), while the scan neighbours take 27 fewer.
 
 Not counted
 -----------
@@ -538,8 +655,16 @@ Not counted
   each stage. The destination group of a gate is the majority of what its
   loads reach within 60 levels.
 - At the place stage the names do not tell timing-driven placement's
-  repair from setup repair. In top-28 the stage log shows that setup repair
-  inserted no buffers there, as stated above.
+  repair from setup repair. In top-29 the stage log shows that setup repair
+  removed 1,573 buffers and inserted 919 there, so the split of the 5,149
+  ``rebuffer`` cells between the two steps is not known.
+- The route stage's log counts 468 buffers inserted by setup repair, where
+  the names give 490. We did not trace the difference.
 - The cells that later stages removed are counted by step only, not by
   tree.
-- The clock arrival behind each hold cell, as stated above.
+- The clock arrival behind each hold cell, as stated above. We did not
+  check against top-28's arrivals whether the stretched ``u_input_gate``
+  tree is what takes the key inputs from one to three hold cells a bit to
+  two to four.
+- Top-28's tables were not kept, and the comparison uses the figures of its
+  record. The reorder queues' write data have no top-28 figure.
