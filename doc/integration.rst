@@ -567,8 +567,10 @@ levels, part-14 and top-29, so every mask changes against release 1.2, and
 the integrating level must take the new hand-off views of both levels whole
 (LEF, GDS, netlists and timing views) and keep none of release 1.2's. The
 floorplan and pin scripts of both levels and the constraints are those of
-release 1.2, so the outline, the pins and the port budgets stay as given
-above.
+release 1.2, so the outline, the edge and layers of each bus and the port
+budgets stay as given above. The pins are placed again on each layout, and
+a pin can move along its span of the edge: the pin tables are written from
+top-29's final DEF.
 
 Power at the power virus
 ------------------------

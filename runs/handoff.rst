@@ -1,6 +1,28 @@
 Hand-off views
 ==============
 
+Layouts part-14 and top-29
+--------------------------
+
+``make handoff HANDOFF_PART_RUN=part-14 HANDOFF_TOP_RUN=top-29`` on the
+final layouts of release 1.3, with the tree at commit 0ed3a6c and only the
+layout pictures changed (the manifest reads "tree not clean"). The views
+took 2 min on two shared cores. The manifest lists 32 files, 803.3 MB, and
+the top's view check passes (abstract, port budgets, corners, manifest and
+view constraints). The tightest budgeted arcs:
+
+==========  ============  ======  ===============================
+ports       arc           arcs    worst slack
+==========  ============  ======  ===============================
+``in_*``    input hold    522     +22.7 ps (``in_key[0]``)
+``in_*``    input setup   522     +66.2 ps (``in_valid``)
+``out_*``   output hold   466     +42.5 ps (``out_build_row[21]``)
+``out_*``   output setup  466     +108.3 ps (``out_probe_row[125]``)
+``out_*``   input hold    1       +19.5 ps (``out_ready``)
+``rp_*``    input hold    13      +18.3 ps (``rp_wdata[0]``)
+``scan_*``  input hold    32      +22.0 ps (``scan_in[31]``)
+==========  ============  ======  ===============================
+
 Layouts part-13 and top-28-eco1
 -------------------------------
 
