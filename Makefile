@@ -209,10 +209,11 @@ $(TOP)/route/hpu.odb: $(TOP_STAMP)/route.sha
 route-hpu: $(TOP)/route/hpu.odb
 
 $(TOP_STAMP)/eco.sha: $(TOP)/route/hpu.odb FORCE
-	$(call content_stamp,$@,$(TOP_STAMP)/route.sha $(TOP_LAYOUT) tools/hooks/repair.tcl flow/hpu/eco.tcl)
+	$(call content_stamp,$@,$(TOP_STAMP)/route.sha $(TOP_LAYOUT) tools/hooks/repair.tcl flow/hpu/eco.tcl flow/hpu/eco_test.tcl)
 $(TOP)/eco/hpu.odb: $(TOP_STAMP)/eco.sha
 	@mkdir -p $(@D)
 	$(TOP_ENV) $(call layout_stage,flow/hpu/eco.tcl,$(@D)/eco.log)
+	$(TOP_ENV) $(call layout_stage,flow/hpu/eco_test.tcl,$(@D)/eco_test.log)
 eco-hpu: $(TOP)/eco/hpu.odb
 
 $(TOP_STAMP)/final.sha: $(TOP)/eco/hpu.odb FORCE

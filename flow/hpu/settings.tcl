@@ -112,5 +112,6 @@ set detour_min_length   60.0          ;# um
 # 9 ps short (top-t4). The ECO keeps a margin instead.
 set eco_setup_margin    12            ;# ps
 set eco_hold_margin     5             ;# ps, on the flow's extraction, which reads hold a few ps better than sign-off's
+set test_eco_hold_margin 20           ;# ps, between the test clock's trees on the routed wires, where sign-off read 15 ps less
 set eco_time_limit      600           ;# s, each detailed route of the ECO
 set fill_cells          {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
