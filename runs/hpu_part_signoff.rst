@@ -1,6 +1,89 @@
 Partition sign-off
 ==================
 
+Run part-14
+-----------
+
+Part-14 is the partition of release 1.3. Its RTL is that of release 1.2
+with the bank arbiter's rotation mended, so that the rotation point moves
+only to a winner that the bank took (commit a95cae7). Its flow is part-13's
+with two changes (commit 3b4f7d9). Each bank clock buffer moves up the
+register tree until the bank is clocked at least 10 ps before its earliest
+write data register at the fast corner, and the setup repair on global
+routes aims at -5 ps (``doc/floorplan.rst``). Its power at the power virus
+is read with the top's RTL of release 1.3, through the top bench. Its whole
+run was the partition's part of ``make signoff SIGNOFF_FLAGS=--record`` in
+the project's working tree at commit 0ed3a6c, not on a clean checkout. The
+commits since then change documents and run records only::
+
+  SIGNOFF OPEN hpu_part (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The goals check is open because the layout places 1.1574 cells for each
+synthesized cell, against the project's 1.15. ``signoff/pending`` lists the
+miss with its cause, and ``runs/hpu_part_cell_growth.rst`` gives the growth
+by cause. The record check wrote 19 figures to ``runs/signoff.csv`` and
+compared none, since the run wrote the record. Every other check passed.
+
+============  ==========  ==================================================
+check         result      figure
+============  ==========  ==================================================
+slack         pass        setup +36.3 ps (func, SS, ``bc_valid[3]`` into
+                          the clock gate of lane capture 3), hold +13.6 ps
+                          (SS) and +1.7 ps (FF) in each of the four modes;
+                          at the banks' inputs hold +11.4 ps (FF,
+                          ``wd_in[4]`` of bank 1) and +124.0 ps (SS) with
+                          the 7 ps margin
+clocks        pass        mean arrival 230 ps (SS), port skew 41 ps (at
+                          most 47 ps), clock slew 32 ps
+electrical    pass        worst slew 278 ps (the SE pin of a queue entry's
+                          clock gate, SS), limit 320 ps
+routing       pass        0 router markers, 284,176 um of wire, 319,287 vias
+drc           pass        0 judged markers in 36 of 160 windows; 28,483 in
+                          rules that stock blocks break too
+ir            pass        0.359% (2.51 mV, on VSS), limit 0.4%
+power         pass        18.87 mW, of which 12.58 mW in the macros
+mutants       pass        29 of 30 mutants caught, one more proved
+                          equivalent; control 20 of 20, of which 17 by the
+                          partition's own bench
+goals         open        cells 1.1574 times synthesis (at most 1.15);
+                          power 18.87 mW (at most 19.80); die area
+                          14,700 um2 (at most 15,000)
+============  ==========  ==================================================
+
+The worst hold at FF is on the bus inputs into the lane capture registers,
+which the port constraints budget at a minimum input delay of 40 ps::
+
+  hold/func/FF   0.001747 ns (at least 0), bc_key[212] to g_lane_capture[6].key[20]$_DFF_P_/D
+  hold/func/SS   0.013565 ns (at least 0), bc_row[70] to g_lane_capture[2].row[22]$_DFF_P_/D
+  setup/func/SS  0.036328 ns (at least 0), bc_valid[3] to g_lane_capture[3].u_clock_gate.u_cell/ENA
+
+The banks' input slacks are read from the slack check's own table of
+endpoints, where the hold uncertainty at the bank clock pins is 15 ps (the
+clock's 8 ps and the 7 ps margin).
+
+The mutant survivors are part-13's, although the arbiter change moved the
+later lines of ``hpu_bank.sv`` down by two. The one survivor over all
+modules is survivor 18, the constant in ``queue_room >= 1`` in the logic of
+``second_enqueue``, now at ``hpu_bank.sv:158``. It is equivalent, since
+the queue is empty whenever ``bypass`` is 1 (``runs/mutants.rst``). The
+three control mutants that the partition's own bench misses are
+``hpu_part.sv:134`` twice, caught by ``+test=foreign``, and
+``hpu_bank.sv:259``, caught by ``+test=blocked``.
+
+Against part-13 the cells rose by 119 to 23,116 and the power by 0.17 mW
+to 18.87 mW. Setup rose by 0.2 ps to +36.3 ps. Hold fell from +7.9 to
++1.7 ps at FF and from +14.6 to +13.6 ps at SS, and at the banks' inputs
+from +16.8 to +11.4 ps at FF. The wire grew by 6,059 um.
+
+Two figures rose that we have not traced, although both stay within their
+limits. The port skew went from 17 to 41 ps, with its latest register in
+lane capture 2 (``row[0]``, 271 ps against a mean of 230 ps at SS), and
+the IR drop went from 0.249% to 0.359%, now on VSS at the clock root
+buffer. The run was a record run in the working tree, so the partition's
+extra benches counted in the mutant check. At a release the own bench
+alone binds, and it gives 29 of 30 and 17 of 20, both above the bars (85%
+and 70%).
+
 Run part-13
 -----------
 
