@@ -1,6 +1,18 @@
 MBIST through the TAP on the final netlists
 ===========================================
 
+Layouts part-14 and top-29
+--------------------------
+
+``make mbist-netlist`` on the final netlists of top-29 and part-14 in the
+project's working tree at commit 6fda961, with the top's SDF from the SS
+and FF parasitics of top-29's record run, ended ``mbist netlist: 9 passed,
+0 failed, 832 s``. Each of the clean, bank-fault and queue-fault runs read
+back the fail map that it expected, without delays and with the SDF of both
+corners, and the runs with SDF had no timing-check violation after the
+resets. An earlier run on top-29 before its test mode hold repair (eco
+stage, ``flow/hpu/eco_test.tcl``) had also passed 9 of 9.
+
 Layouts part-13 and top-28-eco1
 -------------------------------
 
