@@ -5,9 +5,9 @@ Layouts part-14 and top-29
 --------------------------
 
 ``make handoff HANDOFF_PART_RUN=part-14 HANDOFF_TOP_RUN=top-29`` on the
-final layouts of release 1.3, with the tree at commit 0ed3a6c and only the
-layout pictures changed (the manifest reads "tree not clean"). The views
-took 2 min on two shared cores. The manifest lists 32 files, 803.3 MB, and
+final layouts of release 1.3, with the tree at commit 6d44f0c and only the
+README and the sign-off record changed (the manifest reads "tree not
+clean"). The views took 2 min on two shared cores. The manifest lists 32 files, 803.3 MB, and
 the top's view check passes (abstract, port budgets, corners, manifest and
 view constraints). The tightest budgeted arcs:
 
