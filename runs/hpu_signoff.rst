@@ -1,6 +1,54 @@
 Top sign-off
 ============
 
+Layout top-29
+-------------
+
+Top-29 is the top of release 1.3 on the part-14 partitions: release 1.2's
+RTL with the merged duplicate's hit taken from the source's failure flag,
+and the mends of the mode sequencer and the register acknowledge word
+(``runs/port_defects.rst``). Its flow is top-28's with an escalating route
+cleanup and a test mode hold pass on the routed wires after the ECO stage
+(``flow/hpu/eco_test.tcl``). The record run
+``make signoff-hpu SIGNOFF_FLAGS=--record`` ran in the project's working
+tree at commit 6fda961, after part-14's own record run, and took 77
+minutes::
+
+  SIGNOFF OPEN hpu (not signed off): 28 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The levels check is open because the partition's verdict is OPEN (its cell
+count goal, ``signoff/pending``). Every other check passed.
+
+============  ==========  ==================================================
+check         result      figure
+============  ==========  ==================================================
+slack         pass        setup +26.7 ps (func, SS, ``in_valid`` to the
+                          input stage's clock gate); hold +30.6 ps (SS) and
+                          +1.3 ps (FF, ``in_key[130]`` into the input
+                          register, against the port budget); shift and
+                          capture hold at FF +5.1 ps
+electrical    pass        worst slew 260 ps at SS, limit 320 ps
+ir            pass        1.41% VDD and 1.19% VSS (9.86 mV), limit 2%
+power         pass        119.93 mW at the power virus (TT), each partition
+                          at its own run's 18.87 mW
+drc           pass        0 judged markers in 179 of 891 windows
+mutants       pass        29 of 30 caught, control 18 of 20
+goals         pass        cells 1.231 times synthesis (at most 1.30); power
+                          119.93 mW (at most 122); top cells 24.87 mW (at
+                          most 26.74)
+levels        open        follows the partition's OPEN verdict
+============  ==========  ==================================================
+
+The first record run of top-29, before the test mode hold pass, failed
+slack on one path in shift and capture at FF: -4.3 ps from
+``u_regport.request_data[2]`` to ``u_regs.access_data[2]``, a crossing
+between the register and core trees that the flow's extraction read at
++10.9 ps. The pass added two hold buffers and that run was stopped. Against
+top-28, setup fell from +32.4 to +26.7 ps, hold at FF from +5.4 to +1.3 ps,
+and IR drop rose from 0.87% to 1.41% at VDD; the power rose by 0.86 mW, of
+which 0.68 mW in the four partitions. The rise of the IR drop was not
+traced.
+
 Layout top-28
 -------------
 

@@ -8,6 +8,37 @@ tags, and a clone tags the releases with::
   git tag v1.1 2c7c865
   git tag v1.2 8023134
 
+Release 1.3
+-----------
+
+Release 1.3 is a new layout of both levels, part-14 and top-29, and is not
+signed off: the partition's cell count goal is open (``signoff/pending``),
+so its verdict is ``SIGNOFF OPEN``, and the release bars, which refuse an
+open item, were not run. The record was written by one record run of each
+level in the project's working tree, the partition's at commit 0ed3a6c and
+the top's at 6fda961, which changes only the top's ECO stage and documents,
+and the own checks followed::
+
+  make signoff-hpu_part SIGNOFF_FLAGS=--record   (within make signoff)
+  make signoff-hpu SIGNOFF_FLAGS=--record
+  make own-checks
+
+They ended::
+
+  SIGNOFF OPEN hpu_part (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF OPEN hpu (not signed off): 28 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+  OWN_VERDICT
+
+A first record run of top-29 failed the slack check on one hold path in
+shift and capture at FF (-4.3 ps, ``u_regport.request_data[2]`` to
+``u_regs.access_data[2]``), which the flow's extraction had read at
++10.9 ps. The ECO stage now times the routed layout once more in capture
+mode and pads the paths between the test clock's trees to 20 ps
+(``flow/hpu/eco_test.tcl``), which added two hold buffers, and the top's
+run was made again on that layout. A clean clone was not rebuilt from
+scratch for this release, and the CI rehearsal ran on a clean clone of
+commit 6fda961 with an empty home folder (``ci: 7 passed, 0 failed``).
+
 Release 1.2
 -----------
 

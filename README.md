@@ -8,7 +8,7 @@ With the build flag set the same stream inserts keys. It is built in ASAP7 at
 1.06 GHz (943 ps) as one top level, `hpu`, and four identical hardened bank
 partitions, `hpu_part`, with 32 SRAMs in all.
 
-![Top level after routing, layout top-28](runs/hpu_route.png)
+![Top level after routing, layout top-29](runs/hpu_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review of the plan is
@@ -17,42 +17,42 @@ needs is in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Release 1.3 is not released.** It changes one result at the ports as a
-metal-only ECO of top-28 (layout top-28-eco1): a merged duplicate of an
-insert whose source stored the key now reports `out_hit` = 1 with the
-stored row, as "Insert, key already present" (`doc/interface.rst`, Lane
-results). Every other result, the latency and the counters are those of
-release 1.2. The base layers, the cells and their places, fill, pins and
-outline, and M8, M9 and V7 to V9 are release 1.2's. M2 to M5 and V1 to V4
-change, M1 only by new vias into the cells' pins, and V5, M6, V6 and M7 on
-11 of the changed nets (`doc/integration.rst`, Release 1.3 ECO). The
-partition stays part-13. The RTL, testbench and model changes are patches
-in `eco/` that make applies
-to a copy, and release 1.2's sources and layout scripts are unchanged, so
-make still builds part-13 and top-28 from them (the build of this work held
-the final DEFs of release 1.2's release run, and every frozen stage was up
-to date by its content stamp). The ECO has its own sign-off configuration
-(`signoff/hpu_eco.toml`).
+**Release 1.3 is a new layout of both levels, part-14 and top-29, and is
+not signed off.** It changes one result at the ports: a merged duplicate of
+an insert whose source stored the key reports `out_hit` = 1 with the stored
+row, as "Insert, key already present" (`doc/interface.rst`, Lane results).
+It also mends three defects at the ports, each with a test of its own
+(`runs/port_defects.rst`):
 
-The ECO is not signed off. The failure flag that the duplicates need must be
-written into the reorder queues, and its path from each lane's write
-selection to the queues through spare gates misses setup at the slow corner
-on all eight lanes, by 97 to 487 ps in the flow's extraction, where release
-1.2 had 62 ps on the same write data. Its whole sign-off run ended
-`SIGNOFF FAIL hpu-eco: 27 passed; failed: frozen, slack, electrical`: setup
-misses by 403.7 ps on those eight paths, ten pins of the new gates exceed
-the 320 ps slew limit (worst 377 ps), and the frozen table then named M1
-among the unchanged layers, where the ECO adds vias into the cells' pins.
-With M1 taken out of that list, the frozen check passes on its own
-(`signoff run signoff/hpu_eco.toml --only frozen`: 12 of 12 items). The equivalence of the final netlist with the patched RTL,
-the bench, coverage and mutants on the patched RTL, power (119.08 mW at the
-power virus), IR drop, DRC, LVS, the goals (no cell added, removed, moved
-or resized) and the levels check passed. The clean
-`make signoff SIGNOFF_FLAGS=--release` of release 1.3 has not been run. The
-run record is `runs/eco_hpu.rst`, and the misses stand in `signoff/pending`:
-with them listed, `signoff run signoff/hpu_eco.toml --only slack,electrical`
-reads both checks as open (`SIGNOFF PARTIAL hpu-eco: 0 passed; open: slack,
-electrical`).
+- a bank's lane priority rotates only past a winner that the bank took, so
+  lanes that keep a request present take the free places in turn
+  (`+test=rotation` of the partition's bench),
+- a CLEAR write while `BUSY` is 1 starts no second clear (`+test=clear_busy`),
+- a register read that meets a core reset returns the register or
+  32'hDEAD_0000, never 0 (`+test=reg_core_reset`).
+
+The change and the mends are in `rtl/`, `tb/` and `model/`, and both levels
+were laid out again. The partition's flow now clocks each bank at least
+10 ps ahead of its write data registers and lets its setup repair on global
+routes stop at -5 ps, and the top's route cleanup takes a marker's
+neighbours from its second round on (`doc/floorplan.rst`).
+
+The record runs of both levels ended `SIGNOFF OPEN hpu_part` (27 checks
+passed, the cell count goal open) and `SIGNOFF OPEN hpu` (28 passed, the
+levels check open, since it follows the partition's verdict). Every other
+check passed at both levels: setup +36.3 ps in the partition and +26.7 ps
+at the top, hold +1.7 ps and +1.3 ps at FF, 119.93 mW at the power virus
+against the project's 122 mW, and IR drop 0.359% and 1.41%. Release 1.3 is
+therefore not signed off, and the release bars were not run
+(`runs/release.rst`, section Release 1.3).
+
+Release 1.3 was first built as a metal-only ECO of top-28 on its spare
+cells. That ECO missed setup by 403.7 ps on the eight new write paths to
+the reorder queues and was not signed off (`runs/eco_hpu.rst`). Its
+patches, scripts and configuration (`eco/`, `flow/hpu_eco/`,
+`scripts/eco_*`, `tests/eco_bench.mk`, `signoff/hpu_eco.toml`) stay in the
+tree outside the build and CI, and run at commit bfc700a
+(`make signoff-hpu_eco` there).
 
 **Release 1.2 is commit 8023134**, signed off with the release bars. It
 changes the top's RTL for power at
@@ -111,36 +111,37 @@ git tag v1.1 2c7c865
 git tag v1.2 8023134
 ```
 
-| target | limit | release 1.0 (part-10, top-23) | release 1.1 (part-12, top-26) | release 1.2 (part-13, top-28) | ECO of 1.3, not released (part-13, top-28-eco1) |
+| target | limit | release 1.0 (part-10, top-23) | release 1.1 (part-12, top-26) | release 1.2 (part-13, top-28) | release 1.3, not signed off (part-14, top-29) |
 |---|---|---|---|---|---|
-| core clock, setup at SS with OCV | 943 ps | partition +53.9 ps; top +40.3 ps | partition +48.8 ps; top +28.5 ps | partition +36.1 ps; top +32.4 ps | **top -403.7 ps**, open: the eight new write paths to the reorder queues; partition +36.1 ps |
-| hold at FF, every mode | 0 ps or more | partition +6.6 ps; top +4.8 ps | partition +15.0 ps (SS), +7.2 ps (FF); top +2.5 ps (FF) | partition +14.6 ps (SS), +7.9 ps (FF); top +28.0 ps (SS), +5.4 ps (FF) | partition as 1.2; top +28.0 ps (SS), +5.6 ps (FF) |
-| hold margin at the memories' inputs (own target) | 7 ps beyond the clocks' 8 ps, both levels | none | none | met at both levels; worst at FF +10.5 ps at the top, +16.8 ps in the partition, with the margin | met: every hold end positive with the memories' margin in the constraints |
-| capture mode timed | both levels | not timed | timed and met at both levels | timed and met at both levels | timed and met |
-| flat timing across the levels | 0 ps or more | setup +27.7 ps, hold +8.0 ps | setup +10.0 ps, hold +5.0 ps | setup +22.5 ps, hold +7.2 ps | **setup -487.4 ps**, open; hold +7.1 ps |
+| core clock, setup at SS with OCV | 943 ps | partition +53.9 ps; top +40.3 ps | partition +48.8 ps; top +28.5 ps | partition +36.1 ps; top +32.4 ps | partition +36.3 ps; top +26.7 ps |
+| hold at FF, every mode | 0 ps or more | partition +6.6 ps; top +4.8 ps | partition +15.0 ps (SS), +7.2 ps (FF); top +2.5 ps (FF) | partition +14.6 ps (SS), +7.9 ps (FF); top +28.0 ps (SS), +5.4 ps (FF) | partition +13.6 ps (SS), +1.7 ps (FF); top +30.6 ps (SS), +1.3 ps (FF) |
+| hold margin at the memories' inputs (own target) | 7 ps beyond the clocks' 8 ps, both levels | none | none | met at both levels; worst at FF +10.5 ps at the top, +16.8 ps in the partition, with the margin | met at both levels; worst at FF +11.4 ps in the partition with the margin |
+| capture mode timed | both levels | not timed | timed and met at both levels | timed and met at both levels | timed and met at both levels |
+| flat timing across the levels | 0 ps or more | setup +27.7 ps, hold +8.0 ps | setup +10.0 ps, hold +5.0 ps | setup +22.5 ps, hold +7.2 ps | FLAT |
 | probes per cycle, uniform keys, half load | at least 5 | 5.75 | 5.75 | 5.75 | 5.75 |
 | latency, key to result | at most 20 cycles | 13 | 13 | 13 | 13 |
 | each further chain hop | at most 10 cycles | 7 | 7 | 7 | 7 |
 | partition outline | at most 15,000 um2 | 14,700 um2 | 14,700 um2 | 14,700 um2 | 14,700 um2 |
 | die outline | at most 87,500 um2 | 86,085 um2 | 86,085 um2 | 86,085 um2 | 86,085 um2 |
-| partition utilization | 54% within 4 points | 53.6% | 51.6% | 51.5% | 51.5% |
-| plain channels between partitions | at most 12 um | 11.66 um | 11.66 um | 11.66 um | 11.66 um |
-| SLVT share | at most 32% | die 8.5% | die 13.7% | die 11.0% | die 11.0% |
-| core clock skew | at most 100 ps | 59.2 ps | 59.5 ps | 53.0 ps | 53.1 ps |
-| core clock insertion | at most 600 ps | 463.6 ps | 475.4 ps | 471.7 ps | 471.9 ps |
-| IR drop, partition, at virus power | at most 0.4% | 0.193% | 0.251% | 0.249% | 0.249% (part-13) |
-| IR drop, top, at virus power | at most 2.0% | 0.95% VDD, 0.99% VSS | 0.94% VDD, 0.95% VSS | 0.87% VDD, 0.95% VSS | 0.87% VDD, 0.95% VSS |
-| `test_mode` slew at the partitions | at most 320 ps | 247 ps | at most 264 ps, the worst slew of the run (`u_part2/bc_bucket[36]`) | at most 276 ps, the worst slew of the run (a top cell's input) | within 320 ps; **10 pins of the ECO's gates over it, worst 377 ps**, open |
-| top placed cells, spares left out (own target) | at most 1.30 times synthesis | 1.61 (66,816) | 1.246 (51,724) | 1.236 (53,594) | 1.240 (53,594, patched RTL synthesized to 43,228) |
-| partition placed cells, spares left out (own target) | at most 1.15 times synthesis | 1.27 (25,445) | 1.149 (23,060) | 1.146 (22,997) | 1.146 (22,997) |
-| die power at the power virus (own target) | at most 122 mW, each level at most its 1.1 figure | 127.6 mW, partition 19.89 mW | 125.62 mW, open; partition 19.80 mW, top 46.42 mW | **119.07 mW**; partition 18.70 mW, top 44.27 mW | 119.08 mW; the top's cells 24.47 mW |
-| spare cells | about 1% of each level | none | 180 a partition, 468 at the top | 180 a partition, 504 at the top | 504 at the top, 55 in use |
-| cells added, removed, moved or resized (ECO target) | none | not an ECO | not an ECO | not an ECO | none; 125 nets rerouted |
-| layers that the ECO changes (ECO target) | M1 to M5 and V1 to V4 at most | not an ECO | not an ECO | not an ECO | **V5, M6, V6 and M7 on 11 changed nets**, open; base layers, M8, M9 and V7 to V9 unchanged |
+| partition utilization | 54% within 4 points | 53.6% | 51.6% | 51.5% | UTIL |
+| plain channels between partitions | at most 12 um | 11.66 um | 11.66 um | 11.66 um | CHAN |
+| SLVT share | at most 32% | die 8.5% | die 13.7% | die 11.0% | SLVT |
+| core clock skew | at most 100 ps | 59.2 ps | 59.5 ps | 53.0 ps | SKEW |
+| core clock insertion | at most 600 ps | 463.6 ps | 475.4 ps | 471.7 ps | INS |
+| IR drop, partition, at virus power | at most 0.4% | 0.193% | 0.251% | 0.249% | 0.359% |
+| IR drop, top, at virus power | at most 2.0% | 0.95% VDD, 0.99% VSS | 0.94% VDD, 0.95% VSS | 0.87% VDD, 0.95% VSS | 1.41% VDD, 1.19% VSS |
+| `test_mode` slew at the partitions | at most 320 ps | 247 ps | at most 264 ps, the worst slew of the run (`u_part2/bc_bucket[36]`) | at most 276 ps, the worst slew of the run (a top cell's input) | at most 260 ps, the worst slew of the run (a top cell's input) |
+| top placed cells, spares left out (own target) | at most 1.30 times synthesis | 1.61 (66,816) | 1.246 (51,724) | 1.236 (53,594) | 1.231 (53,417) |
+| partition placed cells, spares left out (own target) | at most 1.15 times synthesis | 1.27 (25,445) | 1.149 (23,060) | 1.146 (22,997) | **1.157 (23,116)**, open |
+| die power at the power virus (own target) | at most 122 mW, each level at most its 1.1 figure | 127.6 mW, partition 19.89 mW | 125.62 mW, open; partition 19.80 mW, top 46.42 mW | **119.07 mW**; partition 18.70 mW, top 44.27 mW | 119.93 mW; partition 18.87 mW, the top's cells 24.87 mW |
+| spare cells | about 1% of each level | none | 180 a partition, 468 at the top | 180 a partition, 504 at the top | 180 a partition, 504 at the top |
 
-The ECO column comes from the whole sign-off run of `hpu-eco` on
-top-28-eco1 with part-13 (`runs/eco_hpu.rst`, Sign-off), the own checks on
-it (`make own-checks-eco`) and the XOR of the GDS files (`make eco-masks`).
+The column of release 1.3 comes from the record runs of part-14 and top-29
+(`runs/hpu_part_signoff.rst`, `runs/hpu_signoff.rst`, `runs/release.rst`,
+section Release 1.3) and the own checks after them (`runs/own_checks.rst`).
+The synthesized counts are 19,973 cells in the partition and 43,392 at the
+top. The metal-only ECO that release 1.3 first was, on top-28 with part-13,
+is recorded in `runs/eco_hpu.rst`.
 
 The figures of release 1.2 come from the whole sign-off runs of part-13
 and top-28 in the release run at commit 3697c27 (`runs/hpu_part_signoff.rst`,
@@ -188,11 +189,7 @@ Other targets:
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and mode SDC of both levels with a manifest, and the top's view check (`HANDOFF_PART_RUN` and `HANDOFF_TOP_RUN` name the layouts) |
 | `make mbist-netlist` | MBIST and the TAP on the final netlists, clean and with planted faults, without delays and with slow and fast SDF (outside CI) |
 | `make integration-pins` | the pin tables of doc/integration.rst from the top's final DEF |
-| `make eco-sources`, `make final-hpu_eco` | the ECO of release 1.3: the patched copy of the sources, and the ECO's layout from top-28's final database |
-| `make signoff-hpu_eco`, `make own-checks-eco` | the ECO's sign-off run and the own checks on the ECO'd top |
-| `make eco-masks`, `make eco-paths` | the masks that the ECO changes, by XOR of the GDS files, and the changed paths' slack before and after |
-| `make eco-bench-unpatched`, `make eco-model` | the patched bench once on release 1.2's RTL, where it must fail, and the patched model's tests |
-| `make mbist-netlist-eco` | MBIST and the TAP on the ECO netlist, as `make mbist-netlist` |
+| `make bank-stops` | the longest stop of the result stream with two to eight lanes on one bank (outside CI; runs/port_defects.rst) |
 
 ## What the project needs
 
@@ -222,13 +219,22 @@ Other targets:
 
 ## Open items
 
-`signoff/pending` lists the misses of the release 1.3 ECO (top-28-eco1):
-setup at the slow corner on the eight new write paths to the reorder queues
-(-403.7 ps at sign-off, -487.4 ps in flat timing), ten slew misses at the
-ECO's gates (worst 377 ps against 320 ps), and the change of V5, M6, V6
-and M7 on 11 changed nets. Each row gives its figure and cause, and
-`runs/eco_hpu.rst` the run record. Release 1.2 has no open item and is
-signed off with the release bars (section Status).
+`signoff/pending` lists one open item of release 1.3: part-14 places 1.157
+times its synthesized cells against the project's own target of 1.15
+(23,116 of 19,973), which part-13 met at 1.146. The row gives the cause and
+the flow trials, and `runs/hpu_part_cell_growth.rst` the growth by cause.
+Because of it the partition's sign-off verdict is `SIGNOFF OPEN`, and
+release 1.3 can't be run with the release bars, which refuse an open item.
+
+With five or more lanes probing one bank, the fair rotation makes the
+result stream stop for up to 395 cycles at a time (336 with six lanes),
+where the unfair one of release 1.2 stopped for up to 396 with seven lanes
+and 261 with eight. A refused request comes back to the bank after a fixed
+retry loop that matches the rotation's period, so the lane's places go to
+new lookups. Nothing is lost, and the interface bounds no latency under
+bank contention. A change of the lane and the arbiter that removes the long
+stops was tried in simulation and not built, since it costs throughput
+(`runs/port_defects.rst`, Stops at the top under one-bank contention).
 
 What the sign-off and the own checks do not cover is written down where it
 applies:
@@ -245,9 +251,6 @@ applies:
 - The die holds 1.51 times the plan's cell count (146,806 placed cells with
   1,224 spares). The growth records by cause are those of part-13 and
   top-28 (`runs/hpu_cell_growth.rst`, `runs/hpu_part_cell_growth.rst`).
-- The ECO's spare check takes the list of spares in use and checks every
-  other spare as tied with its output open. The stage check of the frozen
-  levels still expects every group whole.
 - The partition's scan chains hold about 1,210 flops each against a plan of
   about 1,000, since the plan's four partition chains are kept at a queue
   depth of 8 (doc/floorplan.rst, Scan).
