@@ -10,6 +10,19 @@ database, and a placement estimate of its wires). A full run of the seven
 checks takes about 3.5 minutes on two cores, most of it in the extraction
 and the two flat sessions.
 
+Part-14 and top-29
+------------------
+
+After top-29's record run, ``make own-checks`` on the final stages of both
+levels (commit 6fda961) ended ``own checks: 9 passed, 0 failed``: scan shift
+through every chain of both levels (32 chains, longest 1,209 flops), the
+four-state reset check on the RTL and the final netlists, flat timing at
+setup +27.0 ps (slow) and hold +5.5 ps (fast) over 726,892 cells, the core
+clock tree at 66.9 ps of skew and 495.1 ps of insertion over 30,376
+registers, the layout figures (partition utilization 51.6%, plain channels
+11.664 um, 8,029 SLVT cells of 53,919 at the top and 3,777 of 23,296 in a
+partition), the timing exceptions and the port drivers.
+
 Results
 -------
 

@@ -27,7 +27,7 @@ They ended::
 
   SIGNOFF OPEN hpu_part (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
   SIGNOFF OPEN hpu (not signed off): 28 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
-  OWN_VERDICT
+  own checks: 9 passed, 0 failed
 
 A first record run of top-29 failed the slack check on one hold path in
 shift and capture at FF (-4.3 ps, ``u_regport.request_data[2]`` to
@@ -35,7 +35,10 @@ shift and capture at FF (-4.3 ps, ``u_regport.request_data[2]`` to
 +10.9 ps. The ECO stage now times the routed layout once more in capture
 mode and pads the paths between the test clock's trees to 20 ps
 (``flow/hpu/eco_test.tcl``), which added two hold buffers, and the top's
-run was made again on that layout. A clean clone was not rebuilt from
+run was made again on that layout. The own checks read flat timing at
+setup +27.0 ps and hold +5.5 ps, core clock skew 66.9 ps and insertion
+495.1 ps, partition utilization 51.6% and an SLVT share of 15.7% of the
+die's cells. A clean clone was not rebuilt from
 scratch for this release, and the CI rehearsal ran on a clean clone of
 commit 6fda961 with an empty home folder (``ci: 7 passed, 0 failed``).
 

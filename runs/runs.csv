@@ -72,6 +72,6 @@ top-28,hpu,place,11088,0.0,43.0,0.0,-6.4,0,not routed,8185.5,50248,44.8,power_br
 top-28,hpu,final,11088,0.0,32.4,0.0,5.4,0,0,8591.4,53594,,hpu_signoff.rst
 top-28-eco1,hpu,final,11088,-403.7,-403.7,-1944.0,5.6,0,0,8591.4,53594,,eco_hpu.rst
 part-14,hpu_part,place,4835,0.0,42.0,0.0,18.6,0,not routed,3656.9,21744,50.3,hpu_part_cell_growth.rst
-part-14,hpu_part,final,4835,0.0,36.3,0.0,1.7,0,0,3757.1,23116,,hpu_part_signoff.rst
+part-14,hpu_part,final,4835,0.0,36.3,0.0,1.7,0,0,3757.1,23116,51.6,hpu_part_signoff.rst
 top-29,hpu,place,11088,0.0,54.4,0.0,-6.5,0,not routed,8038.8,48983,44.0,hpu_cell_growth.rst
 top-29,hpu,final,11088,0.0,26.7,0.0,1.3,0,0,8517.8,53417,,hpu_signoff.rst

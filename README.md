@@ -117,17 +117,17 @@ git tag v1.2 8023134
 | hold at FF, every mode | 0 ps or more | partition +6.6 ps; top +4.8 ps | partition +15.0 ps (SS), +7.2 ps (FF); top +2.5 ps (FF) | partition +14.6 ps (SS), +7.9 ps (FF); top +28.0 ps (SS), +5.4 ps (FF) | partition +13.6 ps (SS), +1.7 ps (FF); top +30.6 ps (SS), +1.3 ps (FF) |
 | hold margin at the memories' inputs (own target) | 7 ps beyond the clocks' 8 ps, both levels | none | none | met at both levels; worst at FF +10.5 ps at the top, +16.8 ps in the partition, with the margin | met at both levels; worst at FF +11.4 ps in the partition with the margin |
 | capture mode timed | both levels | not timed | timed and met at both levels | timed and met at both levels | timed and met at both levels |
-| flat timing across the levels | 0 ps or more | setup +27.7 ps, hold +8.0 ps | setup +10.0 ps, hold +5.0 ps | setup +22.5 ps, hold +7.2 ps | FLAT |
+| flat timing across the levels | 0 ps or more | setup +27.7 ps, hold +8.0 ps | setup +10.0 ps, hold +5.0 ps | setup +22.5 ps, hold +7.2 ps | setup +27.0 ps, hold +5.5 ps |
 | probes per cycle, uniform keys, half load | at least 5 | 5.75 | 5.75 | 5.75 | 5.75 |
 | latency, key to result | at most 20 cycles | 13 | 13 | 13 | 13 |
 | each further chain hop | at most 10 cycles | 7 | 7 | 7 | 7 |
 | partition outline | at most 15,000 um2 | 14,700 um2 | 14,700 um2 | 14,700 um2 | 14,700 um2 |
 | die outline | at most 87,500 um2 | 86,085 um2 | 86,085 um2 | 86,085 um2 | 86,085 um2 |
-| partition utilization | 54% within 4 points | 53.6% | 51.6% | 51.5% | UTIL |
-| plain channels between partitions | at most 12 um | 11.66 um | 11.66 um | 11.66 um | CHAN |
-| SLVT share | at most 32% | die 8.5% | die 13.7% | die 11.0% | SLVT |
-| core clock skew | at most 100 ps | 59.2 ps | 59.5 ps | 53.0 ps | SKEW |
-| core clock insertion | at most 600 ps | 463.6 ps | 475.4 ps | 471.7 ps | INS |
+| partition utilization | 54% within 4 points | 53.6% | 51.6% | 51.5% | 51.6% |
+| plain channels between partitions | at most 12 um | 11.66 um | 11.66 um | 11.66 um | 11.66 um |
+| SLVT share | at most 32% | die 8.5% | die 13.7% | die 11.0% | die 15.7% |
+| core clock skew | at most 100 ps | 59.2 ps | 59.5 ps | 53.0 ps | 66.9 ps |
+| core clock insertion | at most 600 ps | 463.6 ps | 475.4 ps | 471.7 ps | 495.1 ps |
 | IR drop, partition, at virus power | at most 0.4% | 0.193% | 0.251% | 0.249% | 0.359% |
 | IR drop, top, at virus power | at most 2.0% | 0.95% VDD, 0.99% VSS | 0.94% VDD, 0.95% VSS | 0.87% VDD, 0.95% VSS | 1.41% VDD, 1.19% VSS |
 | `test_mode` slew at the partitions | at most 320 ps | 247 ps | at most 264 ps, the worst slew of the run (`u_part2/bc_bucket[36]`) | at most 276 ps, the worst slew of the run (a top cell's input) | at most 260 ps, the worst slew of the run (a top cell's input) |
@@ -243,14 +243,14 @@ applies:
   figures are estimates. The memories' hold margin rests on the spread of
   the kit's flops between their typical and fast views (`doc/plan.rst`,
   section Memories), not on a fast view of the memories.
-- Sign-off's DRC runs on sampled windows (179 of 891 on top-28, 36 of 160
-  on part-13), and the current density of the grid is not judged.
+- Sign-off's DRC runs on sampled windows (179 of 891 on top-29, 36 of 160
+  on part-14), and the current density of the grid is not judged.
 - The partition's timing views are written in the functional mode, so at
   the top `scan_en` is timed in capture to the partitions' pins and each
   partition times it from its pin.
-- The die holds 1.51 times the plan's cell count (146,806 placed cells with
-  1,224 spares). The growth records by cause are those of part-13 and
-  top-28 (`runs/hpu_cell_growth.rst`, `runs/hpu_part_cell_growth.rst`).
+- The die holds 1.50 times the plan's cell count (145,877 placed cells,
+  spares left out). The growth records by cause are those of part-14 and
+  top-29 (`runs/hpu_cell_growth.rst`, `runs/hpu_part_cell_growth.rst`).
 - The partition's scan chains hold about 1,210 flops each against a plan of
   about 1,000, since the plan's four partition chains are kept at a queue
   depth of 8 (doc/floorplan.rst, Scan).
