@@ -572,6 +572,13 @@ Routing and final stages
   shorts, and the timing then falls back to placement estimates. Only a
   setup or hold miss on extracted wires is repaired, followed by an
   incremental global route and a detailed route of the touched nets.
+- **Test mode hold** (``flow/hpu/eco_test.tcl``). In a session of its own
+  after the ECO stage, the routed layout is timed on its extracted wires
+  with the capture constraints, and the hold paths between the test
+  clock's trees (the crossings of operation) are padded to 20 ps where they
+  fall short. Their launch and capture run down different trees from the
+  clock multiplexers, and sign-off read one of them 15 ps worse than this
+  extraction. Hold inside each tree is left to the ECO stage.
 - **Final** (``flow/hpu/final.tcl``). A net named like a cell is renamed,
   since a Verilog netlist gives both one namespace. Decap and filler cells of
   every threshold flavour fill the rows, and the database, DEF and netlist

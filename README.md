@@ -34,8 +34,10 @@ It also mends three defects at the ports, each with a test of its own
 The change and the mends are in `rtl/`, `tb/` and `model/`, and both levels
 were laid out again. The partition's flow now clocks each bank at least
 10 ps ahead of its write data registers and lets its setup repair on global
-routes stop at -5 ps, and the top's route cleanup takes a marker's
-neighbours from its second round on (`doc/floorplan.rst`).
+routes stop at -5 ps. The top's route cleanup takes a marker's
+neighbours from its second round on, and after its ECO stage the routed
+layout is timed in capture mode and the hold paths between the test
+clock's trees are padded to 20 ps (`doc/floorplan.rst`).
 
 The record runs of both levels ended `SIGNOFF OPEN hpu_part` (27 checks
 passed, the cell count goal open) and `SIGNOFF OPEN hpu` (28 passed, the
