@@ -14,8 +14,15 @@ repeated here.
 
 Release 1.3 is a new layout of both levels, part-14 for the partition
 ``hpu_part`` and top-29 for the top, which holds four copies of part-14
-(section Release 1.3). Part-14 and top-29 are not yet signed off, and the
-figures below are those of release 1.2's layouts, part-13 and top-28. The
+(section Release 1.3). Part-14 and top-29 are not signed off, because the
+partition's cell growth is over its goal (section Weaknesses). The figures of
+the sections Power at the power virus, IR-drop shares and Weaknesses, the
+sign-off and hand-off slacks of the section Port budgets, the flat and
+sign-off figures of the section Core clock and the MBIST run on the final
+netlists are those of part-14 and top-29, and so are the pin tables and
+the scan chain counts. The die outline, the bump sources, the spare cells, the final-stage clock figures and the arrival
+spread inside the partition are still given for release 1.2's layouts,
+part-13 and top-28, and so are the IR maps. The
 top's RTL of release 1.2 made three changes for power at the power virus and
 left the function at the unit's ports unchanged (Villanelle-HPU plan, section
 Changes for power in release 1.2). Each lane registers four request valid
@@ -39,7 +46,7 @@ Outline and pin map
 -------------------
 
 The tables below are written by ``scripts/pin_map.py`` from the final DEF of
-layout top-28 (``make integration-pins``). Pins are fixed at placement and do
+layout top-29 (``make integration-pins``). Pins are fixed at placement and do
 not move in the later stages. Positions are in um from the die origin at the
 southwest corner. Along the south edge a position is the x of the pin
 centre, and along the west and east edges it is the y.
@@ -98,10 +105,10 @@ The port budgets count from the mean clock arrival at the unit's port
 registers, not from the ``core_clk`` pin. To balance a copy against its
 neighbours, the integrating level must therefore deliver ``core_clk`` to the
 pin earlier than the neighbours' port registers by the mean arrival below.
-In the sign-off run of top-28 the port registers lie within 25.1 ps of
+In the sign-off run of top-29 the port registers lie within 27.9 ps of
 that mean at the SS corner, against the specification's 47.15 ps.
 
-.. list-table:: Mean arrival of ``core_clk`` at the port registers, top-28 sign-off
+.. list-table:: Mean arrival of ``core_clk`` at the port registers, top-29 sign-off
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -110,9 +117,9 @@ that mean at the SS corner, against the specification's 47.15 ps.
      - TT
      - FF
    * - Mean arrival
-     - 435.0 ps
-     - 331.6 ps
-     - 275.5 ps
+     - 441.5 ps
+     - 338.1 ps
+     - 282.1 ps
 
 Over the registers of the whole die the figures are as follows. The
 specification allows 600 ps of insertion at the slow corner and 100 ps of
@@ -134,34 +141,33 @@ skew.
      - fast
      - 287.5 ps
      - 33.8 ps
-   * - part-13 and top-28 flat, sign-off's parasitics
+   * - part-14 and top-29 flat, sign-off's parasitics
      - slow
-     - 471.7 ps
-     - 53.0 ps
-   * - part-13 and top-28 flat, sign-off's parasitics
+     - 495.1 ps
+     - 66.9 ps
+   * - part-14 and top-29 flat, sign-off's parasitics
      - fast
-     - 287.5 ps
-     - 33.8 ps
-   * - top-28 sign-off
+     - 321.3 ps
+     - 66.0 ps
+   * - top-29 sign-off
      - SS
      -
-     - 53.2 ps
+     - 52.9 ps
 
-The final-stage rows come from the clock report of the flow, which counts
-the die's registers with the register files. The flat rows come from the own
-check over the 30,376 core flops of part-13 and top-28 in the release run
-of the 1.2 candidate, register files left out. The two measures give the same insertion at
-both corners and the same skew at the fast corner, and differ by 2.1 ps of
-skew at the slow corner, because the top's report places each partition's
-registers over the partition's own register span (run record Top clock
-tree: trunk, taps and balance, section Partition span and SLVT buffers).
-Sign-off's clock check of top-28 reads a mean arrival of 440.6 ps at SS over
-the registers it times, and 29.6 ps of clock slew.
+The final-stage rows come from the clock report of the flow on top-28,
+which counts the die's registers with the register files. The flat rows come
+from the own check over the 30,376 core flops of part-14 and top-29, register
+files left out. On part-13 and top-28 the two measures gave the same
+insertion at both corners and differed by 2.1 ps of skew at the slow corner,
+because the top's report places each partition's registers over the
+partition's own register span (run record Top clock tree: trunk, taps and
+balance, section Partition span and SLVT buffers). Sign-off's clock check of
+top-29 reads 30.7 ps of clock slew at TT.
 
 Inside part-13 the registers sit 177.9 to 210.2 ps behind the partition's
 clock pin at the slow corner (mean 193.1 ps) and 106.8 to 133.5 ps at the
-fast corner. The partition's own sign-off run gives a mean arrival of
-215.9 ps at SS and 33.2 ps of skew.
+fast corner. The own sign-off run of part-14 gives a mean arrival of
+229.8 ps at SS and 61.2 ps of skew.
 
 Top-20 read 606.3 ps of insertion at the slow corner while the top's trees
 were still RVT, and the SLVT trees of the later layouts removed that miss.
@@ -238,8 +244,8 @@ synchronizer within 943 ps of the pin, and ``reg_rst_n`` and ``trst_n``
 reach theirs within 4.0 ns. ``test_mode`` is static and has no budget.
 ``scan_en`` is held by case analysis in func, mbist and shift, and has the
 scan budget in capture. In the
-sign-off run of top-28 no pin of the top has more than 275.9 ps of slew at
-SS (``_055639_/A``), so ``test_mode`` reaches the partitions within that,
+sign-off run of top-29 no pin of the top has more than 260 ps of slew at
+SS (``_055862_/A``), so ``test_mode`` reaches the partitions within that,
 against the specification's 320 ps.
 
 Every output port has a buffer at its pin. The result outputs, ``in_ready``,
@@ -248,9 +254,9 @@ Every output port has a buffer at its pin. The result outputs, ``in_ready``,
 only the handshake flops and the load enables of the output and skid
 registers.
 
-The hand-off views of part-13 and top-28 leave the following worst slacks
+The hand-off views of part-14 and top-29 leave the following worst slacks
 against the budgets (the check of ``make handoff`` on those layouts, run
-record Hand-off views, section Layouts part-13 and top-28).
+record Hand-off views, section Layouts part-14 and top-29).
 
 .. list-table::
    :header-rows: 1
@@ -261,32 +267,32 @@ record Hand-off views, section Layouts part-13 and top-28).
      - Worst slack
    * - ``in_*``
      - input setup
-     - +133.3 ps
+     - +66.2 ps
    * - ``in_*``
      - input hold
-     - +21.2 ps
+     - +22.7 ps
    * - ``out_*``
      - output setup
-     - +127.4 ps
+     - +108.3 ps
    * - ``out_*``
      - output hold
-     - +46.9 ps
+     - +42.5 ps
    * - ``out_ready``
      - input hold
-     - +39.9 ps
+     - +19.5 ps
    * - ``rp_*``
      - input hold
-     - +17.7 ps
+     - +18.3 ps
    * - ``scan_*``
      - input hold
-     - +22.5 ps
+     - +22.0 ps
 
 The hand-off check applies the budgets without the constraints' derates and
 without common clock path credit, so it reads more slack than flat timing
 (run record Hand-off views, section Weaknesses). Sign-off's timing is the
 measure. It covers the ports in func, shift, capture and mbist at SS, TT and
-FF, and its worst slacks on top-28 are +32.4 ps of setup and +5.4 ps of
-hold.
+FF, and its worst slacks on top-29 are +26.7 ps of setup (SS) and +1.3 ps
+of hold (FF).
 
 Resets
 ------
@@ -433,8 +439,9 @@ inverted at every other stage (Floorplan and placement, section Scan).
      - ``reg_clk``
      - 54
 
-The 32 chains of top-28 hold 30,428 scan flops, 11,088 in the top and
-4,835 in each partition (part-13). Both levels stitch their chains again
+The 32 chains of top-29 hold 30,428 scan flops, 11,088 in the top and
+4,835 in each partition (part-14), and the own scan shift check passed
+through every chain of both final netlists. Both levels stitch their chains again
 after the clock tree, in the order of the tree (Floorplan and placement,
 section Scan order). The ports and the partitions' chains are those of
 release 1.0. The top's chains hold 24 flops more than in release 1.1, one
@@ -513,12 +520,12 @@ same number of cycles in every copy, since they do not depend on the table's
 contents.
 
 
-On the final netlists of top-28 and part-13, ``make mbist-netlist`` passed
+On the final netlists of top-29 and part-14, ``make mbist-netlist`` passed
 all nine runs, clean, with a bank bit stuck and with a register file bit
 stuck, each without delays and with the SDF of the slow and of the fast
-corner, in 945 s. Every run read back the fail map it expected through the
+corner, in 832 s. Every run read back the fail map it expected through the
 TAP (run record MBIST through the TAP on the final netlists, section
-Layouts part-13 and top-28).
+Layouts part-14 and top-29).
 
 Spare cells
 -----------
@@ -578,10 +585,10 @@ Power at the power virus
 Power is given at the power virus, the bench's ``+test=power_virus`` run.
 Every lane is active in every cycle with distinct keys whose bits toggle,
 and eight of the sixteen banks run at full duty, 8 bank reads a cycle in the
-bench figures of the top-28 sign-off run. The top's figure covers the whole
+bench figures of the top-29 sign-off run. The top's figure covers the whole
 die, the partitions included.
 
-.. list-table:: Power at the power virus, TT, top-28 sign-off
+.. list-table:: Power at the power virus, TT, top-29 sign-off
    :header-rows: 1
    :widths: 50 25 25
 
@@ -589,19 +596,19 @@ die, the partitions included.
      - Power
      - Source
    * - Four partitions
-     - 4 x 18.70 mW
-     - part-13 own sign-off run
+     - 4 x 18.87 mW
+     - part-14 own sign-off run
    * - Sixteen register files, macro power
      - 16 x 1.0 mW
      - specification
    * - Sixteen register files, views
-     - 16 x 0.24 mW
+     - 16 x 0.22 mW
      - leakage and pin switching
    * - Top cells
-     - 24.5 mW
-     - top-28
+     - 24.87 mW
+     - top-29
    * - Total
-     - 119.1 mW
+     - 119.93 mW
      -
 
 Part-13 draws 1.10 mW less than part-12 with the same RTL, because the
@@ -617,7 +624,7 @@ section Power). The figures recorded earlier for top-18 (266.3 mW) and part-9
 specification's model, and no longer apply. The memory views are typical
 only, so every power figure of the unit is an estimate.
 
-The integrating level should budget sixteen times 119.1 mW, since every copy
+The integrating level should budget sixteen times 119.93 mW, since every copy
 can run the power virus at once. This meets the project's own target of
 122 mW for the die.
 
@@ -643,46 +650,51 @@ with the power.
    * - Top, bumps to the partition pins and spine cells
      - 2.5%
      - 2.0%
-     - 0.87% VDD (6.10 mV), 0.95% VSS (6.64 mV)
-     - 1.09% VDD, 1.19% VSS
-     - top-28 sign-off
+     - 1.41% VDD (9.86 mV), 1.19% VSS (8.31 mV)
+     - 1.76% VDD, 1.48% VSS
+     - top-29 sign-off
    * - Partition, supply pins to its cells
      - 0.5%
      - 0.4%
-     - 0.182% VDD (1.27 mV), 0.249% VSS (1.74 mV)
-     - 0.227% VDD, 0.311% VSS
-     - part-13 sign-off
+     - 0.242% VDD (1.69 mV), 0.359% VSS (2.51 mV)
+     - 0.302% VDD, 0.449% VSS
+     - part-14 sign-off
    * - Unit
      - 3.0%
      - 2.4%
-     - 1.20% VSS
-     - 1.50% VSS
-     - top-28 and part-13
+     - 1.65% VDD
+     - 2.06% VDD
+     - top-29 and part-14
 
 The figures rest on the typical-only memory views, so they are estimates.
 ``make ir-maps`` draws the drop at 1.25 times the power from the sign-off
-runs (``runs/hpu_ir_vdd.png`` and ``runs/hpu_ir_vss.png`` for top-28,
-``runs/hpu_part_ir_vdd.png`` and ``runs/hpu_part_ir_vss.png`` for part-13).
-On the top the drop is spread along the spine. The unit's shares use the
+runs. The maps in ``runs/`` are still those of top-28 (``runs/hpu_ir_vdd.png``
+and ``runs/hpu_ir_vss.png``) and part-13 (``runs/hpu_part_ir_vdd.png`` and
+``runs/hpu_part_ir_vss.png``), and on top-28 the drop is spread along the
+spine. On top-29 the worst drop of both rails lies at one clock buffer
+(``clkbuf_1_0__f__013191_``, near x = 291 um, y = 134 um). The unit's shares use the
 whole 3% from the bumps down, which leaves nothing for the drop above the
 bumps.
 
 Weaknesses
 ----------
 
-The sign-off runs of part-13 and top-28 meet the project's own goals for
-release 1.2, the die's power included, and ``signoff/pending`` is empty.
-The top places 53,594 cells, 1.236 times its synthesized count against the
-goal of 1.30, and each partition 22,997 cells, 1.146 times against 1.15.
-The top-28 die holds 145,582 cells, 1.50 times the 97,000 of the plan, and
-146,806 with the spare cells (run record Top cell growth by cause, section
-Die total against the plan). The following limits remain:
+The sign-off runs of part-14 and top-29 end ``SIGNOFF OPEN`` at both
+levels. The partition places 23,116 cells of 19,973 synthesized, 1.157
+times against the project's own goal of 1.15, which ``signoff/pending``
+records, and the top is open because it holds part-14. The top places
+53,413 cells of 43,392 synthesized, 1.231 times against the goal of 1.30,
+and meets its other goals, the die's power included. The top-29 die holds
+145,877 cells, 1.50 times the 97,000 of the plan, and 147,101 with the spare
+cells (run record Top cell growth by cause, section Die total against the
+plan). The following limits remain:
 
 - **Memory views.** The kit's memory views are typical only, so the timing,
   power and IR figures of the memories are estimates, and the bank SRAM and
   register files have no layout in the GDS. The 7 ps of extra hold
   uncertainty at the memories' clock pins stands in for the rise of their
   hold times at the fast corner, which the views do not give.
-- **DRC.** Sign-off checks DRC on sampled windows, 179 of 891 on top-28.
+- **DRC.** Sign-off checks DRC on sampled windows, 179 of 891 on top-29 and
+  36 of 160 on part-14.
 - **Current density.** Sign-off does not judge the current density of the
   grid, and it was not checked otherwise.
