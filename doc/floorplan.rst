@@ -157,6 +157,11 @@ clock budget leaves about 200 ps of insertion delay inside a partition.
   three levels above the leaf of the nearest flop that no clock gate
   drives. A bank pin loads 25 fF, and the bank must be clocked ahead of the
   flops that feed it, because its inputs need 50 ps of hold.
+- **Clock gates.** Synthesis gives each clock gate the smallest cell,
+  ``ICGx1`` in RVT, which the tree builder did not let drive its five or
+  six registers alone: in part-14 it hung a buffer behind 151 of the 182
+  gates. Before the tree is built each gate is sized to ``ICGx2`` in SLVT
+  (``clock_gate_cell``), the flavour of the tree's buffers.
 - **Bank clock lead.** A bank's write data registers sit behind its write
   clock gate, whose branch can come out earlier than the level that the
   bank buffer hangs on. Once the tree is built, each bank buffer therefore
@@ -548,8 +553,11 @@ its pin before the timing-driven placement, kept with dont_touch, because
 sign-off wants a buffer between a port and any gate. Sign-off counts a flop
 as a gate too. Hold repair pads most inputs that reach flops alone, and the
 clock tree stage gives a port buffer to each input that it leaves bare
-(five in the partition, among them three bus bits that reached sign-off
-bare in the first layout with spare cells).
+(87 in part-15, nearly all of them bus bits that need no hold delay). The partition's outputs leave
+their flops with no buffer, but an output whose net also feeds cells
+inside the partition gets a ``BUFx4`` by its pin at the clock tree stage:
+the last flop of a scan chain of even length drives its ``scan_out`` port
+with no end inverter, and its QN also drives its own logic.
 
 Routing and final stages
 ------------------------
@@ -592,7 +600,10 @@ Routing and final stages
   reached zero, while the detailed router closes the full-capacity route.
   Signals are routed on M2 to M6. Before the detailed route, setup is
   repaired on the global routes only where an end misses by more than 5 ps
-  (``route_setup_margin`` of -5 ps), and hold to a margin of 6 ps. The
+  (``route_setup_margin`` of -5 ps), by sizing cells and swapping pins and
+  flavours alone (``route_setup_moves``), and hold to a margin of 6 ps.
+  Buffering there had put 306 buffers on five ends that sizing left 3.7 ps
+  short in all. The
   extraction reads setup better than the global routes, and the ECO stage
   repairs both to 5 ps on the extracted wires. Each ECO round first routes
   the nets of the router's markers again, and on a clean layout times the

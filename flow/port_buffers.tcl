@@ -77,3 +77,36 @@ proc buffer_output_ports {block master_name} {
   puts "output buffers: [llength $buffers]"
   return $buffers
 }
+
+# An output port whose net also feeds cells inside the level, such as the
+# scan_out of an even chain, whose last flop's QN drives its own logic too,
+# leaves through a buffer next to its pin, as sign-off wants a buffer
+# between a port and logic. The port keeps its name on a net of its own.
+proc buffer_shared_outputs {block master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set buffers {}
+  set index 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} { continue }
+    if {[$bterm getSigType] eq "POWER" || [$bterm getSigType] eq "GROUND"} { continue }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads == 0} { continue }
+    while {[$block findInst shared_output_buffer_$index] ne "NULL"} { incr index }
+    set buffer [odb::dbInst_create $block $master shared_output_buffer_$index]
+    set port_net [odb::dbNet_create $block shared_output_$index]
+    $bterm disconnect
+    $bterm connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    set box [$bterm getBBox]
+    $buffer setLocation [$box xCenter] [$box yCenter]
+    $buffer setPlacementStatus PLACED
+    lappend buffers shared_output_buffer_$index
+    puts "output buffer: [$bterm getName]"
+  }
+  return $buffers
+}

@@ -32,6 +32,23 @@ foreach inst [$block getInsts] {
   }
 }
 
+# CLOCK GATES
+# Sized before the tree is built, so that the tree can hang their registers
+# on them directly (settings: clock_gate_cell).
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+if {$gate_master eq "NULL"} { stop_flow "no cell $clock_gate_cell" }
+set sized_gates 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[string match ICG* $master_name] && $master_name ne $clock_gate_cell} {
+    $inst swapMaster $gate_master
+    incr sized_gates
+  }
+}
+if {$sized_gates == 0} { stop_flow "no clock gate found to size" }
+puts "clock gates: $sized_gates sized to $clock_gate_cell"
+detailed_placement
+
 # TREE
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
@@ -171,6 +188,10 @@ set_case_analysis 0 [get_ports scan_en]
 # bare get a port buffer now.
 set bare_buffers [buffer_logic_ports [ord::get_db_block] $port_buffer {} 1]
 if {[llength $bare_buffers] > 0} { set_dont_touch [get_cells $bare_buffers] }
+# The scan chains were stitched again above, and the last flop of a chain
+# of even length drives its scan_out port with no end inverter between.
+set shared_buffers [buffer_shared_outputs [ord::get_db_block] $port_buffer]
+if {[llength $shared_buffers] > 0} { set_dont_touch [get_cells $shared_buffers] }
 detailed_placement
 check_placement -verbose
 global_connect

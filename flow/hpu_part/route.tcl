@@ -33,7 +33,7 @@ estimate_parasitics -global_routing
 report_checks -path_delay max -format end -group_path_count 5
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -setup -setup_margin $route_setup_margin -sequence $route_setup_moves
 repair_timing -hold -hold_margin $route_hold_margin -hold_missed_only
 detailed_placement
 global_route -end_incremental

@@ -48,6 +48,11 @@ set clock_ndr              root_only    ;# double spacing on the root nets alone
 set bank_clock_buffer      BUFx12f_ASAP7_75t_SL
 set bank_clock_levels_up   3
 set bank_clock_lead        10           ;# ps before the write data registers, at the fast corner
+# Synthesis gives every clock gate the smallest cell, ICGx1 in RVT. In
+# part-14 the tree then hung a buffer behind 151 of the 182 gates, whose
+# five or six registers it did not drive alone. Each gate is sized to this
+# cell before the tree is built, as the tree's own buffers are SLVT.
+set clock_gate_cell        ICGx2_ASAP7_75t_SL
 
 # SCAN ORDER
 # A chain may step to a leaf net clocked up to one tier later. Tiers of
@@ -70,8 +75,13 @@ set route_hold_margin      6            ;# ps
 # keeps 5 ps on extracted wires. Aiming 10 ps on global routes took 163 to 308
 # buffers for two or three endpoints a few ps short, and aiming 0 ps took 204
 # to 418 for four clock gate enables a few ps short (part-14's trials), where
-# sizing alone reached -5 ps.
+# sizing alone reached -5 ps. With the sized clock gates, sizing left five
+# ends 3.7 ps short of -5 ps in all, and buffering them took 306 buffers
+# (part-15's trial). The repair on global routes therefore only sizes and
+# swaps cells and pins; the ECO stage repairs on extracted wires with every
+# move.
 set route_setup_margin     -5           ;# ps
+set route_setup_moves      sizeup,sizedown,swap,vt_swap
 set hold_cells             {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # ROUTE
