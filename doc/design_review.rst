@@ -422,8 +422,8 @@ covered them; the final runs of both levels are in
 Review of the release 1.3 ECO
 -----------------------------
 
-Release 1.3 carries its change in a new layout of both levels, part-14 and
-top-29, with the logic in the RTL (Villanelle-HPU plan, section Release
+Release 1.3 carries its change in a new layout of both levels, part-15 and
+top-30, with the logic in the RTL (Villanelle-HPU plan, section Release
 1.3). The rows below are the record of the review of the metal-only ECO that
 first built the change, and the gates and spares that they name are that
 ECO's. The runs that cover them are the project's own testbench runs

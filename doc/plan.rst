@@ -979,7 +979,7 @@ mends three defects at the ports, each with a test of its own
   acknowledge word has no reset (``+test=reg_core_reset``).
 
 The changes are in the RTL of both levels, and release 1.3 is a new layout of
-both, part-14 for the partition and top-29 for the top.
+both, part-15 for the partition and top-30 for the top.
 
 The logic
 ~~~~~~~~~

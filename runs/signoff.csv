@@ -47,16 +47,16 @@ hpu_part,bench_probes_per_cycle,5.752
 hpu_part,bench_virus_end_ns,4206.1
 hpu_part,bench_virus_reads_per_cycle,8
 hpu_part,bench_virus_start_ns,1660
-hpu_part,cell_area_um2,3757.08
+hpu_part,cell_area_um2,3732.06
 hpu_part,core_area_um2,14431.6
 hpu_part,die_area_um2,14699.6
 hpu_part,excepted_endpoints,0
 hpu_part,exceptions,7
-hpu_part,hold_slack_ns,0.001747
+hpu_part,hold_slack_ns,0.007383
 hpu_part,period_ns,0.943
-hpu_part,placed_cells_per_synthesized,1.15736
-hpu_part,power_mw,18.8747
-hpu_part,setup_slack_ns,0.036328
+hpu_part,placed_cells_per_synthesized,1.14224
+hpu_part,power_mw,18.7768
+hpu_part,setup_slack_ns,0.062446
 hpu_part,synth_cells,19973
 hpu_part,timed_endpoints,47661
-hpu_part,wire_length_um,284176
+hpu_part,wire_length_um,284747
