@@ -1,6 +1,28 @@
 Hand-off views
 ==============
 
+Layouts part-15 and top-30
+--------------------------
+
+``make handoff HANDOFF_PART_RUN=part-15 HANDOFF_TOP_RUN=top-30`` on the
+final layouts of release 1.3, with the tree at commit 9fbc977 and only the
+partition's sign-off record changed (the manifest reads "tree not clean").
+The views took 2 min 0 s on two shared cores. The manifest lists 32 files,
+807.2 MB, and the top's view check passes (abstract, port budgets, corners,
+manifest and view constraints). The tightest budgeted arcs:
+
+==========  ============  ======  ===============================
+ports       arc           arcs    worst slack
+==========  ============  ======  ===============================
+``in_*``    input hold    522     +27.2 ps (``in_key[67]``)
+``in_*``    input setup   522     +106.9 ps (``in_valid``)
+``out_*``   output hold   466     +41.7 ps (``out_build_row[17]``)
+``out_*``   output setup  466     +135.8 ps (``out_valid``)
+``out_*``   input hold    1       +45.2 ps (``out_ready``)
+``rp_*``    input hold    13      +21.9 ps (``rp_wdata[1]``)
+``scan_*``  input hold    32      +10.8 ps (``scan_in[31]``)
+==========  ============  ======  ===============================
+
 Layouts part-14 and top-29
 --------------------------
 

@@ -1,6 +1,107 @@
 Partition sign-off
 ==================
 
+Run part-15
+-----------
+
+Part-15 is the partition of release 1.3. Its RTL, synthesized netlist and
+placement are part-14's, and its flow changes three steps from the tree on
+(commit 5ef4ff8, ``doc/floorplan.rst``). The 182 clock gates are sized from
+``ICGx1`` in RVT to ``ICGx2`` in SLVT before the tree is built, the setup
+repair on global routes only sizes and swaps, and an output port whose net
+also feeds logic gets a buffer by its pin (``scan_out[0]``). Its whole run
+was ``make signoff-hpu_part SIGNOFF_FLAGS=--record`` in the project's
+working tree at commit d789878, not on a clean checkout. The commits since
+then change documents, run records and pictures only::
+
+  SIGNOFF PASS hpu_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The record check wrote 19 figures to ``runs/signoff.csv`` and compared none,
+since the run wrote the record. A first pass of the slack and electrical
+checks alone, on the layout before the output buffer, failed the port
+buffer check on ``scan_out[0]``. The restitched chain 0 has an even length,
+so its last flop's QN drove the port and its own logic at once.
+
+============  ==========  ==================================================
+check         result      figure
+============  ==========  ==================================================
+slack         pass        setup +62.4 ps (func, SS, ``u_steer.rsp_entry[11]``
+                          to its output port), hold +12.9 ps (SS) and
+                          +7.4 ps (FF) in each of the four modes; at the
+                          banks' inputs hold +27.2 ps (FF, ``wd_in[31]`` of
+                          bank 2) and +120.9 ps (SS) with the 7 ps margin
+clocks        pass        mean arrival 185 ps (SS), port skew 16 ps (at
+                          most 47 ps), clock slew 28 ps
+electrical    pass        worst slew 260 ps (the SE pin of bank 1's compare
+                          clock gate, SS), limit 320 ps; every port that
+                          meets logic has a buffer
+routing       pass        0 router markers, 284,747 um of wire, 320,994 vias
+drc           pass        0 judged markers in 36 of 160 windows; 28,286 in
+                          rules that stock blocks break too
+ir            pass        0.222% (1.55 mV, on VSS), limit 0.4%
+power         pass        18.78 mW, of which 12.58 mW in the macros
+mutants       pass        29 of 30 mutants caught, one more proved
+                          equivalent; control 20 of 20, of which 17 by the
+                          partition's own bench
+goals         pass        cells 1.1422 times synthesis (at most 1.15);
+                          power 18.78 mW (at most 19.80); die area
+                          14,700 um2 (at most 15,000)
+============  ==========  ==================================================
+
+The worst hold at FF is now on a scan path between two bank queues, and
+the bus inputs follow at SS::
+
+  hold/func/FF   0.007383 ns (at least 0), g_bank[1].u_bank.u_result_queue.g_entry[2].entry[10]$_DFF_P_/QN to g_bank[1].u_bank.u_queue.g_entry[7].entry[38]$_DFF_P_/SI
+  hold/func/SS   0.012895 ns (at least 0), bc_row[169] to g_lane_capture[7].row[1]$_DFF_P_/D
+  output_setup/func/SS  0.062446 ns (at least 0), u_steer.rsp_entry[11]$_DFF_P_/QN to rsp_entry[11]
+
+The banks' input slacks are read from the slack check's table of endpoints
+(``timing/func/FF/sta.tsv`` of the run), where the hold uncertainty at the
+bank clock pins is 15 ps (the clock's 8 ps and the 7 ps margin). The
+mutant survivors and the control mutants that the partition's own bench
+misses are part-14's (below).
+
+.. list-table:: Part-14 against part-15
+   :header-rows: 1
+
+   * - Figure
+     - part-14
+     - part-15
+   * - Placed cells, spares left out
+     - 23,116 (1.1574)
+     - 22,814 (1.1422)
+   * - Setup, SS
+     - +36.3 ps
+     - +62.4 ps
+   * - Hold, FF and SS
+     - +1.7 ps, +13.6 ps
+     - +7.4 ps, +12.9 ps
+   * - Hold at the banks' inputs, FF
+     - +11.4 ps
+     - +27.2 ps
+   * - Mean clock arrival and port skew, SS
+     - 230 ps, 41 ps
+     - 185 ps, 16 ps
+   * - IR drop
+     - 0.359%
+     - 0.222%
+   * - Power at the power virus
+     - 18.87 mW
+     - 18.78 mW
+   * - Wire
+     - 284,176 um
+     - 284,747 um
+
+With the gates driving their registers directly, the tree is about 45 ps
+shorter and its registers lie closer together. The port skew and the IR
+drop that rose in part-14 without a traced cause came back below part-13's
+figures (17 ps and 0.249%), and the worst VSS drop moved from the clock
+root buffer to a leaf buffer (``clkbuf_leaf_4_core_clk``). We did not trace
+why the worst setup path moved from the lane capture clock gate to an
+output port. The run was a record run, so the partition's extra benches
+counted in the mutant check, and at a release its own bench gives 29 of 30
+and 17 of 20.
+
 Run part-14
 -----------
 

@@ -5,21 +5,21 @@ hpu,bench_probes_per_cycle,5.752
 hpu,bench_virus_end_ns,4206.1
 hpu,bench_virus_reads_per_cycle,8
 hpu,bench_virus_start_ns,1660
-hpu,cell_area_um2,8517.84
+hpu,cell_area_um2,8580.74
 hpu,core_area_um2,83613.4
 hpu,die_area_um2,86084.5
 hpu,excepted_endpoints,2720
 hpu,exceptions,21
-hpu,hold_slack_ns,0.001311
+hpu,hold_slack_ns,0.006342
 hpu,max_delays_ns,4.943
 hpu,period_ns,0.943
-hpu,placed_cells_per_synthesized,1.23099
-hpu,power_mw,119.93
-hpu,setup_slack_ns,0.026684
-hpu,synth_cells,43392
+hpu,placed_cells_per_synthesized,1.24976
+hpu,power_mw,119.486
+hpu,setup_slack_ns,0.027602
+hpu,synth_cells,43373
 hpu,timed_endpoints,118316
-hpu,top_cells_power_mw,24.8656
-hpu,wire_length_um,804974
+hpu,top_cells_power_mw,24.9572
+hpu,wire_length_um,804913
 hpu-eco,bench_hop_cycles,7
 hpu-eco,bench_latency_cycles,13
 hpu-eco,bench_probes_per_cycle,5.752
