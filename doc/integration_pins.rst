@@ -1,4 +1,4 @@
-.. Written by scripts/pin_map.py from build/hpu/final/hpu.def (layout top-29, sha256 a82342b1cf27).
+.. Written by scripts/pin_map.py from build/hpu/final/hpu.def (layout top-30, sha256 4fcdfec90faa).
    Run make integration-pins to write it again; do not edit by hand.
 
 .. table:: Die outline
@@ -16,12 +16,12 @@
    =====  =====  ====  ==================  =============  =================
    edge   layer  pins  span                closest pitch  pin shape, x by y
    =====  =====  ====  ==================  =============  =================
-   west   M4     309   105.036 to 166.956  0.096          0.084 x 0.024
-   west   M6     214   104.976 to 166.928  0.128          0.069 x 0.032
-   south  M3     74    156.393 to 166.257  0.108          0.018 x 0.500
-   south  M5     73    156.444 to 166.332  0.096          0.024 x 0.500
-   east   M4     269   105.036 to 167.340  0.096          0.084 x 0.024
-   east   M6     198   104.976 to 167.312  0.128          0.069 x 0.032
+   west   M4     305   105.036 to 167.052  0.096          0.084 x 0.024
+   west   M6     218   104.976 to 166.928  0.128          0.069 x 0.032
+   south  M3     73    156.393 to 166.257  0.108          0.018 x 0.500
+   south  M5     74    156.444 to 166.332  0.096          0.024 x 0.500
+   east   M4     274   105.036 to 167.436  0.096          0.084 x 0.024
+   east   M6     193   104.976 to 167.312  0.128          0.069 x 0.032
    =====  =====  ====  ==================  =============  =================
 
 .. table:: Port groups
@@ -29,38 +29,38 @@
    =================  ===  =====  ====  ==  ===  ==  ===  ==================
    group              dir  edge   pins  M3  M4   M5  M6   span
    =================  ===  =====  ====  ==  ===  ==  ===  ==================
-   ``in_row``         in   west   256   -   150  -   106  104.976 to 166.956
-   ``in_key``         in   west   256   -   152  -   104  110.028 to 158.608
-   ``in_ready``       out  west   1     -   -    -   1    115.472
-   ``in_valid``       in   west   1     -   1    -   -    115.692
-   ``in_mask``        in   west   8     -   6    -   2    127.404 to 137.100
-   ``in_build``       in   west   1     -   -    -   1    131.728
+   ``in_row``         in   west   256   -   151  -   105  104.976 to 167.052
+   ``in_key``         in   west   256   -   149  -   107  105.036 to 164.112
+   ``in_ready``       out  west   1     -   1    -   -    116.556
+   ``in_valid``       in   west   1     -   1    -   -    116.844
+   ``in_mask``        in   west   8     -   2    -   6    125.968 to 130.576
+   ``in_build``       in   west   1     -   1    -   -    128.172
    ``core_clk``       in   south  1     -   -    1   -    2.988
    ``tck``            in   south  1     -   -    1   -    3.996
-   ``scan_in``        in   south  32    16  -    16  -    156.393 to 166.332
-   ``scan_out``       out  south  32    15  -    17  -    156.933 to 165.756
-   ``scan_en``        in   south  1     1   -    -   -    157.473
-   ``rp_wdata``       in   south  32    16  -    16  -    157.548 to 164.172
-   ``core_rst_n``     in   south  1     -   -    1   -    158.220
-   ``trst_n``         in   south  1     1   -    -   -    158.265
-   ``test_mode``      in   south  1     1   -    -   -    158.697
-   ``tms``            in   south  1     1   -    -   -    158.949
-   ``reg_clk``        in   south  1     -   -    1   -    159.036
-   ``tdo``            out  south  1     1   -    -   -    159.237
-   ``rp_addr``        in   south  8     3   -    5   -    159.564 to 160.620
-   ``rp_rdata``       out  south  32    16  -    16  -    160.029 to 163.356
-   ``tdi``            in   south  1     -   -    1   -    160.524
-   ``rp_write``       in   south  1     1   -    -   -    161.109
-   ``rp_valid``       in   south  1     1   -    -   -    161.649
-   ``rp_ready``       out  south  1     1   -    -   -    161.793
-   ``reg_rst_n``      in   south  1     -   -    1   -    162.252
-   ``out_probe_row``  out  east   256   -   149  -   107  104.976 to 167.340
-   ``out_mask``       out  east   8     -   3    -   5    108.688 to 150.444
-   ``out_build_row``  out  east   192   -   110  -   82   112.524 to 149.484
-   ``out_valid``      out  east   1     -   1    -   -    113.676
-   ``out_ready``      in   east   1     -   -    -   1    113.808
-   ``out_hit``        out  east   8     -   6    -   2    116.268 to 147.276
-   ``out_build``      out  east   1     -   -    -   1    133.904
+   ``scan_in``        in   south  32    16  -    16  -    156.393 to 165.756
+   ``scan_out``       out  south  32    16  -    16  -    156.933 to 166.332
+   ``rp_wdata``       in   south  32    17  -    15  -    157.473 to 163.809
+   ``reg_clk``        in   south  1     1   -    -   -    159.237
+   ``reg_rst_n``      in   south  1     -   -    1   -    159.276
+   ``trst_n``         in   south  1     1   -    -   -    159.345
+   ``test_mode``      in   south  1     -   -    1   -    159.420
+   ``rp_rdata``       out  south  32    16  -    16  -    159.489 to 164.097
+   ``tms``            in   south  1     -   -    1   -    159.948
+   ``rp_valid``       in   south  1     -   -    1   -    160.092
+   ``rp_ready``       out  south  1     1   -    -   -    160.173
+   ``rp_write``       in   south  1     1   -    -   -    160.713
+   ``tdo``            out  south  1     -   -    1   -    160.764
+   ``rp_addr``        in   south  8     4   -    4   -    160.908 to 162.540
+   ``tdi``            in   south  1     -   -    1   -    161.436
+   ``core_rst_n``     in   south  1     1   -    -   -    162.873
+   ``scan_en``        in   south  1     -   -    1   -    165.228
+   ``out_probe_row``  out  east   256   -   152  -   104  104.976 to 167.436
+   ``out_build_row``  out  east   192   -   112  -   80   111.888 to 149.520
+   ``out_mask``       out  east   8     -   4    -   4    112.716 to 150.416
+   ``out_valid``      out  east   1     -   1    -   -    114.252
+   ``out_ready``      in   east   1     -   1    -   -    114.348
+   ``out_hit``        out  east   8     -   4    -   4    116.368 to 146.192
+   ``out_build``      out  east   1     -   -    -   1    144.400
    =================  ===  =====  ====  ==  ===  ==  ===  ==================
 
 .. table:: Clock pins (pin centre)
@@ -69,7 +69,7 @@
    pin           edge   layer  x        y      from the nearest corner
    ============  =====  =====  =======  =====  =======================
    ``core_clk``  south  M5     2.988    0.250  2.988, southwest
-   ``reg_clk``   south  M5     159.036  0.250  159.036, southwest
+   ``reg_clk``   south  M3     159.237  0.250  159.237, southwest
    ``tck``       south  M5     3.996    0.250  3.996, southwest
    ============  =====  =====  =======  =====  =======================
 

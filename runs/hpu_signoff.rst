@@ -1,6 +1,57 @@
 Top sign-off
 ============
 
+Layout top-30
+-------------
+
+Top-30 is the top of release 1.3 on the part-15 partitions. Its RTL and
+flow are top-29's, and it was synthesized and laid out again because the
+partition's timing views changed: part-15's own sign-off gives its
+registers a mean clock arrival of 185 ps at SS, against part-14's 230 ps.
+The record run
+``make signoff-hpu SIGNOFF_FLAGS=--record`` ran in the project's working
+tree at commit 9fbc977, after part-15's own record run, with only the
+partition's sign-off record changed, and took 77 minutes::
+
+  SIGNOFF PASS hpu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+============  ==========  ==================================================
+check         result      figure
+============  ==========  ==================================================
+slack         pass        setup +27.6 ps (func, SS, ``u_key_queue[6]`` read
+                          data into a lane entry's bucket); hold +31.4 ps
+                          (SS) and +6.3 ps (FF) over func, shift, capture
+                          and mbist, the worst at FF at ``raddr_in[4]`` of
+                          ``u_key_queue[1]`` with the 7 ps margin
+clocks        pass        mean arrival 414 ps (SS), skew 60.7 ps, port skew
+                          29.3 ps (func), clock slew 31 ps
+electrical    pass        worst slew 267 ps at a top cell's input (SS),
+                          limit 320 ps
+routing       pass        0 router markers, 804,913 um of wire, 925,052 vias
+drc           pass        0 judged markers in 179 of 891 windows
+ir            pass        0.97% VDD and 1.03% VSS (7.23 mV), limit 2%
+power         pass        119.49 mW at the power virus (TT), each partition
+                          at its own run's 18.78 mW
+mutants       pass        29 of 30 caught, control 18 of 20
+goals         pass        cells 1.2498 times synthesis (at most 1.30); power
+                          119.49 mW (at most 122); top cells 24.96 mW (at
+                          most 26.74)
+levels        pass        the partition's verdict is PASS
+============  ==========  ==================================================
+
+Against top-29, setup rose from +26.7 to +27.6 ps, hold at FF from +1.3 to
++6.3 ps, and the IR drop fell from 1.41% to 0.97% at VDD. The die's power
+fell by 0.44 mW, since each partition draws 0.10 mW less. The top's placed
+cells rose from 53,417 to 54,206 (spares left out) against 43,373
+synthesized cells. The tree stage ended with 340 cells fewer than top-29's,
+but the repair on global routes added 1,095 cells against 642 (374 hold
+cells against 152, and 696 setup repair buffers against 490), and in the
+second round of the ECO stage the setup repair on extracted wires put 636
+buffers on three ends that sizing had left 10.8 ps short in all, where
+top-29's ECO stage added five cells. The top still meets its goal of 1.30,
+and the growth record by cause (``runs/hpu_cell_growth.rst``) is top-29's.
+The fall of the IR drop was not traced, as its rise in top-29 was not.
+
 Layout top-29
 -------------
 

@@ -10,6 +10,27 @@ database, and a placement estimate of its wires). A full run of the seven
 checks takes about 3.5 minutes on two cores, most of it in the extraction
 and the two flat sessions.
 
+Part-15 and top-30
+------------------
+
+After top-30's record run, ``make own-checks`` on the final stages of both
+levels (commit f26b311, with four threads on four cores) ended
+``own checks: 9 passed, 0 failed``: scan shift through every chain of both
+levels (32 chains, 30,428 flops, longest 1,209), the four-state reset check
+on the RTL and the final netlists, flat timing at setup +12.2 ps (slow) and
+hold +9.4 ps (fast), the core clock tree at 71.7 ps of skew (slow, 52.9 ps
+fast) and 462.5 ps of insertion over 30,376 registers, the layout figures
+(partition utilization 51.3%, plain channels 11.66 um, SLVT 14.0% of
+22,994 cells in a partition, 8.9% of 54,710 at the top and 12.1% of the
+die's 146,686), the timing exceptions and the port drivers. Against
+part-14 and top-29 the flat setup fell from +27.0 to +12.2 ps and the skew
+rose from 66.9 to 71.7 ps, while the insertion fell by 32.6 ps and the
+flat hold rose from +5.5 to +9.4 ps. The worst flat setup path runs from
+the MBIST data register ``u_mbist.rf_bist_data[2]`` into reorder queue 3,
+at the same slack as in the flow's final report. Sign-off's worst setup at
+the top is +27.6 ps on another path, and we did not trace why sign-off
+reads this one better.
+
 Part-14 and top-29
 ------------------
 

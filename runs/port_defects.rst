@@ -207,8 +207,8 @@ Limits and what was not run
 - A ``CLEAR`` write during an MBIST run, which had the same cause, has no
   test.
 - Coverage, mutants and the netlist runs of the sign-off were not run with
-  the new tests in these runs. The sign-off runs of part-14 and top-29 ran
-  them (runs/release.rst).
+  the new tests in these runs. The sign-off runs of part-14 and top-29, and
+  those of part-15 and top-30, ran them (runs/release.rst).
 
 Stops at the top under one-bank contention
 ------------------------------------------

@@ -75,3 +75,6 @@ part-14,hpu_part,place,4835,0.0,42.0,0.0,18.6,0,not routed,3656.9,21744,50.3,hpu
 part-14,hpu_part,final,4835,0.0,36.3,0.0,1.7,0,0,3757.1,23116,51.6,hpu_part_signoff.rst
 top-29,hpu,place,11088,0.0,54.4,0.0,-6.5,0,not routed,8038.8,48983,44.0,hpu_cell_growth.rst
 top-29,hpu,final,11088,0.0,26.7,0.0,1.3,0,0,8517.8,53417,,hpu_signoff.rst
+part-15,hpu_part,final,4835,0.0,62.4,0.0,7.4,0,0,3732.1,22814,51.3,hpu_part_signoff.rst
+top-30,hpu,place,11088,0.0,52.6,0.0,-6.5,0,not routed,8042.1,48992,44.0,hpu_signoff.rst
+top-30,hpu,final,11088,0.0,27.6,0.0,6.3,0,0,8580.7,54206,,hpu_signoff.rst
