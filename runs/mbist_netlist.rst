@@ -1,6 +1,18 @@
 MBIST through the TAP on the final netlists
 ===========================================
 
+Layouts part-15 and top-30
+--------------------------
+
+``make mbist-netlist`` on the final netlists of top-30 and part-15 in the
+project's working tree at commit f26b311, with the top's SDF from the SS and
+FF parasitics of top-30's record run, ended ``mbist netlist: 9 passed, 0
+failed, 885 s`` on a loaded machine. Each of the clean, bank-fault and
+queue-fault runs read back the fail map that it expected (``00000000``,
+``00000200``, ``20000000``), without delays and with the SDF of both
+corners. With delays all 146,535 cells were annotated, and no timing check
+failed after 195.2 ns, when the resets are released.
+
 Layouts part-14 and top-29
 --------------------------
 
