@@ -12,17 +12,14 @@ supply, clock, reset and test each copy. The meaning of every port and
 register is in the interface note (Villanelle-HPU interface) and is not
 repeated here.
 
-Release 1.3 is a new layout of both levels, part-14 for the partition
-``hpu_part`` and top-29 for the top, which holds four copies of part-14
-(section Release 1.3). Part-14 and top-29 are not signed off, because the
-partition's cell growth is over its goal (section Weaknesses). The figures of
-the sections Power at the power virus, IR-drop shares and Weaknesses, the
-sign-off and hand-off slacks of the section Port budgets, the flat and
-sign-off figures of the section Core clock and the MBIST run on the final
-netlists are those of part-14 and top-29, and so are the pin tables and
-the scan chain counts. The die outline, the bump sources, the spare cells, the final-stage clock figures and the arrival
-spread inside the partition are still given for release 1.2's layouts,
-part-13 and top-28, and so are the IR maps. The
+Release 1.3 is a new layout of both levels, part-15 for the partition
+``hpu_part`` and top-30 for the top, which holds four copies of part-15
+(section Release 1.3). Both layouts are signed off. The record run of
+part-15 ended ``SIGNOFF PASS hpu_part`` with 28 checks passed, and that of
+top-30 ended ``SIGNOFF PASS hpu`` with 29, the levels check included (run
+records Partition sign-off, section Run part-15, and Top sign-off, section
+Layout top-30). Every figure of this note comes from part-15 and top-30
+unless its row or sentence names another run. The
 top's RTL of release 1.2 made three changes for power at the power virus and
 left the function at the unit's ports unchanged (Villanelle-HPU plan, section
 Changes for power in release 1.2). Each lane registers four request valid
@@ -46,7 +43,7 @@ Outline and pin map
 -------------------
 
 The tables below are written by ``scripts/pin_map.py`` from the final DEF of
-layout top-29 (``make integration-pins``). Pins are fixed at placement and do
+layout top-30 (``make integration-pins``). Pins are fixed at placement and do
 not move in the later stages. Positions are in um from the die origin at the
 southwest corner. Along the south edge a position is the x of the pin
 centre, and along the west and east edges it is the y.
@@ -58,8 +55,8 @@ M7, and M8 and M9 carry supply straps over about two thirds of their area
 (Floorplan and placement, section Top, Power grid), so the integrating level
 must route around the unit and not over it.
 
-- The top-28 die is 322.704 x 266.760 um, 86,085 um\ :sup:`2` against the
-  specification's goal of 87,500 um\ :sup:`2`. Each partition (part-13) is
+- The top-30 die is 322.704 x 266.760 um, 86,085 um\ :sup:`2` against the
+  specification's goal of 87,500 um\ :sup:`2`. Each partition (part-15) is
   153.360 x 95.850 um, 14,700 um\ :sup:`2`.
 - The key and result buses span the height of the spine on the west and
   east edges, on M4 and M6.
@@ -78,10 +75,10 @@ die, with VDD and VSS in a checkerboard. Each bump's 16 um pad lies over at
 least one whole M9 strap of each net and feeds those of its own net.
 
 On the 266.760 um die this rule gives 7 columns and 6 rows, 42 bumps (the
-bump table above). ``scripts/bump_sources.py`` placed the array from the
-placed DEF of that die, whose M9 straps are those of top-28 (the grid is
-unchanged since top-23), and wrote the IR sources of ``signoff/hpu.toml``
-from it. Sign-off therefore feeds each rail at 189 points on the M9 straps
+bump table above). ``scripts/bump_sources.py`` placed the array from a
+placed DEF of that die and wrote the IR sources of ``signoff/hpu.toml`` from
+it. The M9 grid is unchanged since top-23, so the sources hold for
+top-30. Sign-off feeds each rail at 189 points on the M9 straps
 under the pads. The pads of the outer rows lie 0.38 um inside the south and
 north die edges, and the chip's bump plan must allow for that.
 
@@ -105,10 +102,11 @@ The port budgets count from the mean clock arrival at the unit's port
 registers, not from the ``core_clk`` pin. To balance a copy against its
 neighbours, the integrating level must therefore deliver ``core_clk`` to the
 pin earlier than the neighbours' port registers by the mean arrival below.
-In the sign-off run of top-29 the port registers lie within 27.9 ps of
-that mean at the SS corner, against the specification's 47.15 ps.
+In the sign-off run of top-30 the port registers lie within 29.3 ps of
+that mean at the SS corner (``u_output.skid_select``), against the
+specification's 47.15 ps.
 
-.. list-table:: Mean arrival of ``core_clk`` at the port registers, top-29 sign-off
+.. list-table:: Mean arrival of ``core_clk`` at the port registers, top-30 sign-off
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -117,9 +115,9 @@ that mean at the SS corner, against the specification's 47.15 ps.
      - TT
      - FF
    * - Mean arrival
-     - 441.5 ps
-     - 338.1 ps
-     - 282.1 ps
+     - 413.9 ps
+     - 317.5 ps
+     - 265.3 ps
 
 Over the registers of the whole die the figures are as follows. The
 specification allows 600 ps of insertion at the slow corner and 100 ps of
@@ -133,41 +131,48 @@ skew.
      - Corner
      - Insertion
      - Skew
-   * - top-28 final stage, the flow's extraction
+   * - top-30 final stage, the flow's extraction
      - slow
-     - 471.7 ps
-     - 55.1 ps
-   * - top-28 final stage, the flow's extraction
+     - 461.7 ps
+     - 72.5 ps
+   * - top-30 final stage, the flow's extraction
      - fast
-     - 287.5 ps
-     - 33.8 ps
-   * - part-14 and top-29 flat, sign-off's parasitics
+     - 290.9 ps
+     - 52.1 ps
+   * - part-15 and top-30 flat, sign-off's parasitics
      - slow
-     - 495.1 ps
-     - 66.9 ps
-   * - part-14 and top-29 flat, sign-off's parasitics
+     - 462.5 ps
+     - 71.7 ps
+   * - part-15 and top-30 flat, sign-off's parasitics
      - fast
-     - 321.3 ps
-     - 66.0 ps
-   * - top-29 sign-off
+     - 291.7 ps
+     - 52.9 ps
+   * - top-30 sign-off
      - SS
      -
-     - 52.9 ps
+     - 60.7 ps
 
-The final-stage rows come from the clock report of the flow on top-28,
+The final-stage rows come from the clock report of the flow on top-30,
 which counts the die's registers with the register files. The flat rows come
-from the own check over the 30,376 core flops of part-14 and top-29, register
-files left out. On part-13 and top-28 the two measures gave the same
-insertion at both corners and differed by 2.1 ps of skew at the slow corner,
-because the top's report places each partition's registers over the
-partition's own register span (run record Top clock tree: trunk, taps and
-balance, section Partition span and SLVT buffers). Sign-off's clock check of
-top-29 reads 30.7 ps of clock slew at TT.
+from the own check over the 30,376 core flops of part-15 and top-30, register
+files left out. On top-30 the two measures agree within 0.8 ps of insertion
+and of skew at both corners, although the top's report places each
+partition's registers over the partition's own register span (run record Top
+clock tree: trunk, taps and balance, section Partition span and SLVT
+buffers). Sign-off's clock check of top-30 reads 31.05 ps of clock slew at
+TT.
 
-Inside part-13 the registers sit 177.9 to 210.2 ps behind the partition's
-clock pin at the slow corner (mean 193.1 ps) and 106.8 to 133.5 ps at the
-fast corner. The own sign-off run of part-14 gives a mean arrival of
-229.8 ps at SS and 61.2 ps of skew.
+Inside part-15 the registers sit 151.0 to 180.5 ps behind the partition's
+clock pin at the slow corner (mean 167.1 ps), 116.1 to 141.0 ps at the
+typical corner (mean 129.0 ps) and 97.5 to 122.4 ps at the fast corner
+(mean 108.4 ps), as part-15's timing views give them. The partition's own
+sign-off run of part-15 gives a mean arrival of 184.7 ps at SS, 139.6 ps at
+TT and 115.9 ps at FF, 30.0 ps of skew, and port registers within 16.2 ps of
+the mean at SS. The tree stage of top-30 balances the partitions against the
+top's registers on placement estimates at the slow corner. It put one delay
+stage ahead of ``u_part0`` and of ``u_part2``, which left their registers at
+a mean of 407.1 and 407.0 ps and those of ``u_part1`` and ``u_part3`` at
+370.6 and 370.8 ps, against the top's mean of 386.1 ps.
 
 Top-20 read 606.3 ps of insertion at the slow corner while the top's trees
 were still RVT, and the SLVT trees of the later layouts removed that miss.
@@ -244,8 +249,8 @@ synchronizer within 943 ps of the pin, and ``reg_rst_n`` and ``trst_n``
 reach theirs within 4.0 ns. ``test_mode`` is static and has no budget.
 ``scan_en`` is held by case analysis in func, mbist and shift, and has the
 scan budget in capture. In the
-sign-off run of top-29 no pin of the top has more than 260 ps of slew at
-SS (``_055862_/A``), so ``test_mode`` reaches the partitions within that,
+sign-off run of top-30 no pin of the top has more than 266.7 ps of slew at
+SS (``_056026_/A``), so ``test_mode`` reaches the partitions within that,
 against the specification's 320 ps.
 
 Every output port has a buffer at its pin. The result outputs, ``in_ready``,
@@ -254,9 +259,9 @@ Every output port has a buffer at its pin. The result outputs, ``in_ready``,
 only the handshake flops and the load enables of the output and skid
 registers.
 
-The hand-off views of part-14 and top-29 leave the following worst slacks
+The hand-off views of part-15 and top-30 leave the following worst slacks
 against the budgets (the check of ``make handoff`` on those layouts, run
-record Hand-off views, section Layouts part-14 and top-29).
+record Hand-off views, section Layouts part-15 and top-30).
 
 .. list-table::
    :header-rows: 1
@@ -267,32 +272,32 @@ record Hand-off views, section Layouts part-14 and top-29).
      - Worst slack
    * - ``in_*``
      - input setup
-     - +66.2 ps
+     - +106.9 ps
    * - ``in_*``
      - input hold
-     - +22.7 ps
+     - +27.2 ps
    * - ``out_*``
      - output setup
-     - +108.3 ps
+     - +135.8 ps
    * - ``out_*``
      - output hold
-     - +42.5 ps
+     - +41.7 ps
    * - ``out_ready``
      - input hold
-     - +19.5 ps
+     - +45.2 ps
    * - ``rp_*``
      - input hold
-     - +18.3 ps
+     - +21.9 ps
    * - ``scan_*``
      - input hold
-     - +22.0 ps
+     - +10.8 ps
 
 The hand-off check applies the budgets without the constraints' derates and
 without common clock path credit, so it reads more slack than flat timing
 (run record Hand-off views, section Weaknesses). Sign-off's timing is the
 measure. It covers the ports in func, shift, capture and mbist at SS, TT and
-FF, and its worst slacks on top-29 are +26.7 ps of setup (SS) and +1.3 ps
-of hold (FF).
+FF, and its worst slacks on top-30 are +27.6 ps of setup (SS) and +6.3 ps
+of hold (FF), with +31.4 ps of hold at SS.
 
 Resets
 ------
@@ -439,8 +444,8 @@ inverted at every other stage (Floorplan and placement, section Scan).
      - ``reg_clk``
      - 54
 
-The 32 chains of top-29 hold 30,428 scan flops, 11,088 in the top and
-4,835 in each partition (part-14), and the own scan shift check passed
+The 32 chains of top-30 hold 30,428 scan flops, 11,088 in the top and
+4,835 in each partition (part-15), and the own scan shift check passed
 through every chain of both final netlists. Both levels stitch their chains again
 after the clock tree, in the order of the tree (Floorplan and placement,
 section Scan order). The ports and the partitions' chains are those of
@@ -519,13 +524,12 @@ before the March depends on the traffic. The March and the clear take the
 same number of cycles in every copy, since they do not depend on the table's
 contents.
 
-
-On the final netlists of top-29 and part-14, ``make mbist-netlist`` passed
+On the final netlists of top-30 and part-15, ``make mbist-netlist`` passed
 all nine runs, clean, with a bank bit stuck and with a register file bit
 stuck, each without delays and with the SDF of the slow and of the fast
-corner, in 832 s. Every run read back the fail map it expected through the
-TAP (run record MBIST through the TAP on the final netlists, section
-Layouts part-14 and top-29).
+corner, in 885 s. Every run read back the fail map it expected through the
+TAP (``00000000``, ``00000200`` and ``20000000``), and no timing check
+failed after the resets were released.
 
 Spare cells
 -----------
@@ -535,7 +539,7 @@ Both levels carry spare gates for metal-only changes, in groups of one
 ``OAI22xp5``, ``XOR2xp5`` and ``SDFHx1`` with a ``TIELOx1`` of their own
 (Floorplan and placement, section Spare cells). The groups are placed
 evenly over the rows, and the spread of a group's cells after legalization
-was not measured on part-13 and top-28.
+was not measured on part-15 and top-30.
 
 .. list-table::
    :header-rows: 1
@@ -570,14 +574,22 @@ Release 1.3
 
 Release 1.3 changes one result at the ports and mends three port defects
 (Villanelle-HPU plan, section Release 1.3). It is a new layout of both
-levels, part-14 and top-29, so every mask changes against release 1.2, and
+levels, part-15 and top-30, so every mask changes against release 1.2, and
 the integrating level must take the new hand-off views of both levels whole
 (LEF, GDS, netlists and timing views) and keep none of release 1.2's. The
 floorplan and pin scripts of both levels and the constraints are those of
 release 1.2, so the outline, the edge and layers of each bus and the port
 budgets stay as given above. The pins are placed again on each layout, and
 a pin can move along its span of the edge: the pin tables are written from
-top-29's final DEF.
+top-30's final DEF.
+
+Part-15 is laid out from part-14's netlist and placement. From the clock
+tree on, its flow sizes the clock gates to ``ICGx2`` in SLVT, repairs setup
+on global routes by sizing alone and puts a buffer on an output port that
+also feeds logic (run record Partition cell growth by cause). Top-30 has
+top-29's RTL and flow and was laid out again on part-15's views. Part-14 and
+top-29, the first layouts of release 1.3, were not signed off, and their
+views are replaced.
 
 Power at the power virus
 ------------------------
@@ -585,10 +597,10 @@ Power at the power virus
 Power is given at the power virus, the bench's ``+test=power_virus`` run.
 Every lane is active in every cycle with distinct keys whose bits toggle,
 and eight of the sixteen banks run at full duty, 8 bank reads a cycle in the
-bench figures of the top-29 sign-off run. The top's figure covers the whole
+bench figures of the top-30 sign-off run. The top's figure covers the whole
 die, the partitions included.
 
-.. list-table:: Power at the power virus, TT, top-29 sign-off
+.. list-table:: Power at the power virus, TT, top-30 sign-off
    :header-rows: 1
    :widths: 50 25 25
 
@@ -596,19 +608,19 @@ die, the partitions included.
      - Power
      - Source
    * - Four partitions
-     - 4 x 18.87 mW
-     - part-14 own sign-off run
+     - 4 x 18.78 mW
+     - part-15 own sign-off run
    * - Sixteen register files, macro power
      - 16 x 1.0 mW
      - specification
    * - Sixteen register files, views
-     - 16 x 0.22 mW
+     - 16 x 0.21 mW
      - leakage and pin switching
    * - Top cells
-     - 24.87 mW
-     - top-29
+     - 24.96 mW
+     - top-30
    * - Total
-     - 119.93 mW
+     - 119.49 mW
      -
 
 Part-13 draws 1.10 mW less than part-12 with the same RTL, because the
@@ -624,7 +636,7 @@ section Power). The figures recorded earlier for top-18 (266.3 mW) and part-9
 specification's model, and no longer apply. The memory views are typical
 only, so every power figure of the unit is an estimate.
 
-The integrating level should budget sixteen times 119.93 mW, since every copy
+The integrating level should budget sixteen times 119.49 mW, since every copy
 can run the power virus at once. This meets the project's own target of
 122 mW for the die.
 
@@ -650,51 +662,63 @@ with the power.
    * - Top, bumps to the partition pins and spine cells
      - 2.5%
      - 2.0%
-     - 1.41% VDD (9.86 mV), 1.19% VSS (8.31 mV)
-     - 1.76% VDD, 1.48% VSS
-     - top-29 sign-off
+     - 0.97% VDD (6.77 mV), 1.03% VSS (7.23 mV)
+     - 1.21% VDD, 1.29% VSS
+     - top-30 sign-off
    * - Partition, supply pins to its cells
      - 0.5%
      - 0.4%
-     - 0.242% VDD (1.69 mV), 0.359% VSS (2.51 mV)
-     - 0.302% VDD, 0.449% VSS
-     - part-14 sign-off
+     - 0.165% VDD (1.15 mV), 0.222% VSS (1.55 mV)
+     - 0.206% VDD, 0.278% VSS
+     - part-15 sign-off
    * - Unit
      - 3.0%
      - 2.4%
-     - 1.65% VDD
-     - 2.06% VDD
-     - top-29 and part-14
+     - 1.13% VDD, 1.25% VSS
+     - 1.41% VDD, 1.57% VSS
+     - top-30 and part-15
 
 The figures rest on the typical-only memory views, so they are estimates.
 ``make ir-maps`` draws the drop at 1.25 times the power from the sign-off
-runs. The maps in ``runs/`` are still those of top-28 (``runs/hpu_ir_vdd.png``
-and ``runs/hpu_ir_vss.png``) and part-13 (``runs/hpu_part_ir_vdd.png`` and
-``runs/hpu_part_ir_vss.png``), and on top-28 the drop is spread along the
-spine. On top-29 the worst drop of both rails lies at one clock buffer
-(``clkbuf_1_0__f__013191_``, near x = 291 um, y = 134 um). The unit's shares use the
+runs. The maps in ``runs/`` are drawn from the sign-off runs of top-30
+(``runs/hpu_ir_vdd.png`` and ``runs/hpu_ir_vss.png``) and part-15
+(``runs/hpu_part_ir_vdd.png`` and ``runs/hpu_part_ir_vss.png``). On top-30
+the drop is spread along the spine. The worst VDD drop lies at a hold buffer
+on ``in_row[222]`` (``hold12073``, near x = 17 um, y = 156 um) and the worst
+VSS drop at a clock delay buffer (``clock_delay_17``, near x = 59 um,
+y = 140 um). In part-15 the worst drop, on VSS, lies at a leaf clock buffer
+(``clkbuf_leaf_4_core_clk``). The unit's shares use the
 whole 3% from the bumps down, which leaves nothing for the drop above the
 bumps.
 
 Weaknesses
 ----------
 
-The sign-off runs of part-14 and top-29 end ``SIGNOFF OPEN`` at both
-levels. The partition places 23,116 cells of 19,973 synthesized, 1.157
-times against the project's own goal of 1.15, which ``signoff/pending``
-records, and the top is open because it holds part-14. The top places
-53,413 cells of 43,392 synthesized, 1.231 times against the goal of 1.30,
-and meets its other goals, the die's power included. The top-29 die holds
-145,877 cells, 1.50 times the 97,000 of the plan, and 147,101 with the spare
-cells (run record Top cell growth by cause, section Die total against the
-plan). The following limits remain:
+The sign-off runs of part-15 and top-30 end ``SIGNOFF PASS`` at both
+levels, and ``signoff/pending`` lists nothing. The partition places 22,814
+cells of 19,973 synthesized, 1.142 times against the project's own goal of
+1.15 (run record Partition cell growth by cause). The top places 54,206
+cells of 43,373 synthesized, 1.2498 times against the goal of 1.30, and
+meets its other goals, the die's power included. The top-30 die holds
+145,462 cells, 1.50 times the 97,000 of the plan, and the own checks count
+146,686 with the spare cells. The following limits remain:
 
 - **Memory views.** The kit's memory views are typical only, so the timing,
   power and IR figures of the memories are estimates, and the bank SRAM and
   register files have no layout in the GDS. The 7 ps of extra hold
   uncertainty at the memories' clock pins stands in for the rise of their
   hold times at the fast corner, which the views do not give.
-- **DRC.** Sign-off checks DRC on sampled windows, 179 of 891 on top-29 and
-  36 of 160 on part-14.
+- **Top's ECO repair.** In the ECO stage of top-30 the setup repair on
+  extracted wires added 636 buffers on three ends that were 10.8 ps short
+  in all (run record Top sign-off, section Layout top-30). The top still
+  meets its cell goal, but its growth by cause was recorded on top-29 only.
+- **Flat timing.** The own flat timing of part-15 and top-30 reads +12.2 ps
+  of setup at the slow corner, on a path from the MBIST data register
+  ``u_mbist.rf_bist_data[2]`` into reorder queue 3, and +9.4 ps of hold at
+  the fast corner. Sign-off reads +27.6 ps of setup on another path, and
+  the difference was not traced (run record Own checks, section Part-15 and
+  top-30).
+- **DRC.** Sign-off checks DRC on sampled windows, 179 of 891 on top-30 and
+  36 of 160 on part-15.
 - **Current density.** Sign-off does not judge the current density of the
   grid, and it was not checked otherwise.

@@ -42,7 +42,7 @@ levels        pass        the partition's verdict is PASS
 Against top-29, setup rose from +26.7 to +27.6 ps, hold at FF from +1.3 to
 +6.3 ps, and the IR drop fell from 1.41% to 0.97% at VDD. The die's power
 fell by 0.44 mW, since each partition draws 0.10 mW less. The top's placed
-cells rose from 53,417 to 54,206 (spares left out) against 43,373
+cells rose from 53,415 to 54,206 (spares left out) against 43,373
 synthesized cells. The tree stage ended with 340 cells fewer than top-29's,
 but the repair on global routes added 1,095 cells against 642 (374 hold
 cells against 152, and 696 setup repair buffers against 490), and in the

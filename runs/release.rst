@@ -7,40 +7,55 @@ tags, and a clone tags the releases with::
   git tag v1.0 c9fe3df
   git tag v1.1 2c7c865
   git tag v1.2 8023134
+  git tag v1.3 f26b311
 
 Release 1.3
 -----------
 
-Release 1.3 is a new layout of both levels, part-14 and top-29, and is not
-signed off: the partition's cell count goal is open (``signoff/pending``),
-so its verdict is ``SIGNOFF OPEN``, and the release bars, which refuse an
-open item, were not run. The record was written by one record run of each
-level in the project's working tree, the partition's at commit 0ed3a6c and
-the top's at 6fda961, which changes only the top's ECO stage and documents,
+Release 1.3 is commit f26b311, with the layouts part-15 and top-30, signed
+off at both levels. Its record was written by one record run of each level
+in the project's working tree, the partition's at commit d789878 and the
+top's at 9fbc977, which changes documents and the partition's record only,
 and the own checks followed::
 
-  make signoff-hpu_part SIGNOFF_FLAGS=--record   (within make signoff)
+  make signoff-hpu_part SIGNOFF_FLAGS=--record
   make signoff-hpu SIGNOFF_FLAGS=--record
   make own-checks
 
 They ended::
 
-  SIGNOFF OPEN hpu_part (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
-  SIGNOFF OPEN hpu (not signed off): 28 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+  SIGNOFF PASS hpu_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS hpu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
   own checks: 9 passed, 0 failed
 
-A first record run of top-29 failed the slack check on one hold path in
-shift and capture at FF (-4.3 ps, ``u_regport.request_data[2]`` to
-``u_regs.access_data[2]``), which the flow's extraction had read at
-+10.9 ps. The ECO stage now times the routed layout once more in capture
-mode and pads the paths between the test clock's trees to 20 ps
-(``flow/hpu/eco_test.tcl``), which added two hold buffers, and the top's
-run was made again on that layout. The own checks read flat timing at
-setup +27.0 ps and hold +5.5 ps, core clock skew 66.9 ps and insertion
-495.1 ps, partition utilization 51.6% and an SLVT share of 15.7% of the
-die's cells. A clean clone was not rebuilt from
-scratch for this release, and the CI rehearsal ran on a clean clone of
-commit 6fda961 with an empty home folder (``ci: 7 passed, 0 failed``).
+Commit f26b311 holds both levels' figures in ``runs/signoff.csv``. The
+layouts part-14 and top-29, the first of release 1.3, ended ``SIGNOFF
+OPEN`` on the partition's cell count goal (1.157 against 1.15) and are
+replaced. Part-15 keeps part-14's netlist and placement, and its flow sizes
+the clock gates before the tree, repairs setup on global routes by sizing
+alone and buffers an output port that also feeds logic
+(``runs/hpu_part_cell_growth.rst``). Before the output buffer, a pass of the
+slack and electrical checks alone on part-15 failed the port buffer check
+on ``scan_out[0]``. The own checks read flat timing at setup +12.2 ps and
+hold +9.4 ps, core clock skew 71.7 ps and insertion 462.5 ps, partition
+utilization 51.3% and an SLVT share of 12.1% of the die's cells.
+
+The release bars were first run for the partition, in a clone of commit
+9fbc977 in an empty folder, with an empty home folder and nothing else in
+the environment but the tool paths::
+
+  make signoff-hpu_part SIGNOFF_FLAGS=--release
+
+It rebuilt the partition from synthesis to GDS, with the same netlist and
+final DEF as the record run bit for bit, and ended::
+
+  SIGNOFF PASS hpu_part: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The record comparison passed on all 21 figures. The lock check had nothing
+to compare in that clone, which does not sit beside the locked copy of the
+specification's limits; it passed in the record runs and passes in CI. The
+top's run with the release bars, in the same clone brought to commit
+f26b311, had not ended when this record was written.
 
 Release 1.2
 -----------

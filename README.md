@@ -8,7 +8,7 @@ With the build flag set the same stream inserts keys. It is built in ASAP7 at
 1.06 GHz (943 ps) as one top level, `hpu`, and four identical hardened bank
 partitions, `hpu_part`, with 32 SRAMs in all.
 
-![Top level after routing, layout top-29](runs/hpu_route.png)
+![Top level after routing, layout top-30](runs/hpu_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review of the plan is
@@ -17,12 +17,12 @@ needs is in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Release 1.3 is a new layout of both levels, part-14 and top-29, and is
-not signed off.** It changes one result at the ports: a merged duplicate of
-an insert whose source stored the key reports `out_hit` = 1 with the stored
-row, as "Insert, key already present" (`doc/interface.rst`, Lane results).
-It also mends three defects at the ports, each with a test of its own
-(`runs/port_defects.rst`):
+**Release 1.3 is a new layout of both levels, part-15 and top-30, signed
+off at both levels.** It changes one result at the ports: a merged duplicate
+of an insert whose source stored the key reports `out_hit` = 1 with the
+stored row, as "Insert, key already present" (`doc/interface.rst`, Lane
+results). It also mends three defects at the ports, each with a test of its
+own (`runs/port_defects.rst`):
 
 - a bank's lane priority rotates only past a winner that the bank took, so
   lanes that keep a request present take the free places in turn
@@ -32,21 +32,23 @@ It also mends three defects at the ports, each with a test of its own
   32'hDEAD_0000, never 0 (`+test=reg_core_reset`).
 
 The change and the mends are in `rtl/`, `tb/` and `model/`, and both levels
-were laid out again. The partition's flow now clocks each bank at least
-10 ps ahead of its write data registers and lets its setup repair on global
-routes stop at -5 ps. The top's route cleanup takes a marker's
+were laid out again. In the partition's flow each bank is clocked at least
+10 ps ahead of its write data registers, the clock gates are sized to
+`ICGx2` in SLVT before the tree is built, the setup repair on global routes
+only sizes and swaps cells and stops at -5 ps, and an output port whose net
+also feeds logic gets a buffer. The top's route cleanup takes a marker's
 neighbours from its second round on, and after its ECO stage the routed
 layout is timed in capture mode and the hold paths between the test
 clock's trees are padded to 20 ps (`doc/floorplan.rst`).
 
-The record runs of both levels ended `SIGNOFF OPEN hpu_part` (27 checks
-passed, the cell count goal open) and `SIGNOFF OPEN hpu` (28 passed, the
-levels check open, since it follows the partition's verdict). Every other
-check passed at both levels: setup +36.3 ps in the partition and +26.7 ps
-at the top, hold +1.7 ps and +1.3 ps at FF, 119.93 mW at the power virus
-against the project's 122 mW, and IR drop 0.359% and 1.41%. Release 1.3 is
-therefore not signed off, and the release bars were not run
-(`runs/release.rst`, section Release 1.3).
+The record runs of both levels ended `SIGNOFF PASS hpu_part` (28 checks)
+and `SIGNOFF PASS hpu` (29 checks, the levels check included): setup
++62.4 ps in the partition and +27.6 ps at the top, hold +7.4 ps and
++6.3 ps at FF, 119.49 mW at the power virus against the project's 122 mW,
+and IR drop 0.222% and 1.03%. The partition places 1.142 times its
+synthesized cells against the project's 1.15 (`runs/hpu_part_cell_growth.rst`).
+Release 1.3 is commit f26b311, and a clean clone passed the release bars
+for the partition (`runs/release.rst`, section Release 1.3).
 
 Release 1.3 was first built as a metal-only ECO of top-28 on its spare
 cells. That ECO missed setup by 403.7 ps on the eight new write paths to
@@ -111,37 +113,38 @@ holds no tags. A release is tagged in a clone with
 git tag v1.0 c9fe3df
 git tag v1.1 2c7c865
 git tag v1.2 8023134
+git tag v1.3 f26b311
 ```
 
-| target | limit | release 1.0 (part-10, top-23) | release 1.1 (part-12, top-26) | release 1.2 (part-13, top-28) | release 1.3, not signed off (part-14, top-29) |
+| target | limit | release 1.0 (part-10, top-23) | release 1.1 (part-12, top-26) | release 1.2 (part-13, top-28) | release 1.3 (part-15, top-30) |
 |---|---|---|---|---|---|
-| core clock, setup at SS with OCV | 943 ps | partition +53.9 ps; top +40.3 ps | partition +48.8 ps; top +28.5 ps | partition +36.1 ps; top +32.4 ps | partition +36.3 ps; top +26.7 ps |
-| hold at FF, every mode | 0 ps or more | partition +6.6 ps; top +4.8 ps | partition +15.0 ps (SS), +7.2 ps (FF); top +2.5 ps (FF) | partition +14.6 ps (SS), +7.9 ps (FF); top +28.0 ps (SS), +5.4 ps (FF) | partition +13.6 ps (SS), +1.7 ps (FF); top +30.6 ps (SS), +1.3 ps (FF) |
-| hold margin at the memories' inputs (own target) | 7 ps beyond the clocks' 8 ps, both levels | none | none | met at both levels; worst at FF +10.5 ps at the top, +16.8 ps in the partition, with the margin | met at both levels; worst at FF +11.4 ps in the partition with the margin |
+| core clock, setup at SS with OCV | 943 ps | partition +53.9 ps; top +40.3 ps | partition +48.8 ps; top +28.5 ps | partition +36.1 ps; top +32.4 ps | partition +62.4 ps; top +27.6 ps |
+| hold at FF, every mode | 0 ps or more | partition +6.6 ps; top +4.8 ps | partition +15.0 ps (SS), +7.2 ps (FF); top +2.5 ps (FF) | partition +14.6 ps (SS), +7.9 ps (FF); top +28.0 ps (SS), +5.4 ps (FF) | partition +12.9 ps (SS), +7.4 ps (FF); top +31.4 ps (SS), +6.3 ps (FF) |
+| hold margin at the memories' inputs (own target) | 7 ps beyond the clocks' 8 ps, both levels | none | none | met at both levels; worst at FF +10.5 ps at the top, +16.8 ps in the partition, with the margin | met at both levels; worst at FF +6.3 ps at the top, +27.2 ps in the partition, with the margin |
 | capture mode timed | both levels | not timed | timed and met at both levels | timed and met at both levels | timed and met at both levels |
-| flat timing across the levels | 0 ps or more | setup +27.7 ps, hold +8.0 ps | setup +10.0 ps, hold +5.0 ps | setup +22.5 ps, hold +7.2 ps | setup +27.0 ps, hold +5.5 ps |
+| flat timing across the levels | 0 ps or more | setup +27.7 ps, hold +8.0 ps | setup +10.0 ps, hold +5.0 ps | setup +22.5 ps, hold +7.2 ps | setup +12.2 ps, hold +9.4 ps |
 | probes per cycle, uniform keys, half load | at least 5 | 5.75 | 5.75 | 5.75 | 5.75 |
 | latency, key to result | at most 20 cycles | 13 | 13 | 13 | 13 |
 | each further chain hop | at most 10 cycles | 7 | 7 | 7 | 7 |
 | partition outline | at most 15,000 um2 | 14,700 um2 | 14,700 um2 | 14,700 um2 | 14,700 um2 |
 | die outline | at most 87,500 um2 | 86,085 um2 | 86,085 um2 | 86,085 um2 | 86,085 um2 |
-| partition utilization | 54% within 4 points | 53.6% | 51.6% | 51.5% | 51.6% |
+| partition utilization | 54% within 4 points | 53.6% | 51.6% | 51.5% | 51.3% |
 | plain channels between partitions | at most 12 um | 11.66 um | 11.66 um | 11.66 um | 11.66 um |
-| SLVT share | at most 32% | die 8.5% | die 13.7% | die 11.0% | die 15.7% |
-| core clock skew | at most 100 ps | 59.2 ps | 59.5 ps | 53.0 ps | 66.9 ps |
-| core clock insertion | at most 600 ps | 463.6 ps | 475.4 ps | 471.7 ps | 495.1 ps |
-| IR drop, partition, at virus power | at most 0.4% | 0.193% | 0.251% | 0.249% | 0.359% |
-| IR drop, top, at virus power | at most 2.0% | 0.95% VDD, 0.99% VSS | 0.94% VDD, 0.95% VSS | 0.87% VDD, 0.95% VSS | 1.41% VDD, 1.19% VSS |
-| `test_mode` slew at the partitions | at most 320 ps | 247 ps | at most 264 ps, the worst slew of the run (`u_part2/bc_bucket[36]`) | at most 276 ps, the worst slew of the run (a top cell's input) | at most 260 ps, the worst slew of the run (a top cell's input) |
-| top placed cells, spares left out (own target) | at most 1.30 times synthesis | 1.61 (66,816) | 1.246 (51,724) | 1.236 (53,594) | 1.231 (53,417) |
-| partition placed cells, spares left out (own target) | at most 1.15 times synthesis | 1.27 (25,445) | 1.149 (23,060) | 1.146 (22,997) | **1.157 (23,116)**, open |
-| die power at the power virus (own target) | at most 122 mW, each level at most its 1.1 figure | 127.6 mW, partition 19.89 mW | 125.62 mW, open; partition 19.80 mW, top 46.42 mW | **119.07 mW**; partition 18.70 mW, top 44.27 mW | 119.93 mW; partition 18.87 mW, the top's cells 24.87 mW |
+| SLVT share | at most 32% | die 8.5% | die 13.7% | die 11.0% | die 12.1% |
+| core clock skew | at most 100 ps | 59.2 ps | 59.5 ps | 53.0 ps | 71.7 ps |
+| core clock insertion | at most 600 ps | 463.6 ps | 475.4 ps | 471.7 ps | 462.5 ps |
+| IR drop, partition, at virus power | at most 0.4% | 0.193% | 0.251% | 0.249% | 0.222% |
+| IR drop, top, at virus power | at most 2.0% | 0.95% VDD, 0.99% VSS | 0.94% VDD, 0.95% VSS | 0.87% VDD, 0.95% VSS | 0.97% VDD, 1.03% VSS |
+| `test_mode` slew at the partitions | at most 320 ps | 247 ps | at most 264 ps, the worst slew of the run (`u_part2/bc_bucket[36]`) | at most 276 ps, the worst slew of the run (a top cell's input) | at most 267 ps, the worst slew of the run (a top cell's input) |
+| top placed cells, spares left out (own target) | at most 1.30 times synthesis | 1.61 (66,816) | 1.246 (51,724) | 1.236 (53,594) | 1.250 (54,206) |
+| partition placed cells, spares left out (own target) | at most 1.15 times synthesis | 1.27 (25,445) | 1.149 (23,060) | 1.146 (22,997) | 1.142 (22,814) |
+| die power at the power virus (own target) | at most 122 mW, each level at most its 1.1 figure | 127.6 mW, partition 19.89 mW | 125.62 mW, open; partition 19.80 mW, top 46.42 mW | **119.07 mW**; partition 18.70 mW, top 44.27 mW | 119.49 mW; partition 18.78 mW, the top's cells 24.96 mW |
 | spare cells | about 1% of each level | none | 180 a partition, 468 at the top | 180 a partition, 504 at the top | 180 a partition, 504 at the top |
 
-The column of release 1.3 comes from the record runs of part-14 and top-29
+The column of release 1.3 comes from the record runs of part-15 and top-30
 (`runs/hpu_part_signoff.rst`, `runs/hpu_signoff.rst`, `runs/release.rst`,
 section Release 1.3) and the own checks after them (`runs/own_checks.rst`).
-The synthesized counts are 19,973 cells in the partition and 43,392 at the
+The synthesized counts are 19,973 cells in the partition and 43,373 at the
 top. The metal-only ECO that release 1.3 first was, on top-28 with part-13,
 is recorded in `runs/eco_hpu.rst`.
 
@@ -221,12 +224,8 @@ Other targets:
 
 ## Open items
 
-`signoff/pending` lists one open item of release 1.3: part-14 places 1.157
-times its synthesized cells against the project's own target of 1.15
-(23,116 of 19,973), which part-13 met at 1.146. The row gives the cause and
-the flow trials, and `runs/hpu_part_cell_growth.rst` the growth by cause.
-Because of it the partition's sign-off verdict is `SIGNOFF OPEN`, and
-release 1.3 can't be run with the release bars, which refuse an open item.
+`signoff/pending` is empty: both levels of release 1.3 pass every check of
+the sign-off command and every goal of the project.
 
 With five or more lanes probing one bank, the fair rotation makes the
 result stream stop for up to 395 cycles at a time (336 with six lanes),
@@ -245,14 +244,18 @@ applies:
   figures are estimates. The memories' hold margin rests on the spread of
   the kit's flops between their typical and fast views (`doc/plan.rst`,
   section Memories), not on a fast view of the memories.
-- Sign-off's DRC runs on sampled windows (179 of 891 on top-29, 36 of 160
-  on part-14), and the current density of the grid is not judged.
+- Sign-off's DRC runs on sampled windows (179 of 891 on top-30, 36 of 160
+  on part-15), and the current density of the grid is not judged.
 - The partition's timing views are written in the functional mode, so at
   the top `scan_en` is timed in capture to the partitions' pins and each
   partition times it from its pin.
-- The die holds 1.50 times the plan's cell count (145,877 placed cells,
-  spares left out). The growth records by cause are those of part-14 and
-  top-29 (`runs/hpu_cell_growth.rst`, `runs/hpu_part_cell_growth.rst`).
+- The die holds 1.50 times the plan's cell count (145,462 placed cells,
+  spares left out). The growth record by cause of the partition is
+  part-15's (`runs/hpu_part_cell_growth.rst`), and that of the top is still
+  top-29's (`runs/hpu_cell_growth.rst`). Top-30 places 791 cells more than
+  top-29, mostly from setup repair: in the second round of its ECO stage
+  the repair on extracted wires put 636 buffers on three ends 10.8 ps short
+  in all (`runs/hpu_signoff.rst`, Layout top-30).
 - The partition's scan chains hold about 1,210 flops each against a plan of
   about 1,000, since the plan's four partition chains are kept at a queue
   depth of 8 (doc/floorplan.rst, Scan).
