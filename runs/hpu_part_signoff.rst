@@ -17,7 +17,10 @@ then change documents, run records and pictures only::
   SIGNOFF PASS hpu_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The record check wrote 19 figures to ``runs/signoff.csv`` and compared none,
-since the run wrote the record. A first pass of the slack and electrical
+since the run wrote the record. The release run on a clean clone of commit
+9fbc977 rebuilt the same final DEF bit for bit and ended ``SIGNOFF PASS
+hpu_part`` (28 passed, the record comparison included, lock not applicable
+in that clone; ``runs/release.rst``, Release 1.3). A first pass of the slack and electrical
 checks alone, on the layout before the output buffer, failed the port
 buffer check on ``scan_out[0]``. The restitched chain 0 has an even length,
 so its last flop's QN drove the port and its own logic at once.

@@ -15,6 +15,11 @@ partition's sign-off record changed, and took 77 minutes::
 
   SIGNOFF PASS hpu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
+The release run in a clean clone at commit f26b311 rebuilt the same final
+DEF bit for bit and ended ``SIGNOFF PASS hpu`` (29 passed, the record
+comparison and the levels check included, lock not applicable in that
+clone; ``runs/release.rst``, Release 1.3).
+
 ============  ==========  ==================================================
 check         result      figure
 ============  ==========  ==================================================

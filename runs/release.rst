@@ -40,22 +40,33 @@ on ``scan_out[0]``. The own checks read flat timing at setup +12.2 ps and
 hold +9.4 ps, core clock skew 71.7 ps and insertion 462.5 ps, partition
 utilization 51.3% and an SLVT share of 12.1% of the die's cells.
 
-The release bars were first run for the partition, in a clone of commit
-9fbc977 in an empty folder, with an empty home folder and nothing else in
-the environment but the tool paths::
+The release bars were run level by level in one clone, in an empty
+folder, with an empty home folder and nothing else in the environment but
+the tool paths. The partition's run came first, at commit 9fbc977, whose
+partition record is that of f26b311. The clone was then brought to f26b311,
+the partition's stages were up to date by their content stamps, and the
+top's run and the own checks followed::
 
-  make signoff-hpu_part SIGNOFF_FLAGS=--release
+  make signoff-hpu_part SIGNOFF_FLAGS=--release     (at 9fbc977)
+  make signoff-hpu SIGNOFF_FLAGS=--release          (at f26b311)
+  make own-checks
 
-It rebuilt the partition from synthesis to GDS, with the same netlist and
-final DEF as the record run bit for bit, and ended::
+This is what ``make signoff SIGNOFF_FLAGS=--release`` runs, split at the
+point where the top's record was written. The runs rebuilt both levels
+from synthesis to GDS, with the same synthesized netlists and final DEFs as
+the record runs bit for bit, and ended::
 
   SIGNOFF PASS hpu_part: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS hpu: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+  own checks: 9 passed, 0 failed
 
-The record comparison passed on all 21 figures. The lock check had nothing
-to compare in that clone, which does not sit beside the locked copy of the
-specification's limits; it passed in the record runs and passes in CI. The
-top's run with the release bars, in the same clone brought to commit
-f26b311, had not ended when this record was written.
+The record comparison passed on all 21 figures of the partition and all
+23 of the top, and the top's levels check read the partition's PASS. The
+own checks gave the figures of the working tree's run (flat setup +12.2 ps,
+hold +9.4 ps, skew 71.7 ps, insertion 462.5 ps). The
+top's run took 61 minutes after its layout. The lock check had nothing to
+compare in that clone, which does not sit beside the locked copy of the
+specification's limits. It passed in both record runs and passes in CI.
 
 Release 1.2
 -----------

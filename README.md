@@ -47,8 +47,10 @@ and `SIGNOFF PASS hpu` (29 checks, the levels check included): setup
 +6.3 ps at FF, 119.49 mW at the power virus against the project's 122 mW,
 and IR drop 0.222% and 1.03%. The partition places 1.142 times its
 synthesized cells against the project's 1.15 (`runs/hpu_part_cell_growth.rst`).
-Release 1.3 is commit f26b311, and a clean clone passed the release bars
-for the partition (`runs/release.rst`, section Release 1.3).
+Release 1.3 is commit f26b311. A clean clone rebuilt both layouts bit for
+bit and passed the release bars at both levels (`SIGNOFF PASS hpu_part`,
+28 checks, and `SIGNOFF PASS hpu`, 29, the record comparison included)
+and all nine own checks (`runs/release.rst`, section Release 1.3).
 
 Release 1.3 was first built as a metal-only ECO of top-28 on its spare
 cells. That ECO missed setup by 403.7 ps on the eight new write paths to
