@@ -35,8 +35,11 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
 
 # Their hold times are typical too, so their clock pins take 7 ps of hold uncertainty beyond the
 # clocks' 8 ps, the largest rise of a flop's hold time from the kit's typical view to its fast
-# one at the slews of these pins (doc/plan.rst, Memories).
-set_clock_uncertainty -hold 15 [get_pins -of_objects [get_cells * -filter "ref_name == fakeregfile_64x64"] -filter "lib_pin_name =~ *clk"]
+# one at the slews of these pins (doc/plan.rst, Memories). The pins state their setup uncertainty
+# too, the clocks' 28 ps, so that no timer is left to choose between a pin's value and its clock's.
+set memory_clock_pins [get_pins -of_objects [get_cells * -filter "ref_name == fakeregfile_64x64"] -filter "lib_pin_name =~ *clk"]
+set_clock_uncertainty -setup 28 $memory_clock_pins
+set_clock_uncertainty -hold 15 $memory_clock_pins
 
 source /opt/signoff/sdc.tcl
 set core_side [at_mean_arrival $core_port_clock]
