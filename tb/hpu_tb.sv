@@ -2913,6 +2913,27 @@ module hpu_tb;
         send(model.random_vector(model.chance(50), keys));
       wait_idle("after random switching");
       check_counters("at the end of the switching run");
+
+      // Every build row bit at 1, in every lane at every bank. The other
+      // builds count rows up from 1, so their top bits stay 0. In round r
+      // lane l inserts at bank (r + 2l) mod 16, row 100 + l, a row whose
+      // bits 23 to 12 are all 1 (the inverse of a fresh row), and the next
+      // vector probes the same keys, so every stored row is read back.
+      for (int round = 0; round < 16; round++) begin
+        keys.delete();
+        vector = model.blank_vector(1'b1, 8'hFF);
+        for (int l = 0; l < LANES; l++) begin
+          keys.push_back(model.key_at((round + 2 * l) % 16, 100 + l));
+          vector = model.with_lane(vector, l, keys[l], model.fresh_row() ^ 32'h00FF_FFFF);
+        end
+        send(vector);
+        vector = model.blank_vector(1'b0, 8'hFF);
+        foreach (keys[l])
+          vector = model.with_lane(vector, l, keys[l], model.random32());
+        send(vector);
+      end
+      wait_idle("after the builds with high row bits");
+      check_counters("after the builds with high row bits");
     endtask
 
     // MERGED DUPLICATES OF INSERTS
