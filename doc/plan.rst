@@ -293,7 +293,14 @@ to the fast one. Over the four plain flops (``DFFHQNx1`` to ``x3`` and
 rise is at most 6.8 ps, and it reaches 12.6 ps only at data slews of 320 ps.
 The memories' clock pins therefore take 7 ps of hold uncertainty on top of
 the clocks' 8 ps in every mode, so the flow's hold repair and sign-off keep
-7 ps at every memory input. The margin cost the partition 178 cells
+7 ps at every memory input. The same pins state the clocks' 28 ps of setup
+uncertainty as well, since the sign-off timer takes a pin's uncertainty in
+place of its clock's and would otherwise time their setup with none. The
+memories' setup times are typical too and take no margin beyond the 28 ps.
+Over the same four flops the setup time grows from the typical view to the
+slow one by up to 14.3 ps at data and clock slews up to 160 ps, and by up to
+20.4 ps at 320 ps (``runs/hpu_part_signoff.rst`` and ``runs/hpu_signoff.rst``
+give the worst memory inputs). The margin cost the partition 178 cells
 (part-12 against part-t9, ``runs/power_breakdown.rst``). At the top the
 hold cells on paths into the register files' pins number 817 in top-28
 (``runs/hpu_cell_growth.rst``), and the margin's share of them was not

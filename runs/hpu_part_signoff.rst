@@ -1,6 +1,42 @@
 Partition sign-off
 ==================
 
+Part-15 with setup uncertainty at the banks' clock pins
+-------------------------------------------------------
+
+The constraints now give each bank's clock pin ``-setup 28`` beside its
+``-hold 15`` (commit f55aeaf). The layout flow's timer had applied the
+clock's 28 ps of setup uncertainty at these pins before, and ``make``
+rebuilt the partition from synthesis to GDS with the same figures as
+part-15: 22,814 placed cells, 284,747 um of wire and 320,994 vias. Part-15's
+own files were not kept, so the final DEFs were not compared bit for bit.
+The whole run ``make signoff-hpu_part`` ran in the project's working tree
+at commit e3ea761, without ``--record``, so the record check compared the
+run with part-15's record::
+
+  SIGNOFF PASS hpu_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The sign-off timer takes a pin's uncertainty in place of its clock's, so
+with ``-hold`` alone it had timed every bank input's setup with no
+uncertainty. The worst setup is now at a bank input::
+
+  setup/func/SS         0.059244 ns (at least 0), g_lane_capture[3].bucket[10]$_DFF_P_/QN to g_bank[1].u_bank.u_ram.u_macro/addr_in[1]
+  output_setup/func/SS  0.062446 ns (at least 0), u_steer.rsp_entry[11]$_DFF_P_/QN to rsp_entry[11]
+
+The same sign-off timing script, run again outside the project with the
+old constraint, gave that input +87.2 ps. Every other figure of the run
+equals part-15's below: hold +12.9 ps (SS) and +7.4 ps (FF), power
+18.78 mW, IR drop 0.222%, port skew 16 ps, 0 router markers, 0 judged DRC
+markers in 36 of 160 windows, mutants 29 of 30 and control 20 of 20 (the
+extra benches counted, as in a record run), and 1.1422 placed cells per
+synthesized.
+
+The banks' setup times come from their typical view and take no margin
+beyond the 28 ps. Over the kit's four plain flops the setup time grows from
+the typical view to the slow one by up to 14.3 ps at data and clock slews up
+to 160 ps, and by up to 20.4 ps at 320 ps. The worst bank input keeps
++59.2 ps at SS.
+
 Run part-15
 -----------
 

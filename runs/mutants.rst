@@ -57,6 +57,33 @@ below.
 
 The top's three survivors are those of the last round, discussed below.
 
+Broadcast row bits
+------------------
+
+The draw holds no fault in the top's broadcast isolation, where each
+partition's copy of a lane's 24-bit build row is the broadcast row ANDed
+with that partition's valid bit (``hpu.sv``, section Broadcast isolation).
+A copy narrowed to 23 bits leaves bit 23 of each row undriven. The sign-off
+command's bench simulator is two-state and reads that bit as 0, and the
+bench's build rows count up from 1, so no stored row had bit 23 set.
+
+The ``build_probe`` run now ends with 16 build vectors whose rows are the
+inverse of a fresh row, so that bits 23 to 12 are all 1. In round r, lane l
+inserts at bank (r + 2l) mod 16, bucket row 100 + l, so every lane writes
+to every bank, and the next vector probes the same keys. The part adds 32
+vectors to the run, and the bench's twelve runs took 40 s with compilation
+in a bench-only sign-off run.
+
+The bench was run by the sign-off command (``--only bench``) on a copy of
+the RTL with that one line narrowed to ``part_row[p][24*l +: 23]``. Eleven
+runs passed and ``build_probe`` failed at its first vector with the high
+bits::
+
+  ERROR result mismatch for vector 468 (build, mask 11111111, phase 301, accepted in cycle 5918):
+    lane 0 key df65df0b (source): hit 0 build row 7ff88e probe row 17fff88e, expected 0 fff88e 17fff88e
+
+On the RTL as it stands all twelve runs pass.
+
 Last round
 ----------
 
