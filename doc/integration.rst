@@ -29,7 +29,8 @@ request fields passes an AND gate with that partition's valid bit, so the
 pins of the three other partitions stay at 0. A lane's response slot for a
 partition is clocked only when that partition answers. At both levels the
 memories' clock pins take 7 ps of hold uncertainty beyond the clocks' 8 ps
-in every mode (Villanelle-HPU plan, section Memories). The release run of
+in every mode, and state the clocks' 28 ps of setup uncertainty as well
+(Villanelle-HPU plan, section Memories). The release run of
 release 1.2, a clean clone of its commit with ``make signoff
 SIGNOFF_FLAGS=--release``, rebuilt both layouts and ended ``SIGNOFF PASS``
 at both levels, and the nine own checks of the same run passed (run record
@@ -707,7 +708,10 @@ meets its other goals, the die's power included. The top-30 die holds
   power and IR figures of the memories are estimates, and the bank SRAM and
   register files have no layout in the GDS. The 7 ps of extra hold
   uncertainty at the memories' clock pins stands in for the rise of their
-  hold times at the fast corner, which the views do not give.
+  hold times at the fast corner, which the views do not give. Their setup
+  times take no margin beyond the clocks' 28 ps, which their pins state;
+  the worst memory inputs keep +59.2 ps of setup in the partition and
+  +28.7 ps at the top (run records Partition sign-off and Top sign-off).
 - **Top's ECO repair.** In the ECO stage of top-30 the setup repair on
   extracted wires added 636 buffers on three ends that were 10.8 ps short
   in all (run record Top sign-off, section Layout top-30). The top still

@@ -1,6 +1,46 @@
 Top sign-off
 ============
 
+Top-30 with setup uncertainty at the register files' clock pins
+---------------------------------------------------------------
+
+The constraints now give each register file's clock pin ``-setup 28``
+beside its ``-hold 15`` (commit f55aeaf). The layout flow's timer had
+applied the clock's 28 ps of setup uncertainty at these pins before, and
+``make`` rebuilt the top on the rebuilt partition with top-30's figures:
+54,206 placed cells (spares left out), 804,913 um of wire and 925,052 vias.
+Top-30's own files were not kept, so its DEF was not compared bit for bit.
+
+The first whole run, ``make signoff-hpu`` in the working tree at commit
+e3ea761, was started before the partition's own run had ended. It failed
+the levels check ("no run of its own has judged this GDS") and, with the
+partitions' power left out (44.38 mW), the record comparison. Every other
+check passed. The release-bar run in a clean clone at commit 74add24
+(``runs/release.rst``, section After release 1.3) ran the levels in order
+and ended::
+
+  SIGNOFF PASS hpu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The lock, the levels check and the record comparison (23 of 23 figures)
+passed. Its figures are top-30's in the table below: setup +27.6 ps at SS,
+hold +31.4 ps (SS) and +6.3 ps (FF), skew 60.7 ps, IR drop 0.97% VDD and
+1.03% VSS, 119.49 mW, 1.2498 placed cells per synthesized, 0 router
+markers and 0 judged DRC markers in 179 of 891 windows, mutants 29 of 30
+and control 18 of 20.
+
+The sign-off timer takes a pin's uncertainty in place of its clock's, so
+with ``-hold`` alone it had timed every register file input's setup with
+no uncertainty. The worst register file input now reads::
+
+  u_key_queue[0].u_macro/raddr_in[5]  setup +28.7 ps (func, SS), from g_lane[0].u_lane.entry_state[0][1]$_SDFFE_PP0P_/QN
+
+The top's worst setup stays the read path out of ``u_key_queue[6]``
+(+27.6 ps). The register files' setup times come from their typical view
+and take no margin beyond the 28 ps. Over the kit's plain flops the setup
+time grows from the typical view to the slow one by up to 14.3 ps at slews
+up to 160 ps and by up to 20.4 ps at 320 ps, so the worst input keeps 8.3 ps
+beyond the largest of these.
+
 Layout top-30
 -------------
 

@@ -9,6 +9,39 @@ tags, and a clone tags the releases with::
   git tag v1.2 8023134
   git tag v1.3 f26b311
 
+After release 1.3
+-----------------
+
+Commit 74add24 gives the memories' clock pins their setup uncertainty
+(28 ps) beside the hold uncertainty (15 ps) at both levels, and ends the
+bench's ``build_probe`` run with builds whose rows have bits 23 to 12 set
+(``runs/mutants.rst``, Broadcast row bits). It is no release of its own. We
+cloned it into an empty folder beside the project, with an empty build
+folder but the working shell's environment and home folder, and ran::
+
+  make signoff SIGNOFF_FLAGS=--release
+
+It rebuilt both levels from synthesis to GDS, with final DEFs equal bit
+for bit to those of the working tree's build at commit e3ea761 (partition
+36b7998e, top 4fcdfec9), and ended::
+
+  SIGNOFF PASS hpu_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS hpu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  own checks: 9 passed, 0 failed
+
+The lock check passed at both levels, the record comparison on all 21
+figures of the partition and all 23 of the top, and the top's levels check
+read the partition's PASS. Every figure equals release 1.3's but the
+partition's setup, +59.2 ps at a bank input where release 1.3's sign-off
+read +62.4 ps at an output port (``runs/hpu_part_signoff.rst``). The top's
+worst setup stays +27.6 ps, and its worst register file input reads
++28.7 ps. The partition's control mutants caught by its own bench are 17
+of 20, as in release 1.3's release run. The own checks read flat setup
++12.2 ps and hold +9.4 ps, skew 71.7 ps, insertion 462.5 ps and partition
+utilization 51.3%. The run took 78 minutes: the partition's sign-off
+beside the top's layout, then the top's sign-off (51 minutes) and the own
+checks.
+
 Release 1.3
 -----------
 

@@ -17,6 +17,23 @@ needs is in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
+**Main after release 1.3** gives the memories' clock pins their setup
+uncertainty, the clocks' 28 ps, beside their 15 ps of hold uncertainty in
+every mode at both levels. With the hold value alone, the sign-off timer
+had timed every memory input's setup with no uncertainty; the layout
+flow's timer had applied the 28 ps all along, so the rebuilt layouts have
+part-15's and top-30's figures. The partition's setup at SS now reads
++59.2 ps at a bank input (+62.4 ps in release 1.3, at an output port), and
+the top's worst register file input reads +28.7 ps, beside the top's
++27.6 ps. The bench's `build_probe` run also ends with builds whose rows
+have bits 23 to 12 set in every lane at every bank, so that a partition's
+row bit left undriven, which the sign-off command's two-state simulator
+reads as 0, fails it (`runs/mutants.rst`, Broadcast row bits). A clean
+clone of commit 74add24 passed the release bars at both levels
+(`SIGNOFF PASS hpu_part`, 29 checks, and `SIGNOFF PASS hpu`, 30, lock,
+levels and record comparison included) and all nine own checks
+(`runs/release.rst`, section After release 1.3).
+
 **Release 1.3 is a new layout of both levels, part-15 and top-30, signed
 off at both levels.** It changes one result at the ports: a merged duplicate
 of an insert whose source stored the key reports `out_hit` = 1 with the
@@ -143,6 +160,9 @@ git tag v1.3 f26b311
 | die power at the power virus (own target) | at most 122 mW, each level at most its 1.1 figure | 127.6 mW, partition 19.89 mW | 125.62 mW, open; partition 19.80 mW, top 46.42 mW | **119.07 mW**; partition 18.70 mW, top 44.27 mW | 119.49 mW; partition 18.78 mW, the top's cells 24.96 mW |
 | spare cells | about 1% of each level | none | 180 a partition, 468 at the top | 180 a partition, 504 at the top | 180 a partition, 504 at the top |
 
+Main after release 1.3 has the figures of that column but the partition's
+setup, +59.2 ps at a bank input, now that the banks' clock pins state their
+setup uncertainty (`runs/release.rst`, section After release 1.3).
 The column of release 1.3 comes from the record runs of part-15 and top-30
 (`runs/hpu_part_signoff.rst`, `runs/hpu_signoff.rst`, `runs/release.rst`,
 section Release 1.3) and the own checks after them (`runs/own_checks.rst`).
@@ -226,8 +246,8 @@ Other targets:
 
 ## Open items
 
-`signoff/pending` is empty: both levels of release 1.3 pass every check of
-the sign-off command and every goal of the project.
+`signoff/pending` is empty: both levels of release 1.3, and of main after
+it, pass every check of the sign-off command and every goal of the project.
 
 With five or more lanes probing one bank, the fair rotation makes the
 result stream stop for up to 395 cycles at a time (336 with six lanes),
@@ -246,6 +266,11 @@ applies:
   figures are estimates. The memories' hold margin rests on the spread of
   the kit's flops between their typical and fast views (`doc/plan.rst`,
   section Memories), not on a fast view of the memories.
+- The memories' setup times are typical too, and their setup checks take
+  the clocks' 28 ps with no margin for the slow corner. The kit's plain
+  flops' setup times grow by up to 14.3 ps from the typical view to the
+  slow one at slews up to 160 ps (20.4 ps at 320 ps); the worst memory
+  inputs keep +59.2 ps in the partition and +28.7 ps at the top.
 - Sign-off's DRC runs on sampled windows (179 of 891 on top-30, 36 of 160
   on part-15), and the current density of the grid is not judged.
 - The partition's timing views are written in the functional mode, so at
