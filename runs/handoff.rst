@@ -1,6 +1,17 @@
 Hand-off views
 ==============
 
+Part-15 and top-30 with setup uncertainty at the memories' clock pins
+---------------------------------------------------------------------
+
+``make handoff HANDOFF_PART_RUN=part-15 HANDOFF_TOP_RUN=top-30`` on the
+layouts as rebuilt at commit e3ea761, whose constraints give the memories'
+clock pins ``-setup 28`` beside ``-hold 15``, with the tree clean at commit
+4c1d715. The views took 1 min 22 s. The manifest lists 32 files, 807.2 MB,
+and the top's view check passes (abstract, port budgets, corners, manifest
+and view constraints, 56 commands compared). The tightest budgeted arcs
+equal those of the run below.
+
 Layouts part-15 and top-30
 --------------------------
 
