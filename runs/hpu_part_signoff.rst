@@ -17,7 +17,7 @@ run with part-15's record::
   SIGNOFF PASS hpu_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The sign-off timer takes a pin's uncertainty in place of its clock's, so
-with ``-hold`` alone it had timed every bank input's setup with no
+with ``-hold`` alone at these pins it times the banks' setup with no
 uncertainty. The worst setup is now at a bank input::
 
   setup/func/SS         0.059244 ns (at least 0), g_lane_capture[3].bucket[10]$_DFF_P_/QN to g_bank[1].u_bank.u_ram.u_macro/addr_in[1]

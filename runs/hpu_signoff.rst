@@ -29,7 +29,7 @@ markers and 0 judged DRC markers in 179 of 891 windows, mutants 29 of 30
 and control 18 of 20.
 
 The sign-off timer takes a pin's uncertainty in place of its clock's, so
-with ``-hold`` alone it had timed every register file input's setup with
+with ``-hold`` alone at these pins it times the register files' setup with
 no uncertainty. The worst register file input now reads::
 
   u_key_queue[0].u_macro/raddr_in[5]  setup +28.7 ps (func, SS), from g_lane[0].u_lane.entry_state[0][1]$_SDFFE_PP0P_/QN

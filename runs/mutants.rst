@@ -60,14 +60,14 @@ The top's three survivors are those of the last round, discussed below.
 Broadcast row bits
 ------------------
 
-The draw holds no fault in the top's broadcast isolation, where each
-partition's copy of a lane's 24-bit build row is the broadcast row ANDed
-with that partition's valid bit (``hpu.sv``, section Broadcast isolation).
-A copy narrowed to 23 bits leaves bit 23 of each row undriven. The sign-off
-command's bench simulator is two-state and reads that bit as 0, and the
-bench's build rows count up from 1, so no stored row had bit 23 set.
+In the top's broadcast isolation each partition's copy of a lane's 24-bit
+build row is the broadcast row ANDed with that partition's valid bit
+(``hpu.sv``, section Broadcast isolation). A one-line fault there that
+narrows the copy to 23 bits leaves bit 23 of each row undriven. The
+sign-off command's bench simulator is two-state and reads that bit as 0,
+and the bench's other build rows count up from 1, so their bit 23 is 0.
 
-The ``build_probe`` run now ends with 16 build vectors whose rows are the
+The ``build_probe`` run ends with 16 build vectors whose rows are the
 inverse of a fresh row, so that bits 23 to 12 are all 1. In round r, lane l
 inserts at bank (r + 2l) mod 16, bucket row 100 + l, so every lane writes
 to every bank, and the next vector probes the same keys. The part adds 32

@@ -19,10 +19,11 @@ needs is in [doc/integration.rst](doc/integration.rst).
 
 **Main after release 1.3** gives the memories' clock pins their setup
 uncertainty, the clocks' 28 ps, beside their 15 ps of hold uncertainty in
-every mode at both levels. With the hold value alone, the sign-off timer
-had timed every memory input's setup with no uncertainty; the layout
-flow's timer had applied the 28 ps all along, so the rebuilt layouts have
-part-15's and top-30's figures. The partition's setup at SS now reads
+every mode at both levels. The sign-off timer takes a pin's uncertainty in
+place of its clock's, so a pin that states hold alone has its setup timed
+with none there. The layout flow's timer applies the clock's 28 ps at such
+a pin either way, and the rebuilt layouts have part-15's and top-30's
+figures. The partition's setup at SS now reads
 +59.2 ps at a bank input (+62.4 ps in release 1.3, at an output port), and
 the top's worst register file input reads +28.7 ps, beside the top's
 +27.6 ps. The bench's `build_probe` run also ends with builds whose rows
