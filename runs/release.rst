@@ -29,8 +29,9 @@ for bit to those of the working tree's build at commit e3ea761 (partition
   SIGNOFF PASS hpu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
   own checks: 9 passed, 0 failed
 
-The lock check passed at both levels, the record comparison on all 21
-figures of the partition and all 23 of the top, and the top's levels check
+The lock check passed at both levels, the record comparison against
+release 1.3's record in ``runs/signoff.csv`` on all 21 figures of the
+partition and all 23 of the top, and the top's levels check
 read the partition's PASS. Every figure equals release 1.3's but the
 partition's setup, +59.2 ps at a bank input where release 1.3's sign-off
 read +62.4 ps at an output port (``runs/hpu_part_signoff.rst``). The top's
